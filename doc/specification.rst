@@ -1,0 +1,341 @@
+xcode specification
+===================
+
+xcode is the 40GBASE-R to OPU3 transcoder of the 40G muxponder. Ingress takes the four 66b PCS lanes of one 40GbE client on ``rx_clk``, locks and deskews them, restores the logical lane order, removes the alignment markers, descrambles the payload and packs every sixteen 66b blocks into one 1027-bit block. The blocks leave as 256-bit words on a valid/ready bus to the OPU3 mapper. Egress takes 256-bit words from the OPU3 demapper, recovers the 1027-bit blocks, expands them into 66b blocks, scrambles them, puts the markers back with their BIP recomputed and hands four lanes to the PCS on ``tx_clk``. Configuration, status and counters sit behind a 32-bit AHB-Lite slave on ``core_clk``.
+
+The block is one instance per chip, implemented flat as one level named ``xcode`` on IHP SG13G2 with the kit's standard cells and twelve two-port SRAMs. What is seen at the ports and registers, the 1027-bit format, the record, the scrambler, the markers and the resets are given in *xcode interface*, which this page does not repeat.
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``core_clk``
+     - 160 MHz, 6.25 ns
+   * - ``rx_clk``, ``tx_clk``
+     - 156.25 MHz, 6.4 ns, asynchronous to the core and to each other
+   * - Client rate
+     - 4 x 156.25 M blocks/s, 3.906 blocks per core cycle
+   * - Datapath capacity
+     - 4 blocks per core cycle, one 1027-bit block every 4 cycles
+   * - Line bus capacity
+     - 256 bits per core cycle, 3.988 blocks per core cycle
+
+The line bus has 2.1% of headroom over the client rate and the core clock 2.4% over the receive clock, so every stage can stall now and then without loss. A marker period of *P* blocks per lane lasts ``1.024 P`` core cycles and holds ``P - 1`` data beats and one marker beat. The data beats fill ``(P - 1)/4`` data blocks and the record adds one more, so the line bus needs ``1027 ((P - 1)/4 + 1)/256`` cycles a period. At *P* = 16,384 this is 16,435 of 16,777 cycles, at *P* = 1,024 it is 1,030 of 1,049, and the two meet at *P* = 143. Test periods go down to 1,024, clear of that limit and of the deskew limit given under markers and the record.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Function
+   * - ``u_rx_lane0`` to ``u_rx_lane3``
+     - ``xcode_rx_lane``
+     - ``rx_clk``
+     - sync header check, marker lock and lane identity, BIP check
+   * - ``u_deskew_lane0`` to ``u_deskew_lane3``
+     - ``xcode_deskew_lane``
+     - ``rx_clk``, ``core_clk``
+     - three SRAMs, write pointer, parity, read port and capture registers
+   * - ``u_deskew_read``
+     - ``xcode_deskew_read``
+     - ``core_clk``
+     - alignment, reads in step, marker period counter, record pause
+   * - ``u_crossbar``
+     - ``xcode_lane_crossbar``
+     - ``core_clk``
+     - parity check and 4x4 lane crossbar
+   * - ``u_marker_remove``
+     - ``xcode_marker_remove``
+     - ``core_clk``
+     - marker check and removal
+   * - ``u_descrambler``
+     - ``xcode_descrambler``
+     - ``core_clk``
+     - 256-bit descrambler
+   * - ``u_assembly``
+     - ``xcode_assembly``
+     - ``core_clk``
+     - four beats into sixteen slots
+   * - ``u_compact``
+     - ``xcode_compact``
+     - ``core_clk``
+     - classification, compaction and type compression of both halves, record blocks
+   * - ``u_ingress_gearbox``
+     - ``xcode_ingress_gearbox``
+     - ``core_clk``
+     - 1027 to 256 bits, output register and two-word buffer
+   * - ``u_line_in``
+     - ``xcode_line_in``
+     - ``core_clk``
+     - input register and skid buffer
+   * - ``u_egress_gearbox``
+     - ``xcode_egress_gearbox``
+     - ``core_clk``
+     - 256 to 1027 bits, alignment on ``line_in_start``, ``line_in_resync``
+   * - ``u_expand``
+     - ``xcode_expand``
+     - ``core_clk``
+     - flag decoding, control blocks back to their slots, type expansion
+   * - ``u_scrambler``
+     - ``xcode_scrambler``
+     - ``core_clk``
+     - beats out of the block, 256-bit scrambler
+   * - ``u_marker_insert``
+     - ``xcode_marker_insert``
+     - ``core_clk``
+     - marker beat at the recorded position, BIP3 and BIP7 per lane
+   * - ``u_tx_fifo0`` to ``u_tx_fifo3``
+     - ``xcode_tx_fifo``
+     - ``core_clk``, ``tx_clk``
+     - 16 entries of 67 bits per lane
+   * - ``u_tx_control``
+     - ``xcode_tx_control``
+     - ``core_clk``, ``tx_clk``
+     - write and read pointers, stall, start at a marker, underflow
+   * - ``u_ahb_slave``
+     - ``xcode_ahb_slave``
+     - ``core_clk``
+     - AHB-Lite front end
+   * - ``u_regs``
+     - ``xcode_regs``
+     - ``core_clk``
+     - registers, counters, snapshots and configuration handshakes
+   * - ``u_rx_status``
+     - ``xcode_rx_status``
+     - ``rx_clk``
+     - receive shadow configuration, counters and the receive side of the handshakes
+   * - ``u_tx_status``
+     - ``xcode_tx_status``
+     - ``tx_clk``
+     - transmit shadow configuration, underflow counter and the transmit side of the handshakes
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper: ``xcode_sram_2p_256x32``, ``xcode_sram_2p_256x16``, ``xcode_clock_gate``, ``xcode_sync`` and ``xcode_reset_sync``. Every register bank of 16 bits or more is loaded through a clock gate whose enable is its load condition, with ``scan_en`` on its test enable.
+
+Signals between units
+---------------------
+
+Names are those of the top level. Every signal is driven from a register unless the table says otherwise, and a pulse lasts one cycle of its clock.
+
+Receive side, per physical lane *p* (``rx_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``rx_write_valid[p]``, ``rx_write_block[p][65:0]``, ``rx_write_marker[p]``
+     - ``u_rx_lane{p}`` to ``u_deskew_lane{p}``
+     - a block to write, with its marker flag; written only while locked, starting with the marker at which the lane locked
+   * - ``rx_locked[p]``, ``rx_lane_id[p][1:0]``
+     - ``u_rx_lane{p}`` to ``u_deskew_read`` (through synchronizers) and ``u_rx_status``
+     - lock and the logical lane found
+   * - ``rx_bip_error[p]``, ``rx_sync_error[p]``, ``rx_lock_loss[p]``
+     - ``u_rx_lane{p}`` to ``u_rx_status``
+     - event pulses for the counters
+   * - ``rx_cfg_enable``, ``rx_cfg_period[14:0]``
+     - ``u_rx_status`` to every ``u_rx_lane``
+     - receive shadow configuration
+
+Core side of ingress (``core_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``ingress_hold``
+     - ``u_ingress_gearbox`` to every ingress unit from ``u_deskew_read`` to ``u_compact``
+     - every ingress stage keeps its state in this cycle. It is a register output, and a block that reaches the gearbox while it is low is taken.
+   * - ``ingress_abort``
+     - ``u_marker_remove`` to ``u_deskew_read``, ``u_descrambler``, ``u_assembly``, ``u_compact``, ``u_ingress_gearbox``
+     - loss of alignment. Every beat, record and block that the units downstream of the read hold is dropped at once, and the read side aligns again. It acts whatever ``ingress_hold`` is.
+   * - ``beat_valid``, ``beat_blocks[263:0]``
+     - ``u_descrambler`` to ``u_assembly``
+     - one data beat, logical lane *k* at bits ``66k+65:66k``, payload descrambled
+   * - ``record_valid``, ``record_start``, ``record_lane_map[7:0]``, ``record_position[1:0]``
+     - ``u_descrambler`` to ``u_assembly``
+     - a record, in stream order between two data blocks; ``record_start`` marks the first record of a stream
+   * - ``slots_valid``, ``slots[1055:0]``, ``slots_record``, ``slots_start``, ``slots_lane_map[7:0]``, ``slots_position[1:0]``
+     - ``u_assembly`` to ``u_compact``
+     - sixteen slots, slot *j* at bits ``66j+65:66j``, or a record in place of them
+   * - ``block_valid``, ``block_bits[1026:0]``, ``block_start``
+     - ``u_compact`` to ``u_ingress_gearbox``
+     - one 1027-bit block, bit *n* at ``block_bits[n]``; a record is built by ``u_compact`` as well
+
+Core side of egress (``core_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``egress_stall``
+     - ``u_tx_control`` to every egress unit from ``u_egress_gearbox`` to ``u_marker_insert``
+     - every egress stage keeps its state in this cycle; a register output
+   * - ``egress_abort``
+     - ``u_expand`` to ``u_egress_gearbox``, ``u_scrambler``, ``u_marker_insert``
+     - an invalid block: drop the stream up to the next start word
+   * - ``lane_write``, ``lane_blocks[263:0]``, ``lane_marker``
+     - ``u_marker_insert`` to ``u_tx_fifo0`` to ``u_tx_fifo3`` and ``u_tx_control``
+     - one beat into the four FIFOs, logical lane *k* at bits ``66k+65:66k``
+
+Status and configuration (``core_clk`` unless stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``deskew_max[7:0]``
+     - ``u_regs`` to ``u_deskew_read``
+     - ``DESKEW_MAX``
+   * - ``active_period[14:0]``, ``active_period_valid``
+     - ``u_regs`` to ``u_deskew_read``
+     - the receive shadow's period as last copied to the core; ingress aligns only while valid
+   * - ``ingress_aligned``, ``ingress_lane_map[7:0]``, ``ingress_align_loss``, ``ingress_parity_error``, ``ingress_record``
+     - ingress units to ``u_regs``
+     - status and event pulses
+   * - ``egress_aligned``, ``egress_lane_map[7:0]``, ``egress_position[1:0]``, ``egress_align_loss``, ``egress_error_block``, ``egress_record``
+     - egress units to ``u_regs``
+     - status and event pulses
+   * - ``tx_cfg_enable`` (``tx_clk``), ``tx_running`` (``tx_clk``), ``tx_underflow`` (``tx_clk``)
+     - ``u_tx_status`` and ``u_tx_control``
+     - transmit shadow and status
+   * - ``rx_in_reset`` (``rx_clk``), ``tx_in_reset`` (``tx_clk``), ``core_in_reset`` (``core_clk``)
+     - each domain's reset synchronizer output, inverted, to the other domains through synchronizers
+     - in-reset flags
+
+Ingress pipeline
+----------------
+
+Stage counts are core cycles. The latency bound is 20 cycles from the deskew read of the first beat of a 1027-bit block to the last bit of that block on ``line_out_data``, with ``line_out_ready`` held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Cycles
+   * - Deskew read: address to the SRAMs, data captured in registers at their pins
+     - ``u_deskew_read``, ``u_deskew_lane``
+     - 1
+   * - Transport and parity: read data carried to the crossbar, parity checked
+     - ``u_crossbar``
+     - 1
+   * - Lane crossbar: physical to logical lanes
+     - ``u_crossbar``
+     - 1
+   * - Marker removal and descrambling
+     - ``u_marker_remove``, ``u_descrambler``
+     - 1
+   * - Assembly: four beats fill sixteen slots
+     - ``u_assembly``
+     - 3 for the first beat
+   * - Compaction: classify, count, move control blocks ahead, compress type bytes
+     - ``u_compact``
+     - 3
+   * - Gearbox and output: 1027 to 256 bits, last bit out
+     - ``u_ingress_gearbox``
+     - 5
+
+The sum is 15 cycles for a plain block. A marker beat inside a block's read window adds one cycle, and a block that starts at bit offset 254 or 255 of a word spans six words and adds another, so the worst case is 17. Three cycles stay in reserve, and any stage added to ease timing must come out of that reserve. The latency test covers both worst cases.
+
+The whole ingress pipeline from the read to the gearbox input stops on ``ingress_hold``. The SRAM read port keeps its output between reads, so a read whose data is still at the pins when a hold starts is captured when it ends. The gearbox raises ``ingress_hold`` one cycle ahead, from its fill level, whenever a block arriving in the next cycle might not fit.
+
+Egress pipeline
+---------------
+
+The bound is 20 cycles from a bit's arrival on ``line_in_data`` to the write of its 66b block into the lane FIFO, with ``line_in_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Cycles
+   * - Input register and skid buffer
+     - ``u_line_in``
+     - 1
+   * - Gearbox: 256-bit words to 1027-bit blocks, aligned by ``line_in_start``
+     - ``u_egress_gearbox``
+     - up to 5
+   * - Expansion: decode flags, put control blocks back, expand type codes
+     - ``u_expand``
+     - 3
+   * - Scrambling and marker insertion
+     - ``u_scrambler``, ``u_marker_insert``
+     - 2
+   * - Lane FIFO write
+     - ``u_tx_fifo``
+     - 1
+
+The egress pipeline stalls as a whole when the core sees 12 or more entries in the lane FIFOs. The stall is registered and reaches the pipeline through the clock-gate enables, and the skid buffer at ``line_in`` covers its delay. A record block gives no beat while it takes four cycles of the line bus, so each lane must drain about four entries with no write. The FIFO therefore stalls the writer at 12 entries as seen by the core, and the transmit side starts reading only once 8 entries are visible. The core sees the read pointer about three cycles late, so 12 seen entries are at most 12 real ones and at least about 9.
+
+Markers and the record
+----------------------
+
+After deskew the four markers of one period arrive in the same core cycle, as one beat. ``u_deskew_read`` counts the data beats of the period, so it knows before every data block whether the next marker beat falls inside it. Before the first beat of the block that will hold the markers, the read pauses for four cycles and a record is sent down the pipeline, built from that prediction. The record's 1027 bits are out before the block arrives, so its latency stays that of a plain block, and the deskew buffer absorbs the four beats. The record then carries beat position *p*, the number of data beats of the next data block that come before the marker beat. A marker that is missing at its predicted place, or a marker flag elsewhere, is a loss of alignment.
+
+Egress inserts the marker beat at the recorded position, in logical lane order 0 to 3, with the fixed marker fields and BIP3 computed over the scrambled transmit lane. BIP7 is the complement of BIP3. Received BIP errors are counted per lane at ingress and are not carried.
+
+Probe points for the latency test are ``u_deskew_read.read_beat`` (a beat is read from all four lanes), ``u_deskew_read.read_first_beat`` (that beat is the first data beat of a 1027-bit block) and the top-level ``lane_write``.
+
+The test period can be shortened to no less than 1,024 blocks, so that the testbench locks lanes in about 3,000 cycles. Below 143 blocks the record would outgrow the line bus headroom, and at 256 or less one lane's buffer could hold two markers and deskew a period apart.
+
+Memories
+--------
+
+Each lane's deskew buffer is one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for payload bits 31:0 (``u_sram_low``), one for payload bits 63:32 (``u_sram_high``) and one ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (``u_sram_side``) for the sync header in bits 1:0, the marker flag in bit 2, nine parity bits in bits 11:3 (even parity of payload byte 0 to 7, then of the sync header and marker flag) and four spare bits tied to 0. Port A writes on ``rx_clk`` and port B reads on ``core_clk``. The BIST inputs are tied inactive, ``*_DLY`` is tied to 1, and every macro sits behind a wrapper. The kit's LEF gives 702.83 x 136.97 um and 419.95 x 136.97 um, so the twelve macros take 1.00 mm2.
+
+The B port's clock-to-output at the slow corner is 5.25 to 5.57 ns over the Liberty table, and 5.34 to 5.39 ns at a realistic clock slew (0.1 to 0.2 ns) and load (0.005 to 0.03 pF). With the 5% OCV and 6% aging derates on cell delays it becomes about 5.95 ns, against 6.25 ns less 0.19 ns of uncertainty and about 0.1 ns of capture setup, which leaves nothing. Each SRAM clock pin is therefore fed 1.0 ns ahead of the register leaves of its clock, through its own last-level buffer on an upper level of the tree, and the read data is captured in registers placed at the pins. The address and enable inputs have a setup time below zero (about -0.7 ns), so the early clock costs them nothing, and the early clock also absorbs the 1.03 ns input hold of the A port at the slow corner.
+
+Clocks, resets and crossings
+----------------------------
+
+Every crossing is a listed scheme.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - Deskew write pointer to the core, read pointer to ``rx_clk``
+     - Gray code through ``xcode_sync``
+   * - Transmit FIFO write pointer to ``tx_clk``, read pointer to the core
+     - Gray code through ``xcode_sync``
+   * - Transmit FIFO entries to the ``tx_clk`` output registers
+     - qualified by the synchronized write pointer
+   * - ``rx_locked``, ``rx_lane_id``, ``tx_running``, in-reset flags
+     - synchronizer; ``rx_lane_id`` is static while ``rx_locked`` is high, and is used only then
+   * - Counter snapshots, receive to core and transmit to core
+     - four-phase request and acknowledge; the data is held in the source domain from the request until the acknowledge falls
+   * - Shadow configuration, core to receive and core to transmit
+     - four-phase request and acknowledge, loaded by every ``CONTROL`` write
+   * - ``rx_rst_n``, ``tx_rst_n``
+     - reset synchronizer
+
+Every bound is ``set_max_delay -ignore_clock_latency`` of 6.25 ns, the shorter of the two periods, with ``set_false_path -hold``.
+
+A reset of one domain alone clears that domain and is seen by the others through synchronized in-reset flags. Each buffer between two domains returns to empty as follows: the domain in reset clears its own pointer, and the other domain holds its pointer at 0 while it sees the in-reset flag. Both pointers are then 0 when the flag falls, and neither side moves before the synchronized view of the other side is 0 again. A request and acknowledge handshake returns to idle in the same way: a side in reset drops its level, and the other side waits for it to read low before it starts again.
+
+Scan
+----
+
+Every flop is a scan flop on a chain, and each chain stays within one clock domain, so no chain needs a lockup latch between domains. Chains are stitched by location after the first global placement, and no chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers so that the reset ports control every register in test. A project simulation shifts a pattern through every chain at 25 MHz.
+
+Size
+----
+
+``COMPACT_BLOCKS`` is the number of blocks compacted in one pass. At 16 one pass covers both halves of a 1027-bit block every four cycles, with one compactor per half. At 8 one compactor covers one half in each of two cycles, and the expansion follows the same setting. The value nearer to 105,000 cells at the first synthesis is kept.

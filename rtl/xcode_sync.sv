@@ -1,0 +1,29 @@
+// Bit synchronizer
+
+module xcode_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] meta_q;
+  logic [WIDTH-1:0] sync_q;
+
+  // Two stages in the receiving domain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_q <= RESET_VALUE;
+      sync_q <= RESET_VALUE;
+    end else begin
+      meta_q <= async_in;
+      sync_q <= meta_q;
+    end
+  end
+
+  assign sync_out = sync_q;
+
+endmodule
