@@ -1,0 +1,111 @@
+# xcode build
+
+THREADS ?= 8
+TOP = xcode
+COMPACT_BLOCKS ?= 16
+DESIGN_JSON ?= design.json
+BUILD = build
+
+include tools/tools.mk
+
+# Kit: the platform's standard cells, which sign-off reads, and the kit's SRAMs
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef)
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
+
+# Design
+RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(error $(DESIGN_JSON) lists the RTL files and is missing))
+FLOW_SETTINGS = flow/settings.tcl
+FUNC_SDC = constraints/xcode_func.sdc
+SHIFT_SDC = constraints/xcode_shift.sdc
+SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/xcode_common.sdc
+NORTH_PINS = 1055
+
+export THREADS TOP TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_DIR FLOW_SETTINGS FUNC_SDC
+
+SYNTH_DIR ?= $(BUILD)/synth
+FLOORPLAN_DIR = $(BUILD)/floorplan
+PLACE_DIR = $(BUILD)/place
+
+.PHONY: all synth floorplan place image check-floorplan early trial-synth clean-flow FORCE
+all: place
+
+synth: $(SYNTH_DIR)/xcode.v
+floorplan: $(FLOORPLAN_DIR)/xcode.odb
+place: $(PLACE_DIR)/xcode.def
+
+# Each stage restarts only when the hash of its inputs' content changes
+define stage_key
+	@mkdir -p $(@D)/reports
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(FLOW_SETTINGS) $(SDC_FILES) $(SLOW_LIBS)
+$(SYNTH_DIR)/key: FORCE
+	$(call stage_key,$(SYNTH_INPUTS),$(TOOL_VERSIONS) COMPACT_BLOCKS=$(COMPACT_BLOCKS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+
+$(SYNTH_DIR)/xcode.v: $(SYNTH_DIR)/key
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) COMPACT_BLOCKS=$(COMPACT_BLOCKS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|^logic|^register|^clock_gate|^buffer|^tie|^macro|^cells_|_area_um2' $(SYNTH_DIR)/synth.log
+
+# Trial synthesis of both compaction widths
+trial-synth:
+	$(MAKE) synth COMPACT_BLOCKS=8 SYNTH_DIR=$(BUILD)/trial/compact_8
+	$(MAKE) synth COMPACT_BLOCKS=16 SYNTH_DIR=$(BUILD)/trial/compact_16
+	@grep -H cells_without_buffers_and_ties $(BUILD)/trial/compact_*/reports/area.txt
+
+# Floorplan: outline, SRAM block, pins, grid
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/read_design.tcl flow/region_density.tcl flow/pin_order.py $(FLOW_SETTINGS) \
+                   $(SDC_FILES) tools/tools.mk $(SYNTH_DIR)/xcode.v $(SYNTH_DIR)/reports/area.txt
+$(FLOORPLAN_DIR)/key: $(SYNTH_DIR)/xcode.v FORCE
+	$(call stage_key,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS))
+
+$(FLOORPLAN_DIR)/xcode.odb: $(FLOORPLAN_DIR)/key
+	python3 flow/pin_order.py $(SYNTH_DIR)/xcode.v $(FLOORPLAN_DIR)/pin_order.txt --expect-north $(NORTH_PINS) \
+	    | tee $(FLOORPLAN_DIR)/reports/pin_order.txt
+	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_DIR)/xcode.v SYNTH_AREA_REPORT=$(SYNTH_DIR)/reports/area.txt \
+	PIN_ORDER=$(FLOORPLAN_DIR)/pin_order.txt \
+	$(PNR_CMD) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	@grep -E '^(Outline|SRAM block|Grid|worst region)' $(FLOORPLAN_DIR)/floorplan.log
+
+# Placement: scan swap, timing-driven global placement, repair, legalization
+PLACE_INPUTS = flow/place.tcl flow/read_design.tcl flow/scan_swap.tcl flow/region_density.tcl $(FLOW_SETTINGS) \
+               $(SDC_FILES) tools/tools.mk $(FLOORPLAN_DIR)/xcode.odb
+$(PLACE_DIR)/key: $(FLOORPLAN_DIR)/xcode.odb FORCE
+	$(call stage_key,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
+
+$(PLACE_DIR)/xcode.def: $(PLACE_DIR)/key
+	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" \
+	$(PNR_CMD) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	@grep -E '^(Scan swap|Placement|Design area|worst region)' $(PLACE_DIR)/place.log
+
+# Layout picture of the placed design
+image: $(PLACE_DIR)/xcode.png
+$(PLACE_DIR)/xcode.png: $(PLACE_DIR)/xcode.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -20 $(PLACE_DIR)/image.log; exit 1; }
+
+# Floorplan and scan targets of the placed design
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --pin-order $(FLOORPLAN_DIR)/pin_order.txt \
+    --synth-area $(SYNTH_DIR)/reports/area.txt --limits signoff/xcode.limits.toml $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
+check-floorplan: $(PLACE_DIR)/xcode.def
+	$(CHECK_FLOORPLAN) --def $<
+	@echo "check-floorplan: the same check on a copy with the SRAMs turned upright must fail"
+	sed '/RM_IHPSG13_2P/s/) FS ;/) N ;/' $< > $(PLACE_DIR)/upright_srams.def
+	! $(CHECK_FLOORPLAN) --def $(PLACE_DIR)/upright_srams.def
+
+# Early sign-off of the placed design
+early: $(PLACE_DIR)/xcode.def
+	signoff run signoff/xcode.toml --early $<
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR)

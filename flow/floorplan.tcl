@@ -1,0 +1,173 @@
+# xcode floorplan
+
+source $::env(FLOW_SETTINGS)
+source [file join [file dirname [info script]] read_design.tcl]
+set reports $::env(STAGE_DIR)/reports
+
+# Derive the outline from the synthesized area with scan
+set area_report [open $::env(SYNTH_AREA_REPORT)]
+while {[gets $area_report line] >= 0} {
+    if {[llength $line] == 2} {
+        set synthesized([lindex $line 0]) [lindex $line 1]
+    }
+}
+close $area_report
+set core_area [expr {($synthesized(scan_area_um2) + $synthesized(macro_area_um2)) / $core_utilization}]
+
+# Snap the margins and the core to whole sites and rows
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $place_site] ne "NULL"} {
+        set site [$lib findSite $place_site]
+    }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+
+# Solve for a die of the given aspect ratio around the core
+set ratio $die_aspect_ratio
+set b [expr {-(2.0 * $margin_y * $ratio + 2.0 * $margin_x)}]
+set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
+set die_width [expr {$ratio * $die_height}]
+set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "Outline: cells with scan %.0f um2, macros %.0f um2, at %.0f%% a core of %.0f um2" \
+    $synthesized(scan_area_um2) $synthesized(macro_area_um2) [expr {100 * $core_utilization}] $core_area]
+puts [format "Outline: core %.2f x %.2f um (%.3f mm2), margins %.2f and %.2f um, die %.2f x %.2f um (%.3f mm2), aspect %.3f" \
+    $core_width $core_height [expr {$core_width * $core_height / 1e6}] $margin_x $margin_y $die_width $die_height \
+    [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
+initialize_floorplan -site $place_site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Make tracks on the site grid
+# The margins are whole sites and rows, and a row is nine horizontal pitches, so tracks from the die's corner stay in step with every row.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_pitch $routing_track_x_pitch -y_pitch $routing_track_y_pitch -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers
+
+# Place the SRAM block in the south-east corner, one row of macros a lane
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters && [regexp {lane(\d+)} [$inst getName] -> lane]} {
+        dict lappend lanes $lane [$inst getName]
+    }
+}
+if {[dict size $lanes] != [llength $sram_row_orientations]} {
+    error "floorplan: found SRAMs of [dict size $lanes] lanes, the block has [llength $sram_row_orientations] rows"
+}
+set row_y $core_bottom
+set block_width 0.0
+foreach lane [lsort -integer [dict keys $lanes]] orientation $sram_row_orientations gap $sram_row_gaps {
+    # Take the lane's macros west to east in the order of the masters, by name among equals
+    set free [lsort [dict get $lanes $lane]]
+    set row {}
+    foreach master $sram_masters {
+        set index 0
+        while {$index < [llength $free] && [[[$block findInst [lindex $free $index]] getMaster] getName] ne $master} {
+            incr index
+        }
+        if {$index == [llength $free]} {
+            error "floorplan: lane $lane has no free $master"
+        }
+        lappend row [$block findInst [lindex $free $index]]
+        set free [lreplace $free $index $index]
+    }
+    set row_y [expr {$row_y + $gap}]
+    set row_width 0.0
+    foreach inst $row {
+        set row_width [expr {$row_width + double([[$inst getMaster] getWidth]) / $dbu}]
+    }
+    set x [expr {$core_right - $row_width}]
+    foreach inst $row {
+        place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orientation -exact
+        puts [format "SRAM lane %d: %-40s %-34s %s at (%.2f, %.2f)" $lane [$inst getName] [[$inst getMaster] getName] $orientation $x $row_y]
+        set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu}]
+    }
+    set row_y [expr {$row_y + double([[[lindex $row 0] getMaster] getHeight]) / $dbu}]
+    set block_width [expr {max($block_width, $row_width)}]
+}
+set block_height [expr {$row_y - $core_bottom}]
+puts [format "SRAM block: %.2f x %.2f um, flush with the south and east core edges" $block_width $block_height]
+
+# Cut rows around the macros; the kit needs no tap cells
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Read the pin order
+set pin_order [open $::env(PIN_ORDER)]
+set groups {}
+while {[gets $pin_order line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign $line side group pin
+    dict lappend groups "$side $group" $pin
+}
+close $pin_order
+
+# Pins snap to their tracks and the edge by themselves
+suppress_message PPL 70
+
+# Spread each north group evenly over its share of the edge, west to east
+set north_groups [lmap key [dict keys $groups] { if {[lindex $key 0] ne "north"} continue; set key }]
+set span [expr {($die_width - 2 * $pin_corner_keepout) / [llength $north_groups]}]
+set begin $pin_corner_keepout
+foreach key $north_groups {
+    set pins [dict get $groups $key]
+    set step [expr {$span / [llength $pins]}]
+    set index 0
+    foreach pin $pins {
+        set x [expr {round(($begin + ($index + 0.5) * $step) / $routing_track_x_pitch) * $routing_track_x_pitch}]
+        place_pin -pin_name $pin -layer $north_pin_layer -location [list $x $die_height] -force_to_die_boundary
+        incr index
+    }
+    set begin [expr {$begin + $span}]
+}
+
+# Spread the west pins evenly, north to south
+set west_pins [concat {*}[lmap key [dict keys $groups] { if {[lindex $key 0] ne "west"} continue; dict get $groups $key }]]
+set step [expr {($die_height - 2 * $pin_corner_keepout) / [llength $west_pins]}]
+set index 0
+foreach pin $west_pins {
+    set y [expr {round(($die_height - $pin_corner_keepout - ($index + 0.5) * $step) / $routing_track_y_pitch) * $routing_track_y_pitch}]
+    place_pin -pin_name $pin -layer $west_pin_layer -location [list 0 $y] -force_to_die_boundary
+    incr index
+}
+write_pin_placement $reports/pins.tcl
+
+# Power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core_grid -voltage_domains CORE -pins $core_strap_layer
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer $core_strap_layer -width $core_strap_width -pitch $core_strap_pitch -offset $core_strap_offset
+add_pdn_connect -grid core_grid -layers [list Metal1 $core_strap_layer]
+define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_2P_.*} -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer $sram_strap_layer -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
+add_pdn_connect -grid sram_grid -layers [list Metal4 $sram_strap_layer]
+add_pdn_connect -grid sram_grid -layers [list $sram_strap_layer $core_strap_layer]
+pdngen
+puts [format "Grid: Metal1 rails %.2f um on every row, %s straps %.2f um at %.1f um, %s straps over the SRAMs %.2f um at %.1f um" \
+    $rail_width $core_strap_layer $core_strap_width $core_strap_pitch $sram_strap_layer $sram_strap_width $sram_strap_pitch]
+
+# Report the density of each region at the start of placement
+source [file join [file dirname [info script]] region_density.tcl]
+report_region_density [dict create {*}$scan_twins] $reports/regions.txt
+
+write_db $::env(STAGE_DIR)/xcode.odb
+write_def $::env(STAGE_DIR)/xcode.def

@@ -1,0 +1,27 @@
+# Read the design for a stage
+
+set_thread_count $::env(THREADS)
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+if {[info exists ::env(INPUT_DB)]} {
+    read_db $::env(INPUT_DB)
+    set_routing_layers -signal $signal_layers
+} else {
+    read_verilog $::env(NETLIST)
+    link_design $::env(TOP)
+}
+
+# Time the functional mode at the slow corner, as sign-off does
+set ::SIGNOFF_MODE func
+set ::SIGNOFF_CORNER $slow_corner
+set ::SIGNOFF_ROLE slow
+set ::env(SIGNOFF_MODE) $::SIGNOFF_MODE
+set ::env(SIGNOFF_CORNER) $::SIGNOFF_CORNER
+set ::env(SIGNOFF_ROLE) $::SIGNOFF_ROLE
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,0 +1,62 @@
+# xcode flow settings
+
+# Corners
+set slow_corner slow_1p08V_125C
+set fast_corner fast_1p32V_m40C
+set sram_slow_corner slow_1p08V_125C
+set sram_fast_corner fast_1p32V_m55C
+
+# Floorplan
+set core_utilization 0.61
+set die_aspect_ratio 1.3333
+set core_margin 10.0
+set place_site CoreSite
+
+# SRAM block, south to north: lane rows 0 to 3 with their orientations
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set sram_row_orientations {MX R0 MX R0}
+set sram_row_gaps {0.0 100.0 0.0 100.0}
+set sram_halo 5.0
+
+# Routing layers and tracks
+set signal_layers Metal2-Metal5
+set top_routing_layer Metal5
+set routing_track_x_pitch 0.48
+set routing_track_y_pitch 0.42
+
+# Pins
+set north_pin_layer Metal4
+set west_pin_layer Metal3
+set pin_corner_keepout 20.0
+
+# Power grid
+set rail_width 0.44
+set core_strap_layer TopMetal1
+set core_strap_width 5.0
+set core_strap_pitch 75.6
+set core_strap_offset 20.0
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 10.0
+set sram_strap_offset 2.0
+
+# Regions: boxes as shares of the core {x0 y0 x1 y1}, and the instances that belong to each
+set regions {
+    receive_front {{0.00 0.88 0.25 1.00}} {u_rx_lane*}
+    transmit {{0.25 0.56 0.50 1.00}} {u_tx_fifo* u_tx_control*}
+    west_north {{0.00 0.30 0.25 0.88}} {u_assembly* u_compact* u_ahb_slave* u_regs*}
+    west_south {{0.00 0.00 0.28 0.30}} {u_deskew_read* u_crossbar* u_marker_remove* u_descrambler*}
+    centre {{0.25 0.40 0.50 0.56} {0.50 0.40 0.64 1.00}} {u_ingress_gearbox*}
+    east {{0.64 0.40 1.00 1.00}} {u_line_in* u_egress_gearbox* u_expand* u_scrambler* u_marker_insert*}
+}
+set region_density_limit 0.65
+
+# Placement
+set place_density 0.68
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set setup_target -0.31
