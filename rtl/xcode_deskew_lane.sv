@@ -1,0 +1,247 @@
+// Deskew buffer of one lane
+
+module xcode_deskew_lane (
+  input  logic        rx_clk,
+  input  logic        rx_rst_sync_n,
+  input  logic        core_clk,
+  input  logic        core_rst_sync_n,
+  input  logic        scan_en,
+  input  logic        core_in_reset_rx,
+  input  logic        rx_in_reset_core,
+  input  logic        rx_write_valid,
+  input  logic [65:0] rx_write_block,
+  input  logic        rx_write_marker,
+  input  logic        ingress_hold,
+  input  logic        read_request,
+  input  logic        read_rewind,
+  output logic [8:0]  read_entries,
+  output logic [65:0] capture_block,
+  output logic        capture_marker,
+  output logic [8:0]  capture_parity
+);
+
+  function automatic logic [8:0] to_gray(input logic [8:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [8:0] from_gray(input logic [8:0] value);
+    logic [8:0] result;
+    result[8] = value[8];
+    for (int i = 7; i >= 0; i--) begin
+      result[i] = result[i+1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  logic [8:0]  write_ptr_q;
+  logic [8:0]  write_gray_q;
+  logic [8:0]  write_ptr_next;
+  logic        write_enable;
+  logic        armed_q;
+  logic        full_q;
+  logic [8:0]  release_gray_rx;
+  logic [8:0]  release_ptr_rx_q;
+  logic [8:0]  write_parity;
+  logic [15:0] write_side;
+
+  logic [8:0]  write_gray_core;
+  logic [8:0]  write_ptr_core_q;
+  logic [8:0]  read_ptr_q;
+  logic [8:0]  read_ptr_next;
+  logic [8:0]  release_ptr_q;
+  logic [8:0]  release_gray_q;
+  logic [8:0]  release_lead;
+  logic [8:0]  release_next;
+  logic [8:0]  entries_q;
+  logic [8:0]  entries_next;
+  logic        pending_q;
+  logic [8:0]  pending_addr_q;
+  logic [8:0]  capture_addr_q;
+  logic        capture_enable;
+  logic        capture_clk;
+
+  logic [31:0] low_data;
+  logic [31:0] high_data;
+  logic [15:0] side_data;
+  logic [31:0] low_q;
+  logic [31:0] high_q;
+  logic [11:0] side_q;
+
+  // Write only from a marker on, and never into a full buffer
+  assign write_enable   = rx_write_valid & ~full_q & ~core_in_reset_rx & (armed_q | rx_write_marker);
+  assign write_ptr_next = write_ptr_q + {8'd0, write_enable};
+
+  // Step the write pointer
+  // A block that finds the buffer full is an overflow: writing stops until the next marker, so the lane returns with whole periods and the read side sees the gap.
+  always_ff @(posedge rx_clk or negedge rx_rst_sync_n) begin
+    if (!rx_rst_sync_n) begin
+      write_ptr_q  <= '0;
+      write_gray_q <= '0;
+      armed_q      <= 1'b0;
+      full_q       <= 1'b0;
+    end else if (core_in_reset_rx) begin
+      write_ptr_q  <= '0;
+      write_gray_q <= '0;
+      armed_q      <= 1'b0;
+      full_q       <= 1'b0;
+    end else begin
+      write_ptr_q  <= write_ptr_next;
+      write_gray_q <= to_gray(write_ptr_next);
+      armed_q      <= (write_enable & rx_write_marker) | (armed_q & ~(rx_write_valid & full_q));
+      full_q       <= (write_ptr_next[7:0] == release_ptr_rx_q[7:0]) & (write_ptr_next[8] != release_ptr_rx_q[8]);
+    end
+  end
+
+  // Bring the release pointer into rx_clk
+  xcode_sync #(
+    .WIDTH (9)
+  ) u_release_sync (
+    .clk      (rx_clk),
+    .rst_n    (rx_rst_sync_n),
+    .async_in (release_gray_q),
+    .sync_out (release_gray_rx)
+  );
+
+  always_ff @(posedge rx_clk or negedge rx_rst_sync_n) begin
+    if (!rx_rst_sync_n) begin
+      release_ptr_rx_q <= '0;
+    end else begin
+      release_ptr_rx_q <= from_gray(release_gray_rx);
+    end
+  end
+
+  // Generate even parity per byte and for the side bits
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      write_parity[j] = ^rx_write_block[2+8*j +: 8];
+    end
+    write_parity[8] = ^{rx_write_marker, rx_write_block[1:0]};
+  end
+
+  assign write_side = {4'd0, write_parity, rx_write_marker, rx_write_block[1:0]};
+
+  // Deskew memories
+  xcode_sram_2p_256x32 u_sram_low (
+    .write_clk     (rx_clk),
+    .write_enable  (write_enable),
+    .write_address (write_ptr_q[7:0]),
+    .write_data    (rx_write_block[33:2]),
+    .read_clk      (core_clk),
+    .read_enable   (read_request),
+    .read_address  (read_ptr_q[7:0]),
+    .read_data     (low_data)
+  );
+
+  xcode_sram_2p_256x32 u_sram_high (
+    .write_clk     (rx_clk),
+    .write_enable  (write_enable),
+    .write_address (write_ptr_q[7:0]),
+    .write_data    (rx_write_block[65:34]),
+    .read_clk      (core_clk),
+    .read_enable   (read_request),
+    .read_address  (read_ptr_q[7:0]),
+    .read_data     (high_data)
+  );
+
+  xcode_sram_2p_256x16 u_sram_side (
+    .write_clk     (rx_clk),
+    .write_enable  (write_enable),
+    .write_address (write_ptr_q[7:0]),
+    .write_data    (write_side),
+    .read_clk      (core_clk),
+    .read_enable   (read_request),
+    .read_address  (read_ptr_q[7:0]),
+    .read_data     (side_data)
+  );
+
+  // Bring the write pointer into core_clk
+  xcode_sync #(
+    .WIDTH (9)
+  ) u_write_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_sync_n),
+    .async_in (write_gray_q),
+    .sync_out (write_gray_core)
+  );
+
+  // Step the read pointer, or return it to a marker
+  assign read_ptr_next = read_rewind ? capture_addr_q : read_ptr_q + {8'd0, read_request};
+
+  // Count the entries left after this cycle's read
+  always_comb begin
+    if (read_rewind) begin
+      entries_next = write_ptr_core_q - capture_addr_q;
+    end else if (read_request) begin
+      entries_next = write_ptr_core_q + ~read_ptr_q;
+    end else begin
+      entries_next = write_ptr_core_q - read_ptr_q;
+    end
+  end
+
+  // Advance the release pointer one step at a time
+  // A rewind returns the read pointer up to two entries, so the pointer that crosses to rx_clk stays two entries behind it and moves one step a cycle. The writer then never overwrites a marker that the read side may return to, and the Gray code changes one bit at a time.
+  assign release_lead = read_ptr_q - release_ptr_q;
+  assign release_next = release_ptr_q + {8'd0, ~release_lead[8] & (release_lead[7:0] > 8'd2)};
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      write_ptr_core_q <= '0;
+      read_ptr_q       <= '0;
+      release_ptr_q    <= '0;
+      release_gray_q   <= '0;
+      entries_q        <= '0;
+    end else if (rx_in_reset_core) begin
+      write_ptr_core_q <= from_gray(write_gray_core);
+      read_ptr_q       <= '0;
+      release_ptr_q    <= '0;
+      release_gray_q   <= '0;
+      entries_q        <= '0;
+    end else begin
+      write_ptr_core_q <= from_gray(write_gray_core);
+      read_ptr_q       <= read_ptr_next;
+      release_ptr_q    <= release_next;
+      release_gray_q   <= to_gray(release_next);
+      entries_q        <= entries_next;
+    end
+  end
+
+  // Track the read in flight and its address
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      pending_q <= 1'b0;
+    end else if (!ingress_hold) begin
+      pending_q <= read_request;
+    end
+  end
+
+  assign capture_enable = pending_q & ~ingress_hold;
+
+  always_ff @(posedge core_clk) begin
+    if (read_request) begin
+      pending_addr_q <= read_ptr_q;
+    end
+    if (capture_enable) begin
+      capture_addr_q <= pending_addr_q;
+    end
+  end
+
+  // Capture the read data at the memory pins
+  xcode_clock_gate u_capture_gate (
+    .clk         (core_clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    low_q  <= low_data;
+    high_q <= high_data;
+    side_q <= side_data[11:0];
+  end
+
+  assign read_entries   = entries_q;
+  assign capture_block  = {high_q, low_q, side_q[1:0]};
+  assign capture_marker = side_q[2];
+  assign capture_parity = side_q[11:3];
+
+endmodule
