@@ -29,6 +29,7 @@ module xcode_deskew_read (
   logic [3:0]  overdue;
   logic [8:0]  entries [4];
   logic [9:0]  lead;
+  logic        spread_ok;
 
   logic [3:0]  found_q;
   logic [3:0]  search_pending_q;
@@ -73,13 +74,19 @@ module xcode_deskew_read (
 
   // Compare the age of each head with the other lanes
   // A head marker is dropped once another locked lane's oldest unread block, or its marker, arrived more than DESKEW_MAX blocks later. A plain entry count would include the backlog of a lane that is still reading through its buffer, and would drop markers that can still align.
+  // Against a lane that holds its marker the ages are known to a block, since the pointer synchronizers run alike. Against a lane that still searches, up to three of its entries can be in flight, so four blocks of margin keep a skew of exactly DESKEW_MAX aligned.
   always_comb begin
+    spread_ok = 1'b1;
     for (int p = 0; p < 4; p++) begin
       // Drop a nearly full head as well, because lanes skewed beyond DESKEW_MAX would otherwise gain backlog every period until a buffer overflows
       overdue[p] = entries[p] >= 9'd250;
       for (int q = 0; q < 4; q++) begin
         lead = {1'b0, entries[p]} - {1'b0, entries[q]};
-        if (q != p && !lead[9] && lead[8:0] > {1'b0, deskew_max}) begin
+        if (q != p && !lead[9] && found_q[p] && found_q[q] && lead[8:0] > {1'b0, deskew_max} + 9'd1) begin
+          overdue[p] = 1'b1;
+          spread_ok  = 1'b0;
+        end
+        if (q != p && !lead[9] && !found_q[q] && lead[8:0] > {1'b0, deskew_max} + 9'd4) begin
           overdue[p] = 1'b1;
         end
       end
@@ -132,7 +139,7 @@ module xcode_deskew_read (
   end
 
   // Align when every lane holds a marker of its own logical lane
-  assign align_now = advance & ~aligned_q & active_period_valid & (&found_q) & (&rx_locked_core) & (&lane_present);
+  assign align_now = advance & ~aligned_q & active_period_valid & (&found_q) & (&rx_locked_core) & (&lane_present) & spread_ok;
 
   // Predict the marker beat and the record
   assign expect_marker = remaining_q == '0;

@@ -147,7 +147,7 @@ module xcode_rx_lane (
             locked_d    = 1'b1;
             write_d     = 1'b1;
             mismatch_d  = '0;
-            bip_armed_d = 1'b0;
+            bip_armed_d = 1'b1;
           end else if (marker_seen) begin
             lane_id_d = marker_id;
           end else begin
