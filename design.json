@@ -72,19 +72,34 @@
     "files": [
       "tb/xcode_tb_pkg.sv",
       "tb/xcode_client.sv",
-      "tb/xcode_ahb_master.sv",
       "tb/xcode_line_loop.sv",
       "tb/xcode_ingress_check.sv",
       "tb/xcode_tx_check.sv",
+      "tb/xcode_ahb_master.sv",
       "tb/xcode_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/basic"
     ],
-    "seconds": 40,
+    "seconds": 6,
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=model_case +seed=2",
+      "+test=skew +seed=3",
+      "+test=lanes_apart +seed=4",
+      "+test=back_pressure +seed=5",
+      "+test=resets +seed=6",
+      "+test=min_resets +seed=7",
+      "+test=marker_positions +seed=8",
+      "+test=lock_loss +seed=9",
+      "+test=registers +seed=10",
+      "+test=tx_restart +seed=11",
+      "+test=egress_errors +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,133 @@
+// 40GBASE-R client source
+
+module xcode_client
+  import xcode_tb_pkg::*;
+(
+  input  logic             rx_clk,
+  output logic [3:0][65:0] blocks,
+  output logic [3:0]       valids
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int RING = 256;
+
+  bit     running = 0;
+  bit     random_inputs = 0;
+  int     lane_start [4] = '{0, 0, 0, 0};
+  int     corrupt_markers [4] = '{0, 0, 0, 0};
+  int     bip_errors [4] = '{0, 0, 0, 0};
+  int     sync_errors [4] = '{0, 0, 0, 0};
+  int     type_errors = 0;
+  int     sync_errors_sent [4] = '{0, 0, 0, 0};
+  int     type_errors_sent = 0;
+
+  longint     beat = 0;
+  bit         idle_run = 1;
+  logic [7:0] bip [4] = '{8'h00, 8'h00, 8'h00, 8'h00};
+  logic [57:0] scrambler = '0;
+  block_t     sent [4][RING];
+
+  function automatic block_t random_block();
+    logic [63:0] payload;
+    payload = random64();
+    if (random_percent(idle_run ? 85 : 10))
+      return {payload[63:8], BLOCK_TYPES[random_range(0, 14)], 2'b01};
+    return {payload, 2'b10};
+  endfunction
+
+  function automatic block_t filler_block();
+    return {random64(), 2'b10};
+  endfunction
+
+  // Build one beat of the four logical lanes
+  task automatic build_beat();
+    block_t raw [4];
+    block_t lane_block;
+    beat_t  history_beat;
+
+    if (random_percent(3)) idle_run = !idle_run;
+
+    if (is_marker_beat(beat)) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [7:0] bip3;
+        bip3 = bip[lane];
+        if (bip_errors[lane] > 0) begin
+          bip3 ^= 8'h01;
+          bip_errors[lane]--;
+        end
+        lane_block = marker_block(lane, bip3);
+        if (corrupt_markers[lane] > 0) begin
+          lane_block[2] ^= 1'b1;
+          corrupt_markers[lane]--;
+        end
+        bip[lane] = bip_update(8'h00, lane_block);
+        sent[lane][beat % RING] = lane_block;
+      end
+      return;
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      raw[lane] = random_block();
+
+      // Inject header and type errors on request
+      if (sync_errors[lane] > 0) begin
+        raw[lane][1:0] = sync_errors_sent[lane][0] ? 2'b11 : 2'b00;
+        sync_errors[lane]--;
+        sync_errors_sent[lane]++;
+      end else if (type_errors > 0 && raw[lane][1:0] == 2'b01) begin
+        raw[lane][9:2] = 8'h00;
+        type_errors--;
+        type_errors_sent++;
+      end
+
+      history_beat[lane] = raw[lane];
+      lane_block = {scramble(raw[lane][65:2], scrambler), raw[lane][1:0]};
+      bip[lane] = bip_update(bip[lane], lane_block);
+      sent[lane][beat % RING] = lane_block;
+    end
+    history[beat % HISTORY] = history_beat;
+    history_newest = beat;
+  endtask
+
+  // Drive the physical lanes
+  always @(posedge rx_clk) begin
+    logic [3:0][65:0] next_blocks;
+    logic [3:0]       next_valids;
+
+    if (random_inputs) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [31:0] noise;
+        noise = random32();
+        next_blocks[lane] = {random64(), noise[1:0]};
+        next_valids[lane] = noise[2];
+      end
+    end else if (!running) begin
+      next_blocks = '0;
+      next_valids = '0;
+    end else begin
+      build_beat();
+      for (int physical = 0; physical < 4; physical++) begin
+        int     lane;
+        longint delayed;
+        lane = lane_of_physical[physical];
+        delayed = beat - skew_of_physical[physical];
+        if (delayed < 0) begin
+          next_blocks[physical] = filler_block();
+        end else begin
+          next_blocks[physical] = sent[lane][delayed % RING];
+          if (is_marker_beat(delayed) && delayed < lane_start[physical])
+            next_blocks[physical] = filler_block();
+        end
+      end
+      next_valids = 4'hF;
+      beat++;
+    end
+
+    // Assign whole vectors, because Verilator takes the index of a delayed target when the value lands
+    blocks <= #1ns next_blocks;
+    valids <= #1ns next_valids;
+  end
+
+endmodule
