@@ -68,7 +68,7 @@ PCS receive
      - in
      - the lane's block is valid in this ``rx_clk`` cycle
 
-Every port is sampled on the rising edge of ``rx_clk``. A lane carries one 66b block per cycle in which its valid is high. In normal traffic every valid is high in every cycle. The blocks arrive scrambled, with alignment markers, as a 40GBASE-R PCS delivers them after block lock. The physical lanes can carry the logical lanes in any order, and with a skew of up to ``DESKEW_MAX`` blocks between them.
+Every port is sampled on the rising edge of ``rx_clk``. A lane carries one 66b block per cycle in which its valid is high. In normal traffic every valid is high in every cycle. The blocks arrive scrambled, with alignment markers, as a 40GBASE-R PCS delivers them after block lock. The physical lanes can carry the logical lanes in any order, and with a skew of up to ``DESKEW_MAX`` blocks between them. A new ``MARKER_PERIOD`` reaches a lane that is searching at its next marker position, so a lane that is searching when the shadow is loaded can take one more period to lock.
 
 PCS transmit
 ------------
@@ -205,7 +205,7 @@ Scan
      - out
      - chain outputs, 0 until the chains are stitched in the layout
 
-Chains 0 to 11 are clocked by ``core_clk``, 12 and 13 by ``rx_clk`` and 14 and 15 by ``tx_clk``. In shift mode every clock runs at 25 MHz with ``scan_en`` and ``scan_mode`` high.
+Chains 0 to 13 are clocked by ``core_clk``, chain 14 by ``rx_clk`` and chain 15 by ``tx_clk``, in proportion to the flops of each domain. In shift mode every clock runs at 25 MHz with ``scan_en`` and ``scan_mode`` high.
 
 The 1027-bit block
 ------------------
@@ -255,7 +255,7 @@ A block of code 15 is sent by egress as the error block of IEEE 802.3 Clause 49:
    * - 11 to 1026
      - 0
 
-A record stands directly ahead of the data block that holds the marker beat of one marker period. The beat position *p* says that the markers stand after the first *p* beats of that data block. Egress treats a block as invalid when its flag is 1 and no word up to word 7 has the last-control flag, when the slots of its control words do not rise strictly, or when a record block has a bit set in 11 to 1026.
+A record stands directly ahead of the data block whose first data beat follows the marker beat, or which holds it. The beat position *p* says that the markers stand after the first *p* data beats of that block, so marker *i* of a stream (counted from 0) has position ``i (MARKER_PERIOD - 1) mod 4``, which gives 0, 3, 2, 1 for every period in the allowed range.  Bits 1 to 10 of a record are taken as they are. In a half with flag 1, the first word with bit 7 set is the last control word, and the data words after it may have bit 7 set. Egress treats a block as invalid when its flag is 1 and no word up to word 7 has the last-control flag, when the slots of its control words do not rise strictly, or when a record block has a bit set in 11 to 1026.
 
 Scrambling and alignment markers
 --------------------------------
@@ -288,24 +288,24 @@ An alignment marker is a control block (``block[1:0] = 2'b01``) with payload byt
      - 0x79
      - 0x3D
 
-BIP3 bit *b* is the even parity of a set of bits of every block of the lane from the previous marker, which is included, up to the current one, which is not. For payload bits the set is every payload bit *i* with ``i mod 8 = b``. Sync header bit 0 is added to BIP3 bit 3, and sync header bit 1 to BIP3 bit 4. After the core reset, egress starts its BIP3 from 0 over the blocks since the release. A marker stands every ``MARKER_PERIOD`` blocks of a lane, so each period holds one marker and ``MARKER_PERIOD - 1`` other blocks.
+BIP3 bit *b* is the even parity of a set of bits of every block of the lane from the previous marker, which is included, up to the current one, which is not. For payload bits the set is every payload bit *i* with ``i mod 8 = b``. Sync header bit 0 is added to BIP3 bit 3, and sync header bit 1 to BIP3 bit 4. After the core reset, egress starts its scrambler and its BIP3 from 0 and runs both without a break, so the first marker it sends has BIP3 0x00 and BIP7 0xFF when no block came before it. A marker stands every ``MARKER_PERIOD`` blocks of a lane, so each period holds one marker and ``MARKER_PERIOD - 1`` other blocks.
 
 Lane lock
 ---------
 
-Each receive lane looks for a marker of any logical lane. A lane locks when a second marker of the same logical lane follows the first exactly ``MARKER_PERIOD`` blocks later. Once locked, the block at every ``MARKER_PERIOD`` position is taken as the marker, whatever its contents. A marker whose fixed fields (M0 to M2 and M4 to M6) do not match the locked logical lane is a mismatch, and the lane loses its lock after four mismatches in a row, which is counted. A matching marker whose BIP3 differs from the one computed over the received lane counts a BIP error. The first marker after lock is not checked against BIP3. A block with an invalid sync header counts a sync header error on the lane in every state.
+Each receive lane looks for a marker of any logical lane. Any marker of any logical lane can start the search. A lane locks when a second marker of the same logical lane follows it exactly ``MARKER_PERIOD`` blocks later, and otherwise the search starts again at the next marker. Once locked, the block at every ``MARKER_PERIOD`` position is taken as the marker, whatever its contents. A marker whose fixed fields (M0 to M2 and M4 to M6) do not match the locked logical lane is a mismatch, and the lane loses its lock after four mismatches in a row, which is counted. A matching marker whose BIP3 differs from the one computed over the received lane counts a BIP error. The marker at which a lane locks is not checked against BIP3, since no whole period lies behind it; every later matching marker is. A block with an invalid sync header counts a sync header error on the lane in every state.
 
 Ingress alignment
 -----------------
 
-Ingress aligns on the first marker that all four locked lanes hold within ``DESKEW_MAX`` blocks of each other, and the four lanes must carry four different logical lanes. A lane whose marker has waited for more than ``DESKEW_MAX`` further blocks without the other lanes drops that marker and every block up to its own next marker, and keeps its lock. Lanes that lock one or more marker periods apart therefore align on the first marker that all four hold.
+Ingress aligns on the first marker that all four locked lanes hold within ``DESKEW_MAX`` blocks of each other, and the four lanes must carry four different logical lanes. Lanes whose markers lie up to ``DESKEW_MAX`` blocks apart always align, and lanes whose markers lie more than ``DESKEW_MAX + 2`` blocks apart never do. The two blocks between cover the pointer synchronizers, through which the core sees each lane's fill level. A lane whose marker has waited too long by that rule without the other lanes drops that marker and every block up to its own next marker, and keeps its lock. Lanes that lock one or more marker periods apart therefore align on the first marker that all four hold.
 
 Once aligned, ingress sends a record block with beat position 0, the data blocks of the period and, ahead of the data block that holds the next marker beat, the next record. Ingress loses its alignment when a lane loses its lock, when a lane has no marker at the predicted place or has one elsewhere, and on a receive reset. A loss of alignment is counted, the unsent part of the stream is discarded and ingress aligns again.
 
 Transmit lanes
 --------------
 
-Egress writes each beat into four 16-entry lane FIFOs on ``core_clk``, and inserts the marker beat of every record at the recorded beat position. The transmit side starts after its reset, after a restart or once ``TX_ENABLE`` is set: it discards entries from all four FIFOs in step until a marker stands at their heads, waits until 8 entries are visible, and then sends one block per lane in every ``tx_clk`` cycle. A FIFO that is empty when the transmit side must read is an underflow, which is counted, and the transmit side restarts at the next marker. Egress stalls while the core sees 12 or more entries in a FIFO, and ``line_in_ready`` falls as its input buffer fills.
+Egress writes each beat into four 16-entry lane FIFOs on ``core_clk``, and inserts the marker beat of every record at the recorded beat position of the next data block. A data block with no record ahead of it gets no marker, a second record before a data block replaces the first, and a loss of alignment drops a waiting record. A control word of code 15 carries the received payload bits 63:8, which egress does not use. The transmit side starts after its reset, after a restart or once ``TX_ENABLE`` is set: it discards entries from all four FIFOs in step until a marker stands at their heads, waits until 8 entries are visible, and then sends one block per lane in every ``tx_clk`` cycle. A FIFO that is empty when the transmit side must read is an underflow, which is counted, and the transmit side restarts at the next marker. Egress stalls while the core sees 12 or more entries in a FIFO, and ``line_in_ready`` falls as its input buffer fills.
 
 Registers
 ---------

@@ -1,0 +1,130 @@
+xcode design review
+===================
+
+The plan was reviewed twice before the RTL was written, each time from the requirements and the plan alone, by working concrete cases through it. Every finding that held is listed below with the change it caused and the test or run that covers it. Bench runs are named by their ``+test`` argument (see *xcode testbench*), and the latency test is ``tests/latency_tb.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Egress with the line always valid. An 8-entry transmit FIFO holds only 4 or 5 real entries, because the core sees the read pointer about three cycles late. A record takes four line cycles and gives no beat, so each lane drains about four entries with no write, and the transmit side reads empty once in every marker period.
+     - serious
+     - 16-entry FIFOs, the writer stalls at 12 entries as seen by the core, the transmit side starts at a marker once 8 are visible, and ``tx_clk`` is locked to the client rate (integration notes)
+     - ``workload`` (many periods, no underflow, ``egress_blocks_per_kcycle``), ``backpressure``
+   * - D2
+     - Ingress with the marker at beat 2 or 3 of a block. A record sent after the block had started to assemble delays the block by its 1027 bits, 19 to 20 cycles against a plan of 18.
+     - serious
+     - the marker period counter predicts the marker, the read pauses four cycles before the block, and the record goes first
+     - ``marker_positions``, latency test
+   * - D3
+     - The payloads arrive scrambled over the aggregate stream. An idle block's type byte can take any of 256 values, which no 4-bit code carries, and egress would send unscrambled payloads.
+     - serious
+     - descrambler after marker removal, scrambler before marker insertion, BIP3 over the scrambled lane
+     - every run uses a scrambled client stream and compares descrambled streams end to end
+   * - D4
+     - Ingress worst case. A marker beat inside the read window adds a cycle, and a block that starts at bit offset 254 or 255 spans six words and adds another, so the worst case is 17 cycles and the reserve is 3.
+     - serious
+     - worst case stated as 17 with both causes, extra stages only from the reserve
+     - latency test (a marker inside the block, a block at offset 254)
+   * - D5
+     - An AHB-Lite access in the first cycle after ``core_rst_n`` is released. The address phase is sampled while a two-flop synchronizer still holds the slave, and the data phase returns OKAY with the write lost.
+     - serious
+     - ``core_rst_n`` is the fabric reset released on ``core_clk``, timed with the AHB budget and taken directly by the slave's front end, with wait states while the retimed copy is in reset
+     - ``resets``
+   * - D6
+     - ``core_rst_n`` alone in mid-traffic. The demapper is only back-pressured, resumes in the middle of a block without ``line_in_start``, and egress waits for alignment forever.
+     - serious
+     - ``line_in_resync`` output, asserted until a start word is taken, and the rule that the demapper restarts at a block boundary
+     - ``resets``
+   * - D7
+     - ``core_rst_n`` alone with a shortened test period. The receive side uses the core register directly, which returns to 16,384 in the middle of a count, so lock drops and never returns.
+     - serious
+     - shadow configuration in the receive and transmit domains, loaded by handshake on a ``CONTROL`` write and reset only by its own domain
+     - ``resets``
+   * - D8
+     - A test period of 100 to 200 blocks. The record outgrows the line headroom below 143 blocks, and at 256 or less one lane's buffer can hold two markers, so lanes deskew a period apart after a receive reset at the largest skew.
+     - serious
+     - shortest test period 1,024; a lane whose head marker waits past ``DESKEW_MAX`` drops it
+     - ``registers`` (clamping), ``skew``, ``min_resets``
+   * - D9
+     - Floorplan density. The region table put 81,000 of 105,000 cells north of the SRAM block, about 72% before the tree and repairs, and the west column at 34%.
+     - serious
+     - assembly and compaction moved into the west column beside the crossbar, the ingress gearbox into the centre, and a density report per region in the floorplan script
+     - floorplan density report, placement and global route of the first runs
+   * - D10
+     - Clock trunks in the north band on Metal5 only. Metal5 is horizontal, so trunks that join buffers at different heights there cannot be routed, and the layer check would fail the tree.
+     - serious
+     - Metal4 trunk segments allowed in the north band between the pin groups, which take about 20% of its Metal4 tracks
+     - trunk report on the routed layout
+   * - D11
+     - A Gray pointer bound of one destination period lets the transmit FIFO write pointer take 6.4 ns against a 6.25 ns write period.
+     - minor
+     - every pointer bounded by 6.25 ns
+     - the SDC's crossing bounds and the sign-off crossing check
+   * - D12
+     - Outline arithmetic. Sizing the die at 61% left the core 10 um inside it at 62.1%.
+     - minor
+     - the core is sized at 61% and the die is 10 um larger on each side
+     - the floorplan check in CI
+   * - D13
+     - SRAM read figure. 5.25 ns is the table's fastest entry. At a realistic slew and load the access is 5.34 to 5.39 ns, about 5.95 ns derated, which misses by 0.1 to 0.2 ns without an early clock. A clock pin fed straight from a trunk leaves a stub that breaks the trunk rule.
+     - minor
+     - offset derived from the realistic figure, each SRAM clock pin behind its own last-level buffer
+     - placed and routed timing of the SRAM read path, trunk report
+   * - D14
+     - IR drop share. The requirements share the IR limit between the levels of a hierarchy.
+     - minor
+     - none needed: the block has one level, so its 3% is measured from the TopMetal2 crossings and the integration notes give the chip its own drop down to them
+     - sign-off ``ir`` check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lanes that lock one marker period apart. The early lanes wait past ``DESKEW_MAX``, are flushed and lock again a period later, while the late lane's marker then waits too long, and so on, so ingress never aligns though every lane is healthy.
+     - serious
+     - a lane whose head marker waits too long drops that marker and the blocks up to its next marker and keeps its lock, so the lanes align on the first marker that all four hold
+     - ``lanes_apart`` (lanes one and two periods apart)
+   * - R2
+     - ``line_out_ready`` registered at the port. A word offered while ready is low is replaced on the strength of the old ready, so words are lost or reordered.
+     - serious
+     - the unregistered ``line_out_ready`` controls the output register and its two-word buffer within the 3.1 ns budget, and only the stall back to the gearbox is registered
+     - ``backpressure`` (random ready with a valid/ready checker)
+   * - R3
+     - The transmit side waits for a marker after an underflow or a ``tx_rst_n`` pulse in mid-period, egress stalls at 12 entries, the marker never enters the FIFO and ``line_in_ready`` stays low.
+     - serious
+     - while it waits to restart, the transmit side reads and discards from all four FIFOs in step until markers stand at the heads, then waits for 8 entries; each entry carries a marker flag
+     - ``tx_restart``, ``resets``
+   * - R4
+     - A read of a receive counter while ``rx_rst_n`` is held or ``rx_clk`` has stopped waits for an acknowledge that never comes, and blocks the fabric.
+     - serious
+     - the receive and transmit values are copied to the core continuously and read from the copies, with stale flags, so no access waits for another domain; wait states only for the core's own reset release
+     - ``registers``
+   * - R5
+     - No check applies the 6% aging derate or the 0.4 ns clock transition limit, so sign-off could pass with both lifetime targets missed.
+     - serious
+     - both stand in the committed SDC, which sign-off reads in every session: a late cell derate of 1.11 at the slow corner and a 0.4 ns transition limit on clock paths
+     - sign-off ``slack``, ``electrical`` and ``sdc`` checks on the SDC as committed
+   * - R6
+     - One bit error in a marker drops the client, if the marker flag is set by a pattern match and a missing flag is a loss of alignment.
+     - serious
+     - while locked, the marker flag is set by position, and the lock drops only after four mismatched markers in a row
+     - ``lock_loss`` (one, three and four corrupted markers)
