@@ -3,6 +3,7 @@
   "files": [
     "rtl/xcode_sync.sv",
     "rtl/xcode_reset_sync.sv",
+    "rtl/xcode_reset_stage.sv",
     "rtl/xcode_clock_gate.sv",
     "rtl/xcode_sram_2p_256x32.sv",
     "rtl/xcode_sram_2p_256x16.sv",

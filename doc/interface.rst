@@ -50,7 +50,7 @@ Clocks and resets
      - in
      - transmit reset, active low, asynchronous
 
-``rx_rst_n`` and ``tx_rst_n`` are asserted asynchronously and released through a two-stage synchronizer of their own clock. ``core_rst_n`` resets the AHB-Lite front end directly. The rest of the core logic takes a copy that is delayed by two ``core_clk`` cycles.
+``rx_rst_n`` and ``tx_rst_n`` are asserted asynchronously and released through a two-stage synchronizer of their own clock. ``core_rst_n`` resets the AHB-Lite front end directly. The registers take a copy that is delayed by two ``core_clk`` cycles, and every other core unit a copy delayed by three, through a reset stage of its own beside it.
 
 PCS receive
 -----------

@@ -93,6 +93,145 @@ module xcode #(
   assign rx_in_reset = !rx_rst_sync_n;
   assign tx_in_reset = !tx_rst_sync_n;
 
+  // Give each core unit its own reset stage
+  // The retimed reset reaches about 20,000 flops, so one more stage beside each unit keeps its recovery paths short.
+  logic reset_n_deskew_lane0;
+  logic reset_n_deskew_lane1;
+  logic reset_n_deskew_lane2;
+  logic reset_n_deskew_lane3;
+  logic reset_n_deskew_read;
+  logic reset_n_crossbar;
+  logic reset_n_marker_remove;
+  logic reset_n_descrambler;
+  logic reset_n_assembly;
+  logic reset_n_compact;
+  logic reset_n_ingress_gearbox;
+  logic reset_n_line_in;
+  logic reset_n_egress_gearbox;
+  logic reset_n_expand;
+  logic reset_n_scrambler;
+  logic reset_n_marker_insert;
+  logic reset_n_tx_control;
+
+  xcode_reset_stage u_reset_deskew_lane0 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_deskew_lane0)
+  );
+
+  xcode_reset_stage u_reset_deskew_lane1 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_deskew_lane1)
+  );
+
+  xcode_reset_stage u_reset_deskew_lane2 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_deskew_lane2)
+  );
+
+  xcode_reset_stage u_reset_deskew_lane3 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_deskew_lane3)
+  );
+
+  xcode_reset_stage u_reset_deskew_read (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_deskew_read)
+  );
+
+  xcode_reset_stage u_reset_crossbar (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_crossbar)
+  );
+
+  xcode_reset_stage u_reset_marker_remove (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_marker_remove)
+  );
+
+  xcode_reset_stage u_reset_descrambler (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_descrambler)
+  );
+
+  xcode_reset_stage u_reset_assembly (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_assembly)
+  );
+
+  xcode_reset_stage u_reset_compact (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_compact)
+  );
+
+  xcode_reset_stage u_reset_ingress_gearbox (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_ingress_gearbox)
+  );
+
+  xcode_reset_stage u_reset_line_in (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_line_in)
+  );
+
+  xcode_reset_stage u_reset_egress_gearbox (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_egress_gearbox)
+  );
+
+  xcode_reset_stage u_reset_expand (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_expand)
+  );
+
+  xcode_reset_stage u_reset_scrambler (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_scrambler)
+  );
+
+  xcode_reset_stage u_reset_marker_insert (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_marker_insert)
+  );
+
+  xcode_reset_stage u_reset_tx_control (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_mode   (scan_mode),
+    .stage_rst_n (reset_n_tx_control)
+  );
+
   // Take a far side as in reset until its flag has been seen low
   xcode_sync #(
     .WIDTH (1),
@@ -261,7 +400,7 @@ module xcode #(
     .rx_clk           (rx_clk),
     .rx_rst_sync_n    (rx_rst_sync_n),
     .core_clk         (core_clk),
-    .core_rst_sync_n  (core_rst_sync_n),
+    .core_rst_sync_n  (reset_n_deskew_lane0),
     .scan_en          (scan_en),
     .core_in_reset_rx (core_in_reset_rx),
     .rx_in_reset_core (rx_in_reset_core),
@@ -281,7 +420,7 @@ module xcode #(
     .rx_clk           (rx_clk),
     .rx_rst_sync_n    (rx_rst_sync_n),
     .core_clk         (core_clk),
-    .core_rst_sync_n  (core_rst_sync_n),
+    .core_rst_sync_n  (reset_n_deskew_lane1),
     .scan_en          (scan_en),
     .core_in_reset_rx (core_in_reset_rx),
     .rx_in_reset_core (rx_in_reset_core),
@@ -301,7 +440,7 @@ module xcode #(
     .rx_clk           (rx_clk),
     .rx_rst_sync_n    (rx_rst_sync_n),
     .core_clk         (core_clk),
-    .core_rst_sync_n  (core_rst_sync_n),
+    .core_rst_sync_n  (reset_n_deskew_lane2),
     .scan_en          (scan_en),
     .core_in_reset_rx (core_in_reset_rx),
     .rx_in_reset_core (rx_in_reset_core),
@@ -321,7 +460,7 @@ module xcode #(
     .rx_clk           (rx_clk),
     .rx_rst_sync_n    (rx_rst_sync_n),
     .core_clk         (core_clk),
-    .core_rst_sync_n  (core_rst_sync_n),
+    .core_rst_sync_n  (reset_n_deskew_lane3),
     .scan_en          (scan_en),
     .core_in_reset_rx (core_in_reset_rx),
     .rx_in_reset_core (rx_in_reset_core),
@@ -381,7 +520,7 @@ module xcode #(
 
   xcode_deskew_read u_deskew_read (
     .core_clk                 (core_clk),
-    .core_rst_sync_n          (core_rst_sync_n),
+    .core_rst_sync_n          (reset_n_deskew_read),
     .ingress_hold             (ingress_hold),
     .ingress_abort            (ingress_abort),
     .deskew_max               (deskew_max),
@@ -404,7 +543,7 @@ module xcode #(
 
   xcode_lane_crossbar u_crossbar (
     .core_clk                 (core_clk),
-    .core_rst_sync_n          (core_rst_sync_n),
+    .core_rst_sync_n          (reset_n_crossbar),
     .scan_en                  (scan_en),
     .ingress_hold             (ingress_hold),
     .ingress_abort            (ingress_abort),
@@ -429,7 +568,7 @@ module xcode #(
 
   xcode_marker_remove u_marker_remove (
     .core_clk                  (core_clk),
-    .core_rst_sync_n           (core_rst_sync_n),
+    .core_rst_sync_n           (reset_n_marker_remove),
     .ingress_aligned           (ingress_aligned),
     .rx_locked_core            (rx_locked_core),
     .rx_in_reset_core          (rx_in_reset_core),
@@ -451,7 +590,7 @@ module xcode #(
 
   xcode_descrambler u_descrambler (
     .core_clk                  (core_clk),
-    .core_rst_sync_n           (core_rst_sync_n),
+    .core_rst_sync_n           (reset_n_descrambler),
     .scan_en                   (scan_en),
     .ingress_hold              (ingress_hold),
     .ingress_abort             (ingress_abort),
@@ -472,7 +611,7 @@ module xcode #(
 
   xcode_assembly u_assembly (
     .core_clk        (core_clk),
-    .core_rst_sync_n (core_rst_sync_n),
+    .core_rst_sync_n (reset_n_assembly),
     .scan_en         (scan_en),
     .ingress_hold    (ingress_hold),
     .ingress_abort   (ingress_abort),
@@ -494,7 +633,7 @@ module xcode #(
     .COMPACT_BLOCKS (COMPACT_BLOCKS)
   ) u_compact (
     .core_clk        (core_clk),
-    .core_rst_sync_n (core_rst_sync_n),
+    .core_rst_sync_n (reset_n_compact),
     .scan_en         (scan_en),
     .ingress_hold    (ingress_hold),
     .ingress_abort   (ingress_abort),
@@ -511,7 +650,7 @@ module xcode #(
 
   xcode_ingress_gearbox u_ingress_gearbox (
     .core_clk        (core_clk),
-    .core_rst_sync_n (core_rst_sync_n),
+    .core_rst_sync_n (reset_n_ingress_gearbox),
     .scan_en         (scan_en),
     .ingress_abort   (ingress_abort),
     .block_valid     (block_valid),
@@ -556,7 +695,7 @@ module xcode #(
 
   xcode_line_in u_line_in (
     .core_clk          (core_clk),
-    .core_rst_sync_n   (core_rst_sync_n),
+    .core_rst_sync_n   (reset_n_line_in),
     .scan_en           (scan_en),
     .line_in_data      (line_in_data),
     .line_in_valid     (line_in_valid),
@@ -570,7 +709,7 @@ module xcode #(
 
   xcode_egress_gearbox u_egress_gearbox (
     .core_clk           (core_clk),
-    .core_rst_sync_n    (core_rst_sync_n),
+    .core_rst_sync_n    (reset_n_egress_gearbox),
     .scan_en            (scan_en),
     .egress_stall       (egress_stall),
     .egress_abort       (egress_abort),
@@ -588,7 +727,7 @@ module xcode #(
     .COMPACT_BLOCKS (COMPACT_BLOCKS)
   ) u_expand (
     .core_clk              (core_clk),
-    .core_rst_sync_n       (core_rst_sync_n),
+    .core_rst_sync_n       (reset_n_expand),
     .scan_en               (scan_en),
     .egress_stall          (egress_stall),
     .egress_block_valid    (egress_block_valid),
@@ -611,7 +750,7 @@ module xcode #(
 
   xcode_scrambler u_scrambler (
     .core_clk              (core_clk),
-    .core_rst_sync_n       (core_rst_sync_n),
+    .core_rst_sync_n       (reset_n_scrambler),
     .scan_en               (scan_en),
     .egress_stall          (egress_stall),
     .egress_abort          (egress_abort),
@@ -629,7 +768,7 @@ module xcode #(
 
   xcode_marker_insert u_marker_insert (
     .core_clk           (core_clk),
-    .core_rst_sync_n    (core_rst_sync_n),
+    .core_rst_sync_n    (reset_n_marker_insert),
     .scan_en            (scan_en),
     .egress_stall       (egress_stall),
     .egress_abort       (egress_abort),
@@ -732,7 +871,7 @@ module xcode #(
 
   xcode_tx_control u_tx_control (
     .core_clk         (core_clk),
-    .core_rst_sync_n  (core_rst_sync_n),
+    .core_rst_sync_n  (reset_n_tx_control),
     .tx_in_reset_core (tx_in_reset_core),
     .lane_write       (lane_write),
     .egress_stall     (egress_stall),
