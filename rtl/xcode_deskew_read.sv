@@ -24,12 +24,14 @@ module xcode_deskew_read (
 );
 
   logic        advance;
-  logic [3:0]  nonempty;
+  logic [3:0]  available_q;
   logic [3:0]  overdue_q;
   logic [3:0]  overdue;
   logic [8:0]  entries [4];
   logic [9:0]  lead;
   logic        spread_ok;
+  logic        spread_ok_q;
+  logic        all_found_q;
 
   logic [3:0]  found_q;
   logic [3:0]  search_pending_q;
@@ -67,8 +69,7 @@ module xcode_deskew_read (
   // Look at each lane's buffer
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      entries[p]  = rx_locked_core[p] ? read_entries[9*p +: 9] : '0;
-      nonempty[p] = read_entries[9*p +: 9] != '0;
+      entries[p] = rx_locked_core[p] ? read_entries[9*p +: 9] : '0;
     end
   end
 
@@ -93,11 +94,21 @@ module xcode_deskew_read (
     end
   end
 
+  // Register the lane states that start a read
+  // The read enables reach the SRAMs a clock-tree offset early, so they come from registers. A lane counts as ready with two entries, which leaves one to read in the next cycle whatever this one reads.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      overdue_q <= '0;
+      overdue_q   <= '0;
+      available_q <= '0;
+      spread_ok_q <= 1'b0;
+      all_found_q <= 1'b0;
     end else begin
-      overdue_q <= overdue;
+      overdue_q   <= overdue;
+      spread_ok_q <= spread_ok;
+      all_found_q <= &found_q;
+      for (int p = 0; p < 4; p++) begin
+        available_q[p] <= read_entries[9*p +: 9] >= 9'd2;
+      end
     end
   end
 
@@ -106,7 +117,7 @@ module xcode_deskew_read (
   assign marker_back = search_captured_q & capture_markers;
   assign read_rewind = {4{advance & ~aligned_q}} & rx_locked_core & ~found_q & marker_back;
   assign drop        = {4{advance & ~aligned_q & ~align_now}} & rx_locked_core & found_q & overdue_q;
-  assign search_read = ({4{advance & ~aligned_q}} & rx_locked_core & nonempty & ~found_q & ~marker_back) | drop;
+  assign search_read = ({4{advance & ~aligned_q}} & rx_locked_core & available_q & ~found_q & ~marker_back) | drop;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
@@ -139,7 +150,8 @@ module xcode_deskew_read (
   end
 
   // Align when every lane holds a marker of its own logical lane
-  assign align_now = advance & ~aligned_q & active_period_valid & (&found_q) & (&rx_locked_core) & (&lane_present) & spread_ok;
+  // The spread is judged one cycle after the last lane finds its marker, so that it covers all four.
+  assign align_now = advance & ~aligned_q & active_period_valid & (&found_q) & (&rx_locked_core) & (&lane_present) & all_found_q & spread_ok_q;
 
   // Predict the marker beat and the record
   assign expect_marker = remaining_q == '0;
@@ -148,7 +160,7 @@ module xcode_deskew_read (
 
   // Read all four lanes in step
   // The latency test probes read_beat and read_first_beat by name.
-  assign read_beat       = advance & aligned_q & (pause_q == 2'd0) & ~record_due & (&nonempty);
+  assign read_beat       = advance & aligned_q & (pause_q == 2'd0) & ~record_due & (&available_q);
   assign read_first_beat = read_beat & ~expect_marker & (block_beat_q == 2'd0);
 
   assign read_request = search_read | {4{read_beat}};

@@ -37,7 +37,8 @@ module xcode_lane_crossbar (
   logic         transport_clk;
 
   logic [35:0]  parity_check;
-  logic         parity_mismatch;
+  logic [3:0]   lane_mismatch_q;
+  logic         parity_checked_q;
 
   logic [263:0] crossed_blocks;
   logic [3:0]   crossed_markers;
@@ -89,13 +90,19 @@ module xcode_lane_crossbar (
     end
   end
 
-  assign parity_mismatch = parity_check != transport_parity_q;
-
+  // Compare each lane, then count a cycle later
+  // The compare sits beside the SRAM block and the count beside the registers, so the flag is taken apart in two steps.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
+      lane_mismatch_q  <= '0;
+      parity_checked_q <= 1'b0;
       ingress_parity_error <= 1'b0;
     end else begin
-      ingress_parity_error <= ~ingress_hold & ~ingress_abort & transport_beat_q & parity_mismatch;
+      for (int p = 0; p < 4; p++) begin
+        lane_mismatch_q[p] <= parity_check[9*p +: 9] != transport_parity_q[9*p +: 9];
+      end
+      parity_checked_q     <= ~ingress_hold & ~ingress_abort & transport_beat_q;
+      ingress_parity_error <= parity_checked_q & (|lane_mismatch_q);
     end
   end
 
