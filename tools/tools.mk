@@ -15,3 +15,6 @@ REPAIR_DESIGN_ARGS = -case_ports
 
 # Versions, which key every stage
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | tail -1; laypnr -version 2>/dev/null | tail -1)
+
+# Simulation
+SIM_CMD = $(PIN) poppy sim
