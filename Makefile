@@ -25,13 +25,17 @@ SHIFT_SDC = constraints/xcode_shift.sdc
 SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/xcode_common.sdc
 NORTH_PINS = 1055
 
-export THREADS TOP TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_DIR FLOW_SETTINGS FUNC_SDC
+export THREADS TOP TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_DIR FLOW_SETTINGS FUNC_SDC SHIFT_SDC
 
 SYNTH_DIR ?= $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+FINISH_DIR = $(BUILD)/finish
+VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all synth floorplan place image check-floorplan early trial-synth clean-flow FORCE
+.PHONY: all synth floorplan place cts route trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
 all: place
 
 synth: $(SYNTH_DIR)/xcode.v
@@ -78,7 +82,7 @@ $(FLOORPLAN_DIR)/xcode.odb: $(FLOORPLAN_DIR)/key
 	@grep -E '^(Outline|SRAM block|Grid|worst region)' $(FLOORPLAN_DIR)/floorplan.log
 
 # Placement: scan swap, timing-driven global placement, repair, legalization
-PLACE_INPUTS = flow/place.tcl flow/read_design.tcl flow/scan_swap.tcl flow/region_density.tcl $(FLOW_SETTINGS) \
+PLACE_INPUTS = flow/place.tcl flow/read_design.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/region_density.tcl $(FLOW_SETTINGS) \
                $(SDC_FILES) tools/tools.mk $(FLOORPLAN_DIR)/xcode.odb
 $(PLACE_DIR)/key: $(FLOORPLAN_DIR)/xcode.odb FORCE
 	$(call stage_key,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
@@ -86,7 +90,43 @@ $(PLACE_DIR)/key: $(FLOORPLAN_DIR)/xcode.odb FORCE
 $(PLACE_DIR)/xcode.def: $(PLACE_DIR)/key
 	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" \
 	$(PNR_CMD) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
-	@grep -E '^(Scan swap|Placement|Design area|worst region)' $(PLACE_DIR)/place.log
+	@grep -E '^(Scan swap|Scan chain|Placement|Design area|worst region)' $(PLACE_DIR)/place.log
+
+# Clock trees, SRAM clock taps, repair in both modes at both corners
+CTS_INPUTS = flow/cts.tcl flow/read_design.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/tools.mk $(PLACE_DIR)/xcode.odb
+cts: $(CTS_DIR)/xcode.def
+$(CTS_DIR)/key: $(PLACE_DIR)/xcode.def FORCE
+	$(call stage_key,$(CTS_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
+
+$(CTS_DIR)/xcode.def: $(CTS_DIR)/key
+	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" \
+	$(PNR_CMD) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -E '^Clock tree' $(CTS_DIR)/cts.log
+
+# Global route, repair, antennas, fill, detailed route
+ROUTE_DIRTY ?= 0
+ROUTE_INPUTS = flow/route.tcl flow/read_design.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/tools.mk $(CTS_DIR)/xcode.odb
+route: $(ROUTE_DIR)/xcode.def
+$(ROUTE_DIR)/key: $(CTS_DIR)/xcode.def FORCE
+	$(call stage_key,$(ROUTE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS) ROUTE_DIRTY=$(ROUTE_DIRTY))
+
+$(ROUTE_DIR)/xcode.def: $(ROUTE_DIR)/key
+	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" ROUTE_DIRTY=$(ROUTE_DIRTY) \
+	$(PNR_CMD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -E '^(Global route|Route)' $(ROUTE_DIR)/route.log
+
+# Clock trunks of the routed layout against the layer and width rule
+TRUNK_REPORT = python3 scripts/trunk_report.py $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
+trunk-report: $(ROUTE_DIR)/xcode.def
+	$(TRUNK_REPORT) --clock core_clk --clock rx_clk --clock tx_clk --def $< --report $(ROUTE_DIR)/reports/trunk.txt
+
+# The trunk report must pass the clean case and fail the one with a Metal3 jog and a narrow Metal4 wire
+check-trunk-selftest:
+	@mkdir -p $(BUILD)/trunk_selftest
+	$(TRUNK_REPORT) --clock core_clk --def tests/cases/trunk/good.def --report $(BUILD)/trunk_selftest/good.txt
+	! $(TRUNK_REPORT) --clock core_clk --def tests/cases/trunk/bad.def --report $(BUILD)/trunk_selftest/bad.txt
+	grep -q '^off layers' $(BUILD)/trunk_selftest/bad.txt
+	grep -q '^narrow' $(BUILD)/trunk_selftest/bad.txt
 
 # Layout picture of the placed design
 image: $(PLACE_DIR)/xcode.png
@@ -108,4 +148,6 @@ early: $(PLACE_DIR)/xcode.def
 	signoff run signoff/xcode.toml --early $<
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINISH_DIR) $(VIEWS_DIR)
+
+include tests/ci.mk

@@ -13,6 +13,8 @@ create_clock -name tx_clk -period $shift_period [get_ports tx_clk]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode bypasses the reset synchronizers so that the reset ports reach every register
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds every reset released while it shifts, since a reset would clear the chains
+set_case_analysis 1 [get_ports {core_rst_n rx_rst_n tx_rst_n}]
 
 source [file join [file dirname [info script]] xcode_common.sdc]
 

@@ -54,7 +54,7 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers
 
-# Place the SRAM block in the south-east corner, one row of macros a lane
+# Place the SRAM block along the south edge near the east corner, one row of macros a lane
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
@@ -90,7 +90,7 @@ foreach lane [lsort -integer [dict keys $lanes]] orientation $sram_row_orientati
     foreach inst $row {
         set row_width [expr {$row_width + double([[$inst getMaster] getWidth]) / $dbu}]
     }
-    set x [expr {$core_right - $row_width}]
+    set x [expr {$core_right - $sram_block_east_gap - $row_width}]
     foreach inst $row {
         place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orientation -exact
         puts [format "SRAM lane %d: %-40s %-34s %s at (%.2f, %.2f)" $lane [$inst getName] [[$inst getMaster] getName] $orientation $x $row_y]
@@ -100,7 +100,7 @@ foreach lane [lsort -integer [dict keys $lanes]] orientation $sram_row_orientati
     set block_width [expr {max($block_width, $row_width)}]
 }
 set block_height [expr {$row_y - $core_bottom}]
-puts [format "SRAM block: %.2f x %.2f um, flush with the south and east core edges" $block_width $block_height]
+puts [format "SRAM block: %.2f x %.2f um, on the south core edge, %.2f um from the east one" $block_width $block_height $sram_block_east_gap]
 
 # Cut rows around the macros; the kit needs no tap cells
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo

@@ -3,6 +3,7 @@
 source $::env(FLOW_SETTINGS)
 source [file join [file dirname [info script]] read_design.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] region_density.tcl]
 set reports $::env(STAGE_DIR)/reports
 
@@ -15,8 +16,13 @@ set clock_gates [get_cells -filter "ref_name =~ sg13g2_*gcp_*" *]
 set_dont_touch $clock_gates
 puts "Placement: [llength $clock_gates] clock gates kept"
 
-# Place for timing, then repair slew, load and fanout
+# Place for timing
 global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by location
+stitch_scan_chains $scan_chain_clocks $scan_band_height $::env(STAGE_DIR)/scan_chains.txt
+
+# Repair slew, load and fanout, which also builds the scan_en tree
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 
@@ -27,6 +33,24 @@ estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement.txt
+
+# Count the scan_en tree
+set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+set buffers 0
+set widest 0
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set widest [expr {max($widest, [llength $loads])}]
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            incr buffers
+            lappend nets [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+        }
+    }
+}
+puts "Placement: scan_en tree of $buffers buffers and inverters, largest fanout $widest"
 
 # Report timing at the slow corner
 estimate_parasitics -placement

@@ -10,7 +10,7 @@ foreach lib $::env(SLOW_LIBS) {
 }
 if {[info exists ::env(INPUT_DB)]} {
     read_db $::env(INPUT_DB)
-    set_routing_layers -signal $signal_layers
+    set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 } else {
     read_verilog $::env(NETLIST)
     link_design $::env(TOP)
@@ -25,3 +25,21 @@ set ::env(SIGNOFF_CORNER) $::SIGNOFF_CORNER
 set ::env(SIGNOFF_ROLE) $::SIGNOFF_ROLE
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Time both modes at both corners once the clock tree stands
+proc time_modes_and_corners {} {
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty $lib
+    }
+    set ::clock_tree_built 1
+    foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
+        set ::SIGNOFF_MODE $mode
+        set ::env(SIGNOFF_MODE) $mode
+        read_sdc -mode $mode $sdc
+    }
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
+        define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}

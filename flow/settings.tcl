@@ -12,14 +12,18 @@ set die_aspect_ratio 1.3333
 set core_margin 10.0
 set place_site CoreSite
 
-# SRAM block, south to north: lane rows 0 to 3 with their orientations
+# SRAM block, south to north: lane rows 0 to 3 with their orientations and the channel below each
+# The pins of lane 0 face a channel along the core's south edge, lanes 1 and 2 share the middle channel and lane 3 faces the logic.
+# The block stands off the east edge, so that every channel opens at both ends.
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
-set sram_row_orientations {MX R0 MX R0}
-set sram_row_gaps {0.0 100.0 0.0 100.0}
+set sram_row_orientations {R0 MX R0 MX}
+set sram_row_gaps {100.0 0.0 160.0 0.0}
+set sram_block_east_gap 200.0
 set sram_halo 5.0
 
 # Routing layers and tracks
 set signal_layers Metal2-Metal5
+set clock_trunk_layers Metal4-Metal5
 set top_routing_layer Metal5
 set routing_track_x_pitch 0.48
 set routing_track_y_pitch 0.42
@@ -60,3 +64,38 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set setup_target -0.31
+
+# Scan chains by clock, chain 0 first, and the height of the bands that each chain snakes through
+set scan_chain_clocks [concat [lrepeat 14 core_clk] rx_clk tx_clk]
+set scan_band_height 30.0
+
+# Clock tree
+set clock_ports {core_clk rx_clk tx_clk}
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set clock_trunk_width_factor 2
+set clock_trunk_spacing_factor 2
+set sram_clock_pins {core_clk B_CLK rx_clk A_CLK}
+set sram_clock_offset 1.0
+# Taps aim this much earlier, because their loads slow the trees they hang on, and delay buffers take back the rest
+set sram_clock_early 0.25
+set sram_clock_buffer sg13g2_buf_8
+set sram_channel_depth 40.0
+set sram_repeater_step 400.0
+set sram_stage_delay 0.12
+set sram_pad_buffer sg13g2_buf_2
+set sram_pad_delay 0.12
+set root_delay_buffer sg13g2_buf_4
+
+# Timing repair after the tree
+set setup_repair_margin 0.0
+set hold_repair_margin 0.1
+
+# Routing
+set global_route_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+set route_setup_limit -0.1
+set route_hold_limit -0.05
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set extraction_rules rcx_patterns.rules

@@ -10,7 +10,7 @@ from collections import defaultdict
 # Settings are read by tclsh, which prints one line a value
 SETTINGS_DUMP = r'''
 source [lindex $argv 0]
-foreach name {core_utilization die_aspect_ratio core_margin sram_halo signal_layers top_routing_layer
+foreach name {core_utilization die_aspect_ratio core_margin sram_halo sram_block_east_gap signal_layers top_routing_layer
               north_pin_layer west_pin_layer pin_corner_keepout core_strap_layer sram_strap_layer} {
     puts "value $name [set $name]"
 }
@@ -203,7 +203,7 @@ def main():
                      f'synthesized cells with scan and macros fill {100 * outline_use:.1f}% of the core, '
                      f'planned {100 * settings["core_utilization"]:.0f}%')
 
-    # SRAM block: rows by lane, orientation, flush with the south and east core edges
+    # SRAM block: rows by lane, orientation, on the south core edge and its planned distance from the east one
     macros = {name: c for name, c in design['components'].items() if c['master'] in sizes and sizes[c['master']][1] > 50}
     lanes = defaultdict(list)
     for name, component in macros.items():
@@ -240,9 +240,11 @@ def main():
         expected_y += sizes[macros[names[0]]['master']][1]
     check.result('SRAM rows', not faults, '; '.join(faults[:4]) if faults else
                  f'rows {" ".join(DEF_ORIENTATIONS[o] for o in orientations)} south to north, channels as planned')
-    flush = abs(block_right - core_x1) < 0.01
-    check.result('SRAM block corner', flush, f'block {block_left:.2f} to {block_right:.2f} um, '
-                 f'{block_right - block_left:.2f} x {expected_y - core_y0:.2f} um, core east edge {core_x1:.2f} um')
+    east_gap = settings['sram_block_east_gap']
+    placed = abs(block_right - (core_x1 - east_gap)) < 0.01
+    check.result('SRAM block corner', placed, f'block {block_left:.2f} to {block_right:.2f} um, '
+                 f'{block_right - block_left:.2f} x {expected_y - core_y0:.2f} um, '
+                 f'{core_x1 - block_right:.2f} um from the core east edge, planned {east_gap:.2f} um')
 
     # Keep-outs: no standard cell within the halo of a macro
     halo = settings['sram_halo']

@@ -1,0 +1,322 @@
+# xcode clock trees
+
+source $::env(FLOW_SETTINGS)
+source [file join [file dirname [info script]] read_design.tcl]
+set reports $::env(STAGE_DIR)/reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAM clock pins off the trees; each gets its own early buffer once the trees stand
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach {clock pin} $sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {[[$iterm getNet] getName] ne $clock} {
+            error "cts: [$inst getName]/$pin is not on $clock"
+        }
+        $iterm disconnect
+        lappend sram_pins [list $clock $iterm]
+    }
+}
+puts "Clock tree: [llength $sram_pins] SRAM clock pins set aside"
+
+# Build the trees
+set trunk_range [string map {- :} $clock_trunk_layers]
+create_ndr -name clock_trunk \
+    -width [list $trunk_range *$clock_trunk_width_factor] \
+    -spacing [list $trunk_range *$clock_trunk_spacing_factor]
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr none
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Mean arrival of the register clock pins of one clock, midway between early and late
+proc mean_register_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_property $pin instance] is_macro]} continue
+        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# Nets of one clock's tree with their drivers' arrival, walking down from the port through buffers and, if asked, clock gates
+proc tree_nets {clock through_gates} {
+    set block [ord::get_db_block]
+    set pattern [expr {$through_gates ? {^sg13g2_(buf_|inv_|slgcp_)} : {^sg13g2_(buf|inv)_}}]
+    set nets [list [[$block findBTerm $clock] getNet]]
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set arrival 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+            }
+        }
+        lappend found [list $net $arrival]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp $pattern [[[$iterm getInst] getMaster] getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Centre of a pin in microns
+proc pin_centre {term} {
+    set box [$term getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Distance in microns from a point to the nearest pin of a net
+proc net_distance {net x y} {
+    set best 1e9
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        lassign [pin_centre $term] tx ty
+        set best [expr {min($best, abs($tx - $x) + abs($ty - $y))}]
+    }
+    return $best
+}
+
+# Arrival that a tap from a net is expected to reach, with its route through the channel entry and its repeaters
+proc tap_estimate {net arrival entry_x channel_y x y step stage} {
+    set best ""
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        lassign [pin_centre $term] tx ty
+        set length [expr {abs($tx - $entry_x) + abs($ty - $channel_y) + abs($x - $entry_x) + abs($y - $channel_y)}]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $tx $ty]
+        }
+    }
+    lassign $best length tx ty
+    set repeaters [expr {int($length / $step)}]
+    list [expr {$arrival + ($repeaters + 1) * $stage}] $repeaters $tx $ty
+}
+
+# Pick the tree net with room for one more load whose tap comes closest to the aim
+proc pick_tap_net {candidates entry_x channel_y x y aim step stage} {
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net arrival
+        set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+        if {$loads >= 8} continue
+        set estimate [tap_estimate $net $arrival $entry_x $channel_y $x $y $step $stage]
+        set cost [expr {abs([lindex $estimate 0] - $aim)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net {*}$estimate]
+        }
+    }
+    lrange $best 1 end
+}
+
+# Delay a tree behind its port by buffers, so that its SRAM taps can run ahead of the registers
+proc delay_tree_root {clock count cell} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $clock] getNet]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_buffer -net [$root getName] -buffer_cell $cell -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay]
+        set_dont_touch $buffer
+    }
+}
+
+# Create a placed buffer between two nets
+proc add_clock_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Keep the trees as built through timing repair
+foreach clock $clock_ports {
+    foreach candidate [tree_nets $clock 0] {
+        foreach iterm [[lindex $candidate 0] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set_dont_touch [[$iterm getInst] getName]
+            }
+        }
+    }
+}
+
+# The SRAM pins face channels that open only to the west, so every tap runs in from the block's west edge
+set sram_west 1e9
+foreach entry $sram_pins {
+    set box [[[lindex $entry 1] getInst] getBBox]
+    set sram_west [expr {min($sram_west, [$box xMin] / double($dbu))}]
+}
+set entry_x [expr {$sram_west - 2 * $sram_halo}]
+
+# Feed each SRAM clock pin through its own buffer, with repeaters along its channel, from the tree net that gives the offset
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set taps {}
+foreach {clock pin} $sram_clock_pins {
+    set pins [lmap entry $sram_pins { if {[lindex $entry 0] ne $clock} continue; lindex $entry 1 }]
+    set mean [mean_register_arrival $clock]
+    set aim [expr {$mean - $sram_clock_offset - $sram_clock_early}]
+    set channels {}
+    foreach iterm $pins {
+        set box [[$iterm getInst] getBBox]
+        lassign [pin_centre $iterm] x y
+        if {$y > ([$box yMin] + [$box yMax]) / 2.0 / $dbu} {
+            dict set channels $iterm [expr {[$box yMax] / double($dbu) + $sram_channel_depth}]
+        } else {
+            dict set channels $iterm [expr {[$box yMin] / double($dbu) - $sram_channel_depth}]
+        }
+    }
+
+    # Delay the registers' tree where even a tap from the port comes too late
+    set root [[$block findBTerm $clock] getNet]
+    set latest 0.0
+    foreach iterm $pins {
+        set estimate [tap_estimate $root 0.0 $entry_x [dict get $channels $iterm] {*}[pin_centre $iterm] $sram_repeater_step $sram_stage_delay]
+        set latest [expr {max($latest, [lindex $estimate 0])}]
+    }
+    if {$latest > $aim} {
+        set count [expr {int(ceil(($latest - $aim) / $sram_stage_delay))}]
+        delay_tree_root $clock $count $root_delay_buffer
+        estimate_parasitics -placement
+        set mean [mean_register_arrival $clock]
+        set aim [expr {$mean - $sram_clock_offset - $sram_clock_early}]
+        puts [format "Clock tree: %s delayed by %d buffers behind its port, register mean %.3f ns" $clock $count $mean]
+    }
+
+    foreach iterm $pins {
+        set sram [$iterm getInst]
+        set channel_y [dict get $channels $iterm]
+        lassign [pin_centre $iterm] x y
+        lassign [pick_tap_net [tree_nets $clock 0] $entry_x $channel_y $x $y $aim $sram_repeater_step $sram_stage_delay] net estimate repeaters tx ty
+
+        # Space the repeaters evenly along the route: across to the entry, down to the channel, along it to the pin
+        set corners [list $tx $ty $entry_x $ty $entry_x $channel_y $x $channel_y]
+        set length [expr {abs($tx - $entry_x) + abs($ty - $channel_y) + abs($x - $entry_x)}]
+        set name "[$sram getName]_${pin}"
+        for {set index 1} {$index <= $repeaters} {incr index} {
+            set left [expr {$length * $index / ($repeaters + 1.0)}]
+            set point {}
+            foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+                set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+                if {$left <= $span && $span > 0} {
+                    set share [expr {$left / $span}]
+                    set point [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+                    break
+                }
+                set left [expr {$left - $span}]
+            }
+            if {$point eq ""} {
+                set point [list $x $channel_y]
+            }
+            set repeater [add_clock_buffer $sram_buffer_master ${name}_repeater$index $net {*}$point]
+            set net [[$repeater findITerm X] getNet]
+            set_dont_touch [$repeater getName]
+        }
+        set buffer [add_clock_buffer $sram_buffer_master ${name}_tap $net $x $channel_y]
+        $iterm connect [[$buffer findITerm X] getNet]
+        lappend taps [list $clock $sram $pin $buffer $estimate $repeaters]
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Pad the taps that came out early with delay buffers ahead of their last buffer, measuring again after each round
+set padding 0
+for {set round 0} {$round < 3} {incr round} {
+    foreach tap $taps {
+        lassign $tap clock sram pin buffer
+        set mean [mean_register_arrival $clock]
+        set clock_pin [get_pins [$sram getName]/$pin]
+        set at [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0}]
+        set extra [expr {int(floor(($mean - $at - $sram_clock_offset) / $sram_pad_delay + 0.5))}]
+        for {set index 0} {$index < $extra} {incr index} {
+            set_dont_touch [insert_buffer -buffer_cell $sram_pad_buffer -load_pins [get_pins [$buffer getName]/A] \
+                -buffer_name [$buffer getName]_pad -net_name [$buffer getName]_pad]
+            incr padding
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+foreach tap $taps {
+    set_dont_touch [[lindex $tap 3] getName]
+}
+
+# Report the offset that each SRAM clock pin reached
+set out [open $reports/sram_clock.txt w]
+puts $out [format "%-40s %-6s %-9s %9s %9s %9s %9s" sram pin clock repeaters arrival registers offset]
+foreach tap $taps {
+    lassign $tap clock sram pin buffer estimate repeaters
+    set mean [mean_register_arrival $clock]
+    set at [expr {([get_property [get_pins [$sram getName]/$pin] arrival_max_rise] + [get_property [get_pins [$sram getName]/$pin] arrival_min_rise]) / 2.0}]
+    set offset [expr {$mean - $at}]
+    lappend offsets $offset
+    puts $out [format "%-40s %-6s %-9s %9d %9.3f %9.3f %9.3f" [$sram getName] $pin $clock $repeaters $at $mean $offset]
+}
+close $out
+puts [format "Clock tree: SRAM clock pins %.3f to %.3f ns ahead of the register mean, aim %.2f ns, %d delay buffers" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $sram_clock_offset $padding]
+
+# Route every net above the leaves on the trunk layers with double width and spacing
+set trunks 0
+foreach clock $clock_ports {
+    foreach candidate [tree_nets $clock 1] {
+        set net [lindex $candidate 0]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf_|inv_|slgcp_)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 1
+                break
+            }
+        }
+        if {$leaf} continue
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    }
+}
+puts "Clock tree: $trunks trunk nets on $clock_trunk_layers at $clock_trunk_width_factor times width and spacing"
+
+# Repair setup at the slow corner and hold at the fast one, in both modes
+time_modes_and_corners
+estimate_parasitics -placement
+report_clock_skew > $reports/skew_before_repair.rpt
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin $setup_repair_margin
+repair_timing -hold -hold_margin $hold_repair_margin
+detailed_placement
+check_placement -verbose -report_file_name $reports/check_placement.txt
+
+# Report timing of every scene
+estimate_parasitics -placement
+report_cts -out_file $reports/cts.rpt
+report_clock_skew > $reports/skew.rpt
+report_clock_latency > $reports/latency.rpt
+foreach scene {func_slow shift_slow} {
+    report_checks -path_delay max -scene $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/setup_$scene.rpt
+}
+foreach scene {func_fast shift_fast} {
+    report_checks -path_delay min -scene $scene -group_path_count 10 -digits 3 > $reports/hold_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules.rpt
+foreach scene {func_slow shift_slow func_fast shift_fast} {
+    puts [format "Clock tree: %-10s setup %7.3f ns (total %8.2f), hold %7.3f ns" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+report_design_area
+
+write_db $::env(STAGE_DIR)/xcode.odb
+write_def $::env(STAGE_DIR)/xcode.def

@@ -1,0 +1,28 @@
+#!/usr/bin/env python3
+# Flow slack against the pending list
+
+import re
+import sys
+
+log, key, pending = sys.argv[1], sys.argv[2], sys.argv[3]
+
+# Read the stage's worst setup slack
+slack = None
+for line in open(log):
+    match = re.search(r"worst setup slack (-?[0-9.]+) ns", line)
+    if match:
+        slack = float(match.group(1))
+if slack is None:
+    print(f"FAIL {log}: no worst setup slack line")
+    sys.exit(1)
+
+# Accept negative slack only where the pending list names it
+listed = any(line.split()[:1] == [key] for line in open(pending))
+print(f"{key}: worst setup slack {slack:.3f} ns, {'listed' if listed else 'not listed'} in {pending}")
+if slack < 0 and not listed:
+    print(f"FAIL {key}: negative slack that {pending} does not list")
+    sys.exit(1)
+if slack >= 0 and listed:
+    print(f"FAIL {key}: listed in {pending}, but the slack is met; remove the row")
+    sys.exit(1)
+print(f"PASS {key}")
