@@ -128,3 +128,26 @@ Second review
      - serious
      - while locked, the marker flag is set by position, and the lock drops only after four mismatched markers in a row
      - ``lock_loss`` (one, three and four corrupted markers)
+
+Changes after the reviews
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - SRAM block flush with the south and east core edges, channels open only to the west. Global routing of the first routed run failed: 781 nets had to cross 373 tracks at one channel mouth.
+     - serious
+     - the block stands 200 um off the east edge so that every channel opens at both ends, lane 0 faces a channel along the south edge and lanes 1 and 2 share a 160 um channel
+     - floorplan check in CI; global route of the routed runs
+   * - C2
+     - The retimed core reset reached about 20,000 flops across the die in one cycle and missed recovery by 1.29 ns at placement.
+     - serious
+     - a one-flop reset stage beside each core unit
+     - placement run P2; every bench run (resets at minimum length included)

@@ -339,3 +339,37 @@ Size
 ----
 
 ``COMPACT_BLOCKS`` is the number of blocks compacted in one pass. At 16 one pass covers both halves of a 1027-bit block every four cycles, with one compactor per half. At 8 one compactor covers one half in each of two cycles, and the expansion follows the same setting. The value nearer to 105,000 cells at the first synthesis is kept.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle with its long edge north, and the core lies about 10 um inside it (10.08 um and 11.34 um after snapping to the site and row grid). The core area is the synthesized cell area with every flop counted at the size of its scan twin, plus the macro area, at 61% utilization. At ``COMPACT_BLOCKS`` = 16 that is 1.949 mm2 of cells and 1.000 mm2 of SRAM, a core of 2,544.00 x 1,901.34 um (4.837 mm2) and a die of 2,564.16 x 1,924.02 um. The floorplan script derives these figures from the synthesis report on every run.
+
+The SRAMs do not go under the north pins, since they block Metal1 to Metal4 and the pin fan-in needs those layers. They form one block on the south core edge, 1,825.61 um wide, with each lane as one row of its three macros (payload low, payload high, side). The block stands 200 um off the east core edge, so that every channel between the rows opens at both ends. From south to north the rows are lane 0 (R0), lane 1 (MX), lane 2 (R0) and lane 3 (MX). The macros' pins lie on their bottom edge, so lane 0 faces a 100 um channel along the south core edge, lanes 1 and 2 face each other across a 160 um channel, and lane 3 faces the logic north of the block. Each channel holds its lanes' write and capture registers. A block flush with the east edge, with channels that open only to the west, failed global routing, because 781 nets had to cross 373 tracks in one channel mouth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North band, west quarter
+     - lane front ends on ``rx_clk`` under the receive pins
+   * - North band, second quarter
+     - transmit lane FIFOs and output registers under the transmit pins
+   * - West column, south
+     - deskew read control, crossbar, marker removal, descrambler, beside the channel mouths
+   * - West column, middle and north
+     - assembly and compaction, AHB-Lite slave and registers next to the west pins
+   * - Centre, north of the SRAM block
+     - ingress gearbox, whose 256-bit output runs to the ``line_out`` pins in the third quarter
+   * - East, north of the SRAM block
+     - ``line_in`` registers, egress gearbox, expansion, scrambler, marker insertion
+
+The regions are reported, not fenced: the floorplan script gives each region's planned density and the placement its placed density, and no region may start above 65%. Pins follow the neighbours' order on the north edge on Metal4 (1,055 pins: the receive lanes bit-interleaved, then the transmit lanes, then ``line_out_*`` and ``line_in_*`` bit-ascending, each group over about a quarter of the edge), and the AHB-Lite, clock, reset and scan pins are on the west edge.
+
+Clock and power structure
+-------------------------
+
+Each clock enters on the west edge. From the root down to the last buffer level before the registers, clock nets are routed on Metal4 and Metal5 only, with a non-default rule of twice the width and twice the spacing. In the north band the pins take about 1,055 of the 5,300 Metal4 tracks, so the trunks' Metal4 segments fit between the pin groups. Every SRAM clock pin hangs on a buffer chain of its own from an upper level of the tree, padded until the pin leads the register leaves of its clock by 1.0 ns (the Memories section derives the offset). ``scripts/trunk_report.py`` lists every non-leaf clock segment off Metal4 and Metal5 or narrower than the rule.
+
+The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. The strap sizes are a first choice: the drop and the current density have not yet been analysed at the workload's power, so their margins are still to be derived from that analysis.

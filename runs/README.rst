@@ -1,0 +1,68 @@
+xcode runs
+==========
+
+Every run that decided something has a record in this folder. Figures are at the slow corner (1.08 V, 125 C) in the functional mode, with 5% OCV, the 6% aging derate and the setup uncertainty, unless a record says otherwise. Slack and area come from the flow's own reports, and the commit names the sources that the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - T1
+     - 0431202
+     - synthesis, both ``COMPACT_BLOCKS``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,648,541 (16), 1,503,276 (8)
+     - :doc:`r01_trial_synthesis`
+   * - P1
+     - 0431202 (flow with scan stitching, not committed)
+     - placement
+     - -1.287
+     - -122.86
+     - not timed
+     - n/a
+     - n/a
+     - not recorded
+     - :doc:`r02_reset_recovery`
+   * - P2
+     - 377fa63
+     - placement
+     - -0.277
+     - -31.36
+     - not timed
+     - n/a
+     - n/a
+     - 1,653,570 synthesized, 65.1% placed utilization
+     - :doc:`r02_reset_recovery`
+   * - P3
+     - a99e84d
+     - placement with stitched scan chains
+     - -1.252 (-0.597 off the SRAM ports)
+     - -154.55
+     - not timed
+     - n/a
+     - n/a
+     - 1,648,813 synthesized, 65% placed utilization
+     - :doc:`r03_scan_placement`
+   * - R1
+     - a99e84d flow, RTL of 377fa63
+     - detailed route (forced past overflow)
+     - -4.602 (global-route estimate)
+     - -197.6
+     - 0.090 (fast)
+     - 2,453 gcells
+     - 5 shorts, 435 antenna nets
+     - 3,203,258 with fill, 66%
+     - :doc:`r03_scan_placement`
