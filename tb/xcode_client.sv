@@ -22,6 +22,10 @@ module xcode_client
   int     type_errors = 0;
   int     sync_errors_sent [4] = '{0, 0, 0, 0};
   int     type_errors_sent = 0;
+  int     zero_beats = 0;
+  int     decoy_until = 0;
+  int     decoy_distance = 3;
+  int     decoy_headers_bad [4] = '{0, 0, 0, 0};
 
   longint     beat = 0;
   bit         idle_run = 1;
@@ -39,6 +43,29 @@ module xcode_client
 
   function automatic block_t filler_block();
     return {random64(), 2'b10};
+  endfunction
+
+  // Marker pattern of a lane without a control header
+  // Descramble the pattern first, so that the scrambler puts it on the wire unchanged. Decoys
+  // alternate between a data header and an invalid one.
+  function automatic block_t decoy_block(int lane);
+    block_t      pattern;
+    logic [57:0] state;
+    longint      decoy_index;
+    pattern = marker_block(lane, random32());
+    state = scrambler;
+    decoy_index = (beat + decoy_distance) / period;
+    if (decoy_index % 2 == 1) return {descramble(pattern[65:2], state), 2'b10};
+    decoy_headers_bad[lane]++;
+    return {descramble(pattern[65:2], state), lane % 2 == 1 ? 2'b11 : 2'b00};
+  endfunction
+
+  // Filler, then markers of other logical lanes, ahead of lane_start
+  function automatic block_t early_marker_block(int lane, longint delayed);
+    longint index;
+    index = delayed / period;
+    if (index % 4 == 0) return filler_block();
+    return marker_block(int'((lane + index) % 4), random32());
   endfunction
 
   // Build one beat of the four logical lanes
@@ -70,9 +97,12 @@ module xcode_client
 
     for (int lane = 0; lane < 4; lane++) begin
       raw[lane] = random_block();
+      if (zero_beats > 0) raw[lane] = {64'h0, 2'b10};
 
-      // Inject header and type errors on request
-      if (sync_errors[lane] > 0) begin
+      // Inject decoys, header and type errors on request
+      if (beat < decoy_until && beat % period == period - decoy_distance) begin
+        raw[lane] = decoy_block(lane);
+      end else if (sync_errors[lane] > 0) begin
         raw[lane][1:0] = sync_errors_sent[lane][0] ? 2'b11 : 2'b00;
         sync_errors[lane]--;
         sync_errors_sent[lane]++;
@@ -89,6 +119,7 @@ module xcode_client
     end
     history[beat % HISTORY] = history_beat;
     history_newest = beat;
+    if (zero_beats > 0) zero_beats--;
   endtask
 
   // Drive the physical lanes
@@ -118,7 +149,7 @@ module xcode_client
         end else begin
           next_blocks[physical] = sent[lane][delayed % RING];
           if (is_marker_beat(delayed) && delayed < lane_start[physical])
-            next_blocks[physical] = filler_block();
+            next_blocks[physical] = early_marker_block(lane, delayed);
         end
       end
       next_valids = 4'hF;

@@ -442,6 +442,24 @@ module xcode_tb;
     periods(0.5);
   endtask
 
+  function automatic logic [7:0] expected_lane_map();
+    logic [7:0] by_logical;
+    for (int physical = 0; physical < 4; physical++)
+      by_logical[2 * lane_of_physical[physical] +: 2] = physical[1:0];
+    return by_logical;
+  endfunction
+
+  // Wait for a beat at a given offset into the client's marker period
+  task automatic wait_client_beat(int offset);
+    int waited;
+    waited = 0;
+    while (int'(u_client.beat % period) != offset && waited < 2 * period) begin
+      cycles(1);
+      waited++;
+    end
+    if (int'(u_client.beat % period) != offset) fail($sformatf("client never reached beat %0d of a period", offset));
+  endtask
+
   task automatic check_ingress_map();
     logic [7:0]  by_logical;
     logic [7:0]  by_physical;
@@ -531,9 +549,9 @@ module xcode_tb;
     expect_clean_receive(baseline, current);
     expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), 0);
 
-    phase("lane 3 skewed 70 blocks, past DESKEW_MAX");
+    phase("lane 3 skewed 67 blocks, three past DESKEW_MAX");
     rx_rst_n = 1'b0;
-    skew_of_physical = '{0, 64, 23, 70};
+    skew_of_physical = '{0, 64, 23, 67};
     cycles(16);
     u_client.running = 0;
     rx_rst_n = 1'b1;
@@ -565,21 +583,38 @@ module xcode_tb;
     watchdog_cycles = 30000;
     lane_of_physical = '{1, 3, 0, 2};
     skew_of_physical = '{5, 0, 9, 2};
-    u_client.lane_start = '{0, period, 2 * period, 0};
+    u_client.lane_start = '{2 * period, period, 3 * period, 2 * period};
+    u_client.decoy_until = 4 * period;
     reset_all();
     read_counters(baseline);
     configure();
     enable_checks(1);
     u_client.running = 1;
-    phase("physical lanes 1 and 2 lock one and two periods late");
-    wait_up(5.5);
+    phase("lanes first meet decoys and markers of other lanes, and lock one to three periods late");
+    wait_up(6.5);
     if (u_ingress.streams != 1) fail($sformatf("%0d streams before the first alignment", u_ingress.streams));
-    if (u_ingress.first_marker != 3 * period)
+    if (u_ingress.first_marker != 4 * period)
       fail($sformatf("ingress aligned on the marker of beat %0d, the first that all four lanes hold is beat %0d",
-                     u_ingress.first_marker, 3 * period));
+                     u_ingress.first_marker, 4 * period));
     periods(1);
     read_counters(current);
-    expect_clean_receive(baseline, current);
+    phase($sformatf("decoys with a bad sync header sent on logical lanes 0 to 3: %0d, %0d, %0d, %0d",
+                    u_client.decoy_headers_bad[0], u_client.decoy_headers_bad[1],
+                    u_client.decoy_headers_bad[2], u_client.decoy_headers_bad[3]));
+
+    // Decoys with a bad sync header count as header errors and nothing else
+    for (int physical = 0; physical < 4; physical++) begin
+      int lane;
+      lane = lane_of_physical[physical];
+      expect_delta($sformatf("BIP errors of physical lane %0d", physical),
+                   field_delta(current.rx_errors[physical], baseline.rx_errors[physical], 0, 16), 0);
+      expect_delta($sformatf("sync header errors of physical lane %0d", physical),
+                   field_delta(current.rx_errors[physical], baseline.rx_errors[physical], 16, 16),
+                   u_client.decoy_headers_bad[lane]);
+      expect_delta($sformatf("lock losses of physical lane %0d", physical),
+                   field_delta(current.lock_losses, baseline.lock_losses, 8 * physical, 8), 0);
+    end
+    if (u_client.decoy_headers_bad[0] == 0) fail("no decoy with a bad sync header was sent");
     expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), 0);
     check_ingress_map();
   endtask
@@ -823,6 +858,19 @@ module xcode_tb;
     if (u_ingress.positions_seen != 4'hF) fail($sformatf("record positions seen %b", u_ingress.positions_seen));
     if (egress_positions != 4'hF) fail($sformatf("EGRESS_LANE_MAP positions seen %b", egress_positions));
     check_ingress_map();
+
+    // Zero payloads give data blocks that are all 0, which differ from a record with clear reserved bits only in bit 0
+    phase("EGRESS_LANE_MAP in mid-period after data blocks of zero payload");
+    for (int period_index = 0; period_index < 4; period_index++) begin
+      wait_client_beat(period / 4);
+      u_client.zero_beats = 12;
+      periods(0.3);
+      read_register(REG_EGRESS_LANE_MAP, egress_map);
+      phase($sformatf("EGRESS_LANE_MAP %h after zero payloads, last record position %0d", egress_map, u_ingress.record_position));
+      if (egress_map != {22'h0, 2'(u_ingress.record_position), expected_lane_map()})
+        fail($sformatf("EGRESS_LANE_MAP %h in mid-period, the last record sent had lane map %h and position %0d",
+                       egress_map, expected_lane_map(), u_ingress.record_position));
+    end
     freeze_and_count(baseline, current);
   endtask
 
@@ -841,10 +889,11 @@ module xcode_tb;
     streams = u_ingress.streams;
 
     // The first marker after the one that locked must already be checked
-    phase("one corrupted marker on logical lane 1, BIP errors on lanes 0 and 3, header errors on lane 2");
+    phase("one corrupted marker on logical lane 1, BIP errors on lanes 0, 2 and 3, header errors on lane 2");
     if (u_client.beat >= 2 * period) fail("bring-up passed the first marker after lock");
     u_client.corrupt_markers[1] = 1;
     u_client.bip_errors[0] = 2;
+    u_client.bip_errors[2] = 2;
     u_client.bip_errors[3] = 1;
     u_client.sync_errors[2] = 5;
     u_client.type_errors = 4;
@@ -852,10 +901,14 @@ module xcode_tb;
     wait_status(STATUS_INGRESS_ALIGNED, 1'b1, 0, "alignment after one corrupted marker");
     wait_locked(0);
 
-    phase("three corrupted markers in a row on logical lane 2");
+    phase("three corrupted markers in a row on logical lane 2, BIP errors on lanes 0 and 1");
+    if (u_client.bip_errors[2] != 0) fail("BIP errors of logical lane 2 still waiting for a marker");
     u_client.corrupt_markers[2] = 3;
     u_client.bip_errors[0] = 1;
+    u_client.bip_errors[1] = 3;
     periods(3.6);
+    for (int lane = 0; lane < 4; lane++)
+      if (u_client.bip_errors[lane] != 0) fail($sformatf("BIP errors of logical lane %0d still waiting for a marker", lane));
     wait_status(STATUS_INGRESS_ALIGNED, 1'b1, 0, "alignment after three corrupted markers");
     wait_locked(0);
     if (u_ingress.streams != streams) fail("line_out restarted with fewer than four corrupted markers");
@@ -866,6 +919,8 @@ module xcode_tb;
       sync_lanes[lane] = 0;
     end
     bip_lanes[physical_of_lane(0)] = 3;
+    bip_lanes[physical_of_lane(1)] = 3;
+    bip_lanes[physical_of_lane(2)] = 2;
     bip_lanes[physical_of_lane(3)] = 1;
     sync_lanes[physical_of_lane(2)] = 5;
     for (int lane = 0; lane < 4; lane++) begin
@@ -1035,6 +1090,89 @@ module xcode_tb;
     cycles(200);
     expect_register(REG_TX_UNDERFLOWS, 32'h0, 32'h0000_FFFF);
     periods(0.5);
+
+    run_test_mode_resets();
+  endtask
+
+  // In test mode every reset port reaches its registers without the synchronizers
+  task automatic run_test_mode_resets();
+    logic [31:0] kept_underflows;
+
+    phase("header errors on every lane, then the client stops");
+    u_client.sync_errors = '{1, 1, 1, 1};
+    cycles(100);
+    u_client.running = 0;
+    enable_checks(0);
+    cycles(400);
+    for (int physical = 0; physical < 4; physical++)
+      expect_register(REG_RX_ERRORS_LANE0 + 12'(4 * physical), 32'h0001_0000);
+    read_register(REG_TX_UNDERFLOWS, kept_underflows);
+    if (kept_underflows[15:0] == 16'h0) fail("no transmit underflow after the client stopped");
+
+    phase("test mode, registers written");
+    scan_mode = 1'b1;
+    cycles(8);
+    write_register(REG_DESKEW_MAX, 32'd50);
+    write_register(REG_MARKER_PERIOD, 32'd2048);
+    write_register(REG_CONTROL, 32'h1);
+    wait_status(STATUS_RX_CONFIG_PENDING, 1'b0, 400, "receive shadow load in test mode");
+    cycles(200);
+    expect_register(REG_DESKEW_MAX, 32'd50);
+    expect_register(REG_MARKER_PERIOD, 32'd2048);
+    expect_register(REG_CONTROL, 32'h1);
+    expect_register(REG_RX_ACTIVE_CONFIG, 32'h0000_8800);
+
+    phase("test mode, core reset pulse");
+    core_reset(8);
+    if (line_out_valid || line_in_ready)
+      fail($sformatf("line_out_valid %0b line_in_ready %0b at the end of the core reset in test mode",
+                     line_out_valid, line_in_ready));
+    resync_seen = 0;
+    cycles(200);
+    if (!resync_seen) fail("line_in_resync not asserted after the core reset in test mode");
+    expect_register(REG_CONTROL, 32'h3);
+    expect_register(REG_MARKER_PERIOD, 32'h4000);
+    expect_register(REG_DESKEW_MAX, 32'h40);
+    expect_register(REG_INGRESS_LANE_MAP, 32'h0, 32'h0000_00FF);
+    expect_register(REG_EGRESS_LANE_MAP, 32'h0);
+    expect_register(REG_INGRESS_EVENTS, 32'h0);
+    expect_register(REG_INGRESS_RECORDS, 32'h0);
+    expect_register(REG_EGRESS_EVENTS, 32'h0, 32'h0000_FFFF);
+    expect_register(REG_EGRESS_RECORDS, 32'h0);
+    expect_register(REG_RX_ACTIVE_CONFIG, 32'h0000_8800);
+    for (int physical = 0; physical < 4; physical++)
+      expect_register(REG_RX_ERRORS_LANE0 + 12'(4 * physical), 32'h0001_0000);
+    expect_register(REG_TX_UNDERFLOWS, kept_underflows);
+
+    phase("test mode, receive reset pulse");
+    rx_reset(8);
+    cycles(200);
+    for (int physical = 0; physical < 4; physical++)
+      expect_register(REG_RX_ERRORS_LANE0 + 12'(4 * physical), 32'h0);
+    expect_register(REG_RX_LOCK_LOSSES, 32'h0);
+    expect_register(REG_RX_ACTIVE_CONFIG, 32'h0000_C000);
+    expect_register(REG_TX_UNDERFLOWS, kept_underflows);
+
+    phase("test mode, transmit reset pulse");
+    #(random_range(0, 6399) * 1ps);
+    tx_rst_n = 1'b0;
+    repeat (8) @(posedge tx_clk);
+    #1ns;
+    if (tx_valids != 4'h0 || tx_blocks != '0) fail("transmit lanes not idle at the end of the transmit reset in test mode");
+    tx_rst_n = 1'b1;
+    cycles(200);
+    expect_register(REG_TX_UNDERFLOWS, 32'h0, 32'h0000_FFFF);
+
+    phase("functional mode, all resets");
+    scan_mode = 1'b0;
+    cycles(8);
+    reset_all();
+    cycles(300);
+    expect_register(REG_CONTROL, 32'h3);
+    expect_register(REG_MARKER_PERIOD, 32'h4000);
+    expect_register(REG_DESKEW_MAX, 32'h40);
+    expect_register(REG_RX_ACTIVE_CONFIG, 32'h0000_C000);
+    expect_register(REG_STATUS, 32'h0, 32'hFFFF_F87F);
   endtask
 
   task automatic run_tx_restart();
