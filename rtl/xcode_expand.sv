@@ -245,6 +245,9 @@ module xcode_expand #(
   logic [7:0] lane_map_q;
   logic [1:0] position_q;
   logic [8:0] error_total;
+  logic       record_seen_q;
+  logic       reserved_q;
+  logic [9:0] record_fields_q;
 
   // Hand the error blocks out one pulse a cycle, because a 1027-bit block can hold sixteen.
   // The backlog saturates, so a long run of error blocks is undercounted.
@@ -258,8 +261,17 @@ module xcode_expand #(
       error_backlog_q <= '0;
       lane_map_q <= '0;
       position_q <= '0;
+      record_seen_q <= 1'b0;
+      reserved_q <= 1'b0;
+      record_fields_q <= '0;
     end else begin
-      record_q <= entry_take && block_record && !reserved_set;
+      // Report a record a cycle after it is taken, because the check of its reserved bits is a 1,016-input OR
+      record_seen_q <= entry_take && block_record;
+      reserved_q <= reserved_set;
+      if (entry_take && block_record) begin
+        record_fields_q <= egress_block_bits[10:1];
+      end
+      record_q <= record_seen_q && !reserved_q;
       error_q <= error_total != 9'd0;
       if (error_total == 9'd0) begin
         error_backlog_q <= '0;
@@ -273,9 +285,9 @@ module xcode_expand #(
       end else if (entry_take && !entry_invalid) begin
         aligned_q <= 1'b1;
       end
-      if (entry_take && block_record && !reserved_set) begin
-        lane_map_q <= egress_block_bits[8:1];
-        position_q <= egress_block_bits[10:9];
+      if (record_seen_q && !reserved_q) begin
+        lane_map_q <= record_fields_q[7:0];
+        position_q <= record_fields_q[9:8];
       end
     end
   end

@@ -30,6 +30,8 @@ module xcode_ingress_gearbox (
   logic          hold_next;
 
   logic [10:0]   fill_q;
+  logic [7:0]    offset_q [8];
+  logic [1281:0] shifted [8];
   logic          store_clk;
   logic [1281:0] store_q;
   logic          start_pending_q;
@@ -61,7 +63,15 @@ module xcode_ingress_gearbox (
   assign held = fill_q == 11'd0 ? '0 : store_q;
 
   // Shift the block to its fill offset
-  assign placed = {255'd0, block_bits} << fill_q[7:0];
+  // Each eighth of the buffer takes its shift from a copy of the offset of its own, because one register cannot drive the selects of 1,282 muxes in time. The low bits of the fill level change only when a block is taken.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      shifted[k] = {255'd0, block_bits} << offset_q[k];
+    end
+    for (int i = 0; i < 1282; i++) begin
+      placed[i] = shifted[i / 161][i];
+    end
+  end
 
   // Form the next word and the remainder
   // A block taken below one word of fill starts inside the word that leaves now, and its remainder moves down by a word.
@@ -105,18 +115,21 @@ module xcode_ingress_gearbox (
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
+      offset_q        <= '{default: 8'd0};
       fill_q          <= 11'd0;
       start_pending_q <= 1'b0;
       room_q          <= 1'b1;
       quiet_q         <= 2'd3;
       hold_q          <= 1'b0;
     end else if (ingress_abort) begin
+      offset_q        <= '{default: 8'd0};
       fill_q          <= 11'd0;
       start_pending_q <= 1'b0;
       room_q          <= room_next;
       quiet_q         <= 2'd3;
       hold_q          <= 1'b0;
     end else begin
+      offset_q        <= '{default: fill_next[7:0]};
       fill_q          <= fill_next;
       start_pending_q <= word_start && !emit;
       room_q          <= room_next;
