@@ -66,3 +66,23 @@ Every run that decided something has a record in this folder. Figures are at the
      - 5 shorts, 435 antenna nets
      - 3,203,258 with fill, 66%
      - :doc:`r03_scan_placement`
+   * - P4
+     - 089233f (gearbox part)
+     - placement
+     - -0.411
+     - -36.62
+     - not timed
+     - n/a
+     - n/a
+     - 1,699,203 synthesized
+     - :doc:`r04_gearbox_and_records`
+   * - P5
+     - 089233f
+     - placement
+     - -0.621 (-0.580 off the SRAM ports)
+     - -54.16
+     - not timed
+     - n/a
+     - n/a
+     - 1,696,668 synthesized
+     - :doc:`r04_gearbox_and_records`
