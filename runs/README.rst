@@ -86,3 +86,13 @@ Every run that decided something has a record in this folder. Figures are at the
      - n/a
      - 1,696,668 synthesized
      - :doc:`r04_gearbox_and_records`
+   * - C1
+     - 089233f
+     - clock tree, timing repair in both modes at both corners
+     - +0.034 (func slow)
+     - 0.00
+     - +0.098 (fast)
+     - n/a
+     - n/a
+     - 3,205,459 placed, 65% utilization
+     - :doc:`r05_clock_tree`
