@@ -6,19 +6,23 @@ import sys
 
 log, key, pending = sys.argv[1], sys.argv[2], sys.argv[3]
 
-# Read the stage's worst setup slack
-slack = None
+# Read the stage's worst slack, from its summary lines
+slacks = []
 for line in open(log):
     match = re.search(r"worst setup slack (-?[0-9.]+) ns", line)
     if match:
-        slack = float(match.group(1))
-if slack is None:
-    print(f"FAIL {log}: no worst setup slack line")
+        slacks = [float(match.group(1))]
+    match = re.search(r"^Clock tree: \S+\s+setup\s+(-?[0-9.]+) ns.*hold\s+(-?[0-9.]+) ns", line)
+    if match:
+        slacks += [float(match.group(1)), float(match.group(2))]
+if not slacks:
+    print(f"FAIL {log}: no slack line")
     sys.exit(1)
+slack = min(slacks)
 
 # Accept negative slack only where the pending list names it
 listed = any(line.split()[:1] == [key] for line in open(pending))
-print(f"{key}: worst setup slack {slack:.3f} ns, {'listed' if listed else 'not listed'} in {pending}")
+print(f"{key}: worst slack {slack:.3f} ns, {'listed' if listed else 'not listed'} in {pending}")
 if slack < 0 and not listed:
     print(f"FAIL {key}: negative slack that {pending} does not list")
     sys.exit(1)

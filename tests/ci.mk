@@ -16,11 +16,12 @@ ci-signoff:
 	signoff run signoff/xcode.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
 # Build the layout at full size as far as the flow goes
-ci-flow: place
+ci-flow: cts
 
 # Hold the flow's slack to the pending list
 ci-slack: ci-flow
 	python3 scripts/check_slack.py $(PLACE_DIR)/place.log flow_place_setup_slack signoff/pending
+	python3 scripts/check_slack.py $(CTS_DIR)/cts.log flow_cts_slack signoff/pending
 
 # Judge the constraints on the placed layout
 ci-early: ci-flow
