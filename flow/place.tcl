@@ -52,6 +52,16 @@ while {[llength $nets]} {
 }
 puts "Placement: scan_en tree of $buffers buffers and inverters, largest fanout $widest"
 
+# Model the early SRAM clocks that the clock tree builds
+# Without them every SRAM read shows a nanosecond short, and the SRAM enables a nanosecond long.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK || name == B_CLK"]
+set_clock_latency -[expr {$sram_clock_offset}] $sram_clock_pins
+
+# Repair setup, then legalize
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
 # Report timing at the slow corner
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup.rpt

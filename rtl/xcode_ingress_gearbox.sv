@@ -100,7 +100,9 @@ module xcode_ingress_gearbox (
   // Room ignores this cycle's pop to keep line_out_ready off the path.
   assign room_next  = 3'(out_valid_q) + 3'(skid_count_q) + 3'(emit) <= 3'd2;
   assign quiet_next = take ? 2'd0 : quiet_q + 2'(!hold_q && quiet_q != 2'd3);
-  assign hold_next  = quiet_next == 2'd3 && !(fill_next < 11'd256 || (fill_next < 11'd512 && room_next));
+  // A take clears the quiet count, so the fill compares need only the emit case, read straight from the fill register.
+  assign hold_next  = quiet_next == 2'd3 && !(emit ? (fill_q < 11'd512 || (fill_q < 11'd768 && room_next))
+                                                  : (fill_q < 11'd256 || (fill_q < 11'd512 && room_next)));
 
   xcode_clock_gate u_store_gate (
     .clk         (core_clk),
