@@ -96,3 +96,23 @@ Every run that decided something has a record in this folder. Figures are at the
      - n/a
      - 3,205,459 placed, 65% utilization
      - :doc:`r05_clock_tree`
+   * - G1
+     - 089233f
+     - global route after C1, repair (stopped before detailed routing)
+     - +0.069 (after repair)
+     - 0.00
+     - +0.091
+     - 2,862 gcells
+     - not routed
+     - as C1
+     - :doc:`r06_placement_repair`
+   * - P6
+     - 17e4441
+     - placement with modelled SRAM clocks and setup repair
+     - +0.505
+     - 0.00
+     - not timed
+     - n/a
+     - n/a
+     - 1,697,832 synthesized, 63% placed utilization
+     - :doc:`r06_placement_repair`
