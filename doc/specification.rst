@@ -250,7 +250,7 @@ Stage counts are core cycles. The latency bound is 20 cycles from the deskew rea
      - ``u_ingress_gearbox``
      - 5
 
-The sum is 15 cycles for a plain block. A marker beat inside a block's read window adds one cycle, and a block that starts at bit offset 254 or 255 of a word spans six words and adds another, so the worst case is 17. Three cycles stay in reserve, and any stage added to ease timing must come out of that reserve. The latency test covers both worst cases. It measures 19 cycles at worst, because the read of a block's beats starts only once every lane holds two entries, which spreads the four reads of a block over a fifth cycle now and then.
+The sum is 15 cycles for a plain block. A marker beat inside a block's read window adds one cycle, and a block that starts at bit offset 254 or 255 of a word spans six words and adds another, so the worst case is 17. Three cycles stay in reserve, and any stage added to ease timing must come out of that reserve. The latency test covers both worst cases. It measures 19 cycles at worst, one more than before the read enables came from registered lane states.
 
 The whole ingress pipeline from the read to the gearbox input stops on ``ingress_hold``. The SRAM read port keeps its output between reads, so a read whose data is still at the pins when a hold starts is captured when it ends. The gearbox raises ``ingress_hold`` one cycle ahead, from its fill level, whenever a block arriving in the next cycle might not fit.
 
