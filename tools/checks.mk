@@ -1,0 +1,15 @@
+# Tool commands of the netlist checks
+
+CHECK_PIN = taskset -c $(CHECK_CPUS)
+
+# Netlist of a layout database
+NETLIST_WRITE_CMD = $(CHECK_PIN) laypnr -exit
+
+# Equivalence with the RTL, exit 0 equivalent, 1 not equivalent, 2 no answer
+EQUIV_CMD = EQUIV_THREADS=$(CHECK_THREADS) EQUIV_CPUS=$(CHECK_CPUS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
+EQUIV_WALL_S ?= 1800
+
+# Four-state simulation; netlists run on the kit's cell models without their timing
+SIM_CMD = $(CHECK_PIN) poppy sim --threads $(CHECK_THREADS) --seed 1
+SIM_MODEL_OPTIONS = -nospecify
+SIM_INCLUDE = +incdir+
