@@ -151,3 +151,4 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINISH_DIR) $(VIEWS_DIR)
 
 include tests/ci.mk
+include tests/checks.mk

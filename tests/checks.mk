@@ -1,0 +1,111 @@
+# Netlist checks
+
+CHECK_THREADS ?= 4
+CHECK_CPUS ?= 10-13
+CHECK_DIR = $(BUILD)/checks
+
+include tools/checks.mk
+
+.PHONY: checks checks-selftest equiv equiv-selftest scan-sim scan-sim-selftest xprop xprop-rtl xprop-selftest
+checks: equiv scan-sim xprop
+checks-selftest: equiv-selftest scan-sim-selftest xprop-selftest
+
+# Kit models for simulation
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAMS:%=$(KIT)/sg13g2_sram/verilog/%.v)
+
+# Newest netlist of the flow: routed, else placed, else synthesized, unless CHECK_NETLIST names one
+ROUTED_NETLIST = $(CHECK_DIR)/route/xcode.v
+ROUTED = $(if $(wildcard $(ROUTE_DIR)/xcode.odb),$(ROUTED_NETLIST))
+NEWEST_NETLIST = $(or $(CHECK_NETLIST),$(ROUTED),$(firstword $(wildcard $(PLACE_DIR)/xcode.v $(SYNTH_DIR)/xcode.v)))
+STITCHED_NETLIST = $(or $(CHECK_NETLIST),$(ROUTED),$(wildcard $(PLACE_DIR)/xcode.v))
+stage_of = $(strip $(if $(CHECK_NETLIST),given,$(if $(filter $(ROUTED_NETLIST),$(1)),routed,$(if $(filter $(PLACE_DIR)/%,$(1)),placed,synthesized))))
+CHAIN_REPORT ?= $(PLACE_DIR)/scan_chains.txt
+CONTROL_OUTPUTS = line_out_valid line_in_ready line_in_resync ahb_hreadyout line_out_start pcs_tx_lane0_valid
+
+$(ROUTED_NETLIST): $(ROUTE_DIR)/xcode.odb tests/checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "checks: writing the netlist of $<"
+	@NETLIST_DB=$< NETLIST_OUT=$@ $(NETLIST_WRITE_CMD) tests/checks/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -5 $(@D)/write_netlist.log; rm -f $@; exit 1; }
+
+# Equivalence of the newest netlist with the RTL
+EQUIV_ENV = EQUIV_TOP=$(TOP) EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_PARAMETERS=COMPACT_BLOCKS=$(COMPACT_BLOCKS)
+equiv: $(filter $(ROUTED_NETLIST),$(NEWEST_NETLIST))
+	@test -n "$(NEWEST_NETLIST)" || { echo "equiv: no netlist in $(ROUTE_DIR), $(PLACE_DIR) or $(SYNTH_DIR)"; echo "EQUIV FAIL"; exit 1; }
+	@echo "equiv: $(call stage_of,$(NEWEST_NETLIST)) netlist $(NEWEST_NETLIST) against the RTL of $(DESIGN_JSON)"
+	@$(EQUIV_ENV) $(EQUIV_CMD) $(NEWEST_NETLIST) $(CHECK_DIR)/equiv; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "EQUIV PASS: the $(call stage_of,$(NEWEST_NETLIST)) netlist equals the RTL"; \
+	elif [ $$status -eq 1 ]; then echo "EQUIV FAIL: the $(call stage_of,$(NEWEST_NETLIST)) netlist differs from the RTL"; exit 1; \
+	else echo "EQUIV FAIL: no answer"; exit 1; fi
+
+# The same check on a copy with one gate complemented must find a difference
+equiv-selftest: equiv
+	@mkdir -p $(CHECK_DIR)/equiv_selftest
+	@echo "equiv-selftest: complementing one gate of a copy of $(NEWEST_NETLIST)"
+	@python3 tests/checks/netlist_edit.py $(NEWEST_NETLIST) $(CHECK_DIR)/equiv_selftest/changed.v \
+	    $(addprefix --complement-before ,$(CONTROL_OUTPUTS)) || { echo "EQUIV-SELFTEST FAIL: no copy"; exit 1; }
+	@$(EQUIV_ENV) $(EQUIV_CMD) $(CHECK_DIR)/equiv_selftest/changed.v $(CHECK_DIR)/equiv_selftest/run; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "EQUIV-SELFTEST PASS: the changed copy was found to differ"; \
+	else echo "EQUIV-SELFTEST FAIL: exit $$status on the changed copy, where a difference was required"; exit 1; fi
+
+# Run a simulation: name, top, files, options; the testbench's own verdict line must follow a clean exit
+define run_simulation
+	@printf '%s\n' $(3) > $(CHECK_DIR)/$(1).f
+	@{ $(SIM_CMD) $(SIM_MODEL_OPTIONS) -f $(CHECK_DIR)/$(1).f --top $(2) $(4); echo $$? > $(CHECK_DIR)/$(1).status; } 2>&1 \
+	    | tee $(CHECK_DIR)/$(1).log | { grep -v 'warning:' || true; }
+endef
+simulation_passed = test "$$(cat $(CHECK_DIR)/$(1).status)" = 0 && grep -qx '$(2): PASS' $(CHECK_DIR)/$(1).log
+simulation_failed = ! test "$$(cat $(CHECK_DIR)/$(1).status)" = 0 && grep -qx '$(2): FAIL' $(CHECK_DIR)/$(1).log
+
+# Scan shift through every chain of the stitched netlist
+SCAN_DIR = $(CHECK_DIR)/scan
+scan-sim: $(filter $(ROUTED_NETLIST),$(STITCHED_NETLIST))
+	@test -n "$(STITCHED_NETLIST)" || { echo "scan-sim: no placed or routed netlist"; echo "SCAN-SIM FAIL"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan-sim: $(call stage_of,$(STITCHED_NETLIST)) netlist $(STITCHED_NETLIST), chains of $(CHAIN_REPORT)"
+	@python3 tests/checks/chain_lengths.py $(CHAIN_REPORT) $(SCAN_DIR)/lengths.hex || { echo "SCAN-SIM FAIL: no chain lengths"; exit 1; }
+	@python3 tests/checks/clock_gates.py $(STITCHED_NETLIST) $(SCAN_DIR)/clock_gates.svh || { echo "SCAN-SIM FAIL: no clock gates"; exit 1; }
+	$(call run_simulation,scan/shift,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODELS) $(STITCHED_NETLIST) tests/checks/scan_shift_tb.sv,$(SIM_INCLUDE)$(SCAN_DIR) +lengths=$(SCAN_DIR)/lengths.hex)
+	@if $(call simulation_passed,scan/shift,scan shift); then echo "SCAN-SIM PASS"; else echo "SCAN-SIM FAIL"; exit 1; fi
+
+# A chain report with one chain a flop short must fail the same simulation
+scan-sim-selftest: scan-sim
+	@echo "scan-sim-selftest: chain 5 one flop short in a copy of $(CHAIN_REPORT)"
+	@awk '$$1 == 5 { last = $$2 } { line[NR] = $$0; chain[NR] = $$1; position[NR] = $$2 } \
+	    END { for (i = 1; i <= NR; i++) if (!(chain[i] == 5 && position[i] == last)) print line[i] }' \
+	    $(CHAIN_REPORT) > $(SCAN_DIR)/short_chains.txt
+	@python3 tests/checks/chain_lengths.py $(SCAN_DIR)/short_chains.txt $(SCAN_DIR)/short_lengths.hex
+	$(call run_simulation,scan/short,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODELS) $(STITCHED_NETLIST) tests/checks/scan_shift_tb.sv,$(SIM_INCLUDE)$(SCAN_DIR) +lengths=$(SCAN_DIR)/short_lengths.hex)
+	@if $(call simulation_failed,scan/short,scan shift); then echo "SCAN-SIM-SELFTEST PASS: the short chain was found"; \
+	else echo "SCAN-SIM-SELFTEST FAIL: the short chain went unseen"; exit 1; fi
+
+# Control outputs known after the resets, in the RTL and the newest netlist
+XPROP_DIR = $(CHECK_DIR)/xprop
+XPROP_RTL = $(call run_simulation,xprop/rtl,xprop_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/checks/xprop_tb.sv)
+xprop: $(filter $(ROUTED_NETLIST),$(NEWEST_NETLIST))
+	@test -n "$(NEWEST_NETLIST)" || { echo "xprop: no netlist"; echo "XPROP FAIL"; exit 1; }
+	@mkdir -p $(XPROP_DIR)
+	@echo "xprop: RTL of $(DESIGN_JSON)"
+	$(XPROP_RTL)
+	@echo "xprop: $(call stage_of,$(NEWEST_NETLIST)) netlist $(NEWEST_NETLIST)"
+	$(call run_simulation,xprop/netlist,xprop_tb,$(CELL_MODELS) $(SRAM_MODELS) $(NEWEST_NETLIST) tests/checks/xprop_tb.sv)
+	@failed=""; \
+	$(call simulation_passed,xprop/rtl,xprop) || failed="$$failed RTL"; \
+	$(call simulation_passed,xprop/netlist,xprop) || failed="$$failed netlist"; \
+	if [ -z "$$failed" ]; then echo "XPROP PASS"; else echo "XPROP FAIL:$$failed"; exit 1; fi
+
+xprop-rtl:
+	@mkdir -p $(XPROP_DIR)
+	@echo "xprop: RTL of $(DESIGN_JSON)"
+	$(XPROP_RTL)
+	@if $(call simulation_passed,xprop/rtl,xprop); then echo "XPROP-RTL PASS"; else echo "XPROP-RTL FAIL"; exit 1; fi
+
+# An RTL copy with ahb_hresp behind an unreset register must fail
+xprop-selftest: xprop-rtl
+	@echo "xprop-selftest: ahb_hresp from an unreset register in a copy of rtl/xcode_ahb_slave.sv"
+	@python3 tests/checks/unreset_copy.py rtl/xcode_ahb_slave.sv $(XPROP_DIR)/xcode_ahb_slave.sv \
+	    --signal ahb_hresp --clock core_clk --enable ahb_hsel
+	$(call run_simulation,xprop/unreset,xprop_tb,$(CELL_MODELS) $(SRAM_MODELS) $(patsubst rtl/xcode_ahb_slave.sv,$(XPROP_DIR)/xcode_ahb_slave.sv,$(RTL_FILES)) tests/checks/xprop_tb.sv)
+	@if $(call simulation_failed,xprop/unreset,xprop) && grep -q '^xprop: ahb_hresp unknown' $(CHECK_DIR)/xprop/unreset.log; \
+	then echo "XPROP-SELFTEST PASS: the unreset ahb_hresp was found"; else echo "XPROP-SELFTEST FAIL: the unreset ahb_hresp went unseen"; exit 1; fi
