@@ -20,12 +20,14 @@ FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAMS:%=$(K
 # Design
 RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(error $(DESIGN_JSON) lists the RTL files and is missing))
 FLOW_SETTINGS = flow/settings.tcl
+# A second settings file, read after the first, for trial runs of the layout stages; empty in the committed flow
+FLOW_TRIAL ?=
 FUNC_SDC = constraints/xcode_func.sdc
 SHIFT_SDC = constraints/xcode_shift.sdc
 SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/xcode_common.sdc
 NORTH_PINS = 1055
 
-export THREADS TOP TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_DIR FLOW_SETTINGS FUNC_SDC SHIFT_SDC
+export THREADS TOP TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_DIR FLOW_SETTINGS FLOW_TRIAL FUNC_SDC SHIFT_SDC
 
 SYNTH_DIR ?= $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
@@ -35,7 +37,7 @@ ROUTE_DIR = $(BUILD)/route
 FINISH_DIR = $(BUILD)/finish
 VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all synth floorplan place cts route trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
+.PHONY: all synth floorplan place route-check cts route trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
 all: place
 
 synth: $(SYNTH_DIR)/xcode.v
@@ -50,7 +52,7 @@ define stage_key
 endef
 
 # Synthesis
-SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(FLOW_SETTINGS) $(SDC_FILES) $(SLOW_LIBS)
+SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk flow/cells.tcl $(SDC_FILES) $(SLOW_LIBS)
 $(SYNTH_DIR)/key: FORCE
 	$(call stage_key,$(SYNTH_INPUTS),$(TOOL_VERSIONS) COMPACT_BLOCKS=$(COMPACT_BLOCKS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
 
@@ -68,7 +70,7 @@ trial-synth:
 	@grep -H cells_without_buffers_and_ties $(BUILD)/trial/compact_*/reports/area.txt
 
 # Floorplan: outline, SRAM block, pins, grid
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/read_design.tcl flow/region_density.tcl flow/pin_order.py $(FLOW_SETTINGS) \
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/read_design.tcl flow/region_density.tcl flow/pin_order.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) \
                    $(SDC_FILES) tools/tools.mk $(SYNTH_DIR)/xcode.v $(SYNTH_DIR)/reports/area.txt
 $(FLOORPLAN_DIR)/key: $(SYNTH_DIR)/xcode.v FORCE
 	$(call stage_key,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS))
@@ -82,7 +84,7 @@ $(FLOORPLAN_DIR)/xcode.odb: $(FLOORPLAN_DIR)/key
 	@grep -E '^(Outline|SRAM block|Grid|worst region)' $(FLOORPLAN_DIR)/floorplan.log
 
 # Placement: scan swap, timing-driven global placement, repair, legalization
-PLACE_INPUTS = flow/place.tcl flow/read_design.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/region_density.tcl $(FLOW_SETTINGS) \
+PLACE_INPUTS = flow/place.tcl flow/read_design.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/region_density.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) \
                $(SDC_FILES) tools/tools.mk $(FLOORPLAN_DIR)/xcode.odb
 $(PLACE_DIR)/key: $(FLOORPLAN_DIR)/xcode.odb FORCE
 	$(call stage_key,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
@@ -92,8 +94,18 @@ $(PLACE_DIR)/xcode.def: $(PLACE_DIR)/key
 	$(PNR_CMD) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@grep -E '^(Scan swap|Scan chain|Placement|Design area|worst region)' $(PLACE_DIR)/place.log
 
+# Global route of the placed design, which judges a floorplan or placement before the clock tree
+# ROUTE_CHECK_STAGE=cts checks the clock-tree layout instead
+ROUTE_CHECK_STAGE ?= place
+ROUTE_CHECK_DIR = $(BUILD)/$(ROUTE_CHECK_STAGE)
+route-check: $(ROUTE_CHECK_DIR)/route_check.txt
+$(ROUTE_CHECK_DIR)/route_check.txt: $(ROUTE_CHECK_DIR)/xcode.def flow/route_check.tcl
+	STAGE_DIR=$(ROUTE_CHECK_DIR) INPUT_DB=$(ROUTE_CHECK_DIR)/xcode.odb \
+	$(PNR_CMD) flow/route_check.tcl > $(ROUTE_CHECK_DIR)/route_check.log 2>&1 || { tail -20 $(ROUTE_CHECK_DIR)/route_check.log; exit 1; }
+	grep '^Route check' $(ROUTE_CHECK_DIR)/route_check.log | tee $@
+
 # Clock trees, SRAM clock taps, repair in both modes at both corners
-CTS_INPUTS = flow/cts.tcl flow/read_design.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/tools.mk $(PLACE_DIR)/xcode.odb
+CTS_INPUTS = flow/cts.tcl flow/read_design.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(PLACE_DIR)/xcode.odb
 cts: $(CTS_DIR)/xcode.def
 $(CTS_DIR)/key: $(PLACE_DIR)/xcode.def FORCE
 	$(call stage_key,$(CTS_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
@@ -105,7 +117,7 @@ $(CTS_DIR)/xcode.def: $(CTS_DIR)/key
 
 # Global route, repair, antennas, fill, detailed route
 ROUTE_DIRTY ?= 0
-ROUTE_INPUTS = flow/route.tcl flow/read_design.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/tools.mk $(CTS_DIR)/xcode.odb
+ROUTE_INPUTS = flow/route.tcl flow/read_design.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(CTS_DIR)/xcode.odb
 route: $(ROUTE_DIR)/xcode.def
 $(ROUTE_DIR)/key: $(CTS_DIR)/xcode.def FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS) ROUTE_DIRTY=$(ROUTE_DIRTY))

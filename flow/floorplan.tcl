@@ -96,7 +96,8 @@ foreach lane [lsort -integer [dict keys $lanes]] orientation $sram_row_orientati
         puts [format "SRAM lane %d: %-40s %-34s %s at (%.2f, %.2f)" $lane [$inst getName] [[$inst getMaster] getName] $orientation $x $row_y]
         set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu}]
     }
-    set row_y [expr {$row_y + double([[[lindex $row 0] getMaster] getHeight]) / $dbu}]
+    set sram_row_height [expr {double([[[lindex $row 0] getMaster] getHeight]) / $dbu}]
+    set row_y [expr {$row_y + $sram_row_height}]
     set block_width [expr {max($block_width, $row_width)}]
 }
 set block_height [expr {$row_y - $core_bottom}]
@@ -104,6 +105,32 @@ puts [format "SRAM block: %.2f x %.2f um, on the south core edge, %.2f um from t
 
 # Cut rows around the macros; the kit needs no tap cells
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Keep logic off the corridor east of the block, and thin it out in the channels
+set block_east [expr {$core_right - $sram_block_east_gap}]
+set block_west [expr {$block_east - $block_width}]
+set block_top [expr {$core_bottom + $block_height}]
+if {$sram_block_east_gap > $sram_halo} {
+    create_blockage -region [list [expr {$block_east + $sram_halo}] $core_bottom $core_right [expr {$block_top + $sram_corridor_north}]] -soft
+    puts [format "SRAM block: buffers only east of the block, from x %.2f and up to y %.2f" [expr {$block_east + $sram_halo}] [expr {$block_top + $sram_corridor_north}]]
+}
+if {$sram_channel_density != 0} {
+    set row_y $core_bottom
+    foreach gap $sram_row_gaps {
+        if {$gap > 2 * ($sram_halo + $sram_channel_pin_band)} {
+            set bottom [expr {$row_y + $sram_halo + $sram_channel_pin_band}]
+            set top [expr {$row_y + $gap - $sram_halo - $sram_channel_pin_band}]
+            if {$sram_channel_density < 0} {
+                create_blockage -region [list $block_west $bottom $block_east $top] -soft
+                puts [format "SRAM block: buffers only in the channel from y %.2f to %.2f" $bottom $top]
+            } else {
+                create_blockage -region [list $block_west $bottom $block_east $top] -max_density [expr {round(100 * $sram_channel_density)}]
+                puts [format "SRAM block: channel from y %.2f to %.2f at most %.0f%% full" $bottom $top [expr {100 * $sram_channel_density}]]
+            }
+        }
+        set row_y [expr {$row_y + $gap + $sram_row_height}]
+    }
+}
 
 # Read the pin order
 set pin_order [open $::env(PIN_ORDER)]

@@ -17,7 +17,11 @@ set_dont_touch $clock_gates
 puts "Placement: [llength $clock_gates] clock gates kept"
 
 # Place for timing
-global_placement -timing_driven -density $place_density
+set placement_options [list -timing_driven -density $place_density]
+if {$place_routability_driven} {
+    lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
 
 # Stitch the scan chains by location
 stitch_scan_chains $scan_chain_clocks $scan_band_height $::env(STAGE_DIR)/scan_chains.txt

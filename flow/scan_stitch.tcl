@@ -40,6 +40,40 @@ proc scan_flops_by_clock {clocks} {
     return $found
 }
 
+# A flop whose reset pin is driven by logic, not by a tie cell through buffers and inverters
+proc scan_flop_has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$reset getNet]
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+}
+
 # Order one domain's flops into chains: equal stripes north to south, each a snake of bands that starts and ends at the west edge
 proc order_scan_chains {flops count band_height} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -73,13 +107,13 @@ proc order_scan_chains {flops count band_height} {
             lappend snake {*}[lmap point [lsort -real $order -index 1 $members] { lindex $point 0 }]
         }
 
-        # Keep a synchronizer's first stage off the end of the chain
+        # End the chain on a flop that a reset clears, so that scan_out is known after reset, and never on a synchronizer's first stage
         set last [expr {[llength $snake] - 1}]
-        while {$last >= 0 && [string match *meta_q* [[lindex $snake $last] getName]]} {
+        while {$last >= 0 && ([string match *meta_q* [[lindex $snake $last] getName]] || ![scan_flop_has_reset [lindex $snake $last]])} {
             incr last -1
         }
         if {$last < 0} {
-            error "scan stitch: chain $chain holds only synchronizer first stages"
+            error "scan stitch: chain $chain holds no reset flop outside the synchronizers' first stages"
         }
         lappend chains [concat [lreplace $snake $last $last] [list [lindex $snake $last]]]
     }
@@ -127,6 +161,12 @@ proc stitch_scan_chains {chain_clocks band_height report} {
         error "scan stitch: [llength $all_scan] scan flops, of which [array size stitched_flop] are behind the clock ports"
     }
 
+    set scan_mode_net [[$block findBTerm scan_mode] getNet]
+    if {$scan_mode_net eq "NULL"} {
+        error "scan stitch: scan_mode drives no net"
+    }
+    set scan_out_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+
     set out [open $report w]
     puts $out "# chain position clock flop"
     set chain 0
@@ -162,10 +202,19 @@ proc stitch_scan_chains {chain_clocks band_height report} {
             if {$buffer eq "" || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
                 error "scan stitch: scan_out\[$index\] has no buffer to take over"
             }
+            # Gate the chain's end with scan_mode, so that scan_out holds low in the functional mode
             set input [$buffer findITerm A]
             set tie [$input getNet]
             $input disconnect
-            $input connect $net
+            set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+            [$gate findITerm A] connect $net
+            [$gate findITerm B] connect $scan_mode_net
+            set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+            [$gate findITerm X] connect $gated
+            $input connect $gated
+            set box [[lindex $flops end] getBBox]
+            $gate setLocation [$box xMin] [$box yMin]
+            $gate setPlacementStatus PLACED
             remove_dead_logic $tie
             puts [format "Scan chain %2d: %5d flops on %s" $index $position $clock]
             incr stitched $position

@@ -1,10 +1,7 @@
 # xcode flow settings
 
-# Corners
-set slow_corner slow_1p08V_125C
-set fast_corner fast_1p32V_m40C
-set sram_slow_corner slow_1p08V_125C
-set sram_fast_corner fast_1p32V_m55C
+# Corners and scan twins, which synthesis reads as well
+source [file join [file dirname [info script]] cells.tcl]
 
 # Floorplan
 set core_utilization 0.61
@@ -20,6 +17,13 @@ set sram_row_orientations {R0 MX R0 MX}
 set sram_row_gaps {100.0 0.0 160.0 0.0}
 set sram_block_east_gap 200.0
 set sram_halo 5.0
+# Placement blockages beside the block, which keep logic off the routes out of it
+# The east corridor carries the nets of the eastern macros north: buffers only (a soft blockage), from the core's south edge to this far above the block.
+set sram_corridor_north 0.0
+# The channels carry the nets of their lanes to the ends of the block: cells up to this share of their area, 0 for no limit,
+# or -1 for buffers only, except a band of the given width along each row of pins
+set sram_channel_density 0.0
+set sram_channel_pin_band 0.0
 
 # Routing layers and tracks
 set signal_layers Metal2-Metal5
@@ -57,12 +61,8 @@ set region_density_limit 0.65
 
 # Placement
 set place_density 0.68
-set scan_twins {
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
+# Swell cells where the routes crowd
+set place_routability_driven 0
 set setup_target -0.31
 
 # Scan chains by clock, chain 0 first, and the height of the bands that each chain snakes through
@@ -99,3 +99,8 @@ set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set extraction_rules rcx_patterns.rules
+
+# Trial settings, read last so that they override these
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+    source $::env(FLOW_TRIAL)
+}
