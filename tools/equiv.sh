@@ -19,7 +19,7 @@ fi
 # folder with its inputs one level down
 mkdir -p "$folder/in"
 folder=$(realpath "$folder")
-rm -f "$folder/in/"* "$folder/report.json" "$folder/eqcheck.log" "$folder/job.yaml"
+rm -rf "$folder/in/"* "$folder/report.json" "$folder/eqcheck.log" "$folder/job.yaml"
 
 # Reference without the scan outputs
 ref_options=""
@@ -45,6 +45,18 @@ if ! python3 "$project/tests/checks/netlist_edit.py" "$netlist" "$folder/in/netl
     exit 2
 fi
 
+# Inner stages of the synthesis run, which pair the registers that it merged or renamed
+hints=""
+if [ -n "${EQUIV_STAGES:-}" ]; then
+    if [ ! -d "$EQUIV_STAGES" ]; then
+        echo "equiv: no synthesis stages in $EQUIV_STAGES"
+        exit 2
+    fi
+    cp -r "$(realpath "$EQUIV_STAGES")" "$folder/in/stages"
+    hints="hints: ['in/stages']"
+    echo "equiv: hints from the synthesis stages of $EQUIV_STAGES"
+fi
+
 # Job: every clock, scan held off, SRAMs compared at their pins
 libs=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
 cat > "$folder/job.yaml" <<EOF
@@ -64,6 +76,7 @@ report_json: report.json
 log_file: eqcheck.log
 threads: $threads
 budget_wall_s: $wall
+$hints
 EOF
 
 # Proof

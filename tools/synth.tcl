@@ -1,6 +1,6 @@
 # xcode synthesis script
 
-source $::env(FLOW_SETTINGS)
+source [file join [file dirname $::env(FLOW_SETTINGS)] cells.tcl]
 set out $::env(SYNTH_OUT)
 file mkdir $out/reports
 set_thread_count $::env(SYNTH_THREADS)
@@ -40,7 +40,8 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 set_dont_touch $clock_gates
 puts "Synthesis: [llength $clock_gates] clock gates kept"
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # Write the netlist with module paths in every cell name
 write_netlist -flat -paths $out/xcode.v
