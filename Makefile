@@ -37,7 +37,7 @@ ROUTE_DIR = $(BUILD)/route
 FINISH_DIR = $(BUILD)/finish
 VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all synth floorplan place route-check cts route trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
+.PHONY: all synth floorplan place route-check cts route eco finish image-final trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
 all: place
 
 synth: $(SYNTH_DIR)/xcode.v
@@ -126,6 +126,44 @@ $(ROUTE_DIR)/xcode.def: $(ROUTE_DIR)/key
 	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" ROUTE_DIRTY=$(ROUTE_DIRTY) \
 	$(PNR_CMD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E '^(Global route|Route)' $(ROUTE_DIR)/route.log
+
+# ECO on the routed layout: timing repair on extracted parasitics
+ECO_DIR = $(BUILD)/eco
+ECO_INPUTS = flow/eco.tcl flow/read_design.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(ROUTE_DIR)/xcode.odb
+eco: $(ECO_DIR)/xcode.def
+$(ECO_DIR)/key: $(ROUTE_DIR)/xcode.def FORCE
+	$(call stage_key,$(ECO_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO_DIR)/xcode.def: $(ECO_DIR)/key
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/xcode.odb \
+	$(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -E '^ECO' $(ECO_DIR)/eco.log
+
+# Finish: final layout, netlist, parasitics, timing reports and the merged GDS
+FINISH_INPUTS = flow/finish.tcl flow/read_design.tcl scripts/gds_merge.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) \
+                tools/tools.mk $(ECO_DIR)/xcode.odb
+KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds)
+finish: $(FINISH_DIR)/xcode.gds
+$(FINISH_DIR)/key: $(ECO_DIR)/xcode.def FORCE
+	$(call stage_key,$(FINISH_INPUTS),$(TOOL_VERSIONS))
+
+$(FINISH_DIR)/xcode.def: $(FINISH_DIR)/key
+	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(ECO_DIR)/xcode.odb \
+	$(PNR_CMD) flow/finish.tcl > $(FINISH_DIR)/finish.log 2>&1 || { tail -20 $(FINISH_DIR)/finish.log; exit 1; }
+	@grep -E '^Finish' $(FINISH_DIR)/finish.log
+
+$(FINISH_DIR)/xcode.gds: $(FINISH_DIR)/xcode.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd tech=$(KLAYOUT_TECH) -rd in_def=$< -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
+	    -rd gds="$(CELL_GDS)" -rd top=$(TOP) -rd out=$@ -r scripts/gds_merge.py > $(FINISH_DIR)/gds.log 2>&1 \
+	    || { tail -5 $(FINISH_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(FINISH_DIR)/gds.log
+
+# Layout picture of the finished design
+image-final: $(FINISH_DIR)/xcode.png
+$(FINISH_DIR)/xcode.png: $(FINISH_DIR)/xcode.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/image.tcl > $(FINISH_DIR)/image.log 2>&1 || { tail -20 $(FINISH_DIR)/image.log; exit 1; }
 
 # Clock trunks of the routed layout against the layer and width rule
 TRUNK_REPORT = python3 scripts/trunk_report.py $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))

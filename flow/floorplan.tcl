@@ -183,7 +183,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $core_strap_layer
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer $core_strap_layer -width $core_strap_width -pitch $core_strap_pitch -offset $core_strap_offset
-add_pdn_connect -grid core_grid -layers [list Metal1 $core_strap_layer]
+# Narrow via stacks from the rails to the straps, which leave the vertical tracks beside them free
+add_pdn_connect -grid core_grid -layers [list Metal1 $core_strap_layer] {*}[expr {$core_strap_via_columns > 0 ? [list -max_columns $core_strap_via_columns] : {}}]
 define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_2P_.*} -grid_over_boundary
 add_pdn_stripe -grid sram_grid -layer $sram_strap_layer -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram_grid -layers [list Metal4 $sram_strap_layer]

@@ -43,3 +43,27 @@ proc time_modes_and_corners {} {
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
+
+# Count the violations in the router's report and list the nets without wire; returns both counts
+proc count_route_faults {reports} {
+    set violations 0
+    set drc [open $reports/drc.rpt]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $drc
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    set out [open $reports/unrouted.txt w]
+    puts $out [join $unrouted \n]
+    close $out
+    return [list $violations [llength $unrouted]]
+}

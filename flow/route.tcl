@@ -21,7 +21,7 @@ while {[gets $congestion line] >= 0} {
 }
 close $congestion
 puts "Global route: $overflow gcells over capacity"
-if {$overflow && !$dirty} {
+if {$overflow > $route_overflow_limit && !$dirty} {
     write_db $::env(STAGE_DIR)/global_route_failed.odb
     error "route: global routing left $overflow gcells over capacity, see $reports/congestion.rpt"
 }
@@ -67,26 +67,8 @@ detailed_route -output_drc $reports/drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 
 # Count router violations and unrouted nets
-set violations 0
-set drc [open $reports/drc.rpt]
-while {[gets $drc line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-    }
-}
-close $drc
-set unrouted {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
-set out [open $reports/unrouted.txt w]
-puts $out [join $unrouted \n]
-close $out
-puts "Route: $violations router violations, [llength $unrouted] unrouted nets"
+lassign [count_route_faults $reports] violations unrouted
+puts "Route: $violations router violations, $unrouted unrouted nets"
 
 write_db $::env(STAGE_DIR)/xcode.odb
 write_def $::env(STAGE_DIR)/xcode.def

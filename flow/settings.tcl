@@ -16,14 +16,14 @@ set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bis
 set sram_row_orientations {R0 MX R0 MX}
 set sram_row_gaps {100.0 0.0 160.0 0.0}
 set sram_block_east_gap 200.0
-set sram_halo 5.0
+set sram_halo 15.0
 # Placement blockages beside the block, which keep logic off the routes out of it
 # The east corridor carries the nets of the eastern macros north: buffers only (a soft blockage), from the core's south edge to this far above the block.
 set sram_corridor_north 0.0
 # The channels carry the nets of their lanes to the ends of the block: cells up to this share of their area, 0 for no limit,
 # or -1 for buffers only, except a band of the given width along each row of pins
-set sram_channel_density 0.0
-set sram_channel_pin_band 0.0
+set sram_channel_density -1
+set sram_channel_pin_band 25.0
 
 # Routing layers and tracks
 set signal_layers Metal2-Metal5
@@ -43,6 +43,8 @@ set core_strap_layer TopMetal1
 set core_strap_width 5.0
 set core_strap_pitch 75.6
 set core_strap_offset 20.0
+# Columns of cuts in each via from a rail to a strap, 0 for as many as the strap takes
+set core_strap_via_columns 4
 set sram_strap_layer Metal5
 set sram_strap_width 2.0
 set sram_strap_pitch 10.0
@@ -93,12 +95,19 @@ set hold_repair_margin 0.1
 
 # Routing
 set global_route_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+# Detailed routing starts with at most this many gcells over capacity by one to three tracks, which it clears
+set route_overflow_limit 20
 set route_setup_limit -0.1
 set route_hold_limit -0.05
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set extraction_rules rcx_patterns.rules
+
+# ECO on the routed layout
+set eco_rounds 3
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
 
 # Trial settings, read last so that they override these
 if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {

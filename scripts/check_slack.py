@@ -12,9 +12,10 @@ for line in open(log):
     match = re.search(r"worst setup slack (-?[0-9.]+) ns", line)
     if match:
         slacks = [float(match.group(1))]
-    match = re.search(r"^Clock tree: \S+\s+setup\s+(-?[0-9.]+) ns.*hold\s+(-?[0-9.]+) ns", line)
-    if match:
-        slacks += [float(match.group(1)), float(match.group(2))]
+    # Scene lines of the clock tree, routing, ECO and finish stages; an ECO's figures before its repair do not count
+    match = re.search(r"^(Clock tree|Route|ECO|Finish): \S+\s+setup\s+(-?[0-9.]+) ns.*hold\s+(-?[0-9.]+) ns", line)
+    if match and "before repair" not in line:
+        slacks += [float(match.group(2)), float(match.group(3))]
 if not slacks:
     print(f"FAIL {log}: no slack line")
     sys.exit(1)

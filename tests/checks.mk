@@ -16,14 +16,14 @@ SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_i
 
 # Newest netlist of the flow: routed, else placed, else synthesized, unless CHECK_NETLIST names one
 ROUTED_NETLIST = $(CHECK_DIR)/route/xcode.v
-ROUTED = $(if $(wildcard $(ROUTE_DIR)/xcode.odb),$(ROUTED_NETLIST))
+ROUTED = $(if $(wildcard $(FINISH_DIR)/xcode.odb),$(ROUTED_NETLIST))
 NEWEST_NETLIST = $(or $(CHECK_NETLIST),$(ROUTED),$(firstword $(wildcard $(PLACE_DIR)/xcode.v $(SYNTH_DIR)/xcode.v)))
 STITCHED_NETLIST = $(or $(CHECK_NETLIST),$(ROUTED),$(wildcard $(PLACE_DIR)/xcode.v))
 stage_of = $(strip $(if $(CHECK_NETLIST),given,$(if $(filter $(ROUTED_NETLIST),$(1)),routed,$(if $(filter $(PLACE_DIR)/%,$(1)),placed,synthesized))))
 CHAIN_REPORT ?= $(PLACE_DIR)/scan_chains.txt
 CONTROL_OUTPUTS = line_out_valid line_in_ready line_in_resync ahb_hreadyout line_out_start pcs_tx_lane0_valid
 
-$(ROUTED_NETLIST): $(ROUTE_DIR)/xcode.odb tests/checks/write_netlist.tcl
+$(ROUTED_NETLIST): $(FINISH_DIR)/xcode.odb tests/checks/write_netlist.tcl
 	@mkdir -p $(@D)
 	@echo "checks: writing the netlist of $<"
 	@NETLIST_DB=$< NETLIST_OUT=$@ $(NETLIST_WRITE_CMD) tests/checks/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
@@ -32,7 +32,7 @@ $(ROUTED_NETLIST): $(ROUTE_DIR)/xcode.odb tests/checks/write_netlist.tcl
 # Equivalence of the newest netlist with the RTL
 EQUIV_ENV = EQUIV_TOP=$(TOP) EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_PARAMETERS=COMPACT_BLOCKS=$(COMPACT_BLOCKS) EQUIV_STAGES=$(SYNTH_DIR)/stages
 equiv: $(filter $(ROUTED_NETLIST),$(NEWEST_NETLIST))
-	@test -n "$(NEWEST_NETLIST)" || { echo "equiv: no netlist in $(ROUTE_DIR), $(PLACE_DIR) or $(SYNTH_DIR)"; echo "EQUIV FAIL"; exit 1; }
+	@test -n "$(NEWEST_NETLIST)" || { echo "equiv: no netlist in $(FINISH_DIR), $(PLACE_DIR) or $(SYNTH_DIR)"; echo "EQUIV FAIL"; exit 1; }
 	@echo "equiv: $(call stage_of,$(NEWEST_NETLIST)) netlist $(NEWEST_NETLIST) against the RTL of $(DESIGN_JSON)"
 	@$(EQUIV_ENV) $(EQUIV_CMD) $(NEWEST_NETLIST) $(CHECK_DIR)/equiv; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "EQUIV PASS: the $(call stage_of,$(NEWEST_NETLIST)) netlist equals the RTL"; \

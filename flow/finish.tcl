@@ -1,0 +1,28 @@
+# xcode finish: final layout, netlist, parasitics and timing reports
+
+source $::env(FLOW_SETTINGS)
+source [file join [file dirname [info script]] read_design.tcl]
+set reports $::env(STAGE_DIR)/reports
+time_modes_and_corners
+
+global_connect
+check_placement -verbose -report_file_name $reports/check_placement.txt
+write_db $::env(STAGE_DIR)/xcode.odb
+write_def $::env(STAGE_DIR)/xcode.def
+write_verilog $::env(STAGE_DIR)/xcode.v
+
+# Parasitics from the routed wires, and the timing of both modes at both corners on them
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules
+write_spef $::env(STAGE_DIR)/xcode.spef
+foreach scene {func_slow shift_slow} {
+    report_checks -path_delay max -scene $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/setup_$scene.rpt
+}
+foreach scene {func_fast shift_fast} {
+    report_checks -path_delay min -scene $scene -group_path_count 10 -digits 3 > $reports/hold_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules.rpt
+foreach scene {func_slow shift_slow func_fast shift_fast} {
+    puts [format "Finish: %-10s setup %7.3f ns (total %8.2f), hold %7.3f ns" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+report_design_area
