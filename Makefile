@@ -129,13 +129,13 @@ $(ROUTE_DIR)/xcode.def: $(ROUTE_DIR)/key
 
 # ECO on the routed layout: timing repair on extracted parasitics
 ECO_DIR = $(BUILD)/eco
-ECO_INPUTS = flow/eco.tcl flow/read_design.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(ROUTE_DIR)/xcode.odb
+ECO_INPUTS = flow/eco.tcl flow/read_design.tcl $(ECO_REPAIR_HOOK) $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(ROUTE_DIR)/xcode.odb
 eco: $(ECO_DIR)/xcode.def
 $(ECO_DIR)/key: $(ROUTE_DIR)/xcode.def FORCE
 	$(call stage_key,$(ECO_INPUTS),$(TOOL_VERSIONS))
 
 $(ECO_DIR)/xcode.def: $(ECO_DIR)/key
-	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/xcode.odb \
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/xcode.odb ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
 	$(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E '^ECO' $(ECO_DIR)/eco.log
 
