@@ -124,7 +124,7 @@ proc delay_tree_root {clock count cell} {
     set block [ord::get_db_block]
     set root [[$block findBTerm $clock] getNet]
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [insert_buffer -net [$root getName] -buffer_cell $cell -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay]
+        set buffer [insert_buffer -net [$root getName] -buffer_cell $cell -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay_net]
         set_dont_touch $buffer
     }
 }
@@ -134,7 +134,7 @@ proc add_clock_buffer {master name input x y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
@@ -245,7 +245,7 @@ for {set round 0} {$round < 3} {incr round} {
         set extra [expr {int(floor(($mean - $at - $sram_clock_offset) / $sram_pad_delay + 0.5))}]
         for {set index 0} {$index < $extra} {incr index} {
             set_dont_touch [insert_buffer -buffer_cell $sram_pad_buffer -load_pins [get_pins [$buffer getName]/A] \
-                -buffer_name [$buffer getName]_pad -net_name [$buffer getName]_pad]
+                -buffer_name [$buffer getName]_pad -net_name [$buffer getName]_pad_net]
             incr padding
         }
     }

@@ -32,7 +32,7 @@ puts "ECO: $violations router violations, $unrouted unrouted nets"
 write_db $::env(STAGE_DIR)/xcode.odb
 write_def $::env(STAGE_DIR)/xcode.def
 
-extract_parasitics {*}$extraction
+extract_routed_parasitics $::env(STAGE_DIR)/xcode.spef
 foreach scene {func_slow shift_slow func_fast shift_fast} {
     puts [format "ECO: %-10s setup %7.3f ns (total %8.2f), hold %7.3f ns after repair" $scene \
         [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]

@@ -12,8 +12,7 @@ write_def $::env(STAGE_DIR)/xcode.def
 write_verilog $::env(STAGE_DIR)/xcode.v
 
 # Parasitics from the routed wires, and the timing of both modes at both corners on them
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules
-write_spef $::env(STAGE_DIR)/xcode.spef
+extract_routed_parasitics $::env(STAGE_DIR)/xcode.spef
 foreach scene {func_slow shift_slow} {
     report_checks -path_delay max -scene $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/setup_$scene.rpt
 }

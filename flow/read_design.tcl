@@ -67,3 +67,10 @@ proc count_route_faults {reports} {
     close $out
     return [list $violations [llength $unrouted]]
 }
+
+# Extract the routed wires and time with them; the parasitics pass through a SPEF file, which every scene reads
+proc extract_routed_parasitics {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules
+    write_spef $spef
+    read_spef $spef
+}

@@ -75,7 +75,7 @@ write_def $::env(STAGE_DIR)/xcode.def
 
 # Report timing of every scene on the extracted routes
 # Extraction refuses a layout with shorts, so fall back to the global routes and say so
-if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules} message]} {
+if {[catch {extract_routed_parasitics $::env(STAGE_DIR)/xcode.spef} message]} {
     puts "Route: extraction failed ($message), timing below is on the global routes"
     estimate_parasitics -global_routing
 }

@@ -5,7 +5,8 @@
 #
 # The technology file gives the DEF reader its layer map and options. Its LEF list is set here with full paths, since
 # paths in a technology file count from the DEF's folder and a via lost that way is only a warning.
-# Every cell that the DEF places must come from a GDS with shapes, or the script stops with exit 1.
+# Every cell that the DEF places must come from a GDS with shapes, or the script stops with exit 1. Cells inside a
+# macro's own layout may be empty.
 
 import os
 import sys
@@ -64,7 +65,7 @@ merged_top.copy_tree(layout.cell(top_name))
 
 empty = []
 for cell in merged.each_cell():
-    if cell.cell_index() != merged_top.cell_index() and not cell.name.startswith('VIA_') and cell.is_empty():
+    if cell.name in placed and cell.is_empty():
         empty.append(cell.name)
 if empty:
     print(f'gds_merge: {len(empty)} cells without a layout, among them {", ".join(sorted(empty)[:10])}')

@@ -2,9 +2,9 @@
 
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 
-.PHONY: ci ci-model ci-signoff ci-flow ci-slack ci-early latency
+.PHONY: ci ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-early check-route-selftest latency
 
-ci: ci-model ci-signoff ci-flow ci-slack ci-early check-floorplan latency
+ci: ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-early check-floorplan latency check-route-selftest check-trunk-selftest
 	@echo "CI PASS"
 
 # Check the reference model
@@ -15,13 +15,26 @@ ci-model:
 ci-signoff:
 	signoff run signoff/xcode.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
-# Build the layout at full size as far as the flow goes
-ci-flow: cts
+# Build the layout at full size to the merged GDS
+ci-flow: finish
 
-# Hold the flow's slack to the pending list
+# Hold the flow's slack to the pending list, stage by stage
 ci-slack: ci-flow
 	python3 scripts/check_slack.py $(PLACE_DIR)/place.log flow_place_setup_slack signoff/pending
 	python3 scripts/check_slack.py $(CTS_DIR)/cts.log flow_cts_slack signoff/pending
+	python3 scripts/check_slack.py $(FINISH_DIR)/finish.log flow_finish_slack signoff/pending
+
+# Hold the router's violations and unrouted nets to the pending list
+ci-route: ci-flow
+	python3 scripts/check_route.py $(ECO_DIR)/reports/drc.rpt $(ECO_DIR)/reports/unrouted.txt signoff/pending
+
+# The route check must fail on a report with one short that the pending list does not name
+check-route-selftest:
+	! python3 scripts/check_route.py tests/cases/route/one_short.rpt tests/cases/route/none_unrouted.txt tests/cases/route/pending
+
+# Equivalence, scan shift and four-state reset on the routed netlist, in a second make that sees the new files
+ci-checks: ci-flow
+	$(MAKE) checks
 
 # Judge the constraints on the placed layout
 ci-early: ci-flow
