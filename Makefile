@@ -37,7 +37,7 @@ ROUTE_DIR = $(BUILD)/route
 FINISH_DIR = $(BUILD)/finish
 VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all synth floorplan place route-check cts route eco finish image-final trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
+.PHONY: all synth floorplan place route-check cts route eco finish image-final views power-sources trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
 all: place
 
 synth: $(SYNTH_DIR)/xcode.v
@@ -84,7 +84,7 @@ $(FLOORPLAN_DIR)/xcode.odb: $(FLOORPLAN_DIR)/key
 	@grep -E '^(Outline|SRAM block|Grid|worst region)' $(FLOORPLAN_DIR)/floorplan.log
 
 # Placement: scan swap, timing-driven global placement, repair, legalization
-PLACE_INPUTS = flow/place.tcl flow/read_design.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/region_density.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) \
+PLACE_INPUTS = flow/place.tcl flow/read_design.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/tie_fanout.tcl flow/region_density.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) \
                $(SDC_FILES) tools/tools.mk $(FLOORPLAN_DIR)/xcode.odb
 $(PLACE_DIR)/key: $(FLOORPLAN_DIR)/xcode.odb FORCE
 	$(call stage_key,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
@@ -140,7 +140,7 @@ $(ECO_DIR)/xcode.def: $(ECO_DIR)/key
 	@grep -E '^ECO' $(ECO_DIR)/eco.log
 
 # Finish: final layout, netlist, parasitics, timing reports and the merged GDS
-FINISH_INPUTS = flow/finish.tcl flow/read_design.tcl scripts/gds_merge.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) \
+FINISH_INPUTS = flow/finish.tcl flow/clock_report.tcl flow/read_design.tcl scripts/gds_merge.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) \
                 tools/tools.mk $(ECO_DIR)/xcode.odb
 KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds)
@@ -152,6 +152,9 @@ $(FINISH_DIR)/xcode.def: $(FINISH_DIR)/key
 	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(ECO_DIR)/xcode.odb \
 	$(PNR_CMD) flow/finish.tcl > $(FINISH_DIR)/finish.log 2>&1 || { tail -20 $(FINISH_DIR)/finish.log; exit 1; }
 	@grep -E '^Finish' $(FINISH_DIR)/finish.log
+	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(FINISH_DIR)/xcode.odb \
+	$(PNR_CMD) flow/clock_report.tcl > $(FINISH_DIR)/clock_report.log 2>&1 || { tail -20 $(FINISH_DIR)/clock_report.log; exit 1; }
+	@grep -E '^Clock report' $(FINISH_DIR)/clock_report.log
 
 $(FINISH_DIR)/xcode.gds: $(FINISH_DIR)/xcode.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd tech=$(KLAYOUT_TECH) -rd in_def=$< -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
@@ -165,10 +168,32 @@ $(FINISH_DIR)/xcode.png: $(FINISH_DIR)/xcode.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/image.tcl > $(FINISH_DIR)/image.log 2>&1 || { tail -20 $(FINISH_DIR)/image.log; exit 1; }
 
+# Sign-off power sources where the chip's TopMetal2 straps cross the block's straps, generated from the finished DEF
+POWER_WORKLOAD = test=workload,seed=1
+power-sources: $(FINISH_DIR)/xcode.def
+	python3 scripts/power_sources.py --def $< --layer TopMetal1 --pitch 75.6 --offset 37.8 \
+	    --workload "$(POWER_WORKLOAD)" --out signoff/xcode.power.toml
+
+# Hand-off views: GDS, LEF, Liberty at the slow and fast corners (one session each), netlist, SPEF, SDC and pin order
+views: $(VIEWS_DIR)/done
+VIEW_ENV = INPUT_DB=$(FINISH_DIR)/xcode.odb SPEF=$(FINISH_DIR)/xcode.spef VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/xcode_views.sdc
+$(VIEWS_DIR)/done: $(FINISH_DIR)/xcode.gds flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	cp constraints/xcode_common.sdc constraints/xcode_func.sdc constraints/xcode_shift.sdc $(VIEWS_DIR)/
+	grep -v '^ *set_driving_cell' constraints/xcode_common.sdc > $(VIEWS_DIR)/xcode_views_common.sdc
+	sed 's/xcode_common.sdc/xcode_views_common.sdc/' constraints/xcode_func.sdc > $(VIEWS_DIR)/xcode_views.sdc
+	$(VIEW_ENV) VIEW_LIBS="$(SLOW_LIBS)" VIEW_CORNER=slow_1p08V_125C VIEW_ROLE=slow \
+	    $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/slow.log 2>&1 || { tail -20 $(VIEWS_DIR)/slow.log; exit 1; }
+	$(VIEW_ENV) VIEW_LIBS="$(FAST_LIBS)" VIEW_CORNER=fast_1p32V_m40C VIEW_ROLE=fast \
+	    $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/fast.log 2>&1 || { tail -20 $(VIEWS_DIR)/fast.log; exit 1; }
+	cp $(FINISH_DIR)/xcode.gds $(FINISH_DIR)/xcode.v $(FINISH_DIR)/xcode.spef $(VIEWS_DIR)/
+	cp $(FLOORPLAN_DIR)/pin_order.txt $(VIEWS_DIR)/xcode_pin_order.txt
+	@ls $(VIEWS_DIR) | tee $@
+
 # Clock trunks of the routed layout against the layer and width rule
 TRUNK_REPORT = python3 scripts/trunk_report.py $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
-trunk-report: $(ROUTE_DIR)/xcode.def
-	$(TRUNK_REPORT) --clock core_clk --clock rx_clk --clock tx_clk --def $< --report $(ROUTE_DIR)/reports/trunk.txt
+trunk-report: $(FINISH_DIR)/xcode.def
+	$(TRUNK_REPORT) --clock core_clk --clock rx_clk --clock tx_clk --def $< --report $(FINISH_DIR)/reports/trunk.txt
 
 # The trunk report must pass the clean case and fail the one with a Metal3 jog and a narrow Metal4 wire
 check-trunk-selftest:

@@ -11,7 +11,13 @@ create_clock -name rx_clk -period $lane_period [get_ports rx_clk]
 create_clock -name tx_clk -period $lane_period [get_ports tx_clk]
 
 # Scan logic is idle in the functional mode: the shift enable is held low
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets flow_scan_enable_free and leaves it switching, so that repair buffers the enable's tree to the slew limit.
+# Its paths stay untimed there, since the enable is static in this mode.
+if {[info exists ::flow_scan_enable_free] && $::flow_scan_enable_free} {
+    set_false_path -from [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
 # Reset synchronizers and clock gates run normally with test mode held low
 set_case_analysis 0 [get_ports scan_mode]
 

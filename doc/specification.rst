@@ -335,6 +335,10 @@ Scan
 
 Every flop is a scan flop on a chain, and each chain stays within one clock domain, so no chain needs a lockup latch between domains. Chains are stitched by location after the first global placement, and no chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers so that the reset ports control every register in test. A project simulation shifts a pattern through every chain at 25 MHz.
 
+There are 16 chains (``K`` = 16). The core domain has 18,833 flops and gets 14 chains of about 1,345 flops, and the receive (1,234 flops) and transmit (335 flops) domains get one chain each, so that the longest chain shifts in about 54 us at 25 MHz. The end of each chain passes an AND gate with ``scan_mode`` before its ``scan_out`` buffer, so every ``scan_out`` is low in the functional mode, whatever its last flop holds.
+
+Most data registers have no reset. Their scan flops take a constant on the reset pin, and each group of eight neighbouring flops has a tie cell of its own, since one tie cell with a buffer tree behind it broke the 1.0 ns slew limit on hundreds of pins.
+
 Size
 ----
 
@@ -343,9 +347,11 @@ Size
 Floorplan
 ---------
 
-The outline is a 4:3 rectangle with its long edge north, and the core lies about 10 um inside it (10.08 um and 11.34 um after snapping to the site and row grid). The core area is the synthesized cell area with every flop counted at the size of its scan twin, plus the macro area, at 61% utilization. At ``COMPACT_BLOCKS`` = 16 that is 1.949 mm2 of cells and 1.000 mm2 of SRAM, a core of 2,544.00 x 1,901.34 um (4.837 mm2) and a die of 2,564.16 x 1,924.02 um. The floorplan script derives these figures from the synthesis report on every run.
+The outline is a 4:3 rectangle with its long edge north, and the core lies about 10 um inside it (10.08 um and 11.34 um after snapping to the site and row grid). The core area is the synthesized cell area with every flop counted at the size of its scan twin, plus the macro area, at 61% utilization. At ``COMPACT_BLOCKS`` = 16 that is 1.995 mm2 of cells and 1.000 mm2 of SRAM, a core of 2,563.68 x 1,916.46 um (4.913 mm2) and a die of 2,583.84 x 1,939.14 um. The floorplan script derives these figures from the synthesis report on every run.
 
-The SRAMs do not go under the north pins, since they block Metal1 to Metal4 and the pin fan-in needs those layers. They form one block on the south core edge, 1,825.61 um wide, with each lane as one row of its three macros (payload low, payload high, side). The block stands 200 um off the east core edge, so that every channel between the rows opens at both ends. From south to north the rows are lane 0 (R0), lane 1 (MX), lane 2 (R0) and lane 3 (MX). The macros' pins lie on their bottom edge, so lane 0 faces a 100 um channel along the south core edge, lanes 1 and 2 face each other across a 160 um channel, and lane 3 faces the logic north of the block. Each channel holds its lanes' write and capture registers. A block flush with the east edge, with channels that open only to the west, failed global routing, because 781 nets had to cross 373 tracks in one channel mouth.
+The SRAMs do not go under the north pins, since they block Metal1 to Metal4 and the pin fan-in needs those layers. They form one block on the south core edge, 1,825.61 um wide, with each lane as one row of its three macros (payload low, payload high, side). The block stands 200 um off the east core edge, so that every channel between the rows opens at both ends. From south to north the rows are lane 0 (R0), lane 1 (MX), lane 2 (R0) and lane 3 (MX). The macros' pins lie on their bottom edge, so lane 0 faces a 100 um channel along the south core edge, lanes 1 and 2 face each other across a 160 um channel, and lane 3 faces the logic north of the block. A block flush with the east edge, with channels that open only to the west, failed global routing, because 781 nets had to cross 373 tracks in one channel mouth.
+
+Placement blockages keep logic off the routes out of the block. The corridor east of the block holds buffers only, up to the block's top edge, and so does each channel, apart from a 25 um band along each row of pins, which holds the lanes' write and capture registers. The macros keep a 15 um halo. Without the corridor blockage the placer filled the corridor and the channels with the compaction unit, and global routing overflowed by 2,862 gcells.
 
 .. list-table::
    :header-rows: 1
@@ -372,4 +378,4 @@ Clock and power structure
 
 Each clock enters on the west edge. From the root down to the last buffer level before the registers, clock nets are routed on Metal4 and Metal5 only, with a non-default rule of twice the width and twice the spacing. In the north band the pins take about 1,055 of the 5,300 Metal4 tracks, so the trunks' Metal4 segments fit between the pin groups. Every SRAM clock pin hangs on a buffer chain of its own from an upper level of the tree, padded until the pin leads the register leaves of its clock by 1.0 ns (the Memories section derives the offset). ``scripts/trunk_report.py`` lists every non-leaf clock segment off Metal4 and Metal5 or narrower than the rule.
 
-The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. The strap sizes are a first choice: the drop and the current density have not yet been analysed at the workload's power, so their margins are still to be derived from that analysis.
+The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. The strap sizes are a first choice: the drop and the current density have not yet been analysed at the workload's power, so their margins are still to be derived from that analysis.

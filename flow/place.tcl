@@ -4,6 +4,7 @@ source $::env(FLOW_SETTINGS)
 source [file join [file dirname [info script]] read_design.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] tie_fanout.tcl]
 source [file join [file dirname [info script]] region_density.tcl]
 set reports $::env(STAGE_DIR)/reports
 
@@ -26,7 +27,13 @@ global_placement {*}$placement_options
 # Stitch the scan chains by location
 stitch_scan_chains $scan_chain_clocks $scan_band_height $::env(STAGE_DIR)/scan_chains.txt
 
-# Repair slew, load and fanout, which also builds the scan_en tree
+# Give the loads of each tie cell their own ties, a group of neighbours each
+foreach {tie_master opposite_master} $tie_masters {
+    puts "Placement: [split_tie_loads $tie_master $opposite_master $tie_group_size] tie cells added for $tie_master"
+}
+
+# Buffer the ports, then repair slew, load and fanout, which also builds the scan_en tree
+buffer_ports
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 

@@ -16,7 +16,8 @@ if {[info exists ::env(INPUT_DB)]} {
     link_design $::env(TOP)
 }
 
-# Time the functional mode at the slow corner, as sign-off does
+# Time the functional mode at the slow corner, as sign-off does, but with scan_en switching so that its tree gets repaired
+set ::flow_scan_enable_free 1
 set ::SIGNOFF_MODE func
 set ::SIGNOFF_CORNER $slow_corner
 set ::SIGNOFF_ROLE slow

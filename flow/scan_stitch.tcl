@@ -40,40 +40,6 @@ proc scan_flops_by_clock {clocks} {
     return $found
 }
 
-# A flop whose reset pin is driven by logic, not by a tie cell through buffers and inverters
-proc scan_flop_has_reset {inst} {
-    set reset [$inst findITerm RESET_B]
-    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
-        return 0
-    }
-    set net [$reset getNet]
-    while {1} {
-        if {[llength [$net getBTerms]]} {
-            return 1
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return 0
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match sg13g2_tie* $master]} {
-            return 0
-        }
-        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-            return 1
-        }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} {
-            return 0
-        }
-    }
-}
-
 # Order one domain's flops into chains: equal stripes north to south, each a snake of bands that starts and ends at the west edge
 proc order_scan_chains {flops count band_height} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -107,13 +73,13 @@ proc order_scan_chains {flops count band_height} {
             lappend snake {*}[lmap point [lsort -real $order -index 1 $members] { lindex $point 0 }]
         }
 
-        # End the chain on a flop that a reset clears, so that scan_out is known after reset, and never on a synchronizer's first stage
+        # Keep a synchronizer's first stage off the end of the chain
         set last [expr {[llength $snake] - 1}]
-        while {$last >= 0 && ([string match *meta_q* [[lindex $snake $last] getName]] || ![scan_flop_has_reset [lindex $snake $last]])} {
+        while {$last >= 0 && [string match *meta_q* [[lindex $snake $last] getName]]} {
             incr last -1
         }
         if {$last < 0} {
-            error "scan stitch: chain $chain holds no reset flop outside the synchronizers' first stages"
+            error "scan stitch: chain $chain holds only synchronizer first stages"
         }
         lappend chains [concat [lreplace $snake $last $last] [list [lindex $snake $last]]]
     }

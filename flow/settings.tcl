@@ -63,6 +63,9 @@ set region_density_limit 0.65
 
 # Placement
 set place_density 0.68
+# Each tie and its opposite
+set tie_masters {sg13g2_tiehi sg13g2_tielo sg13g2_tielo sg13g2_tiehi}
+set tie_group_size 8
 # Swell cells where the routes crowd
 set place_routability_driven 0
 set setup_target -0.31
@@ -106,8 +109,10 @@ set extraction_rules rcx_patterns.rules
 
 # ECO on the routed layout
 set eco_rounds 3
-set eco_setup_margin 0.0
-set eco_hold_margin 0.02
+# Sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance, which took
+# about 0.27 ns of setup and 0.23 ns of hold from the flow's figures on the same layout
+set eco_setup_margin 0.3
+set eco_hold_margin 0.25
 
 # Trial settings, read last so that they override these
 if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
