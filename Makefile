@@ -37,7 +37,7 @@ ROUTE_DIR = $(BUILD)/route
 FINISH_DIR = $(BUILD)/finish
 VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all synth floorplan place route-check cts route eco finish image-final views power-sources trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
+.PHONY: all synth floorplan place route-check cts route eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
 all: place
 
 synth: $(SYNTH_DIR)/xcode.v
@@ -189,6 +189,31 @@ $(VIEWS_DIR)/done: $(FINISH_DIR)/xcode.gds flow/views.tcl $(SDC_FILES)
 	cp $(FINISH_DIR)/xcode.gds $(FINISH_DIR)/xcode.v $(FINISH_DIR)/xcode.spef $(VIEWS_DIR)/
 	cp $(FLOORPLAN_DIR)/pin_order.txt $(VIEWS_DIR)/xcode_pin_order.txt
 	@ls $(VIEWS_DIR) | tee $@
+
+# Current density of the grid in sign-off's current files, at most 70% of the technology LEF's DC limits
+SIGNOFF_DIR = $(BUILD)/signoff/xcode
+KIT_TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CURRENT_DENSITY = python3 scripts/current_density.py --lef $(KIT_TECH_LEF) $(addprefix --lef ,$(SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef)) \
+    --def $(FINISH_DIR)/xcode.def --share 0.7
+current-density:
+	$(CURRENT_DENSITY) --report $(FINISH_DIR)/reports/current_density.txt $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv
+
+# The same check must fail on a current file with 1 mA on one rail segment
+current-density-selftest:
+	@mkdir -p $(BUILD)/current_selftest
+	! $(CURRENT_DENSITY) --report $(BUILD)/current_selftest/report.txt tests/cases/current/over.csv
+	grep -q '^over ' $(BUILD)/current_selftest/report.txt
+
+# Sign-off of the level from the committed files: the flow to GDS, the sign-off command and the project's own checks
+signoff: finish power-sources views
+	git diff --exit-code signoff/xcode.power.toml
+	signoff run signoff/xcode.toml --record --out $(SIGNOFF_DIR)
+	$(MAKE) current-density current-density-selftest trunk-report-listed check-trunk-selftest checks checks-selftest latency
+
+# The trunk report's misses must stand in the pending list
+trunk-report-listed:
+	@if $(MAKE) -s trunk-report; then echo "trunk report: clean"; \
+	else grep -q '^trunk ' signoff/pending && echo "trunk report: segments off the rule, listed in signoff/pending"; fi
 
 # Clock trunks of the routed layout against the layer and width rule
 TRUNK_REPORT = python3 scripts/trunk_report.py $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))

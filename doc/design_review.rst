@@ -151,3 +151,18 @@ Changes after the reviews
      - serious
      - a one-flop reset stage beside each core unit
      - placement run P2; every bench run (resets at minimum length included)
+   * - C3
+     - With the regions reported but not fenced, the placer filled the corridor east of the SRAM block and the channels with the compaction unit, the crossbar and the descrambler, and global routing overflowed by 2,862 gcells where the SRAM nets leave the block.
+     - serious
+     - soft placement blockages over the corridor and the channels, apart from a 25 um band along each row of pins, a 15 um macro halo, and via stacks of four cut columns from the rails to the TopMetal1 straps
+     - trial placements T2; routed runs R2 and S2 (no router violation)
+   * - C4
+     - The 18,694 flops without a reset hung on a few tie cells with buffer trees behind them, and 488 reset pins saw up to 2.5 ns of slew against the 1.0 ns limit. The scan enable's tree beyond the first buffer was left unrepaired under case analysis.
+     - serious
+     - a tie cell for each group of eight neighbouring loads, and the scan enable left switching in the layout flow behind a false path, so that repair buffers its tree
+     - sign-off ``electrical`` in run S2
+   * - C5
+     - A chain that ends on a flop without a reset leaves ``scan_out`` unknown after reset in the functional mode, and 14 of 16 chains did.
+     - minor
+     - each chain's end passes an AND gate with ``scan_mode`` before its ``scan_out`` buffer
+     - ``make xprop`` on the routed netlist, in CI

@@ -116,3 +116,38 @@ Every run that decided something has a record in this folder. Figures are at the
      - n/a
      - 1,697,832 synthesized, 63% placed utilization
      - :doc:`r06_placement_repair`
+   * - T2
+     - 1638269 to e45df2f
+     - trial placements and clock trees, each judged by a global route
+     - +0.584 (N, placement)
+     - 0.00
+     - not timed
+     - 8 gcells (N, after the tree)
+     - n/a
+     - n/a
+     - :doc:`r07_route_trials`
+   * - R2, S1
+     - 12cf250
+     - routed GDS; full sign-off in both modes
+     - +0.089 (sign-off)
+     - 0.00
+     - -0.032 (sign-off, fast)
+     - 8 gcells before detailed routing
+     - 0
+     - 2,260,421 placed without fill
+     - :doc:`r08_first_full_pass`
+   * - S2
+     - 547d862
+     - routed GDS; full sign-off in both modes, SIGNOFF PASS
+     - +0.055 (sign-off)
+     - 0.00
+     - +0.017 (sign-off, fast)
+     - 7 gcells before detailed routing
+     - 0
+     - 2,492,657 placed without fill (sign-off's cell area)
+     - :doc:`r08_first_full_pass`
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 17e4441, the last commit that changed ``rtl/``, whose layout passed the full sign-off in run S2. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.

@@ -2,9 +2,9 @@
 
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 
-.PHONY: ci ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-early check-route-selftest latency
+.PHONY: ci ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-early check-route-selftest latency ci-trunk ci-current-selftest
 
-ci: ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-early check-floorplan latency check-route-selftest check-trunk-selftest
+ci: ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest
 	@echo "CI PASS"
 
 # Check the reference model
@@ -13,7 +13,7 @@ ci-model:
 
 # Run the sign-off checks that need only the sources
 ci-signoff:
-	signoff run signoff/xcode.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/xcode.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # Build the layout at full size to the merged GDS
 ci-flow: finish
@@ -32,9 +32,17 @@ ci-route: ci-flow
 check-route-selftest:
 	! python3 scripts/check_route.py tests/cases/route/one_short.rpt tests/cases/route/none_unrouted.txt tests/cases/route/pending
 
+# The trunk report on the routed layout, whose misses must stand in the pending list
+ci-trunk: ci-flow
+	$(MAKE) trunk-report-listed
+
+# The current-density check must fail on an overloaded rail of the routed layout
+ci-current-selftest: ci-flow
+	$(MAKE) current-density-selftest
+
 # Equivalence, scan shift and four-state reset on the routed netlist, in a second make that sees the new files
 ci-checks: ci-flow
-	$(MAKE) checks
+	$(MAKE) checks checks-selftest
 
 # Judge the constraints on the placed layout
 ci-early: ci-flow
