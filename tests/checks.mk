@@ -6,9 +6,9 @@ CHECK_DIR = $(BUILD)/checks
 
 include tools/checks.mk
 
-.PHONY: checks checks-selftest equiv equiv-selftest scan-sim scan-sim-selftest xprop xprop-rtl xprop-selftest
-checks: equiv scan-sim xprop
-checks-selftest: equiv-selftest scan-sim-selftest xprop-selftest
+.PHONY: checks checks-selftest equiv equiv-selftest scan-sim scan-sim-selftest xprop xprop-rtl xprop-selftest latency-netlist latency-netlist-selftest
+checks: equiv scan-sim xprop latency-netlist
+checks-selftest: equiv-selftest scan-sim-selftest xprop-selftest latency-netlist-selftest
 
 # Kit models for simulation
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -109,3 +109,23 @@ xprop-selftest: xprop-rtl
 	$(call run_simulation,xprop/unreset,xprop_tb,$(CELL_MODELS) $(SRAM_MODELS) $(patsubst rtl/xcode_ahb_slave.sv,$(XPROP_DIR)/xcode_ahb_slave.sv,$(RTL_FILES)) tests/checks/xprop_tb.sv)
 	@if $(call simulation_failed,xprop/unreset,xprop) && grep -q '^xprop: ahb_hresp unknown' $(CHECK_DIR)/xprop/unreset.log; \
 	then echo "XPROP-SELFTEST PASS: the unreset ahb_hresp was found"; else echo "XPROP-SELFTEST FAIL: the unreset ahb_hresp went unseen"; exit 1; fi
+
+# Both latency bounds on the newest netlist, with probes on its registers and SRAM pins
+LATENCY_DIR = $(CHECK_DIR)/latency
+LATENCY_BENCH = $(filter-out tb/xcode_tb.sv,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON)))
+latency-netlist: $(filter $(ROUTED_NETLIST),$(NEWEST_NETLIST))
+	@test -n "$(NEWEST_NETLIST)" || { echo "latency-netlist: no netlist"; echo "LATENCY-NETLIST FAIL"; exit 1; }
+	@mkdir -p $(LATENCY_DIR)
+	@echo "latency-netlist: $(call stage_of,$(NEWEST_NETLIST)) netlist $(NEWEST_NETLIST)"
+	@python3 tests/checks/latency_probes.py $(NEWEST_NETLIST) $(LATENCY_DIR)/latency_probes.svh || { echo "LATENCY-NETLIST FAIL: no probes"; exit 1; }
+	$(call run_simulation,latency/netlist,xcode_latency_tb,+define+LATENCY_NETLIST $(CELL_MODELS) $(SRAM_MODELS) $(NEWEST_NETLIST) $(LATENCY_BENCH) tests/latency_tb.sv,$(SIM_INCLUDE)$(LATENCY_DIR))
+	@grep FIGURE $(CHECK_DIR)/latency/netlist.log || true
+	@if test "$$(cat $(CHECK_DIR)/latency/netlist.status)" = 0 && tail -1 $(CHECK_DIR)/latency/netlist.log | grep -q "LATENCY PASS"; \
+	then echo "LATENCY-NETLIST PASS"; else echo "LATENCY-NETLIST FAIL"; exit 1; fi
+
+# The same test on the copy of the equivalence self-test, with one gate complemented ahead of a control output, must fail
+latency-netlist-selftest: equiv-selftest latency-netlist
+	@echo "latency-netlist-selftest: $(CHECK_DIR)/equiv_selftest/changed.v"
+	$(call run_simulation,latency/changed,xcode_latency_tb,+define+LATENCY_NETLIST $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_DIR)/equiv_selftest/changed.v $(LATENCY_BENCH) tests/latency_tb.sv,$(SIM_INCLUDE)$(LATENCY_DIR))
+	@if test "$$(cat $(CHECK_DIR)/latency/changed.status)" = 0 && tail -1 $(CHECK_DIR)/latency/changed.log | grep -q "LATENCY PASS"; \
+	then echo "LATENCY-NETLIST-SELFTEST FAIL: the changed netlist passed"; exit 1; else echo "LATENCY-NETLIST-SELFTEST PASS: the changed netlist failed"; fi

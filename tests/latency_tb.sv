@@ -5,6 +5,10 @@ module xcode_latency_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef LATENCY_NETLIST
+`include "latency_probes.svh"
+`endif
+
   import xcode_tb_pkg::*;
 
   localparam int LATENCY_LIMIT = 20;
@@ -163,39 +167,60 @@ module xcode_latency_tb;
     return int'((later_ps - earlier_ps) / (core_period_ns * 1000.0) + 0.5);
   endfunction
 
+  // Pair a write into the lane FIFOs with the beat that line_in delivered
+  task automatic lane_write_seen(longint now_ps);
+    beat_arrival_t arrival;
+    int latency;
+    if (u_loop.beat_arrivals.size() == 0) begin
+      fail("lane_write with no beat taken from line_in");
+    end else begin
+      arrival = u_loop.beat_arrivals.pop_front();
+      if (!arrival.marker) begin
+        latency = cycles_between(arrival.time_ps, now_ps);
+        egress_samples++;
+        if (latency > egress_worst) egress_worst = latency;
+        if (ready_low_time < arrival.time_ps) begin
+          egress_ready_samples++;
+          if (latency > egress_worst_ready) egress_worst_ready = latency;
+        end
+        if (arrival.offset >= 254) begin
+          egress_offset_samples++;
+          if (latency > egress_worst_offset) egress_worst_offset = latency;
+        end
+      end
+    end
+  endtask
+
+`ifdef LATENCY_NETLIST
+  // Probe the netlist's registers and the SRAM read enable at the falling edge
+  // There they hold what the next rising edge takes: a first-beat read is the read enable of an aligned lane at beat 0
+  // outside the marker, and a lane FIFO write is a step of the write pointer at the rising edge before.
+  logic [4:0] write_pointer_seen = '0;
+  always @(negedge core_clk) begin
+    longint half_ps;
+    half_ps = longint'(core_period_ns * 500.0);
+    if (measuring && `XL_READ_ENABLE === 1'b1 && `XL_ALIGNED === 1'b1 && `XL_BLOCK_BEAT === 2'd0 && `XL_REMAINING !== 15'd0)
+      first_beat_times.push_back(longint'($realtime * 1000.0) + half_ps);
+    if (measuring && `XL_WRITE_POINTER !== write_pointer_seen)
+      lane_write_seen(longint'($realtime * 1000.0) - half_ps);
+    write_pointer_seen = `XL_WRITE_POINTER;
+  end
+`endif
+
   always @(posedge core_clk) begin
     longint now_ps;
     now_ps = longint'($realtime * 1000.0);
 
     if (!line_in_ready) ready_low_time = now_ps;
 
+`ifndef LATENCY_NETLIST
     // Deskew read of a block's first beat
     if (measuring && dut.u_deskew_read.read_beat && dut.u_deskew_read.read_first_beat)
       first_beat_times.push_back(now_ps);
 
     // Write of a beat into the lane FIFOs
-    if (measuring && dut.lane_write) begin
-      beat_arrival_t arrival;
-      int latency;
-      if (u_loop.beat_arrivals.size() == 0) begin
-        fail("lane_write with no beat taken from line_in");
-      end else begin
-        arrival = u_loop.beat_arrivals.pop_front();
-        if (!arrival.marker) begin
-          latency = cycles_between(arrival.time_ps, now_ps);
-          egress_samples++;
-          if (latency > egress_worst) egress_worst = latency;
-          if (ready_low_time < arrival.time_ps) begin
-            egress_ready_samples++;
-            if (latency > egress_worst_ready) egress_worst_ready = latency;
-          end
-          if (arrival.offset >= 254) begin
-            egress_offset_samples++;
-            if (latency > egress_worst_offset) egress_worst_offset = latency;
-          end
-        end
-      end
-    end
+    if (measuring && dut.lane_write) lane_write_seen(now_ps);
+`endif
 
     // Last bit of a data block on line_out
     while (u_ingress.block_events.size() > 0) begin
