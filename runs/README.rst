@@ -146,6 +146,16 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,492,657 placed without fill (sign-off's cell area)
      - :doc:`r08_first_full_pass`
+   * - S3
+     - f30b2ef
+     - ``make signoff`` on a clean checkout: flow, full sign-off with ``--record``, project checks
+     - +0.055 (sign-off)
+     - 0.00
+     - +0.017 (sign-off, fast)
+     - 7 gcells before detailed routing
+     - 0
+     - same figures as S2 in ``runs/signoff.csv``
+     - :doc:`r08_first_full_pass`
 
 RTL freeze
 ----------

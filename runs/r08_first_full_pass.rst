@@ -83,3 +83,5 @@ The DRC ran without the kit's extra rules (``[decks] extra_rules = false``, as a
 The project's own reports on the S2 layout: the current density of every grid segment and via of sign-off's current files is at most 28.6% of the LEF's DC limit (Metal1 rails), against the 70% target (``runs/reports/s2_current_density.txt``), and the trunk report lists 7,438 clock segments off the layer and width rule (``runs/reports/s2_trunk_excerpt.txt``), most of them short stubs at buffer pins, which ``signoff/pending`` holds. The flow's clock report gives 0.47 ns of skew over the core clock's 18,833 register pins at the slow corner and 0.28 ns over the receive clock's, with insertion delays of 3.28 and 3.40 ns on average, and 63.7% utilization of the rows beside the macros.
 
 The hold buffers are many: the uniform 0.25 ns margin pads every short path, most of them scan paths, to cover a gap between the flow's timing and sign-off's that appears on only a few dozen paths. A smaller margin with the few paths that need more would save most of them; that was not tried.
+
+S3 repeated the whole sign-off from a clean checkout of commit f30b2ef with ``make signoff``, which rebuilt the level from synthesis, ran the command with ``--record`` and then the project's checks and their self-tests. The flow gave the same finish figures as for S2, sign-off gave SIGNOFF PASS with 29 checks passed, and the recorded figures equal those of S2 line for line. Equivalence, scan shift, four-state reset and both latency bounds passed on the routed netlist, and each self-test failed its bad input as required.
