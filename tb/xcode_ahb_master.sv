@@ -115,6 +115,24 @@ module xcode_ahb_master
     read_data = hrdata;
   endtask
 
+  // Read one register in every cycle until it changes
+  task automatic watch(logic [11:0] address, logic [31:0] old_value, int limit,
+                       output logic [31:0] data, output int waited, output longint seen_ps);
+    address_phase(address, 1'b0);
+    wait_ready("watch address phase");
+    waited = 0;
+    forever begin
+      wait_ready("watch data phase");
+      check_response(address);
+      data = hrdata;
+      seen_ps = longint'($realtime * 1000.0);
+      if (data != old_value || waited >= limit) break;
+      waited++;
+    end
+    idle_phase();
+    wait_ready("watch data phase");
+  endtask
+
   // Read and compare under a mask
   task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
     logic [31:0] data;

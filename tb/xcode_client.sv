@@ -26,6 +26,8 @@ module xcode_client
   int     decoy_until = 0;
   int     decoy_distance = 3;
   int     decoy_headers_bad [4] = '{0, 0, 0, 0};
+  int     headers_bad_driven [4] = '{0, 0, 0, 0};
+  longint header_bad_time_ps [4] = '{0, 0, 0, 0};
 
   longint     beat = 0;
   bit         idle_run = 1;
@@ -154,6 +156,14 @@ module xcode_client
       end
       next_valids = 4'hF;
       beat++;
+
+      // Note when an invalid sync header reaches each physical lane
+      for (int physical = 0; physical < 4; physical++) begin
+        if (next_blocks[physical][1:0] == 2'b00 || next_blocks[physical][1:0] == 2'b11) begin
+          headers_bad_driven[physical]++;
+          header_bad_time_ps[physical] = longint'($realtime * 1000.0) + 1000;
+        end
+      end
     end
 
     // Assign whole vectors, because Verilator takes the index of a delayed target when the value lands

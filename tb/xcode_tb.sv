@@ -395,6 +395,16 @@ module xcode_tb;
     u_tx.check_enable = enable;
   endtask
 
+  // Receive reset with the client stopped, for new skews
+  task automatic restart_receive();
+    rx_rst_n = 1'b0;
+    cycles(16);
+    u_client.running = 0;
+    rx_rst_n = 1'b1;
+    cycles(4);
+    reconfigure_receive();
+  endtask
+
   // Bring up traffic and wait for alignment everywhere
   task automatic bring_up();
     reset_all();
@@ -538,7 +548,7 @@ module xcode_tb;
     counters_t current;
     int        streams_before;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 90000;
     lane_of_physical = '{2, 0, 3, 1};
     skew_of_physical = '{0, 64, 23, 41};
     bring_up();
@@ -549,22 +559,35 @@ module xcode_tb;
     expect_clean_receive(baseline, current);
     expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), 0);
 
-    phase("lane 3 skewed 67 blocks, three past DESKEW_MAX");
-    rx_rst_n = 1'b0;
-    skew_of_physical = '{0, 64, 23, 67};
-    cycles(16);
-    u_client.running = 0;
-    rx_rst_n = 1'b1;
-    cycles(4);
-    reconfigure_receive();
-    wait_locked(int'(3 * period * 1.024));
+    // Put each ordered pair of physical lanes 67 blocks apart, three past DESKEW_MAX, with the
+    // other two lanes between them, so that only that pair is out of range
     streams_before = u_ingress.streams;
-    phase("lanes locked, no alignment expected");
-    for (int check = 0; check < 12; check++) begin
-      periods(0.25);
-      expect_register(REG_STATUS, 32'h0, 32'h1 << STATUS_INGRESS_ALIGNED);
+    for (int early = 0; early < 4; early++) begin
+      for (int late = 0; late < 4; late++) begin
+        int middle;
+        if (early == late) continue;
+        middle = 0;
+        for (int physical = 0; physical < 4; physical++) begin
+          if (physical == early) skew_of_physical[physical] = 0;
+          else if (physical == late) skew_of_physical[physical] = 67;
+          else begin
+            skew_of_physical[physical] = 33 + middle;
+            middle++;
+          end
+        end
+        phase($sformatf("physical lane %0d 67 blocks behind lane %0d, skews %0d %0d %0d %0d", late, early,
+                        skew_of_physical[0], skew_of_physical[1], skew_of_physical[2], skew_of_physical[3]));
+        restart_receive();
+        wait_locked(int'(3 * period * 1.024));
+        for (int check = 0; check < 12; check++) begin
+          periods(0.25);
+          expect_register(REG_STATUS, 32'h0, 32'h1 << STATUS_INGRESS_ALIGNED);
+        end
+        if (u_ingress.streams != streams_before)
+          fail($sformatf("line_out started a stream with physical lanes %0d and %0d 67 blocks apart", early, late));
+        streams_before = u_ingress.streams;
+      end
     end
-    if (u_ingress.streams != streams_before) fail("line_out started a stream with the skew past DESKEW_MAX");
 
     phase("DESKEW_MAX raised to 72");
     write_register(REG_DESKEW_MAX, 72);
@@ -1033,6 +1056,9 @@ module xcode_tb;
     expect_register(REG_RX_ERRORS_LANE0 + 12'(4 * physical_of_lane(3)), 32'h0001_0000);
     expect_register(REG_INGRESS_RECORDS, u_ingress.records, 32'h0);
 
+    phase("single header errors timed through the receive snapshot");
+    check_snapshot_timing(96);
+
     phase("receive reset held for 600 cycles");
     rx_rst_n = 1'b0;
     cycles(20);
@@ -1092,6 +1118,68 @@ module xcode_tb;
     periods(0.5);
 
     run_test_mode_resets();
+  endtask
+
+  // Time single header errors from the port to RX_ERRORS
+  // Fail a count that shows sooner than three cycles of each clock after its block reaches the
+  // port. The lane registers the block, flags the error and counts it on three rx_clk edges, and
+  // the core copies a snapshot only after its acknowledge has passed two synchronizer stages, so
+  // a sooner count comes from a snapshot retaken after the request was answered.
+  task automatic check_snapshot_timing(int events);
+    logic [31:0] counts [4];
+    logic [31:0] data;
+    longint      earliest_ps;
+    longint      latest_ps;
+    longint      latency_ps;
+    longint      seen_ps;
+    longint      shortest_ps;
+    longint      longest_ps;
+    int          driven;
+    int          waited;
+    int          physical;
+
+    earliest_ps = longint'((3.0 * rx_period_ns + 3.0 * core_period_ns) * 1000.0);
+    latest_ps = longint'(40.0 * core_period_ns * 1000.0);
+    shortest_ps = -1;
+    longest_ps = -1;
+    for (int lane = 0; lane < 4; lane++)
+      read_register(REG_RX_ERRORS_LANE0 + 12'(4 * lane), counts[lane]);
+
+    for (int event_index = 0; event_index < events; event_index++) begin
+      physical = event_index % 4;
+
+      // Send one header error at a random phase of the snapshots
+      cycles(random_range(0, 40));
+      driven = u_client.headers_bad_driven[physical];
+      u_client.sync_errors[lane_of_physical[physical]] = 1;
+      waited = 0;
+      while (u_client.headers_bad_driven[physical] == driven && waited < 64) begin
+        cycles(1);
+        waited++;
+      end
+      if (u_client.headers_bad_driven[physical] == driven) begin
+        fail($sformatf("no header error reached physical lane %0d", physical));
+        return;
+      end
+
+      // Read the count in every cycle until it moves
+      u_ahb.watch(REG_RX_ERRORS_LANE0 + 12'(4 * physical), counts[physical], 400, data, waited, seen_ps);
+      latency_ps = seen_ps - u_client.header_bad_time_ps[physical];
+      counts[physical][31:16]++;
+      if (data != counts[physical])
+        fail($sformatf("RX_ERRORS_LANE%0d read %h after one header error, expected %h",
+                       physical, data, counts[physical]));
+      if (latency_ps < earliest_ps)
+        fail($sformatf("RX_ERRORS_LANE%0d counted a header error %0d ps after it reached the port, sooner than the snapshot handshake allows (%0d ps)",
+                       physical, latency_ps, earliest_ps));
+      if (latency_ps > latest_ps)
+        fail($sformatf("RX_ERRORS_LANE%0d counted a header error only %0d ps after it reached the port",
+                       physical, latency_ps));
+      if (shortest_ps < 0 || latency_ps < shortest_ps) shortest_ps = latency_ps;
+      if (latency_ps > longest_ps) longest_ps = latency_ps;
+    end
+    phase($sformatf("%0d header errors reached RX_ERRORS %0d to %0d ps after the port, allowed %0d to %0d ps",
+                    events, shortest_ps, longest_ps, earliest_ps, latest_ps));
   endtask
 
   // In test mode every reset port reaches its registers without the synchronizers
