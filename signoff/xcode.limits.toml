@@ -105,3 +105,8 @@ min = 3900
 [[goal]]
 figure = "bench_egress_blocks_per_kcycle"
 min = 3900
+
+# Outline at RTL freeze: the 4:3 die around a core at 61% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 5011000
