@@ -13,3 +13,6 @@ EQUIV_WALL_S ?= 1800
 SIM_CMD = $(CHECK_PIN) poppy sim --threads $(CHECK_THREADS) --seed 1
 SIM_MODEL_OPTIONS = -nospecify
 SIM_INCLUDE = +incdir+
+
+# Sessions of the views check: the hand-off views in a chip top, and the flat block
+VIEWS_CHECK_CMD = $(CHECK_PIN) laypnr -threads $(CHECK_THREADS) -exit

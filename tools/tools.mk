@@ -12,8 +12,6 @@ SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13
 # Placement and routing
 PNR_CMD = $(PIN) laypnr -exit
 REPAIR_DESIGN_ARGS = -case_ports
-# The ECO stage's repair on extracted parasitics, with the router's own loop
-ECO_REPAIR_HOOK = tools/hooks/eco_repair.tcl
 
 # Versions, which key every stage
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | tail -1; laypnr -version 2>/dev/null | tail -1)
