@@ -4,17 +4,7 @@ source $::env(FLOW_SETTINGS)
 source [file join [file dirname [info script]] read_design.tcl]
 set reports $::env(STAGE_DIR)/reports
 
-# Derive the outline from the synthesized area with scan
-set area_report [open $::env(SYNTH_AREA_REPORT)]
-while {[gets $area_report line] >= 0} {
-    if {[llength $line] == 2} {
-        set synthesized([lindex $line 0]) [lindex $line 1]
-    }
-}
-close $area_report
-set core_area [expr {($synthesized(scan_area_um2) + $synthesized(macro_area_um2)) / $core_utilization}]
-
-# Snap the margins and the core to whole sites and rows
+# Snap the margins to whole sites and rows around the frozen die
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $place_site] ne "NULL"} {
         set site [$lib findSite $place_site]
@@ -25,22 +15,28 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "floorplan: the frozen core of $core_width x $core_height um is not a whole number of sites and rows"
+    }
+}
 
-# Solve for a die of the given aspect ratio around the core
-set ratio $die_aspect_ratio
-set b [expr {-(2.0 * $margin_y * $ratio + 2.0 * $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
-set die_width [expr {$ratio * $die_height}]
-set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "Outline: cells with scan %.0f um2, macros %.0f um2, at %.0f%% a core of %.0f um2" \
-    $synthesized(scan_area_um2) $synthesized(macro_area_um2) [expr {100 * $core_utilization}] $core_area]
+# Report the starting utilization that the netlist gives in the frozen core
+set area_report [open $::env(SYNTH_AREA_REPORT)]
+while {[gets $area_report line] >= 0} {
+    if {[llength $line] == 2} {
+        set synthesized([lindex $line 0]) [lindex $line 1]
+    }
+}
+close $area_report
+set starting_utilization [expr {($synthesized(scan_area_um2) + $synthesized(macro_area_um2)) / ($core_width * $core_height)}]
 puts [format "Outline: core %.2f x %.2f um (%.3f mm2), margins %.2f and %.2f um, die %.2f x %.2f um (%.3f mm2), aspect %.3f" \
     $core_width $core_height [expr {$core_width * $core_height / 1e6}] $margin_x $margin_y $die_width $die_height \
     [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
+puts [format "Outline: cells with scan %.0f um2 and macros %.0f um2 start at %.1f%% of the core, planned %.0f%%" \
+    $synthesized(scan_area_um2) $synthesized(macro_area_um2) [expr {100 * $starting_utilization}] [expr {100 * $core_utilization}]]
 initialize_floorplan -site $place_site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -167,7 +163,13 @@ set step [expr {($die_height - 2 * $pin_corner_keepout) / [llength $west_pins]}]
 set index 0
 foreach pin $west_pins {
     set y [expr {round(($die_height - $pin_corner_keepout - ($index + 0.5) * $step) / $routing_track_y_pitch) * $routing_track_y_pitch}]
-    place_pin -pin_name $pin -layer $west_pin_layer -location [list 0 $y] -force_to_die_boundary
+    if {$pin in $clock_ports} {
+        set width [expr {$clock_trunk_width_factor * [[[ord::get_db_tech] findLayer $clock_pin_layer] getWidth] / double($dbu)}]
+        place_pin -pin_name $pin -layer $clock_pin_layer -location [list [expr {$clock_pin_length / 2.0}] $y] \
+            -pin_size [list $clock_pin_length $width] -force_to_die_boundary
+    } else {
+        place_pin -pin_name $pin -layer $west_pin_layer -location [list 0 $y] -force_to_die_boundary
+    }
     incr index
 }
 write_pin_placement $reports/pins.tcl

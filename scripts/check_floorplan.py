@@ -10,8 +10,8 @@ from collections import defaultdict
 # Settings are read by tclsh, which prints one line a value
 SETTINGS_DUMP = r'''
 source [lindex $argv 0]
-foreach name {core_utilization die_aspect_ratio core_margin sram_halo sram_block_east_gap signal_layers top_routing_layer
-              north_pin_layer west_pin_layer pin_corner_keepout core_strap_layer sram_strap_layer} {
+foreach name {core_utilization die_aspect_ratio die_width die_height core_margin sram_halo sram_block_east_gap signal_layers
+              top_routing_layer north_pin_layer west_pin_layer clock_pin_layer pin_corner_keepout core_strap_layer sram_strap_layer} {
     puts "value $name [set $name]"
 }
 foreach name {sram_masters sram_row_orientations sram_row_gaps} {
@@ -192,6 +192,8 @@ def main():
         margins.append(die_y1 / dbu - core_y1)
     check.result('core margins', all(margin - 0.01 <= m <= margin + 4.0 for m in margins),
                  'margins ' + ', '.join(f'{m:.2f}' for m in margins) + f' um, planned {margin:.1f} um')
+    check.result('frozen outline', abs(die_width - settings['die_width']) < 0.01 and abs(die_height - settings['die_height']) < 0.01,
+                 f'die {die_width:.2f} x {die_height:.2f} um, frozen {settings["die_width"]:.2f} x {settings["die_height"]:.2f} um')
     aspect = die_width / die_height
     check.result('die aspect ratio', abs(aspect / settings['die_aspect_ratio'] - 1) < 0.01,
                  f'{aspect:.4f}, planned {settings["die_aspect_ratio"]:.4f}, long edge north' if die_width > die_height
@@ -273,6 +275,8 @@ def main():
                 continue
             side, group, pin = line.split()
             layer = settings['north_pin_layer'] if side == 'north' else settings['west_pin_layer']
+            if group == 'clocks':
+                layer = settings['clock_pin_layer']
             order.append((side, layer, group, pin))
     signal_pins = {name for name, shapes in design['pins'].items() if shapes[0]['use'] not in ('POWER', 'GROUND')}
     listed = {pin for _, _, _, pin in order}
