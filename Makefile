@@ -27,7 +27,10 @@ SHIFT_SDC = constraints/xcode_shift.sdc
 SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/xcode_common.sdc
 NORTH_PINS = 1055
 
-export THREADS TOP TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_DIR FLOW_SETTINGS FLOW_TRIAL FUNC_SDC SHIFT_SDC
+# Extraction of the routed layout in the open tool that sign-off uses
+EXTRACT_CMD = $(PIN) openroad -no_init -exit
+
+export THREADS TOP TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS PLATFORM_DIR FLOW_SETTINGS FLOW_TRIAL FUNC_SDC SHIFT_SDC EXTRACT_CMD
 
 SYNTH_DIR ?= $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
@@ -37,7 +40,7 @@ ROUTE_DIR = $(BUILD)/route
 FINISH_DIR = $(BUILD)/finish
 VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all synth floorplan place route-check cts route eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
+.PHONY: all synth floorplan place route-check cts route trunk eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
 all: place
 
 synth: $(SYNTH_DIR)/xcode.v
@@ -117,7 +120,7 @@ $(CTS_DIR)/xcode.def: $(CTS_DIR)/key
 
 # Global route, repair, antennas, fill, detailed route
 ROUTE_DIRTY ?= 0
-ROUTE_INPUTS = flow/route.tcl flow/read_design.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(CTS_DIR)/xcode.odb
+ROUTE_INPUTS = flow/route.tcl flow/read_design.tcl flow/extract.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(CTS_DIR)/xcode.odb
 route: $(ROUTE_DIR)/xcode.def
 $(ROUTE_DIR)/key: $(CTS_DIR)/xcode.def FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS) ROUTE_DIRTY=$(ROUTE_DIRTY))
@@ -127,21 +130,62 @@ $(ROUTE_DIR)/xcode.def: $(ROUTE_DIR)/key
 	$(PNR_CMD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E '^(Global route|Route)' $(ROUTE_DIR)/route.log
 
-# ECO on the routed layout: timing repair on extracted parasitics
+# Trunk rework: pin stacks straightened and tapered pieces taken to full width on the routed layout, the other nets
+# routed around the trunks while they are held, for a few rounds, then one route with them released
+TRUNK_DIR = $(BUILD)/trunk
+TRUNK_ROUNDS ?= 3
+TRUNK_LEFS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
+TRUNK_INPUTS = flow/trunk.tcl flow/trunk_hold.tcl flow/trunk_check.tcl flow/read_design.tcl flow/extract.tcl scripts/trunk_stack.py scripts/trunk_widen.py \
+               scripts/trunk_hold.py scripts/trunk_report.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk \
+               $(ROUTE_DIR)/xcode.def
+trunk: $(TRUNK_DIR)/xcode.def
+$(TRUNK_DIR)/key: $(ROUTE_DIR)/xcode.def FORCE
+	$(call stage_key,$(TRUNK_INPUTS),$(TOOL_VERSIONS) TRUNK_ROUNDS=$(TRUNK_ROUNDS))
+
+$(TRUNK_DIR)/xcode.def: $(TRUNK_DIR)/key
+	@rm -f $(TRUNK_DIR)/reports/held_*.rpt $(TRUNK_DIR)/reports/released_*.rpt
+	@keep=""; for round in $$(seq 1 $(TRUNK_ROUNDS)); do \
+	    python3 scripts/trunk_stack.py $(TRUNK_LEFS) --def $(ROUTE_DIR)/xcode.def $$keep --out $(TRUNK_DIR)/stacked.def \
+	        && python3 scripts/trunk_widen.py --def $(TRUNK_DIR)/stacked.def $$keep --out $(TRUNK_DIR)/widened.def \
+	        && python3 scripts/trunk_hold.py hold $(TRUNK_LEFS) --def $(TRUNK_DIR)/widened.def --held $(TRUNK_DIR)/held.json \
+	           --out $(TRUNK_DIR)/held.def \
+	        && STAGE_DIR=$(TRUNK_DIR) INPUT_DEF=$(TRUNK_DIR)/held.def TRUNK_ROUND=$$round \
+	           $(PNR_CMD) flow/trunk_hold.tcl > $(TRUNK_DIR)/held_$$round.log 2>&1 \
+	        || { tail -20 $(TRUNK_DIR)/held_$$round.log; exit 1; }; \
+	    python3 scripts/trunk_hold.py release --def $(TRUNK_DIR)/held_routed.def --held $(TRUNK_DIR)/held.json \
+	        --out $(TRUNK_DIR)/released.def \
+	        && STAGE_DIR=$(TRUNK_DIR) INPUT_DEF=$(TRUNK_DIR)/released.def TRUNK_ROUND=$$round \
+	           $(PNR_CMD) flow/trunk_check.tcl > $(TRUNK_DIR)/released_$$round.log 2>&1 \
+	        || { tail -20 $(TRUNK_DIR)/released_$$round.log; exit 1; }; \
+	    echo "trunk: round $$round, $$(grep -c 'violation type' $(TRUNK_DIR)/reports/held_$$round.rpt) router violations with the trunks held," \
+	         "$$(grep -c 'violation type' $(TRUNK_DIR)/reports/released_$$round.rpt) with them released"; \
+	    keep="$$keep --keep $(TRUNK_DIR)/reports/held_$$round.rpt --keep $(TRUNK_DIR)/reports/released_$$round.rpt"; \
+	done
+	STAGE_DIR=$(TRUNK_DIR) INPUT_DEF=$(TRUNK_DIR)/released.def TRUNK_STEP=released \
+	$(PNR_CMD) flow/trunk.tcl > $(TRUNK_DIR)/trunk_released.log 2>&1 || { tail -20 $(TRUNK_DIR)/trunk_released.log; exit 1; }
+	@grep -E '^Trunk' $(TRUNK_DIR)/trunk_released.log
+	python3 scripts/trunk_widen.py --def $(TRUNK_DIR)/released_routed.def --out $(TRUNK_DIR)/rewidened.def
+	STAGE_DIR=$(TRUNK_DIR) INPUT_DEF=$(TRUNK_DIR)/rewidened.def TRUNK_STEP=widened \
+	$(PNR_CMD) flow/trunk.tcl > $(TRUNK_DIR)/trunk.log 2>&1 || { tail -20 $(TRUNK_DIR)/trunk.log; exit 1; }
+	@grep -E '^Trunk' $(TRUNK_DIR)/trunk.log
+	@rm -f $(TRUNK_DIR)/stacked.def $(TRUNK_DIR)/widened.def $(TRUNK_DIR)/held.def $(TRUNK_DIR)/held_routed.def \
+	    $(TRUNK_DIR)/released.def $(TRUNK_DIR)/released_routed.def $(TRUNK_DIR)/rewidened.def
+
+# ECO on the reworked layout: timing repair on extracted parasitics
 ECO_DIR = $(BUILD)/eco
-ECO_INPUTS = flow/eco.tcl flow/read_design.tcl $(ECO_REPAIR_HOOK) $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(ROUTE_DIR)/xcode.odb
+ECO_INPUTS = flow/eco.tcl flow/read_design.tcl flow/extract.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(TRUNK_DIR)/xcode.odb
 eco: $(ECO_DIR)/xcode.def
-$(ECO_DIR)/key: $(ROUTE_DIR)/xcode.def FORCE
-	$(call stage_key,$(ECO_INPUTS),$(TOOL_VERSIONS))
+$(ECO_DIR)/key: $(TRUNK_DIR)/xcode.def FORCE
+	$(call stage_key,$(ECO_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
 
 $(ECO_DIR)/xcode.def: $(ECO_DIR)/key
-	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/xcode.odb ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(TRUNK_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" \
 	$(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E '^ECO' $(ECO_DIR)/eco.log
 
 # Finish: final layout, netlist, parasitics, timing reports and the merged GDS
 FINISH_INPUTS = flow/finish.tcl flow/clock_report.tcl flow/read_design.tcl scripts/gds_merge.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) \
-                tools/tools.mk $(ECO_DIR)/xcode.odb
+                tools/tools.mk flow/extract.tcl $(ECO_DIR)/xcode.odb
 KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds)
 finish: $(FINISH_DIR)/xcode.gds
@@ -152,9 +196,11 @@ $(FINISH_DIR)/xcode.def: $(FINISH_DIR)/key
 	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(ECO_DIR)/xcode.odb \
 	$(PNR_CMD) flow/finish.tcl > $(FINISH_DIR)/finish.log 2>&1 || { tail -20 $(FINISH_DIR)/finish.log; exit 1; }
 	@grep -E '^Finish' $(FINISH_DIR)/finish.log
-	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(FINISH_DIR)/xcode.odb \
-	$(PNR_CMD) flow/clock_report.tcl > $(FINISH_DIR)/clock_report.log 2>&1 || { tail -20 $(FINISH_DIR)/clock_report.log; exit 1; }
-	@grep -E '^Clock report' $(FINISH_DIR)/clock_report.log
+	@for role in slow fast; do \
+	    STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(FINISH_DIR)/xcode.odb CLOCK_ROLE=$$role \
+	    $(PNR_CMD) flow/clock_report.tcl > $(FINISH_DIR)/clock_report_$$role.log 2>&1 || { tail -20 $(FINISH_DIR)/clock_report_$$role.log; exit 1; }; \
+	    grep -E '^Clock report' $(FINISH_DIR)/clock_report_$$role.log; \
+	done
 
 $(FINISH_DIR)/xcode.gds: $(FINISH_DIR)/xcode.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd tech=$(KLAYOUT_TECH) -rd in_def=$< -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
@@ -186,7 +232,7 @@ $(VIEWS_DIR)/done: $(FINISH_DIR)/xcode.gds flow/views.tcl $(SDC_FILES)
 	    $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/slow.log 2>&1 || { tail -20 $(VIEWS_DIR)/slow.log; exit 1; }
 	$(VIEW_ENV) VIEW_LIBS="$(FAST_LIBS)" VIEW_CORNER=fast_1p32V_m40C VIEW_ROLE=fast \
 	    $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/fast.log 2>&1 || { tail -20 $(VIEWS_DIR)/fast.log; exit 1; }
-	cp $(FINISH_DIR)/xcode.gds $(FINISH_DIR)/xcode.v $(FINISH_DIR)/xcode.spef $(VIEWS_DIR)/
+	cp $(FINISH_DIR)/xcode.gds $(FINISH_DIR)/xcode.v $(FINISH_DIR)/xcode.spef $(FINISH_DIR)/xcode_slow.spef $(FINISH_DIR)/xcode_fast.spef $(VIEWS_DIR)/
 	cp $(FLOORPLAN_DIR)/pin_order.txt $(VIEWS_DIR)/xcode_pin_order.txt
 	@ls $(VIEWS_DIR) | tee $@
 
@@ -205,10 +251,15 @@ current-density-selftest:
 	grep -q '^over ' $(BUILD)/current_selftest/report.txt
 
 # Sign-off of the level from the committed files: the flow to GDS, the sign-off command and the project's own checks
+# The release bars apply once signoff/pending lists nothing; until then the full sign-off runs without them
+PENDING_ROWS = $(shell grep -cv '^\s*\(#\|$$\)' signoff/pending)
+SIGNOFF_BARS = $(if $(filter 0,$(PENDING_ROWS)),--release,)
 signoff: finish power-sources views
 	git diff --exit-code signoff/xcode.power.toml
-	signoff run signoff/xcode.toml --record --out $(SIGNOFF_DIR)
-	$(MAKE) current-density current-density-selftest trunk-report-listed check-trunk-selftest checks checks-selftest latency
+	@$(if $(SIGNOFF_BARS),echo "signoff: release bars applied",echo "signoff: $(PENDING_ROWS) rows stand in signoff/pending, so the release bars are not applied")
+	signoff run signoff/xcode.toml $(SIGNOFF_BARS) --record --out $(SIGNOFF_DIR)
+	$(MAKE) current-density current-density-selftest trunk-report-listed check-trunk-selftest checks checks-selftest latency \
+	    views-check views-check-selftest
 
 # The trunk report's misses must stand in the pending list
 trunk-report-listed:
@@ -220,13 +271,20 @@ TRUNK_REPORT = python3 scripts/trunk_report.py $(addprefix --lef ,$(TECH_LEF) $(
 trunk-report: $(FINISH_DIR)/xcode.def
 	$(TRUNK_REPORT) --clock core_clk --clock rx_clk --clock tx_clk --def $< --report $(FINISH_DIR)/reports/trunk.txt
 
-# The trunk report must pass the clean case and fail the one with a Metal3 jog and a narrow Metal4 wire
+# The trunk report must pass the clean case on its pin stacks, find each class in the bad case and stop on an unreadable net
 check-trunk-selftest:
 	@mkdir -p $(BUILD)/trunk_selftest
 	$(TRUNK_REPORT) --clock core_clk --def tests/cases/trunk/good.def --report $(BUILD)/trunk_selftest/good.txt
-	! $(TRUNK_REPORT) --clock core_clk --def tests/cases/trunk/bad.def --report $(BUILD)/trunk_selftest/bad.txt
-	grep -q '^off layers' $(BUILD)/trunk_selftest/bad.txt
-	grep -q '^narrow' $(BUILD)/trunk_selftest/bad.txt
+	grep -q '^# cell pins on trunk nets [0-9]*, pin stacks [1-9]' $(BUILD)/trunk_selftest/good.txt
+	$(TRUNK_REPORT) --clock core_clk --def tests/cases/trunk/bad.def --report $(BUILD)/trunk_selftest/bad.txt; test $$? -eq 1
+	grep -q '^jog  *trunk_clock Metal2 ' $(BUILD)/trunk_selftest/bad.txt
+	grep -q '^landing  *trunk_clock Metal2 ' $(BUILD)/trunk_selftest/bad.txt
+	grep -q '^off layers  *trunk_clock Metal3 ' $(BUILD)/trunk_selftest/bad.txt
+	grep -q '^narrow  *trunk_clock Metal4 .* TAPER' $(BUILD)/trunk_selftest/bad.txt
+	grep -q '^narrow  *core_clk Metal5 ' $(BUILD)/trunk_selftest/bad.txt
+	grep -q '^unrouted  *idle_clock' $(BUILD)/trunk_selftest/bad.txt
+	sed 's/Via1_XY/Via1_XZ/' tests/cases/trunk/good.def > $(BUILD)/trunk_selftest/unreadable.def
+	$(TRUNK_REPORT) --clock core_clk --def $(BUILD)/trunk_selftest/unreadable.def --report $(BUILD)/trunk_selftest/unreadable.txt; test $$? -eq 2
 
 # Layout picture of the placed design
 image: $(PLACE_DIR)/xcode.png
@@ -248,7 +306,7 @@ early: $(PLACE_DIR)/xcode.def
 	signoff run signoff/xcode.toml --early $<
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINISH_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(TRUNK_DIR) $(FINISH_DIR) $(VIEWS_DIR)
 
 include tests/ci.mk
 include tests/checks.mk

@@ -1,14 +1,27 @@
-# Clock tree and utilization report of the finished layout, at the slow corner in the functional mode
+# Clock tree and utilization report of the finished layout, in the functional mode at one corner
 
 source $::env(FLOW_SETTINGS)
 source [file join [file dirname [info script]] read_design.tcl]
 set reports $::env(STAGE_DIR)/reports
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-read_spef $::env(STAGE_DIR)/xcode.spef
+set role [expr {[info exists ::env(CLOCK_ROLE)] ? $::env(CLOCK_ROLE) : "slow"}]
 
-set out [open $reports/clock_trees.txt w]
-puts $out [format "%-8s %-9s %7s %9s %9s %9s %9s" clock sinks count earliest latest mean skew]
+# Time this corner alone, with its own libraries, derates and parasitics
+if {$role eq "fast"} {
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty $lib
+    }
+}
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+set ::SIGNOFF_ROLE $role
+set ::SIGNOFF_CORNER [set ::${role}_corner]
+read_sdc -mode func_$role $::env(FUNC_SDC)
+define_scene func_$role -mode func_$role -liberty $::env([string toupper $role]_LIBS)
+read_spef $::env(STAGE_DIR)/xcode_$role.spef
+read_sdc -mode func_$role $::env(FUNC_SDC)
+
+set out [open $reports/clock_trees_$role.txt w]
+puts $out [format "%-6s %-8s %-9s %7s %9s %9s %9s %9s" corner clock sinks count earliest latest mean skew]
 
 # Insertion delay and skew of each clock, at the register clock pins and at the SRAM clock pins apart
 foreach clock $clock_ports {
@@ -26,7 +39,7 @@ foreach clock $clock_ports {
         foreach arrival $arrivals {
             set sum [expr {$sum + $arrival}]
         }
-        set line [format "%-8s %-9s %7d %9.3f %9.3f %9.3f %9.3f" $clock $kind [llength $arrivals] [lindex $arrivals 0] \
+        set line [format "%-6s %-8s %-9s %7d %9.3f %9.3f %9.3f %9.3f" $role $clock $kind [llength $arrivals] [lindex $arrivals 0] \
             [lindex $arrivals end] [expr {$sum / [llength $arrivals]}] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
         puts $out $line
         puts "Clock report: $line"

@@ -88,29 +88,31 @@ proc net_distance {net x y} {
     return $best
 }
 
-# Arrival that a tap from a net is expected to reach, with its route through the channel entry and its repeaters
-proc tap_estimate {net arrival entry_x channel_y x y step stage} {
+# Arrival that a tap from a net is expected to reach, with its route through the nearer channel entry and its repeaters
+proc tap_estimate {net arrival entries channel_y x y step stage} {
     set best ""
     foreach term [concat [$net getITerms] [$net getBTerms]] {
         lassign [pin_centre $term] tx ty
-        set length [expr {abs($tx - $entry_x) + abs($ty - $channel_y) + abs($x - $entry_x) + abs($y - $channel_y)}]
-        if {$best eq "" || $length < [lindex $best 0]} {
-            set best [list $length $tx $ty]
+        foreach entry_x $entries {
+            set length [expr {abs($tx - $entry_x) + abs($ty - $channel_y) + abs($x - $entry_x) + abs($y - $channel_y)}]
+            if {$best eq "" || $length < [lindex $best 0]} {
+                set best [list $length $tx $ty $entry_x]
+            }
         }
     }
-    lassign $best length tx ty
+    lassign $best length tx ty entry_x
     set repeaters [expr {int($length / $step)}]
-    list [expr {$arrival + ($repeaters + 1) * $stage}] $repeaters $tx $ty
+    list [expr {$arrival + ($repeaters + 1) * $stage}] $repeaters $tx $ty $entry_x
 }
 
 # Pick the tree net with room for one more load whose tap comes closest to the aim
-proc pick_tap_net {candidates entry_x channel_y x y aim step stage} {
+proc pick_tap_net {candidates entries channel_y x y aim step stage} {
     set best ""
     foreach candidate $candidates {
         lassign $candidate net arrival
         set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
         if {$loads >= 8} continue
-        set estimate [tap_estimate $net $arrival $entry_x $channel_y $x $y $step $stage]
+        set estimate [tap_estimate $net $arrival $entries $channel_y $x $y $step $stage]
         set cost [expr {abs([lindex $estimate 0] - $aim)}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net {*}$estimate]
@@ -154,13 +156,15 @@ foreach clock $clock_ports {
     }
 }
 
-# The SRAM pins face channels that open only to the west, so every tap runs in from the block's west edge
+# Each channel between the SRAM rows opens at both ends of the block, so a tap runs in from the nearer one
 set sram_west 1e9
+set sram_east -1e9
 foreach entry $sram_pins {
     set box [[[lindex $entry 1] getInst] getBBox]
     set sram_west [expr {min($sram_west, [$box xMin] / double($dbu))}]
+    set sram_east [expr {max($sram_east, [$box xMax] / double($dbu))}]
 }
-set entry_x [expr {$sram_west - 2 * $sram_halo}]
+set entries [list [expr {$sram_west - 2 * $sram_halo}] [expr {$sram_east + 2 * $sram_halo}]]
 
 # Feed each SRAM clock pin through its own buffer, with repeaters along its channel, from the tree net that gives the offset
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
@@ -184,7 +188,7 @@ foreach {clock pin} $sram_clock_pins {
     set root [[$block findBTerm $clock] getNet]
     set latest 0.0
     foreach iterm $pins {
-        set estimate [tap_estimate $root 0.0 $entry_x [dict get $channels $iterm] {*}[pin_centre $iterm] $sram_repeater_step $sram_stage_delay]
+        set estimate [tap_estimate $root 0.0 $entries [dict get $channels $iterm] {*}[pin_centre $iterm] $sram_repeater_step $sram_stage_delay]
         set latest [expr {max($latest, [lindex $estimate 0])}]
     }
     if {$latest > $aim} {
@@ -200,7 +204,7 @@ foreach {clock pin} $sram_clock_pins {
         set sram [$iterm getInst]
         set channel_y [dict get $channels $iterm]
         lassign [pin_centre $iterm] x y
-        lassign [pick_tap_net [tree_nets $clock 0] $entry_x $channel_y $x $y $aim $sram_repeater_step $sram_stage_delay] net estimate repeaters tx ty
+        lassign [pick_tap_net [tree_nets $clock 0] $entries $channel_y $x $y $aim $sram_repeater_step $sram_stage_delay] net estimate repeaters tx ty entry_x
 
         # Space the repeaters evenly along the route: across to the entry, down to the channel, along it to the pin
         set corners [list $tx $ty $entry_x $ty $entry_x $channel_y $x $channel_y]
@@ -289,6 +293,11 @@ foreach clock $clock_ports {
     }
 }
 puts "Clock tree: $trunks trunk nets on $clock_trunk_layers at $clock_trunk_width_factor times width and spacing"
+set padded [pad_trunk_cells]
+if {$padded} {
+    detailed_placement
+    puts "Clock tree: $padded cells on trunk nets with $clock_cell_padding free sites on each side"
+}
 
 # Repair setup at the slow corner and hold at the fast one, in both modes
 time_modes_and_corners

@@ -1,39 +1,52 @@
-# xcode ECO on the routed layout: repair the timing that extraction shows, route the changes, extract again
+# xcode ECO on the routed layout
 
 source $::env(FLOW_SETTINGS)
 source [file join [file dirname [info script]] read_design.tcl]
 set reports $::env(STAGE_DIR)/reports
 time_modes_and_corners
 set_thread_count $::env(THREADS)
+set spef $::env(STAGE_DIR)/xcode.spef
 
-set extraction [list -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules]
+# Mark the trees and port buffers again, which the trunk stage's DEF does not carry
+puts "ECO: [keep_clock_trees] clock tree cells and [keep_port_buffers] port buffers kept as they are"
 
-# Repair with fill out of the way, by the tool layer's hook if it gives one
-set ::eco_extraction $extraction
-set ::eco_reports $reports
+# Take the fill out, so that new cells find room
 remove_fillers
-if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
-    source $::env(ECO_REPAIR_HOOK)
-} else {
+pad_trunk_cells
+
+# Repair what the extracted layout misses, route the changed nets and extract again, for a few rounds
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    extract_routed_parasitics $spef
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "ECO: round %d, setup %.3f ns, hold %.3f ns before repair" $round $setup $hold]
+    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+        break
+    }
     global_route -start_incremental
-    repair_design
+    repair_design {*}$::env(REPAIR_DESIGN_ARGS)
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     global_route -end_incremental
-    filler_placement $fill_cells
-    detailed_route -output_drc $reports/drc.rpt
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
 }
-check_placement -verbose -report_file_name $reports/check_placement.txt
 
-# Count what the router left, and save the layout before extraction, which drops the router's patches
+# Put the fill back and check the routes
+filler_placement $fill_cells
+check_placement -verbose -report_file_name $reports/check_placement.txt
+detailed_route -check_only -output_drc $reports/drc.rpt
+
+# Count what the router left, and save the layout
 lassign [count_route_faults $reports] violations unrouted
 puts "ECO: $violations router violations, $unrouted unrouted nets"
 write_db $::env(STAGE_DIR)/xcode.odb
 write_def $::env(STAGE_DIR)/xcode.def
 
-extract_routed_parasitics $::env(STAGE_DIR)/xcode.spef
+# Report every scene on the final extraction
+extract_routed_parasitics $spef
 foreach scene {func_slow shift_slow func_fast shift_fast} {
     puts [format "ECO: %-10s setup %7.3f ns (total %8.2f), hold %7.3f ns after repair" $scene \
         [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
+report_design_area

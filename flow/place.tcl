@@ -35,6 +35,8 @@ foreach {tie_master opposite_master} $tie_masters {
 # Buffer the ports, then repair slew, load and fanout, which also builds the scan_en tree
 buffer_ports
 estimate_parasitics -placement
+
+keep_port_buffers
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 
 # Legalize, then repair what the moves broke

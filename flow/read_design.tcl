@@ -1,5 +1,7 @@
 # Read the design for a stage
 
+set ::flow_dir [file dirname [info script]]
+
 set_thread_count $::env(THREADS)
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -10,6 +12,9 @@ foreach lib $::env(SLOW_LIBS) {
 }
 if {[info exists ::env(INPUT_DB)]} {
     read_db $::env(INPUT_DB)
+    set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+} elseif {[info exists ::env(INPUT_DEF)]} {
+    read_def $::env(INPUT_DEF)
     set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 } else {
     read_verilog $::env(NETLIST)
@@ -28,27 +33,88 @@ read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Time both modes at both corners once the clock tree stands
+# Each scene reads its mode's SDC in a mode of its own, so that the fast corner gets its own derates and no aging
 proc time_modes_and_corners {} {
     foreach lib $::env(FAST_LIBS) {
         read_liberty $lib
     }
     set ::clock_tree_built 1
-    foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
-        set ::SIGNOFF_MODE $mode
-        set ::env(SIGNOFF_MODE) $mode
-        read_sdc -mode $mode $sdc
-    }
+    read_mode_constraints
     foreach mode {func shift} {
-        define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
-        define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
+        define_scene ${mode}_slow -mode ${mode}_slow -liberty $::env(SLOW_LIBS)
+        define_scene ${mode}_fast -mode ${mode}_fast -liberty $::env(FAST_LIBS)
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Read each mode's SDC for each role
+proc read_mode_constraints {} {
+    foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
+        foreach role {slow fast} corner [list $::slow_corner $::fast_corner] {
+            set ::SIGNOFF_MODE $mode
+            set ::SIGNOFF_ROLE $role
+            set ::SIGNOFF_CORNER $corner
+            set ::env(SIGNOFF_MODE) $mode
+            set ::env(SIGNOFF_ROLE) $role
+            set ::env(SIGNOFF_CORNER) $corner
+            read_sdc -mode ${mode}_$role $sdc
+        }
+    }
+}
+
+# Keep the port buffers through the later repairs, since every switching port needs one
+proc keep_port_buffers {} {
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $::clock_ports} continue
+        foreach iterm [$net getITerms] {
+            if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+                set_dont_touch [[$iterm getInst] getName]
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# Keep the clock trees as built, on a layout read from a DEF, which holds no such marks
+proc keep_clock_trees {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set_dont_touch [[$iterm getInst] getName]
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# Keep free sites beside the cells that drive the trunk nets, so that their pins get straight via stacks and full-width wires
+proc pad_trunk_cells {} {
+    if {$::clock_cell_padding == 0} {
+        return 0
+    }
+    set cells {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+        foreach iterm [$net getITerms] {
+            lappend cells [[$iterm getInst] getName]
+        }
+    }
+    set cells [lsort -unique $cells]
+    set_placement_padding -instances [get_cells $cells] -left $::clock_cell_padding -right $::clock_cell_padding
+    return [llength $cells]
+}
+
 # Count the violations in the router's report and list the nets without wire; returns both counts
-proc count_route_faults {reports} {
+proc count_route_faults {reports {report drc.rpt}} {
     set violations 0
-    set drc [open $reports/drc.rpt]
+    set drc [open $reports/$report]
     while {[gets $drc line] >= 0} {
         if {[string match "violation type:*" [string trim $line]]} {
             incr violations
@@ -69,9 +135,30 @@ proc count_route_faults {reports} {
     return [list $violations [llength $unrouted]]
 }
 
-# Extract the routed wires and time with them; the parasitics pass through a SPEF file, which every scene reads
+# Extract the routed wires and time each scene with its corner's share of the capacitance, as sign-off reads them
+# The extraction runs in the open tool that sign-off uses, from a DEF of the layout, since the router's own extraction
+# gave long clock nets up to half of sign-off's resistance and read hold up to 0.23 ns better than sign-off.
 proc extract_routed_parasitics {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules
-    write_spef $spef
-    read_spef $spef
+    set def [file rootname $spef]_extract.def
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_RULES) $::env(PLATFORM_DIR)/$::extraction_rules
+    if {[catch {exec {*}$::env(EXTRACT_CMD) [file join $::flow_dir extract.tcl] > [file rootname $spef]_extract.log 2>@1} message]} {
+        error "extract: the extraction of $def failed, see [file rootname $spef]_extract.log ($message)"
+    }
+    file delete $def
+    foreach {role factor} $::extraction_capacitance_scale {
+        set scaled [file rootname $spef]_$role.spef
+        exec sed "1,40s/^\\*C_UNIT 1 PF/*C_UNIT $factor PF/" $spef > $scaled
+        if {[catch {exec grep -m1 -x "\\*C_UNIT $factor PF" $scaled}]} {
+            error "extract: no capacitance unit line to scale in $spef"
+        }
+        foreach mode {func shift} {
+            read_spef -corner ${mode}_$role $scaled
+        }
+    }
+
+    # Read the constraints again, so that the port references count from the clock arrivals on the extracted wires
+    read_mode_constraints
 }

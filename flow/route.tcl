@@ -5,6 +5,18 @@ source [file join [file dirname [info script]] read_design.tcl]
 set reports $::env(STAGE_DIR)/reports
 time_modes_and_corners
 
+# Hold the trunk nets, which carry the trunk rule from the clock tree stage, to the trunk layers
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        lappend trunk_nets [$net getName]
+    }
+}
+set_net_routing -layers $clock_trunk_route_layers [get_nets $trunk_nets]
+pad_trunk_cells
+puts "Route: [llength $trunk_nets] trunk nets held to $clock_trunk_route_layers"
+
 # Global route with capacity held back where the cells' pins crowd the lower layers
 foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -63,7 +75,8 @@ check_placement -verbose -report_file_name $reports/check_placement_filled.txt
 
 # Detailed route
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $reports/drc.rpt -verbose 1
+# Route the trunks first, so that they keep their layers and room
+detailed_route -output_drc $reports/drc.rpt -verbose 1 -first_nets $trunk_nets {*}$detailed_route_options
 check_antennas -report_file $reports/antenna.rpt
 
 # Count router violations and unrouted nets

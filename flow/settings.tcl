@@ -4,10 +4,13 @@
 source [file join [file dirname [info script]] cells.tcl]
 
 # Floorplan
-set core_utilization 0.61
-set die_aspect_ratio 1.3333
+# The outline is frozen with the RTL: a 4:3 die around a core that the frozen netlist fills to 61% at the start
+set die_width 2583.84
+set die_height 1939.14
 set core_margin 10.0
 set place_site CoreSite
+set core_utilization 0.61
+set die_aspect_ratio 1.3333
 
 # SRAM block, south to north: lane rows 0 to 3 with their orientations and the channel below each
 # The pins of lane 0 face a channel along the core's south edge, lanes 1 and 2 share the middle channel and lane 3 faces the logic.
@@ -28,6 +31,8 @@ set sram_channel_pin_band 25.0
 # Routing layers and tracks
 set signal_layers Metal2-Metal5
 set clock_trunk_layers Metal4-Metal5
+# Layers that the router may give the trunk nets, within the trunk layers
+set clock_trunk_route_layers Metal4-Metal5
 set top_routing_layer Metal5
 set routing_track_x_pitch 0.48
 set routing_track_y_pitch 0.42
@@ -35,6 +40,9 @@ set routing_track_y_pitch 0.42
 # Pins
 set north_pin_layer Metal4
 set west_pin_layer Metal3
+# The clock ports sit on the west edge on the upper trunk layer at the trunk width, so that each tree is on its layers from the port
+set clock_pin_layer Metal5
+set clock_pin_length 2.0
 set pin_corner_keepout 20.0
 
 # Power grid
@@ -91,6 +99,8 @@ set sram_stage_delay 0.12
 set sram_pad_buffer sg13g2_buf_2
 set sram_pad_delay 0.12
 set root_delay_buffer sg13g2_buf_4
+# Free sites on each side of the cells on the trunk nets, 0 for none
+set clock_cell_padding 0
 
 # Timing repair after the tree
 set setup_repair_margin 0.0
@@ -100,19 +110,22 @@ set hold_repair_margin 0.1
 set global_route_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 # Detailed routing starts with at most this many gcells over capacity by one to three tracks, which it clears
 set route_overflow_limit 20
+# Options of the detailed route
+set detailed_route_options {}
 set route_setup_limit -0.1
 set route_hold_limit -0.05
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set extraction_rules rcx_patterns.rules
+# Sign-off reads the slow corner with the maximum and the fast corner with the minimum capacitance, 12% off the nominal
+set extraction_capacitance_scale {slow 1.12 fast 0.88}
 
-# ECO on the routed layout
+# ECO on the routed layout, in rounds of repair, routing and extraction
+# The flow and sign-off differed by at most 29 ps on any endpoint within 0.5 ns of its limit, so the margins are 0.03 ns
 set eco_rounds 3
-# Sign-off reads the slow corner with 1.12 and the fast corner with 0.88 times the extracted capacitance, which took
-# about 0.27 ns of setup and 0.23 ns of hold from the flow's figures on the same layout
-set eco_setup_margin 0.3
-set eco_hold_margin 0.25
+set eco_setup_margin 0.03
+set eco_hold_margin 0.03
 
 # Trial settings, read last so that they override these
 if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {

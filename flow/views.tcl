@@ -19,7 +19,8 @@ set ::SIGNOFF_CORNER $::env(VIEW_CORNER)
 set ::SIGNOFF_ROLE $::env(VIEW_ROLE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(SPEF)
+# Read the parasitics at this corner's share of the capacitance, as the flat timing does
+read_spef [file rootname $::env(SPEF)]_$::env(VIEW_ROLE).spef
 
 write_timing_model -library_name xcode_$::env(VIEW_CORNER) $::env(VIEW_DIR)/xcode_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_ROLE) eq "slow"} {

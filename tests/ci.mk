@@ -2,9 +2,9 @@
 
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 
-.PHONY: ci ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-early check-route-selftest latency ci-trunk ci-current-selftest
+.PHONY: ci ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
 
-ci: ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest
+ci: ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest
 	@echo "CI PASS"
 
 # Check the reference model
@@ -43,6 +43,11 @@ ci-current-selftest: ci-flow
 # Equivalence, scan shift and four-state reset on the routed netlist, in a second make that sees the new files
 ci-checks: ci-flow
 	$(MAKE) checks checks-selftest
+
+# Write the hand-off views and read them in a chip top at both corners, with the check's self-test
+ci-views: ci-flow
+	$(MAKE) views
+	$(MAKE) views-check views-check-selftest
 
 # Judge the constraints on the placed layout
 ci-early: ci-flow

@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+"""Hold the trunk nets of a routed DEF as special wiring while the router works around them, and release them after."""
+import argparse
+import json
+import re
+import sys
+
+import trunk_report as trunk
+
+
+def statements(lines, section):
+    """Yield (start, end) line ranges of the statements of one DEF section."""
+    inside = False
+    start = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == [section]:
+            inside = True
+            continue
+        if words[:2] == ['END', section]:
+            return
+        if not inside:
+            continue
+        if start is None and line.lstrip().startswith('- '):
+            start = index
+        if start is not None and line.rstrip().endswith(';'):
+            yield start, index
+            start = None
+
+
+def least_spacing(lef_text, layer):
+    """Return a routing layer's least spacing in um from the technology LEF's text."""
+    block = re.search(r'^LAYER ' + re.escape(layer) + r'\s*\n(.*?)^END ' + re.escape(layer), lef_text, re.M | re.S)
+    if not block:
+        raise trunk.InputError(f'no layer {layer} in the technology LEF')
+    table = re.search(r'SPACINGTABLE.*?WIDTH\s+0(?:\.0+)?\s+([\d.]+)', block[1], re.S)
+    plain = re.search(r'^\s*SPACING\s+([\d.]+)\s*;', block[1], re.M)
+    if not (table or plain):
+        raise trunk.InputError(f'no spacing of {layer} in the technology LEF')
+    return float((table or plain)[1])
+
+
+def special_text(net, vias, widths, default_width, grid, grow):
+    """Write the routes of a net as special wiring."""
+    parts = []
+    for layer, taper, start, end, before, after in net.wires:
+        width = default_width[layer] if taper == 'TAPER' else widths.get(layer, default_width[layer])
+        # A wire with the rule's spacing is held that much wider, so that the router keeps the others at that spacing
+        width += 2 * grow.get(layer, 0)
+        first = f'( {start[0]} {start[1]}{"" if before is None else f" {before}"} )'
+        second = f'( {end[0]} {end[1]}{"" if after is None else f" {after}"} )'
+        parts.append(f'{layer} {width} {first} {second}')
+    for name, point, orient in net.vias:
+        parts.append(f'{vias[name]["layers"][0]} 0 ( {point[0]} {point[1]} ) {name}{"" if orient == "N" else f" {orient}"}')
+    text = '\n      + ROUTED ' + '\n      NEW '.join(parts) if parts else ''
+    for layer, taper, rect in net.patches:
+        # Special wiring wants one even side, so a patch with two odd sides grows by one grid step in the held copy
+        x1, y1, x2, y2 = rect
+        extra = grow.get(layer, 0)
+        x1, y1, x2, y2 = x1 - extra, y1 - extra, x2 + extra, y2 + extra
+        if (x2 - x1) % 2 and (y2 - y1) % 2:
+            x2 += grid
+        text += f'\n      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )'
+    return text
+
+
+def hold(args):
+    lef = trunk.Lef()
+    for path in args.lef:
+        trunk.read_lef(path, lef)
+    print(f'trunk hold: reading {args.def_file}')
+    units, vias, rules, components, nets, _ = trunk.read_def(args.def_file, lef, lambda net, components: net.rule == args.rule)
+    widths = rules.get(args.rule, {})
+    lef_text = open(args.lef[0]).read()
+    grid = round(float(re.search(r'MANUFACTURINGGRID\s+([\d.]+)', lef_text)[1]) * units)
+    with open(args.def_file) as handle:
+        rules_text = handle.read().split('END NONDEFAULTRULES')[0]
+    grow = {}
+    for rule, body in re.findall(r'-\s+(\S+)(.*?);', rules_text.split('NONDEFAULTRULES', 1)[-1], re.S):
+        if rule == args.rule:
+            for layer, spacing in re.findall(r'\+ LAYER (\S+) WIDTH \d+ SPACING (\d+)', body):
+                grow[layer] = max(0, int(spacing) - round(least_spacing(lef_text, layer) * units))
+    print(f'trunk hold: held copies grow by ' + ', '.join(f'{layer} {value / units:.3f} um' for layer, value in grow.items()))
+    default_width = {layer: round(width * units) for layer, width in lef.width.items()}
+    with open(args.def_file) as handle:
+        lines = handle.readlines()
+
+    # Take the trunk nets out of the NETS section, keeping their statements
+    held = {}
+    drop = set()
+    for start, end in statements(lines, 'NETS'):
+        text = ''.join(lines[start:end + 1])
+        name = text.split()[1]
+        if name in nets and nets[name].rule == args.rule:
+            held[name] = text
+            drop.update(range(start, end + 1))
+    if not held:
+        print(f'trunk hold: no net with rule {args.rule} in {args.def_file}', file=sys.stderr)
+        return 1
+
+    # Write them as special nets with the same connections
+    special = []
+    for name, text in held.items():
+        net = nets[name]
+        head = re.split(r'\s\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\s', text, maxsplit=1)[0].rstrip()
+        head = re.sub(r'\s\+ NONDEFAULTRULE \S+', '', head)
+        special.append(head + special_text(net, vias, widths, default_width, grid, grow) + ' ;\n')
+    out = []
+    in_special = False
+    for index, line in enumerate(lines):
+        if index in drop:
+            continue
+        words = line.split()
+        if words[:1] == ['NETS']:
+            line = f'NETS {int(words[1]) - len(held)} ;\n'
+        elif words[:1] == ['SPECIALNETS']:
+            line = f'SPECIALNETS {int(words[1]) + len(held)} ;\n'
+            in_special = True
+        elif words[:2] == ['END', 'SPECIALNETS'] and in_special:
+            out.extend(special)
+            in_special = False
+        out.append(line)
+    with open(args.out, 'w') as handle:
+        handle.writelines(out)
+    with open(args.held, 'w') as handle:
+        json.dump(held, handle)
+    print(f'trunk hold: {len(held)} nets held as special wiring, wrote {args.out} and {args.held}')
+    return 0
+
+
+def release(args):
+    with open(args.held) as handle:
+        held = json.load(handle)
+    with open(args.def_file) as handle:
+        lines = handle.readlines()
+
+    # Drop the special copies and any regular copy, and put the held statements back
+    drop = set()
+    found = 0
+    for section in ('SPECIALNETS', 'NETS'):
+        for start, end in statements(lines, section):
+            if lines[start].split()[1] in held:
+                drop.update(range(start, end + 1))
+                found += section == 'SPECIALNETS'
+    if found != len(held):
+        print(f'trunk release: {found} of {len(held)} held nets are special nets in {args.def_file}', file=sys.stderr)
+        return 1
+    out = []
+    for index, line in enumerate(lines):
+        if index in drop:
+            continue
+        words = line.split()
+        if words[:1] == ['NETS']:
+            regular = sum(1 for start, end in statements(lines, 'NETS') if lines[start].split()[1] not in held)
+            line = f'NETS {regular + len(held)} ;\n'
+        elif words[:1] == ['SPECIALNETS']:
+            line = f'SPECIALNETS {int(words[1]) - len(held)} ;\n'
+        elif words[:2] == ['END', 'NETS']:
+            out.extend(held.values())
+        out.append(line)
+    with open(args.out, 'w') as handle:
+        handle.writelines(out)
+    print(f'trunk release: {len(held)} trunk nets back as routed nets, wrote {args.out}')
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('action', choices=('hold', 'release'))
+    parser.add_argument('--def', dest='def_file', required=True)
+    parser.add_argument('--lef', action='append', help='technology LEF first, then the cell LEFs (hold only)')
+    parser.add_argument('--rule', default='clock_trunk', help='non-default rule of the trunk nets')
+    parser.add_argument('--held', required=True, help='file of the held nets\' statements')
+    parser.add_argument('--out', required=True)
+    args = parser.parse_args()
+    try:
+        return hold(args) if args.action == 'hold' else release(args)
+    except (trunk.InputError, OSError, ValueError) as error:
+        print(f'trunk {args.action}: error: {error}', file=sys.stderr)
+        return 2
+
+
+if __name__ == '__main__':
+    sys.exit(main())
