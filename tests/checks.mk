@@ -129,3 +129,84 @@ latency-netlist-selftest: equiv-selftest latency-netlist
 	$(call run_simulation,latency/changed,xcode_latency_tb,+define+LATENCY_NETLIST $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_DIR)/equiv_selftest/changed.v $(LATENCY_BENCH) tests/latency_tb.sv,$(SIM_INCLUDE)$(LATENCY_DIR))
 	@if test "$$(cat $(CHECK_DIR)/latency/changed.status)" = 0 && tail -1 $(CHECK_DIR)/latency/changed.log | grep -q "LATENCY PASS"; \
 	then echo "LATENCY-NETLIST-SELFTEST FAIL: the changed netlist passed"; exit 1; else echo "LATENCY-NETLIST-SELFTEST PASS: the changed netlist failed"; fi
+
+# Hand-off views as a chip reads them, each corner in sessions of its own: the abstract's pins against the pin plan
+# and the final DEF, and the model's port slacks in a chip top against the flat block's under the same constraints
+.PHONY: views-check views-check-selftest
+VIEWS_CHECK_DIR = $(CHECK_DIR)/views
+VIEWS_SELFTEST_DIR = $(CHECK_DIR)/views_selftest
+VIEWS_CORNER_slow = slow_1p08V_125C
+VIEWS_CORNER_fast = fast_1p32V_m40C
+VIEWS_LIBS_slow = $(SLOW_LIBS)
+VIEWS_LIBS_fast = $(FAST_LIBS)
+# The flat block's parasitics at each corner, which the models were written from
+VIEWS_SPEF_slow = $(FINISH_DIR)/xcode_slow.spef
+VIEWS_SPEF_fast = $(FINISH_DIR)/xcode_fast.spef
+VIEWS_MODEL_slow = $(VIEWS_DIR)/xcode_$(VIEWS_CORNER_slow).lib
+VIEWS_MODEL_fast = $(VIEWS_DIR)/xcode_$(VIEWS_CORNER_fast).lib
+VIEWS_INPUTS = $(VIEWS_DIR)/xcode.lef $(VIEWS_MODEL_slow) $(VIEWS_MODEL_fast) $(VIEWS_DIR)/xcode_views.sdc $(VIEWS_DIR)/xcode_views_common.sdc \
+               $(VIEWS_DIR)/xcode_pin_order.txt $(FINISH_DIR)/xcode.def $(FINISH_DIR)/xcode.odb $(VIEWS_SPEF_slow) $(VIEWS_SPEF_fast)
+VIEWS_COMPARE = python3 tests/checks/views_compare.py
+VIEWS_MOVED_PIN = pcs_rx_lane0_block[0]
+VIEWS_SCALED_PIN = pcs_tx_lane0_block[0]
+
+views_inputs_present = missing="$$(for file in $(VIEWS_INPUTS); do test -f $$file || echo $$file; done)"; \
+	test -z "$$missing" || { echo "views-check: missing" $$missing; echo "$(1) FAIL: missing inputs"; exit 1; }
+
+# Time one corner in a chip top with the model and in the flat block: folder, corner, abstract, model
+define views_corner
+	@rm -rf $(1)/$(2) && mkdir -p $(1)/$(2)
+	@echo "views-check: $(2) chip top with $(3) and $(4)"
+	@VIEWS_OUT=$(1)/$(2) VIEWS_ROLE=$(2) VIEWS_CORNER=$(VIEWS_CORNER_$(2)) VIEWS_LEF=$(3) VIEWS_MODEL=$(4) \
+	VIEWS_CELL_LIB=$(firstword $(VIEWS_LIBS_$(2))) VIEWS_SDC=$(VIEWS_DIR)/xcode_views.sdc VIEWS_PORTS=$(1)/$(2)/model_ports.txt \
+	$(VIEWS_CHECK_CMD) tests/checks/views_top.tcl > $(1)/$(2)/top.log 2>&1 \
+	    || { tail -5 $(1)/$(2)/top.log; echo "VIEWS-CHECK FAIL: the $(2) chip top stopped"; exit 1; }
+	@grep '^views:' $(1)/$(2)/top.log
+	@echo "views-check: $(2) flat block $(FINISH_DIR)/xcode.odb with $(VIEWS_SPEF_$(2))"
+	@VIEWS_ROLE=$(2) VIEWS_CORNER=$(VIEWS_CORNER_$(2)) VIEWS_LIBS="$(VIEWS_LIBS_$(2))" VIEWS_DB=$(FINISH_DIR)/xcode.odb \
+	VIEWS_SPEF=$(VIEWS_SPEF_$(2)) VIEWS_SDC=$(VIEWS_DIR)/xcode_views.sdc VIEWS_PORTS=$(1)/$(2)/flat_ports.txt \
+	$(VIEWS_CHECK_CMD) tests/checks/views_flat.tcl > $(1)/$(2)/flat.log 2>&1 \
+	    || { tail -5 $(1)/$(2)/flat.log; echo "VIEWS-CHECK FAIL: the $(2) flat block stopped"; exit 1; }
+	@grep '^views:' $(1)/$(2)/flat.log
+endef
+
+# Compare both corners of a folder and write its report
+views_compare = $(VIEWS_COMPARE) compare --pin-order $(VIEWS_DIR)/xcode_pin_order.txt --def $(FINISH_DIR)/xcode.def --views $(VIEWS_DIR) \
+	--corner slow $(1)/slow --corner fast $(1)/fast --report $(1)/views_check.txt
+
+views-check:
+	@$(call views_inputs_present,VIEWS-CHECK)
+	$(call views_corner,$(VIEWS_CHECK_DIR),slow,$(VIEWS_DIR)/xcode.lef,$(VIEWS_MODEL_slow))
+	$(call views_corner,$(VIEWS_CHECK_DIR),fast,$(VIEWS_DIR)/xcode.lef,$(VIEWS_MODEL_fast))
+	@$(call views_compare,$(VIEWS_CHECK_DIR))
+
+# A copy's check must fail with the fault, and the real views' check must not have it: folder, fault, what
+define views_found
+	@$(call views_compare,$(1)) > $(1)/compare.log; status=$$?; grep -F -m 2 '$(2)' $(1)/compare.log; tail -1 $(1)/compare.log; \
+	if [ $$status -ne 1 ] || ! grep -qF '$(2)' $(1)/views_check.txt; then \
+	    echo "VIEWS-CHECK-SELFTEST FAIL: exit $$status on $(3), which went unseen"; exit 1; \
+	elif grep -qF '$(2)' $(VIEWS_SELFTEST_DIR)/real/views_check.txt; then \
+	    echo "VIEWS-CHECK-SELFTEST FAIL: the real views have the fault of $(3) already"; exit 1; \
+	else echo "views-check-selftest: $(3) was found"; fi
+endef
+
+# The same check on a copy of the abstract with one north pin 5 um off, and on a copy of the slow model with one
+# output's delay tables half as long again, must find the pin and the output, which the real views' check must not
+views-check-selftest:
+	@$(call views_inputs_present,VIEWS-CHECK-SELFTEST)
+	@mkdir -p $(VIEWS_SELFTEST_DIR)/real $(VIEWS_SELFTEST_DIR)/moved $(VIEWS_SELFTEST_DIR)/scaled
+	@echo "views-check-selftest: the real views"
+	$(call views_corner,$(VIEWS_SELFTEST_DIR)/real,slow,$(VIEWS_DIR)/xcode.lef,$(VIEWS_MODEL_slow))
+	$(call views_corner,$(VIEWS_SELFTEST_DIR)/real,fast,$(VIEWS_DIR)/xcode.lef,$(VIEWS_MODEL_fast))
+	@$(call views_compare,$(VIEWS_SELFTEST_DIR)/real) > $(VIEWS_SELFTEST_DIR)/real/compare.log; tail -1 $(VIEWS_SELFTEST_DIR)/real/compare.log
+	@echo "views-check-selftest: $(VIEWS_MOVED_PIN) moved 5 um in a copy of $(VIEWS_DIR)/xcode.lef"
+	@$(VIEWS_COMPARE) move-pin $(VIEWS_DIR)/xcode.lef $(VIEWS_SELFTEST_DIR)/moved/xcode.lef '$(VIEWS_MOVED_PIN)' 5
+	$(call views_corner,$(VIEWS_SELFTEST_DIR)/moved,slow,$(VIEWS_SELFTEST_DIR)/moved/xcode.lef,$(VIEWS_MODEL_slow))
+	$(call views_corner,$(VIEWS_SELFTEST_DIR)/moved,fast,$(VIEWS_SELFTEST_DIR)/moved/xcode.lef,$(VIEWS_MODEL_fast))
+	$(call views_found,$(VIEWS_SELFTEST_DIR)/moved,slow abstract fault: $(VIEWS_MOVED_PIN): at,the moved pin)
+	@echo "views-check-selftest: delay tables of $(VIEWS_SCALED_PIN) scaled by 1.5 in a copy of $(VIEWS_MODEL_slow)"
+	@$(VIEWS_COMPARE) scale-arc $(VIEWS_MODEL_slow) $(VIEWS_SELFTEST_DIR)/scaled/$(notdir $(VIEWS_MODEL_slow)) '$(VIEWS_SCALED_PIN)' 1.5
+	$(call views_corner,$(VIEWS_SELFTEST_DIR)/scaled,slow,$(VIEWS_DIR)/xcode.lef,$(VIEWS_SELFTEST_DIR)/scaled/$(notdir $(VIEWS_MODEL_slow)))
+	$(call views_corner,$(VIEWS_SELFTEST_DIR)/scaled,fast,$(VIEWS_DIR)/xcode.lef,$(VIEWS_MODEL_fast))
+	$(call views_found,$(VIEWS_SELFTEST_DIR)/scaled,slow timing fault: $(VIEWS_SCALED_PIN): setup slack,the scaled output)
+	@echo "VIEWS-CHECK-SELFTEST PASS: the moved pin and the scaled output were found"
