@@ -3,7 +3,7 @@ xcode specification
 
 xcode is the 40GBASE-R to OPU3 transcoder of the 40G muxponder. Ingress takes the four 66b PCS lanes of one 40GbE client on ``rx_clk``, locks and deskews them, restores the logical lane order, removes the alignment markers, descrambles the payload and packs every sixteen 66b blocks into one 1027-bit block. The blocks leave as 256-bit words on a valid/ready bus to the OPU3 mapper. Egress takes 256-bit words from the OPU3 demapper, recovers the 1027-bit blocks, expands them into 66b blocks, scrambles them, puts the markers back with their BIP recomputed and hands four lanes to the PCS on ``tx_clk``. Configuration, status and counters sit behind a 32-bit AHB-Lite slave on ``core_clk``.
 
-The block is one instance per chip, implemented flat as one level named ``xcode`` on IHP SG13G2 with the kit's standard cells and twelve two-port SRAMs. What is seen at the ports and registers, the 1027-bit format, the record, the scrambler, the markers and the resets are given in *xcode interface*, which this page does not repeat.
+The block is one instance per chip, implemented flat as one level named ``xcode`` on IHP SG13G2 with the kit's standard cells and twelve two-port SRAMs. What is seen at the ports and registers, the 1027-bit format, the record, the scrambler, the markers and the resets are given in *xcode interface*, which this page does not repeat. How the chip places, feeds, clocks and times the block is given in *xcode integration notes*.
 
 Rates
 -----
@@ -347,7 +347,7 @@ Size
 Floorplan
 ---------
 
-The outline is a 4:3 rectangle with its long edge north, and the core lies about 10 um inside it (10.08 um and 11.34 um after snapping to the site and row grid). The core area is the synthesized cell area with every flop counted at the size of its scan twin, plus the macro area, at 61% utilization. At ``COMPACT_BLOCKS`` = 16 that is 1.995 mm2 of cells and 1.000 mm2 of SRAM, a core of 2,563.68 x 1,916.46 um (4.913 mm2) and a die of 2,583.84 x 1,939.14 um. The floorplan script derives these figures from the synthesis report on every run.
+The outline is a 4:3 rectangle with its long edge north, and the core lies about 10 um inside it (10.08 um and 11.34 um after snapping to the site and row grid). It was sized at RTL freeze from the frozen netlist: the core area is the synthesized cell area with every flop counted at the size of its scan twin, plus the macro area, at 61% utilization. At ``COMPACT_BLOCKS`` = 16 that is 1.995 mm2 of cells and 1.000 mm2 of SRAM, a core of 2,563.68 x 1,916.46 um (4.913 mm2) and a die of 2,583.84 x 1,939.14 um (5,010,427 um2). From then on the outline is an input of the floorplan, held in the flow settings, and the die area stands in the limits as a goal of at most 5,011,000 um2. The floorplan reports the starting utilization that the netlist gives in the frozen core, and the floorplan check fails if it moves more than one point from 61%, so a change of the synthesis tool or its settings shows there and does not move the die.
 
 The SRAMs do not go under the north pins, since they block Metal1 to Metal4 and the pin fan-in needs those layers. They form one block on the south core edge, 1,825.61 um wide, with each lane as one row of its three macros (payload low, payload high, side). The block stands 200 um off the east core edge, so that every channel between the rows opens at both ends. From south to north the rows are lane 0 (R0), lane 1 (MX), lane 2 (R0) and lane 3 (MX). The macros' pins lie on their bottom edge, so lane 0 faces a 100 um channel along the south core edge, lanes 1 and 2 face each other across a 160 um channel, and lane 3 faces the logic north of the block. A block flush with the east edge, with channels that open only to the west, failed global routing, because 781 nets had to cross 373 tracks in one channel mouth.
 
@@ -371,11 +371,24 @@ Placement blockages keep logic off the routes out of the block. The corridor eas
    * - East, north of the SRAM block
      - ``line_in`` registers, egress gearbox, expansion, scrambler, marker insertion
 
-The regions are reported, not fenced: the floorplan script gives each region's planned density and the placement its placed density, and no region may start above 65%. Pins follow the neighbours' order on the north edge on Metal4 (1,055 pins: the receive lanes bit-interleaved, then the transmit lanes, then ``line_out_*`` and ``line_in_*`` bit-ascending, each group over about a quarter of the edge), and the AHB-Lite, clock, reset and scan pins are on the west edge.
+The regions are reported, not fenced: the floorplan script gives each region's planned density and the placement its placed density, and no region may start above 65%. That target is missed by the centre region. The rows north of the SRAM block hold the transmit FIFOs, the ingress gearbox and the egress units, 1.39 mm2 of cells in 2.11 mm2 of rows (65.7%), so no split of that band keeps every region at 65%. The ingress gearbox takes 71.7% of the centre region by assignment, and the placer spreads it into the rows beside it, where the placed density of every region stays at or below 65.3% (run R7). Moving units of that band west, where the regions start between 28% and 49%, would lengthen the gearbox's path to the ``line_out`` pins or the egress path from the ``line_in`` pins, so the miss is kept and reported.
+
+Pins follow the neighbours' order on the north edge on Metal4 (1,055 pins: the receive lanes bit-interleaved, then the transmit lanes, then ``line_out_*`` and ``line_in_*`` bit-ascending, each group over about a quarter of the edge), and the AHB-Lite, reset and scan pins are on the west edge on Metal3. The three clock ports are on the west edge on Metal5, 0.40 um wide and 2 um long, so that each tree is on the trunk layers from its port.
 
 Clock and power structure
 -------------------------
 
-Each clock enters on the west edge. From the root down to the last buffer level before the registers, clock nets are routed on Metal4 and Metal5 only, with a non-default rule of twice the width and twice the spacing. In the north band the pins take about 1,055 of the 5,300 Metal4 tracks, so the trunks' Metal4 segments fit between the pin groups. Every SRAM clock pin hangs on a buffer chain of its own from an upper level of the tree, padded until the pin leads the register leaves of its clock by 1.0 ns (the Memories section derives the offset). ``scripts/trunk_report.py`` lists every non-leaf clock segment off Metal4 and Metal5 or narrower than the rule.
+Each clock enters on the west edge, on a Metal5 port at the trunk width. From the root down to the last buffer level before the registers, clock nets are routed on Metal4 and Metal5 only, with a non-default rule of twice the width and twice the spacing (0.40 um and 0.42 um). In the north band the pins take about 1,055 of the 5,300 Metal4 tracks, so the trunks' Metal4 segments fit between the pin groups. Every SRAM clock pin hangs on a buffer chain of its own from an upper level of the tree, padded until the pin leads the register leaves of its clock by 1.0 ns (the Memories section derives the offset). Each chain enters its channel from the nearer end of the SRAM block.
+
+The trunk rule covers every routed wire of a trunk net. The only metal of a trunk net below Metal4 is a pin stack: Via1, Via2 and Via3 (and Via4 where the wire is on Metal5) standing on one point over the cell pin, with the landing metal that these vias need on Metal1 to Metal3. A landing may be no longer and no wider than the largest landing that the technology LEF's vias and minimum areas call for. Its length is the longest via pad or, if longer, the minimum area over the default width, and its width is the wider of the widest via pad and the default width, which gives 0.70 x 0.29 um on Metal1 and 0.72 x 0.38 um on Metal2 and Metal3. Anything else is off the rule: a jog on Metal1 to Metal3 that joins vias on two points, a longer or wider landing, any other wire below Metal4, and a tapered or narrow piece on Metal4 or Metal5. ``scripts/trunk_report.py`` counts the pin stacks and lists every piece off the rule by class.
+
+The router reaches a pin through vias on different points where the track above the pin is taken, and it narrows a double-width wire near each pin to the default width (TAPER). Neither can be turned off, so a trunk stage after detailed routing reworks the trunks. It stacks the vias of each such pin access on the point of its Via1 and joins the stack to the old trunk wire with a full-width Metal4 wire, and it takes every tapered Metal4 and Metal5 piece to full width. The trunk nets are then held as special wiring while the router moves the other nets out of their way. Pin accesses near the violations that remain keep the router's own shape in the next round, and after three rounds the trunks are released and routed once more to clear what is left.
 
 The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 294 mW at the typical corner the static drop is 0.21% on VDD and 0.20% on VSS, with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 28.6% of the limit, on a Metal1 rail next to a strap. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
+
+Timing closure
+--------------
+
+The flow times both modes at both corners as sign-off does. Each scene reads its mode's SDC with its own corner's role, so the aging derate applies to the slow corner alone, and the routed layout is extracted with the platform's rules and the technology LEF's cut resistance, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one. The SDC is read again after the parasitics, because the port budgets count from the mean clock arrival at the registers. The router's own extraction was not used for this, since it gave long clock nets half of sign-off's resistance and read hold up to 0.23 ns better than sign-off on the same endpoints.
+
+On the layout of run R5, the flow's worst slacks were within 1.4 ps of sign-off's in both modes, and among the endpoints within 0.5 ns of their limit the largest difference was 28 ps (hold at the fast corner). The ECO after routing therefore aims at 0.03 ns of setup and of hold at every corner, in rounds of repair, routing of the changed nets and extraction. The hold buffers fell from 19,890 (run S2, with margins of 0.3 ns and 0.25 ns on the router's extraction) to 1,712 (run R6).
