@@ -34,6 +34,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
 # Put the fill back and check the routes
 filler_placement $fill_cells
+connect_supplies
 check_placement -verbose -report_file_name $reports/check_placement.txt
 detailed_route -check_only -output_drc $reports/drc.rpt
 

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] read_design.tcl]
 set reports $::env(STAGE_DIR)/reports
 time_modes_and_corners
 
-global_connect
+connect_supplies
 check_placement -verbose -report_file_name $reports/check_placement.txt
 write_db $::env(STAGE_DIR)/xcode.odb
 write_def $::env(STAGE_DIR)/xcode.def

@@ -175,12 +175,7 @@ foreach pin $west_pins {
 write_pin_placement $reports/pins.tcl
 
 # Power grid
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $core_strap_layer
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins

@@ -62,6 +62,16 @@ proc read_mode_constraints {} {
     }
 }
 
+# Tie every cell's supply pins to the grid's nets; a layout read from a DEF needs the rules again
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
 # Keep the port buffers through the later repairs, since every switching port needs one
 proc keep_port_buffers {} {
     set count 0
