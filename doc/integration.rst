@@ -3,7 +3,7 @@ xcode integration notes
 
 xcode is the 40GBASE-R to OPU3 1024b/1027b transcoder of the 40G muxponder, placed once on the chip. It comes to you as a hard block on IHP SG13G2, routed flat on Metal1 to Metal5 with its own power grid up to TopMetal1, together with the views that ``make views`` writes. What is seen at its ports and registers is given in *xcode interface*.
 
-Every measured figure on this page names the run that made it. Run S2 (commit 547d862) is the last signed-off run, and its figures stand in *xcode runs*. Run R3 is the flow run of the closure work, and its figures come from that run's own flow reports and views.
+Every measured figure on this page names the run that made it. Run S6 is the release run of release 1.0 (``make signoff`` from a clean checkout of commit e031267), and its sign-off figures stand in *xcode runs*. Figures from the flow's own reports and views come from the same build.
 
 Views
 -----
@@ -59,10 +59,10 @@ Place xcode in orientation R0. Its long edge faces north, towards the PCS and th
      - Run
    * - Die
      - 2,583.84 x 1,939.14 um (5.010 mm2)
-     - S2
+     - S6
    * - Core
      - 2,563.68 x 1,916.46 um (4.913 mm2), from (10.08, 11.34) to (2,573.76, 1,927.80) um
-     - S2
+     - S6
    * - Origin
      - the south-west corner of the die, which is (0, 0) of the LEF
      -
@@ -77,7 +77,7 @@ The abstract obstructs Metal1 to TopMetal1 over the whole outline. TopMetal2 ove
 
 Pins lie on two edges. Each north group is spread evenly over a quarter of the edge between 20 um keep-outs at the corners, and the west pins are spread evenly over the whole west edge. Pins snap to the routing tracks (0.48 um across the north edge, 0.42 um along the west edge), so the pitch varies by one track in places. Positions are pin centres, x on the north edge (y = 1,939.14 um) and y on the west edge (x = 0).
 
-.. list-table:: Pins in run R3
+.. list-table:: Pins in run S6
    :header-rows: 1
 
    * - Edge, layer
@@ -190,20 +190,20 @@ The IR figures assume chip straps on TopMetal2 at a 75.6 um pitch, running east 
      - Value
      - Run
    * - Power at the workload, typical corner (1.2 V)
-     - 294.4 mW
-     - S2
+     - 283.5 mW
+     - S6
    * - Current at the 1.2 V nominal supply
-     - 245 mA on each rail
-     - derived from S2
+     - 236 mA on each rail
+     - derived from S6
    * - Mean current per source, and per chip strap of each net
-     - 0.29 mA and 9.8 mA
-     - derived from S2
+     - 0.28 mA and 9.4 mA
+     - derived from S6
    * - Static drop in the block, from the sources to the cells
-     - 0.21% on VDD (2.5 mV), 0.20% on VSS (2.4 mV)
-     - S2
+     - 0.23% on VDD (2.7 mV), 0.22% on VSS (2.6 mV)
+     - S6
    * - Left for the chip above the sources, of 3% on each rail
-     - 2.79% on VDD (33.5 mV), 2.80% on VSS (33.6 mV)
-     - derived from S2
+     - 2.77% on VDD (33.3 mV), 2.78% on VSS (33.4 mV)
+     - derived from S6
    * - Worst grid current density in the block
      - 28.6% of the LEF's DC limit at 125 C, on a Metal1 rail
      - S2
@@ -233,33 +233,33 @@ The three clocks are asynchronous to each other, and every crossing between them
 
 ``tx_clk`` must be frequency-locked to the client rate that the OPU3 demapper delivers. The lane FIFOs hold only 16 entries, so any lasting offset fills or empties them. A slow ``tx_clk`` stalls egress and holds ``line_in_ready`` low, and a fast one makes the FIFOs underflow, which is counted in ``TX_UNDERFLOWS`` and restarts the transmit lanes at the next marker. ``core_clk`` must not run below 160 MHz, because the core has only 2.4% of headroom over the receive rate (*xcode specification*, Rates).
 
-The insertion delays below run from the clock port to the register clock pins. The clock report of the flow gives the mean and the skew at the slow corner. The timing models give a minimum and a maximum clock tree path at each corner, here at an input transition of 0.097 ns. The minimum includes the SRAM clock pins, which run early, so the difference between minimum and maximum is not the skew between registers.
+The insertion delays below run from the clock port to the register clock pins, at each corner in a session of its own with that corner's parasitics (``flow/clock_report.tcl``, run S6). Skew is the spread between the earliest and the latest register.
 
-.. list-table:: Insertion delay and skew (ns)
+.. list-table:: Insertion delay and skew at the registers (ns)
    :header-rows: 1
 
    * - Clock
-     - Slow, mean at the registers
-     - Slow, skew at the registers
-     - Slow model, min and max path
-     - Fast model, min and max path
+     - Slow, mean
+     - Slow, skew
+     - Fast, mean
+     - Fast, skew
    * - ``core_clk``
-     - 3.28 (S2)
-     - 0.47 (S2)
-     - 1.67 and 3.02 (R3)
-     - 0.72 and 1.50 (R3)
+     - 3.32
+     - 0.60
+     - 1.29
+     - 0.44
    * - ``rx_clk``
-     - 3.40 (S2)
-     - 0.28 (S2)
-     - 1.90 and 3.12 (R3)
-     - 0.82 and 1.29 (R3)
+     - 3.37
+     - 0.14
+     - 1.27
+     - 0.10
    * - ``tx_clk``
-     - 1.37 (R3)
-     - 0.06 (S2)
-     - 1.17 and 1.20 (R3)
-     - 0.53 and 0.55 (R3)
+     - 1.10
+     - 0.08
+     - 0.48
+     - 0.05
 
-The SRAM clock pins are fed about 1.0 ns ahead of the register clock pins of their clock, because the SRAM read takes most of a core period (*xcode specification*, Memories). In run R3 their mean arrival leads the registers' by 1.14 ns on ``core_clk`` and 1.21 ns on ``rx_clk``. This offset is built into the block's own trees, and the chip needs nothing for it.
+The SRAM clock pins are fed about 1.0 ns ahead of the register clock pins of their clock, because the SRAM read takes most of a core period (*xcode specification*, Memories). In run S6 their mean arrival leads the registers' by 1.20 ns on ``core_clk`` and 1.06 ns on ``rx_clk`` at the slow corner. This offset is built into the block's own trees, and the chip needs nothing for it.
 
 Resets
 ------
@@ -342,14 +342,14 @@ The Liberty models are written from the routed layout with the parasitics of the
      - ``build/views/xcode_fast_1p32V_m40C.lib``
      - the kit's fast standard cells and its fast SRAM models (characterized at -55 C), late derate 1.05, early 0.95
 
-The model constraints leave out the SDC's driving cells, so the models assume no driver, and your own drivers set the transition at each input. For sign-off, time the chip flat with the block's netlist and the SPEF of each corner, and use the models for planning and for early timing of the chip. On the block's own layout, sign-off gave a worst setup slack of +0.055 ns (functional mode, slow corner) and a worst hold slack of +0.017 ns (fast corner), with extracted parasitics, in run S2.
+The model constraints leave out the SDC's driving cells, so the models assume no driver, and your own drivers set the transition at each input. The setup and hold arcs of the models carry the block's derates, but their clock-to-output arcs do not, so apply the same derates at the chip (late 1.11 at the slow corner and 1.05 at the fast one, early 0.95) as the block's SDC does. Time the chip's clocks as propagated, or the model's clock tree delay is taken off the outputs. ``make views-check`` reads both models and the abstract in a chip top, one corner a session, and compares their port timing with the flat extracted block; the worst difference stays within 20 ps on inputs and 2% of the clock-to-output time on outputs. For sign-off, time the chip flat with the block's netlist and the SPEF of each corner, and use the models for planning and for early timing of the chip. On the block's own layout, sign-off gave a worst setup slack of +0.144 ns (functional mode, slow corner) and a worst hold slack of +0.089 ns (fast corner), with extracted parasitics, in run S6.
 
 Test
 ----
 
 Every flop of the block is a scan flop on one of 16 chains. Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, and each chain stays within one clock domain, so no chain needs a lockup latch.
 
-.. list-table:: Scan chains in run R3
+.. list-table:: Scan chains in run S6
    :header-rows: 1
 
    * - Chains
@@ -384,7 +384,7 @@ Every flop of the block is a scan flop on one of 16 chains. Chain *k* runs from 
      - 1
      - All three clocks at 25 MHz, and all resets held high (released).
 
-``scan_mode`` bypasses the reset synchronizers, so that the reset ports control every register in test. The longest chain shifts in 53.8 us at 25 MHz (run R3). In run S2 a pattern was shifted through all 16 chains of the routed netlist.
+``scan_mode`` bypasses the reset synchronizers, so that the reset ports control every register in test. The longest chain shifts in 53.8 us at 25 MHz. In run S6 a pattern was shifted through all 16 chains of the routed netlist (``make scan-sim``).
 
 The twelve SRAMs have no BIST access from outside. Their BIST inputs are tied inactive inside their wrappers, and their ``A_DLY`` and ``B_DLY`` pins are tied to 1.
 
@@ -397,7 +397,7 @@ Sign-off of the block ran on its own layout, with the kit's SRAMs checked as bla
    :header-rows: 1
 
    * - Check
-     - On the block, run S2
+     - On the block, run S6
      - What the chip must run
    * - DRC
      - main rules passed, with no waiver

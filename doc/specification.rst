@@ -371,7 +371,7 @@ Placement blockages keep logic off the routes out of the block. The corridor eas
    * - East, north of the SRAM block
      - ``line_in`` registers, egress gearbox, expansion, scrambler, marker insertion
 
-The regions are reported, not fenced: the floorplan script gives each region's planned density and the placement its placed density, and no region may start above 65%. That target is missed by the centre region. The rows north of the SRAM block hold the transmit FIFOs, the ingress gearbox and the egress units, 1.39 mm2 of cells in 2.11 mm2 of rows (65.7%), so no split of that band keeps every region at 65%. The ingress gearbox takes 71.7% of the centre region by assignment, and the placer spreads it into the rows beside it, where the placed density of every region stays at or below 65.3% (run R7). Moving units of that band west, where the regions start between 28% and 49%, would lengthen the gearbox's path to the ``line_out`` pins or the egress path from the ``line_in`` pins, so the miss is kept and reported.
+The regions are reported, not fenced: the floorplan script gives each region's planned density and the placement its placed density, and no region may start above 65%. That target is missed by the centre region. The rows north of the SRAM block hold the transmit FIFOs, the ingress gearbox and the egress units, 1.39 mm2 of cells in 2.11 mm2 of rows (65.7%), so no split of that band keeps every region at 65%. The ingress gearbox takes 71.7% of the centre region by assignment, and the placer spreads it into the rows beside it, where the placed density of every region stays at or below 65.3% (run S6). Moving units of that band west, where the regions start between 28% and 49%, would lengthen the gearbox's path to the ``line_out`` pins or the egress path from the ``line_in`` pins, so the miss is kept and reported.
 
 Pins follow the neighbours' order on the north edge on Metal4 (1,055 pins: the receive lanes bit-interleaved, then the transmit lanes, then ``line_out_*`` and ``line_in_*`` bit-ascending, each group over about a quarter of the edge), and the AHB-Lite, reset and scan pins are on the west edge on Metal3. The three clock ports are on the west edge on Metal5, 0.40 um wide and 2 um long, so that each tree is on the trunk layers from its port.
 
@@ -391,4 +391,4 @@ Timing closure
 
 The flow times both modes at both corners as sign-off does. Each scene reads its mode's SDC with its own corner's role, so the aging derate applies to the slow corner alone, and the routed layout is extracted with the platform's rules and the technology LEF's cut resistance, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one. The SDC is read again after the parasitics, because the port budgets count from the mean clock arrival at the registers. The router's own extraction was not used for this, since it gave long clock nets half of sign-off's resistance and read hold up to 0.23 ns better than sign-off on the same endpoints.
 
-On the layout of run R5, the flow's worst slacks were within 1.4 ps of sign-off's in both modes, and among the endpoints within 0.5 ns of their limit the largest difference was 28 ps (hold at the fast corner). The ECO after routing therefore aims at 0.03 ns of setup and of hold at every corner, in rounds of repair, routing of the changed nets and extraction. The hold buffers fell from 19,890 (run S2, with margins of 0.3 ns and 0.25 ns on the router's extraction) to 1,712 (run R6).
+On the layout of run R5, the flow's worst slacks were within 1.4 ps of sign-off's in both modes, and among the endpoints within 0.5 ns of their limit the largest difference was 28 ps (hold at the fast corner). The ECO after routing therefore aims at 0.03 ns of setup and of hold at every corner, in rounds of repair, routing of the changed nets and extraction. The hold buffers fell from 19,890 (run S2, with margins of 0.3 ns and 0.25 ns on the router's extraction) to 1,680 (release run S6).

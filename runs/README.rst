@@ -156,6 +156,66 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - same figures as S2 in ``runs/signoff.csv``
      - :doc:`r08_first_full_pass`
+   * - R3
+     - b5c188d flow with the settings of that time (not committed)
+     - routed GDS with the frozen outline and the clock ports on Metal5
+     - -0.002 (sign-off)
+     - -0.002
+     - +0.059 (sign-off, fast)
+     - 9 gcells before detailed routing
+     - 0
+     - as S2; trunk report 11,668 pieces off the rule
+     - :doc:`r10_trunk_rule`
+   * - X1
+     - 13f4e7c
+     - ``signoff run --only slack`` on the layout of S2, against the flow's timing of the same database
+     - +0.055 (sign-off), +0.010 (old flow timing)
+     - 0.00
+     - +0.017 (sign-off), +0.117 (old flow timing)
+     - n/a
+     - n/a
+     - as S2
+     - :doc:`r09_correlated_timing`
+   * - R4
+     - e44fae2 flow in part (not committed): scene roles, open extraction, ECO rounds, widening
+     - routed GDS; ``signoff run --only slack``
+     - +0.051 (sign-off), +0.050 (flow)
+     - 0.00
+     - +0.088 (sign-off and flow)
+     - 14 gcells before detailed routing
+     - 0
+     - 2,229,235 placed without fill; 2,677 hold buffers
+     - :doc:`r09_correlated_timing`
+   * - T3
+     - e44fae2 flow in part (not committed)
+     - four route-stage trials of the trunks: padding, Metal5 alone, off-track wires, no timing
+     - -0.394 to -0.071 after routing
+     - n/a
+     - n/a
+     - 2 to 6 gcells
+     - 0
+     - n/a
+     - :doc:`r10_trunk_rule`
+   * - R5, S4
+     - e44fae2 flow without the trunk stage (not committed)
+     - routed GDS; full sign-off in both modes
+     - +0.030 (sign-off)
+     - 0.00
+     - +0.089 (sign-off, fast)
+     - 14 gcells before detailed routing
+     - 0
+     - 2,231,300 (sign-off's cell area); 28 checks passed, ``electrical`` failed on one port buffer
+     - :doc:`r09_correlated_timing`
+   * - R6, R7
+     - e44fae2
+     - routed GDS with the trunk stage; ``signoff run --only slack,electrical`` on R6
+     - +0.144 (sign-off), +0.143 (flow)
+     - 0.00
+     - +0.091 (sign-off), +0.089 (flow)
+     - 8 gcells before detailed routing
+     - 0
+     - 2,204,701 placed without fill; 1,680 hold buffers; trunk report 2,597 pieces off the rule (R7)
+     - :doc:`r10_trunk_rule`
 
 RTL freeze
 ----------

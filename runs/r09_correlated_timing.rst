@@ -41,34 +41,52 @@ The "before" column is the layout of S2 rebuilt at commit 13f4e7c. Its clock fig
 
    * - Figure
      - Before (S2 layout)
-     - After
+     - After (release run S6)
    * - Hold buffers
      - 19,890
-     - see the release record
+     - 1,680
    * - Placed cells without fill
      - 139,082
-     - see the release record
+     - 118,725
    * - Cell area (sign-off)
      - 2,492,657 um2
-     - see the release record
+     - 2,204,099 um2
    * - Power at the workload, typical corner
      - 294.4 mW
-     - see the release record
-   * - ``core_clk`` insertion (mean) and skew, slow corner
-     - 3.282 ns, 0.592 ns
-     - see the release record
-   * - ``rx_clk`` insertion and skew, slow corner
-     - 3.396 ns, 0.232 ns
-     - see the release record
-   * - ``tx_clk`` insertion and skew, slow corner
-     - 1.199 ns, 0.044 ns
-     - see the release record
-   * - Worst setup, func slow, flow and sign-off
+     - 283.5 mW
+   * - ``core_clk`` insertion (mean) and skew, slow and fast corners
+     - 3.282 and 0.592 ns; 1.241 and 0.337 ns
+     - 3.318 and 0.599 ns; 1.286 and 0.438 ns
+   * - ``rx_clk`` insertion and skew, slow and fast corners
+     - 3.396 and 0.232 ns; 1.279 and 0.107 ns
+     - 3.367 and 0.141 ns; 1.266 and 0.103 ns
+   * - ``tx_clk`` insertion and skew, slow and fast corners
+     - 1.199 and 0.044 ns; 0.507 and 0.069 ns
+     - 1.102 and 0.083 ns; 0.476 and 0.047 ns
+   * - Worst setup, func, slow corner: flow and sign-off
      - +0.010 ns (old flow timing) and +0.055 ns
-     - see the release record
-   * - Worst hold, fast, flow and sign-off
+     - +0.143 ns and +0.144 ns
+   * - Worst setup, shift, slow corner: flow and sign-off
+     - +3.151 ns (old flow timing) and +3.104 ns
+     - +2.910 ns and +2.910 ns
+   * - Worst hold, fast corner, both modes: flow and sign-off
      - +0.117 ns (old flow timing) and +0.017 ns
-     - see the release record
+     - +0.089 ns and +0.089 ns
+   * - Worst hold, slow corner, both modes: flow and sign-off
+     - +0.187 ns (old flow timing) and +0.336 ns
+     - +0.235 ns and +0.235 ns
+
+Worst paths of S6:
+
+::
+
+   setup func slow   +0.144 ns  u_ingress_gearbox.offset_q[6][6]$_DFF_PP0_/Q to u_ingress_gearbox.store_q[854]$_DFF_P_/D
+   setup shift slow  +2.910 ns  u_tx_fifo1.g_entry[4].entry_q[66]$_DFF_P_/Q to u_tx_control.read_gray_q[1]$_DFF_PP0_/D
+   hold  func fast   +0.089 ns  u_assembly.g_beat[0].beat_q[183]$_DFF_P_/Q to u_compact.g_both_halves.block_q[186]$_DFF_P_/SCD
+   hold  shift fast  +0.089 ns  the same path
+   hold  func slow   +0.235 ns  u_deskew_lane2.side_q[7]$_DFF_P_/Q to u_descrambler.beat_blocks[157]$_DFF_P_/SCD
+
+Setup rose from +0.030 ns in R5 to +0.143 ns in R6, the first run that kept the port buffers from placement on. The runs differ in more than that, so the gain is not put down to the buffers alone.
 
 R4, the first run with the new timing, placed 2,677 hold buffers among 121,828 cells and gave +0.051 ns of setup and +0.088 ns of hold in ``signoff run --only slack``, against +0.050 ns and +0.088 ns from the flow.
 
