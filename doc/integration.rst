@@ -205,8 +205,8 @@ The IR figures assume chip straps on TopMetal2 at a 75.6 um pitch, running east 
      - 2.77% on VDD (33.3 mV), 2.78% on VSS (33.4 mV)
      - derived from S6
    * - Worst grid current density in the block
-     - 28.6% of the LEF's DC limit at 125 C, on a Metal1 rail
-     - S2
+     - 36.4% of the LEF's DC limit at 125 C, on a Metal1 rail
+     - S6
 
 The drops add, so your grid from the supply pads down to the crossings over the block must stay within the share that the table leaves.
 

@@ -216,8 +216,33 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,204,701 placed without fill; 1,680 hold buffers; trunk report 2,597 pieces off the rule (R7)
      - :doc:`r10_trunk_rule`
+   * - S5
+     - 6e8f48f
+     - ``make signoff`` on a clean checkout: flow, full sign-off
+     - +0.144 (sign-off)
+     - 0.00
+     - +0.089 (sign-off, fast)
+     - 8 gcells before detailed routing
+     - 0
+     - 2,204,099; ``grid`` failed on the open supply pins of late fill
+     - :doc:`r11_release_1_0`
+   * - S6
+     - e031267
+     - release 1.0: ``make signoff`` on a clean checkout, full sign-off without the release bars (one pending row), SIGNOFF PASS, project checks and views check
+     - +0.144 (sign-off)
+     - 0.00
+     - +0.089 (sign-off, fast)
+     - 8 gcells before detailed routing
+     - 0
+     - 2,204,099 (sign-off's cell area); figures in ``runs/signoff.csv``
+     - :doc:`r11_release_1_0`
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 17e4441, the last commit that changed ``rtl/``, whose layout passed the full sign-off in run S2. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout that ``make signoff`` rebuilds from commit e031267, run S6. The full sign-off passed in both modes at all three corners, and the project's checks and the views check passed. It is not signed off for release, because ``signoff/pending`` still lists the trunk rule, on which the release bars fail.

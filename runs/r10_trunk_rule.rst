@@ -49,12 +49,12 @@ Attempts
      - 2,081
      - 102
      - 5,914
-   * - R7
+   * - R7, S6
      - attempt 3: pin accesses restacked by script and the trunks held while the other nets make way (see below)
-     - see below
-     - see below
-     - see below
-     - see below
+     - 1,782
+     - 758
+     - 57
+     - 2,597
 
 Four route-stage trials beside attempt 1 changed nothing that mattered and were dropped: two free sites on each side of every cell on a trunk net (8,811), the trunks on Metal5 alone (12,145, with a worse setup slack of -0.39 ns after routing), wires allowed off the tracks (8,836) and routing without timing (8,752). Since spacing out the cells and freeing the tracks did not help, the jogs come from how the router picks its pin accesses, not from crowding.
 
@@ -66,7 +66,7 @@ Attempt 3 works on the routed DEF in a stage of its own (``make trunk``), which 
 4. After the route, the trunks are released and checked. The accesses near any violation, held or released, keep the router's own shape in the next round. Three rounds are run.
 5. The trunks are released and routed, the pieces that this tapers are widened again, and a last route clears what that breaks.
 
-Pin accesses restacked in the first round: 2,149 of 5,681 on the layout of R4. With the trunks held, the first round left 1,637 router violations and 997 once released. The second and third rounds left 762 and 304.
+In R7, with the trunks held, the first round left 1,637 router violations and 997 once released. The second and third rounds left 762 and 304, and the last two routes cleared them (304 with the trunks released, then 45 after the second widening), with no router violation left. 4,914 of the 5,801 cell pins on trunk nets now stand on a straight stack, against 2,895 of 5,697 on the layout of S2. The trunk stage took about 12 minutes on 12 threads. Timing was met before and after it: setup +0.143 ns, and the hold misses that the moved signal wires brought (-0.008 ns at the fast corner) were mended by the ECO that follows. The release run S6 rebuilt the same layout from a clean checkout, byte for byte up to the trunk stage, and its report is in ``runs/reports/s6_trunk_excerpt.txt``.
 
 Best figure and cause
 ---------------------
