@@ -108,7 +108,7 @@ $(ROUTE_CHECK_DIR)/route_check.txt: $(ROUTE_CHECK_DIR)/xcode.def flow/route_chec
 	grep '^Route check' $(ROUTE_CHECK_DIR)/route_check.log | tee $@
 
 # Clock trees, SRAM clock taps, repair in both modes at both corners
-CTS_INPUTS = flow/cts.tcl flow/read_design.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(PLACE_DIR)/xcode.odb
+CTS_INPUTS = flow/cts.tcl flow/read_design.tcl scripts/trunk_masters.py scripts/trunk_report.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(PLACE_DIR)/xcode.odb
 cts: $(CTS_DIR)/xcode.def
 $(CTS_DIR)/key: $(PLACE_DIR)/xcode.def FORCE
 	$(call stage_key,$(CTS_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
@@ -130,10 +130,12 @@ $(ROUTE_DIR)/xcode.def: $(ROUTE_DIR)/key
 	$(PNR_CMD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E '^(Global route|Route)' $(ROUTE_DIR)/route.log
 
-# Trunk rework: pin stacks straightened and tapered pieces taken to full width on the routed layout, the other nets
-# routed around the trunks while they are held, for a few rounds, then one route with them released
+# Trunk rework: pin stacks moved to their planned tracks and tapered pieces taken to full width on the routed layout,
+# the other nets routed around the trunks while they are held, then one route with them released
+# Rounds after the first start again from the routed layout with the accesses near the last violations kept as routed;
+# in run T4 three rounds left twice the pieces off the rule that one did.
 TRUNK_DIR = $(BUILD)/trunk
-TRUNK_ROUNDS ?= 3
+TRUNK_ROUNDS ?= 1
 TRUNK_LEFS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
 TRUNK_INPUTS = flow/trunk.tcl flow/trunk_hold.tcl flow/trunk_check.tcl flow/read_design.tcl flow/extract.tcl scripts/trunk_stack.py scripts/trunk_widen.py \
                scripts/trunk_hold.py scripts/trunk_report.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk \
@@ -159,7 +161,7 @@ $(TRUNK_DIR)/xcode.def: $(TRUNK_DIR)/key
 	        || { tail -20 $(TRUNK_DIR)/released_$$round.log; exit 1; }; \
 	    echo "trunk: round $$round, $$(grep -c 'violation type' $(TRUNK_DIR)/reports/held_$$round.rpt) router violations with the trunks held," \
 	         "$$(grep -c 'violation type' $(TRUNK_DIR)/reports/released_$$round.rpt) with them released"; \
-	    keep="$$keep --keep $(TRUNK_DIR)/reports/held_$$round.rpt --keep $(TRUNK_DIR)/reports/released_$$round.rpt"; \
+	    keep="$$keep --keep-mixed $(TRUNK_DIR)/reports/held_$$round.rpt --keep $(TRUNK_DIR)/reports/released_$$round.rpt"; \
 	done
 	STAGE_DIR=$(TRUNK_DIR) INPUT_DEF=$(TRUNK_DIR)/released.def TRUNK_STEP=released \
 	$(PNR_CMD) flow/trunk.tcl > $(TRUNK_DIR)/trunk_released.log 2>&1 || { tail -20 $(TRUNK_DIR)/trunk_released.log; exit 1; }

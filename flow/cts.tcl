@@ -21,12 +21,27 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $sram_pins] SRAM clock pins set aside"
 
+# Take the trunk masters from the pin shapes: both stacks of a trunk cell must stand the given tracks apart
+exec python3 [file join [file dirname [info script]] .. scripts trunk_masters.py] \
+    {*}[concat {*}[lmap lef [concat $::env(TECH_LEF) $::env(CELL_LEFS)] { list --lef $lef }]] \
+    --pitch $routing_track_x_pitch --tracks $clock_stack_tracks \
+    --report $reports/trunk_masters.txt --tcl $::env(STAGE_DIR)/trunk_masters.tcl
+source $::env(STAGE_DIR)/trunk_masters.tcl
+set tree_masters [lsearch -all -inline -regexp $clock_trunk_masters {^sg13g2_(buf|inv)_}]
+puts "Clock tree: trunk masters $tree_masters"
+foreach master [list $sram_clock_buffer $sram_pad_buffer $root_delay_buffer $clock_port_buffer] {
+    if {$master ni $clock_trunk_masters} {
+        error "cts: $master is not a trunk master"
+    }
+}
+
 # Build the trees
 set trunk_range [string map {- :} $clock_trunk_layers]
 create_ndr -name clock_trunk \
     -width [list $trunk_range *$clock_trunk_width_factor] \
     -spacing [list $trunk_range *$clock_trunk_spacing_factor]
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr none \
+    -buf_list $tree_masters -tree_buf $tree_masters -root_buf [lindex [lsort -dictionary [lsearch -all -inline $tree_masters sg13g2_buf_*]] end]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -259,6 +274,18 @@ for {set round 0} {$round < 3} {incr round} {
 foreach tap $taps {
     set_dont_touch [[lindex $tap 3] getName]
 }
+
+# Buffer each clock port where it enters the core
+# The port alone drives no diffusion, so a long port net would need an antenna diode on the trunk.
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+foreach clock $clock_ports {
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set location [list [expr {$core_west + 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set_dont_touch [insert_buffer -net $clock -buffer_cell $clock_port_buffer -location $location \
+        -buffer_name ${clock}_port_buffer -net_name ${clock}_port_net]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Report the offset that each SRAM clock pin reached
 set out [open $reports/sram_clock.txt w]

@@ -96,11 +96,14 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_channel_depth 40.0
 set sram_repeater_step 400.0
 set sram_stage_delay 0.12
-set sram_pad_buffer sg13g2_buf_2
+set sram_pad_buffer sg13g2_buf_4
 set sram_pad_delay 0.12
 set root_delay_buffer sg13g2_buf_4
+set clock_port_buffer sg13g2_buf_16
+# Metal4 tracks between the input and output stacks of a trunk cell: two for the rule's spacing, and one to spare
+set clock_stack_tracks 3
 # Free sites on each side of the cells on the trunk nets, 0 for none
-set clock_cell_padding 0
+set clock_cell_padding 2
 
 # Timing repair after the tree
 set setup_repair_margin 0.0

@@ -28,6 +28,24 @@ def statements(lines, section):
             start = None
 
 
+def violation_areas(path, distance, units, trunk_names=None):
+    """Return the areas around the violations of a router report, in DEF units. Given the trunk nets, skip the
+    violations among trunk nets alone, which the held copies' extra width makes and which go once they are released."""
+    areas = []
+    text = open(path).read()
+    for block in text.split('violation type:')[1:]:
+        box = re.search(r'bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)', block)
+        if not box:
+            raise trunk.InputError(f'{path}: a violation without a box: "{block.strip()[:80]}"')
+        sources = re.findall(r'(\w+):(\S+)', block.split('bbox')[0])
+        if trunk_names is not None and sources and all(kind == 'net' and name in trunk_names for kind, name in sources):
+            continue
+        x1, y1, x2, y2 = (float(value) for value in box.groups())
+        areas.append((round((x1 - distance) * units), round((y1 - distance) * units),
+                      round((x2 + distance) * units), round((y2 + distance) * units)))
+    return areas
+
+
 def least_spacing(lef_text, layer):
     """Return a routing layer's least spacing in um from the technology LEF's text."""
     block = re.search(r'^LAYER ' + re.escape(layer) + r'\s*\n(.*?)^END ' + re.escape(layer), lef_text, re.M | re.S)
@@ -85,13 +103,20 @@ def hold(args):
     with open(args.def_file) as handle:
         lines = handle.readlines()
 
+    # Leave the trunk nets of the given violations to the router
+    free = set()
+    for path in args.free:
+        free.update(name for name in re.findall(r'net:(\S+)', open(path).read()) if name in nets)
+    if args.free:
+        print(f'trunk hold: {len(free)} trunk nets of the violations in {", ".join(args.free)} left to the router')
+
     # Take the trunk nets out of the NETS section, keeping their statements
     held = {}
     drop = set()
     for start, end in statements(lines, 'NETS'):
         text = ''.join(lines[start:end + 1])
         name = text.split()[1]
-        if name in nets and nets[name].rule == args.rule:
+        if name in nets and nets[name].rule == args.rule and name not in free:
             held[name] = text
             drop.update(range(start, end + 1))
     if not held:
@@ -171,6 +196,8 @@ def main():
     parser.add_argument('--lef', action='append', help='technology LEF first, then the cell LEFs (hold only)')
     parser.add_argument('--rule', default='clock_trunk', help='non-default rule of the trunk nets')
     parser.add_argument('--held', required=True, help='file of the held nets\' statements')
+    parser.add_argument('--free', action='append', default=[],
+                        help='router report whose trunk nets are left to the router (hold only)')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
     try:

@@ -4,6 +4,9 @@ import argparse
 import re
 import sys
 
+from trunk_hold import violation_areas
+from trunk_report import InputError
+
 WIRE = re.compile(r'\b(Metal\d+) TAPER \(')
 PATCH = re.compile(r'\b(Metal\d+) TAPER \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)')
 
@@ -57,6 +60,8 @@ def main():
     parser.add_argument('--layers', default='Metal4,Metal5')
     parser.add_argument('--keep', action='append', default=[],
                         help='router report whose violations keep the pieces near them as they are')
+    parser.add_argument('--keep-mixed', action='append', default=[],
+                        help='router report whose violations between a trunk and another net keep the pieces near them')
     parser.add_argument('--keep-distance', type=float, default=1.5, help='reach of a kept violation, in um')
     args = parser.parse_args()
 
@@ -90,12 +95,16 @@ def main():
         sys.exit(f'trunk widen: no units or no width of rule {args.rule} on {", ".join(missing)} in {args.def_file}')
 
     # Keep the pieces near the given violations as they are
+    trunk_names = set(re.findall(r'^\s*- (\S+) .*\+ NONDEFAULTRULE ' + re.escape(args.rule) + r'\b', open(args.def_file).read(), re.M))
     keep = []
-    for path in args.keep:
-        for x1, y1, x2, y2 in re.findall(r'bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)', open(path).read()):
-            keep.append((round((float(x1) - args.keep_distance) * units), round((float(y1) - args.keep_distance) * units),
-                         round((float(x2) + args.keep_distance) * units), round((float(y2) + args.keep_distance) * units)))
-    if args.keep:
+    try:
+        for path in args.keep:
+            keep.extend(violation_areas(path, args.keep_distance, units))
+        for path in args.keep_mixed:
+            keep.extend(violation_areas(path, args.keep_distance, units, trunk_names))
+    except (InputError, OSError) as error:
+        sys.exit(f'trunk widen: {error}')
+    if args.keep or args.keep_mixed:
         print(f'trunk widen: {len(keep)} violations keep the pieces within {args.keep_distance} um as they are')
 
     # Widen the tapered wires and patches of every net with the rule
