@@ -129,6 +129,56 @@ Second review
      - while locked, the marker flag is set by position, and the lock drops only after four mismatched markers in a row
      - ``lock_loss`` (one, three and four corrupted markers)
 
+Review of the clock trees
+-------------------------
+
+The clock structure of release 1.1 (*xcode specification*, Clock trees) changed the clock architecture, so it was reviewed in the same way before the build, from the requirements and that plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Two trunk cells in neighbouring rows whose single stack tracks fall on one column, such as the input of ``sg13g2_buf_8`` (0.96 um only) above the clock input of ``sg13g2_slgcp_1`` (5.76 um only) with the gate 4.80 um to the west. Access points planned after routing have no clear track, the stack falls back to the router's Via1, and a trunk wire that runs along that column passes the other stack at no spacing. Leaf driver inputs, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` inputs and both pins of every clock gate have a single track.
+     - serious
+     - not fixed in release 1.1: the trunk stage counts these accesses by master and pin, restacks them on their Via1 and leaves the conflicts to one route of the released trunks. Planning the stacks at the clock tree stage, with trunk cells shifted by whole sites until every trunk pin has a clear track, and the stacks handed to the router as fixed wiring, stays open
+     - trunk report of run T4 and of the release run
+   * - K2
+     - The masters' criterion measures the widest distance between an input and an output track, not the tracks of each pin: ``sg13g2_slgcp_1`` passes at four tracks apart with one track on each pin, so one taken track leaves it no stack.
+     - minor
+     - the masters script reports the tracks of each pin. Two tracks on each pin would leave ``sg13g2_buf_16`` and the inverters at the tree levels, and no clock gate, because the kit has only the one, so the criterion stays and the gates rely on K1
+     - ``scripts/trunk_masters.py`` report in the clock tree stage
+   * - K3
+     - The 1.0 ns lead of the SRAM clocks is tuned on plain arrivals. With the 5% early derate on the register branch and the late derates on the tap branch, the lead that a check sees at the slow corner is 0.64 to 0.72 ns, and the A port's data input hold of 1.0 ns could fail by up to 0.1 ns on ``rx_clk``.
+     - minor
+     - none in the plan: the flow times hold at both corners with the derates, and repairs it after the tree and after routing
+     - sign-off hold at the slow and fast corners of the release run
+   * - K4
+     - The Memories section held that the SRAM inputs have a setup time below zero. Only the address and write data have one. The enables need 0.31 to 0.97 ns at the slow corner, so the early clock costs them the whole 1.0 ns.
+     - minor
+     - the Memories section now states the enables' budget
+     - sign-off setup at the slow corner
+   * - K5
+     - A clock port drives no diffusion, so a long port net breaks the antenna ratio. The ``tx_clk`` port drove its first tree level hundreds of microns away, and the routed layout of run T4 has antenna diodes on the ``core_clk`` and ``rx_clk`` port nets, which are trunk pins with stacks of their own.
+     - serious
+     - each clock port drives a ``sg13g2_buf_16`` at the core's west edge, 2 um inside it, so the port net stays a few microns long
+     - antenna check and trunk report of the release run
+   * - K6
+     - ``sg13g2_slgcp_1`` is the only clock gate, and behind a 1,027-bit bank it drives a level of three buffers across 330 to 550 um, which comes close to the 0.4 ns clock transition.
+     - minor
+     - none in the plan: the tree builder sizes and places the cells below each gate to the transition limit, and sign-off checks every clock pin
+     - sign-off ``electrical`` of the release run
+   * - K7
+     - The plan allows inverters at the tree levels and as leaf drivers, with no rule on the number of inversions, and a leaf of the wrong sense would clock its registers half a period off.
+     - minor
+     - none in the plan: the tree builder keeps the sense of every sink, and sign-off times every register, where a clock of the wrong sense shows as a half-period path
+     - sign-off timing of the release run
+
 Changes after the reviews
 -------------------------
 

@@ -299,7 +299,7 @@ Memories
 
 Each lane's deskew buffer is one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for payload bits 31:0 (``u_sram_low``), one for payload bits 63:32 (``u_sram_high``) and one ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (``u_sram_side``) for the sync header in bits 1:0, the marker flag in bit 2, nine parity bits in bits 11:3 (even parity of payload byte 0 to 7, then of the sync header and marker flag) and four spare bits tied to 0. Port A writes on ``rx_clk`` and port B reads on ``core_clk``. The BIST inputs are tied inactive, ``*_DLY`` is tied to 1, and every macro sits behind a wrapper. The kit's LEF gives 702.83 x 136.97 um and 419.95 x 136.97 um, so the twelve macros take 1.00 mm2.
 
-The B port's clock-to-output at the slow corner is 5.25 to 5.57 ns over the Liberty table, and 5.34 to 5.39 ns at a realistic clock slew (0.1 to 0.2 ns) and load (0.005 to 0.03 pF). With the 5% OCV and 6% aging derates on cell delays it becomes about 5.95 ns, against 6.25 ns less 0.19 ns of uncertainty and about 0.1 ns of capture setup, which leaves nothing. Each SRAM clock pin is therefore fed 1.0 ns ahead of the register leaves of its clock, through its own last-level buffer on an upper level of the tree, and the read data is captured in registers placed at the pins. The address and enable inputs have a setup time below zero (about -0.7 ns), so the early clock costs them nothing, and the early clock also absorbs the 1.03 ns input hold of the A port at the slow corner.
+The B port's clock-to-output at the slow corner is 5.25 to 5.57 ns over the Liberty table, and 5.34 to 5.39 ns at a realistic clock slew (0.1 to 0.2 ns) and load (0.005 to 0.03 pF). With the 5% OCV and 6% aging derates on cell delays it becomes about 5.95 ns, against 6.25 ns less 0.19 ns of uncertainty and about 0.1 ns of capture setup, which leaves nothing. Each SRAM clock pin is therefore fed 1.0 ns ahead of the register leaves of its clock, through its own last-level buffer on an upper level of the tree, and the read data is captured in registers placed at the pins. The address and write data inputs have a setup time below zero (about -0.7 ns), so the early clock costs them nothing, and the early clock also absorbs the 1.03 ns input hold of the A port at the slow corner. The enables are different: they need up to 0.85 ns of setup over the Liberty table, so the early clock takes the full 1.0 ns from their paths, and these paths are timed like any other at the slow corner.
 
 Clocks, resets and crossings
 ----------------------------
@@ -378,11 +378,98 @@ Pins follow the neighbours' order on the north edge on Metal4 (1,055 pins: the r
 Clock and power structure
 -------------------------
 
-Each clock enters on the west edge, on a Metal5 port at the trunk width. From the root down to the last buffer level before the registers, clock nets are routed on Metal4 and Metal5 only, with a non-default rule of twice the width and twice the spacing (0.40 um and 0.42 um). In the north band the pins take about 1,055 of the 5,300 Metal4 tracks, so the trunks' Metal4 segments fit between the pin groups. Every SRAM clock pin hangs on a buffer chain of its own from an upper level of the tree, padded until the pin leads the register leaves of its clock by 1.0 ns (the Memories section derives the offset). Each chain enters its channel from the nearer end of the SRAM block.
+Each clock enters on the west edge, on a Metal5 port at the trunk width. From the root down to the last buffer level before the registers, clock nets are routed on Metal4 and Metal5 only, with a non-default rule of twice the width and twice the spacing (0.40 um and 0.42 um). In the north band the pins take about 1,055 of the 5,300 Metal4 tracks, so the trunks' Metal4 segments fit between the pin groups.
+
+Clock trees
+~~~~~~~~~~~
+
+Every tree has the same levels, from the port down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Where they stand
+   * - Root delay chain
+     - ``sg13g2_buf_4``, as many as the SRAM taps need (1 on ``core_clk`` and 7 on ``rx_clk`` in run T4, none on ``tx_clk``)
+     - beside the port on the west edge, so that the taps can start ahead of the register tree
+   * - Tree levels
+     - trunk masters (below), sized by load, at most 8 loads each
+     - at the centre of their loads, which follow the units' regions of the floorplan
+   * - Clock gates
+     - ``sg13g2_slgcp_1``, 108 on ``core_clk``, 18 on ``rx_clk`` and 6 on ``tx_clk``
+     - with the register bank that each gate loads; the wide banks (gearboxes, compaction, assembly, expansion) get a tree level of their own behind the gate
+   * - Leaf drivers
+     - any master with a track over its input, at most 8 registers each (the libraries' fanout limit)
+     - at the centre of their register cluster
+   * - SRAM taps
+     - per SRAM clock pin: ``sg13g2_buf_8`` repeaters every 400 um, ``sg13g2_buf_4`` delay buffers, and a ``sg13g2_buf_8`` in the channel
+     - from the tree net that gives the offset, into the channel from its nearer end, then along it to the pin
+
+Only the leaf drivers' outputs reach registers, so every net above them is a trunk net, and every pin on a trunk net needs a pin stack within the rule. A cell with both pins on trunk nets needs two stacks, whose Metal4 wires must lie two tracks apart (0.96 um) for the rule's 0.40 um width and 0.42 um spacing. ``scripts/trunk_masters.py`` derives the masters that allow this from the cell LEF: for each clock buffer, inverter and clock gate it lists the Metal4 tracks over the input and the output pin on which a single-cut Via1 pad fits inside the Metal1 pin shape. A master may stand at a tree level if an input track and an output track lie at least three tracks apart, the rule's two and one to spare, so that a taken track does not force a jog. The clock tree stage runs the script and builds the trees and the SRAM taps from these masters alone.
+
+.. list-table:: Stack tracks over the clock pins, from the left edge of the cell (um)
+   :header-rows: 1
+
+   * - Master
+     - Input
+     - Output
+     - Apart (tracks)
+     - Use
+   * - ``sg13g2_buf_4``
+     - 2.88
+     - 0.48, 1.92
+     - 5
+     - trunk
+   * - ``sg13g2_buf_8``
+     - 0.96
+     - 3.36, 5.76
+     - 10
+     - trunk
+   * - ``sg13g2_buf_16``
+     - 10.56, 11.04
+     - 1.92 to 2.88
+     - 19
+     - trunk
+   * - ``sg13g2_inv_4``
+     - 0.96, 1.44
+     - 1.92, 2.40
+     - 3
+     - trunk
+   * - ``sg13g2_inv_8``
+     - 0.96 to 1.92
+     - 2.88 to 3.84
+     - 6
+     - trunk
+   * - ``sg13g2_inv_16``
+     - 8.16, 8.64
+     - 0.96 to 6.72
+     - 16
+     - trunk
+   * - ``sg13g2_slgcp_1``
+     - 5.76
+     - 7.68
+     - 4
+     - trunk
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_inv_2``
+     - one track
+     - one track
+     - 2
+     - leaf only
+   * - ``sg13g2_inv_1``
+     - 0.48
+     - 0.96
+     - 1
+     - leaf only
+
+The tree builder places the cells, balances the branches to a skew aim of 0.15 ns at the slow corner, and the trunk nets get the rule before routing. The router routes them first, on Metal4 and Metal5 only. The SRAM pins hang on the trees as the Memories section describes, each lead tuned to 1.0 ns by delay buffers.
+
+Each trunk pin's access point is planned after routing, in the trunk stage. The stack stands on a track over the pin, on the trunk wire's own track when the pin has one, at least two tracks from the cell's other trunk stack and from the trunk stacks in its own and the neighbouring rows, and with its Metal4 join at least 0.42 um from every other trunk net. Where no track is clear, the stack stands on the router's Via1. Each stack carries a full-width Metal4 patch of the minimum area over its top via.
 
 The trunk rule covers every routed wire of a trunk net. The only metal of a trunk net below Metal4 is a pin stack: Via1, Via2 and Via3 (and Via4 where the wire is on Metal5) standing on one point over the cell pin, with the landing metal that these vias need on Metal1 to Metal3. A landing may be no longer and no wider than the largest landing that the technology LEF's vias and minimum areas call for. Its length is the longest via pad or, if longer, the minimum area over the default width, and its width is the wider of the widest via pad and the default width, which gives 0.70 x 0.29 um on Metal1 and 0.72 x 0.38 um on Metal2 and Metal3. Anything else is off the rule: a jog on Metal1 to Metal3 that joins vias on two points, a longer or wider landing, any other wire below Metal4, and a tapered or narrow piece on Metal4 or Metal5. ``scripts/trunk_report.py`` counts the pin stacks and lists every piece off the rule by class.
 
-The router reaches a pin through vias on different points where the track above the pin is taken, and it narrows a double-width wire near each pin to the default width (TAPER). Neither can be turned off, so a trunk stage after detailed routing reworks the trunks. It stacks the vias of each such pin access on the point of its Via1 and joins the stack to the old trunk wire with a full-width Metal4 wire, and it takes every tapered Metal4 and Metal5 piece to full width. The trunk nets are then held as special wiring while the router moves the other nets out of their way. Pin accesses near the violations that remain keep the router's own shape in the next round, and after three rounds the trunks are released and routed once more to clear what is left.
+The router reaches a pin through vias on different points where the track above the pin is taken, and it narrows a double-width wire near each pin to the default width (TAPER). Neither can be turned off, so a trunk stage after detailed routing reworks the trunks. It moves each such pin access to its planned stack, takes every tapered Metal4 and Metal5 piece to full width, and joins collinear pieces of a net into one wire, ending each at the via that it serves, because the router reads overlapping pieces and stubs past a via as faults and reroutes the net. The trunk nets are then held as special wiring while the router moves the other nets out of their way, released, and routed once more to clear what is left. Every cell with a pin on a trunk net keeps two free sites on each side, so that the stacks of neighbouring cells in a row stand apart.
 
 The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 283 mW at the typical corner the static drop is 0.23% on VDD and 0.22% on VSS (release run S6), with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 36.4% of the limit, on a Metal1 rail. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
 

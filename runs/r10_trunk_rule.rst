@@ -71,4 +71,4 @@ In R7, with the trunks held, the first round left 1,637 router violations and 99
 Best figure and cause
 ---------------------
 
-Neither the widening nor the restacking can be kept where two stacks with the rule's spacing do not fit side by side: mostly the input and output pins of one clock buffer, and inputs beside other cells' pins. There the last route puts the router's jogs and tapers back. The best figure and its cause stand in ``signoff/pending`` and the README. A clean report would need cells whose input and output pins lie at least one double-width pitch apart, or a placement that turns every clock buffer so that its pins face free tracks, neither of which the kit or the placer offers.
+Neither the widening nor the restacking can be kept where two stacks with the rule's spacing do not fit side by side, and there the last route puts the router's jogs and tapers back. The best figure of these three attempts and its cause stood in ``signoff/pending`` and the README. The closing statement of this record, that the kit offers no cell whose input and output pins lie a double-width pitch apart, was wrong. The kit's cell LEF gives ``sg13g2_buf_8`` an input at 0.57 to 1.51 um and output fingers from 2.20 to 5.95 um, ``sg13g2_buf_16`` an input at 10.26 to 11.44 um and an output from 0.77 to 8.17 um, ``sg13g2_inv_8``, ``sg13g2_inv_16`` and the clock gate ``sg13g2_slgcp_1`` (clock at 5.58 to 5.89 um, gated clock at 7.45 to 7.84 um) likewise, and on these two stacks fit at least three Metal4 tracks apart. The tree of release 1.0 mixed cells of both kinds at its trunk levels and left the access points to the router. The split of the 2,597 pieces of run S6 by the nearest cell pin also shows that 945 of them lie at the inputs of ``sg13g2_inv_2`` and ``sg13g2_inv_4`` leaf drivers, which carry one stack only: their Via1 stood in the middle of the pin, off the track of the trunk wire. The fourth attempt, run T4 (*Run T4: a clock tree built for the trunk rule*), builds the trees from the masters that the rule allows and plans every access point on a track.
