@@ -220,18 +220,68 @@ power-sources: $(FINISH_DIR)/xcode.def
 	python3 scripts/power_sources.py --def $< --layer TopMetal1 --pitch 75.6 --offset 37.8 \
 	    --workload "$(POWER_WORKLOAD)" --out signoff/xcode.power.toml
 
-# Hand-off views: GDS, LEF, Liberty at the slow and fast corners (one session each), netlist, SPEF, SDC and pin order
+# Hand-off views: GDS, LEF, netlist, SPEF, pin order, plain SDC of each mode with the derates of each corner apart,
+# and Liberty models of the functional mode at the slow and fast corners, each in a session of its own
 views: $(VIEWS_DIR)/done
-VIEW_ENV = INPUT_DB=$(FINISH_DIR)/xcode.odb SPEF=$(FINISH_DIR)/xcode.spef VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/xcode_views.sdc
-$(VIEWS_DIR)/done: $(FINISH_DIR)/xcode.gds flow/views.tcl $(SDC_FILES)
-	@mkdir -p $(VIEWS_DIR)
-	cp constraints/xcode_common.sdc constraints/xcode_func.sdc constraints/xcode_shift.sdc $(VIEWS_DIR)/
-	grep -v '^ *set_driving_cell' constraints/xcode_common.sdc > $(VIEWS_DIR)/xcode_views_common.sdc
-	sed 's/xcode_common.sdc/xcode_views_common.sdc/' constraints/xcode_func.sdc > $(VIEWS_DIR)/xcode_views.sdc
-	$(VIEW_ENV) VIEW_LIBS="$(SLOW_LIBS)" VIEW_CORNER=slow_1p08V_125C VIEW_ROLE=slow \
-	    $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/slow.log 2>&1 || { tail -20 $(VIEWS_DIR)/slow.log; exit 1; }
-	$(VIEW_ENV) VIEW_LIBS="$(FAST_LIBS)" VIEW_CORNER=fast_1p32V_m40C VIEW_ROLE=fast \
-	    $(PNR_CMD) flow/views.tcl > $(VIEWS_DIR)/fast.log 2>&1 || { tail -20 $(VIEWS_DIR)/fast.log; exit 1; }
+VIEWS_WORK = $(BUILD)/views_work
+VIEW_CORNER_slow = slow_1p08V_125C
+VIEW_CORNER_fast = fast_1p32V_m40C
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_fast = $(FAST_LIBS)
+# Files of a mode or a corner; the functional models keep the names of release 1.0
+view_model_file = $(VIEWS_DIR)/xcode_$(if $(filter shift,$(1)),shift_)$(VIEW_CORNER_$(2)).lib
+view_derates_file = $(VIEWS_DIR)/xcode_derates_$(VIEW_CORNER_$(1)).sdc
+# Whatever needs the sign-off installation or a Tcl variable, ahead of any comment
+VIEW_SDC_LEFTOVERS = ^[^\#]*(\<source\>|SIGNOFF|::|/opt|\$$)
+
+# Write the block's constraints of one mode at one corner: mode, corner
+define view_constraints
+	INPUT_DB=$(FINISH_DIR)/xcode.odb VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_CORNER=$(VIEW_CORNER_$(2)) VIEW_ROLE=$(2) VIEW_MODE=$(1) \
+	VIEW_BLOCK_SDC=constraints/xcode_$(1).sdc VIEW_OUT=$(VIEWS_WORK)/xcode_$(1)_$(2).sdc \
+	    $(PNR_CMD) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$(1)_$(2).log; exit 1; }
+	@grep '^Views' $(VIEWS_WORK)/sdc_$(1)_$(2).log
+endef
+
+# Split a mode's constraints into the plain file, which must not differ between the corners, and the derates: mode
+define view_split
+	@grep -v -e '^set_timing_derate' -e '^# libraries:' $(VIEWS_WORK)/xcode_$(1)_slow.sdc > $(VIEWS_DIR)/xcode_$(1).sdc
+	@grep -v -e '^set_timing_derate' -e '^# libraries:' $(VIEWS_WORK)/xcode_$(1)_fast.sdc | cmp -s - $(VIEWS_DIR)/xcode_$(1).sdc \
+	    || { echo "views: the $(1) constraints differ between the corners in more than their derates"; exit 1; }
+	@for role in slow fast; do grep '^set_timing_derate' $(VIEWS_WORK)/xcode_$(1)_$$role.sdc > $(VIEWS_WORK)/derates_$(1)_$$role.sdc \
+	    || { echo "views: no derates in the $(1) constraints at the $$role corner"; exit 1; }; done
+endef
+
+# Write the derates of one corner, which both modes must share: corner
+define view_derates
+	@cmp -s $(VIEWS_WORK)/derates_func_$(1).sdc $(VIEWS_WORK)/derates_shift_$(1).sdc \
+	    || { echo "views: the derates of the $(1) corner differ between the modes"; exit 1; }
+	@{ echo "# xcode timing derates at $(VIEW_CORNER_$(1))"; cat $(VIEWS_WORK)/derates_func_$(1).sdc; } > $(call view_derates_file,$(1))
+endef
+
+# Write the model of one mode at one corner: mode, corner, further settings
+define view_model
+	INPUT_DB=$(FINISH_DIR)/xcode.odb SPEF=$(FINISH_DIR)/xcode.spef VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_CORNER=$(VIEW_CORNER_$(2)) \
+	VIEW_ROLE=$(2) VIEW_MODE=$(1) VIEW_SDC=$(VIEWS_WORK)/xcode_$(1)_model.sdc VIEW_DERATES=$(call view_derates_file,$(2)) \
+	VIEW_MODEL=$(call view_model_file,$(1),$(2)) $(3) \
+	    $(PNR_CMD) flow/views.tcl > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$(1)_$(2).log; exit 1; }
+	@grep '^Views' $(VIEWS_WORK)/model_$(1)_$(2).log
+endef
+
+$(VIEWS_DIR)/done: $(FINISH_DIR)/xcode.gds flow/views.tcl flow/views_sdc.tcl $(SDC_FILES)
+	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	$(call view_constraints,func,slow)
+	$(call view_constraints,func,fast)
+	$(call view_constraints,shift,slow)
+	$(call view_constraints,shift,fast)
+	$(call view_split,func)
+	$(call view_split,shift)
+	$(call view_derates,slow)
+	$(call view_derates,fast)
+	@echo "views: checking the hand-off constraints for anything that needs the sign-off installation or a Tcl variable"
+	@if grep -nE '$(VIEW_SDC_LEFTOVERS)' $(VIEWS_DIR)/*.sdc; then echo "views: the hand-off constraints above are not plain SDC"; exit 1; fi
+	@for mode in func shift; do grep -v '^set_driving_cell' $(VIEWS_DIR)/xcode_$$mode.sdc > $(VIEWS_WORK)/xcode_$${mode}_model.sdc; done
+	$(call view_model,func,slow,VIEW_LEF=$(VIEWS_DIR)/xcode.lef)
+	$(call view_model,func,fast)
 	cp $(FINISH_DIR)/xcode.gds $(FINISH_DIR)/xcode.v $(FINISH_DIR)/xcode.spef $(FINISH_DIR)/xcode_slow.spef $(FINISH_DIR)/xcode_fast.spef $(VIEWS_DIR)/
 	cp $(FLOORPLAN_DIR)/pin_order.txt $(VIEWS_DIR)/xcode_pin_order.txt
 	@ls $(VIEWS_DIR) | tee $@
@@ -306,7 +356,7 @@ early: $(PLACE_DIR)/xcode.def
 	signoff run signoff/xcode.toml --early $<
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(TRUNK_DIR) $(FINISH_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(TRUNK_DIR) $(FINISH_DIR) $(VIEWS_DIR) $(VIEWS_WORK)
 
 include tests/ci.mk
 include tests/checks.mk

@@ -1,4 +1,4 @@
-# xcode hand-off views of one corner: Liberty timing model, and the LEF abstract with the slow corner
+# xcode hand-off views of one mode at one corner: Liberty timing model, and the LEF abstract once
 
 source $::env(FLOW_SETTINGS)
 set_thread_count $::env(THREADS)
@@ -13,17 +13,17 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(INPUT_DB)
 
-# Time the functional mode from the view SDC, which drives the ports with ideal sources
-set ::SIGNOFF_MODE func
-set ::SIGNOFF_CORNER $::env(VIEW_CORNER)
-set ::SIGNOFF_ROLE $::env(VIEW_ROLE)
-set ::clock_tree_built 1
+# Time the mode from its hand-off constraints without driving cells, with this corner's derates
+# An input's driving cell would count into every arc of the model, and the chip's own driver then once more.
 read_sdc $::env(VIEW_SDC)
+read_sdc $::env(VIEW_DERATES)
+set_propagated_clock [all_clocks]
 # Read the parasitics at this corner's share of the capacitance, as the flat timing does
 read_spef [file rootname $::env(SPEF)]_$::env(VIEW_ROLE).spef
 
-write_timing_model -library_name xcode_$::env(VIEW_CORNER) $::env(VIEW_DIR)/xcode_$::env(VIEW_CORNER).lib
-if {$::env(VIEW_ROLE) eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/xcode.lef
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_MODEL)]] $::env(VIEW_MODEL)
+puts "Views: wrote the $::env(VIEW_MODE) model at $::env(VIEW_CORNER)"
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+    puts "Views: wrote the abstract"
 }
-puts "Views: wrote the $::env(VIEW_CORNER) model"

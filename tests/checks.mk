@@ -135,16 +135,12 @@ latency-netlist-selftest: equiv-selftest latency-netlist
 .PHONY: views-check views-check-selftest
 VIEWS_CHECK_DIR = $(CHECK_DIR)/views
 VIEWS_SELFTEST_DIR = $(CHECK_DIR)/views_selftest
-VIEWS_CORNER_slow = slow_1p08V_125C
-VIEWS_CORNER_fast = fast_1p32V_m40C
-VIEWS_LIBS_slow = $(SLOW_LIBS)
-VIEWS_LIBS_fast = $(FAST_LIBS)
 # The flat block's parasitics at each corner, which the models were written from
 VIEWS_SPEF_slow = $(FINISH_DIR)/xcode_slow.spef
 VIEWS_SPEF_fast = $(FINISH_DIR)/xcode_fast.spef
-VIEWS_MODEL_slow = $(VIEWS_DIR)/xcode_$(VIEWS_CORNER_slow).lib
-VIEWS_MODEL_fast = $(VIEWS_DIR)/xcode_$(VIEWS_CORNER_fast).lib
-VIEWS_INPUTS = $(VIEWS_DIR)/xcode.lef $(VIEWS_MODEL_slow) $(VIEWS_MODEL_fast) $(VIEWS_DIR)/xcode_views.sdc $(VIEWS_DIR)/xcode_views_common.sdc \
+VIEWS_MODEL_slow = $(call view_model_file,func,slow)
+VIEWS_MODEL_fast = $(call view_model_file,func,fast)
+VIEWS_INPUTS = $(VIEWS_DIR)/xcode.lef $(VIEWS_MODEL_slow) $(VIEWS_MODEL_fast) $(VIEWS_DIR)/xcode_func.sdc $(call view_derates_file,slow) $(call view_derates_file,fast) \
                $(VIEWS_DIR)/xcode_pin_order.txt $(FINISH_DIR)/xcode.def $(FINISH_DIR)/xcode.odb $(VIEWS_SPEF_slow) $(VIEWS_SPEF_fast)
 VIEWS_COMPARE = python3 tests/checks/views_compare.py
 VIEWS_MOVED_PIN = pcs_rx_lane0_block[0]
@@ -154,17 +150,21 @@ views_inputs_present = missing="$$(for file in $(VIEWS_INPUTS); do test -f $$fil
 	test -z "$$missing" || { echo "views-check: missing" $$missing; echo "$(1) FAIL: missing inputs"; exit 1; }
 
 # Time one corner in a chip top with the model and in the flat block: folder, corner, abstract, model
+# Both views read the functional hand-off constraints without their driving cells, as the models were written.
 define views_corner
 	@rm -rf $(1)/$(2) && mkdir -p $(1)/$(2)
+	@grep -v '^set_driving_cell' $(VIEWS_DIR)/xcode_func.sdc > $(1)/$(2)/xcode_func.sdc
 	@echo "views-check: $(2) chip top with $(3) and $(4)"
-	@VIEWS_OUT=$(1)/$(2) VIEWS_ROLE=$(2) VIEWS_CORNER=$(VIEWS_CORNER_$(2)) VIEWS_LEF=$(3) VIEWS_MODEL=$(4) \
-	VIEWS_CELL_LIB=$(firstword $(VIEWS_LIBS_$(2))) VIEWS_SDC=$(VIEWS_DIR)/xcode_views.sdc VIEWS_PORTS=$(1)/$(2)/model_ports.txt \
+	@VIEWS_OUT=$(1)/$(2) VIEWS_ROLE=$(2) VIEWS_MODE=func VIEWS_CORNER=$(VIEW_CORNER_$(2)) VIEWS_LEF=$(3) VIEWS_MODEL=$(4) \
+	VIEWS_CELL_LIB=$(firstword $(VIEW_LIBS_$(2))) VIEWS_SDC=$(1)/$(2)/xcode_func.sdc VIEWS_DERATES=$(call view_derates_file,$(2)) \
+	VIEWS_PORTS=$(1)/$(2)/model_ports.txt \
 	$(VIEWS_CHECK_CMD) tests/checks/views_top.tcl > $(1)/$(2)/top.log 2>&1 \
 	    || { tail -5 $(1)/$(2)/top.log; echo "VIEWS-CHECK FAIL: the $(2) chip top stopped"; exit 1; }
 	@grep '^views:' $(1)/$(2)/top.log
 	@echo "views-check: $(2) flat block $(FINISH_DIR)/xcode.odb with $(VIEWS_SPEF_$(2))"
-	@VIEWS_ROLE=$(2) VIEWS_CORNER=$(VIEWS_CORNER_$(2)) VIEWS_LIBS="$(VIEWS_LIBS_$(2))" VIEWS_DB=$(FINISH_DIR)/xcode.odb \
-	VIEWS_SPEF=$(VIEWS_SPEF_$(2)) VIEWS_SDC=$(VIEWS_DIR)/xcode_views.sdc VIEWS_PORTS=$(1)/$(2)/flat_ports.txt \
+	@VIEWS_ROLE=$(2) VIEWS_MODE=func VIEWS_CORNER=$(VIEW_CORNER_$(2)) VIEWS_LIBS="$(VIEW_LIBS_$(2))" VIEWS_DB=$(FINISH_DIR)/xcode.odb \
+	VIEWS_SPEF=$(VIEWS_SPEF_$(2)) VIEWS_SDC=$(1)/$(2)/xcode_func.sdc VIEWS_DERATES=$(call view_derates_file,$(2)) \
+	VIEWS_PORTS=$(1)/$(2)/flat_ports.txt \
 	$(VIEWS_CHECK_CMD) tests/checks/views_flat.tcl > $(1)/$(2)/flat.log 2>&1 \
 	    || { tail -5 $(1)/$(2)/flat.log; echo "VIEWS-CHECK FAIL: the $(2) flat block stopped"; exit 1; }
 	@grep '^views:' $(1)/$(2)/flat.log

@@ -1,24 +1,25 @@
 # Port times of an xcode view
 
-# Read the view constraints against the clocks at the ports
-# The SDC is read as before the clock tree, so that the port budgets refer to the clock at the port and not to a
-# register inside, which the model lacks. Both views then propagate their clocks, so that the model's clock tree
-# delays count as the flat tree does. The SDC's derates apply to the model's delay arcs, which carry none of their own.
-set ::SIGNOFF_MODE func
-set ::SIGNOFF_CORNER $::env(VIEWS_CORNER)
-set ::SIGNOFF_ROLE $::env(VIEWS_ROLE)
-set ::clock_tree_built 0
+# Read the hand-off constraints of the mode and the derates of the corner
+# The hand-off files refer each port delay to the clock at its port, which the model has as well as the flat block.
+# Both views then propagate their clocks, so that the model's clock tree delays count as the flat tree does. The
+# derates apply to the model's delay arcs, which carry none of their own.
+set mode $::env(VIEWS_MODE)
 read_sdc $::env(VIEWS_SDC)
+read_sdc $::env(VIEWS_DERATES)
 set_propagated_clock [all_clocks]
 
 # Time the lane resets as inputs of their own clocks
-# The block bounds them by a max delay that ignores clock latency, which a Liberty model can't hold.
-unset_path_exceptions -setup -from [get_ports {rx_rst_n tx_rst_n}]
-set_input_delay 0.0 -clock rx_clk [get_ports rx_rst_n]
-set_input_delay 0.0 -clock tx_clk [get_ports tx_rst_n]
+# In the functional mode the block bounds them by a max delay that ignores clock latency, which a Liberty model
+# can't hold. Scan shift holds them released.
+if {$mode eq "func"} {
+    unset_path_exceptions -setup -from [get_ports {rx_rst_n tx_rst_n}]
+    set_input_delay 0.0 -clock rx_clk [get_ports rx_rst_n]
+    set_input_delay 0.0 -clock tx_clk [get_ports tx_rst_n]
+}
 
 # Write the worst slacks and the arrivals of every port
-puts "views: timing the ports at $::env(VIEWS_CORNER)"
+puts "views: timing the ports in the $mode mode at $::env(VIEWS_CORNER)"
 set table [open $::env(VIEWS_PORTS) w]
 puts $table "# port direction slack_max slack_min arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall"
 set count 0
