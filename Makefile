@@ -221,7 +221,7 @@ power-sources: $(FINISH_DIR)/xcode.def
 	    --workload "$(POWER_WORKLOAD)" --out signoff/xcode.power.toml
 
 # Hand-off views: GDS, LEF, netlist, SPEF, pin order, plain SDC of each mode with the derates of each corner apart,
-# and Liberty models of the functional mode at the slow and fast corners, each in a session of its own
+# and Liberty models of both modes at the slow and fast corners, each in a session of its own
 views: $(VIEWS_DIR)/done
 VIEWS_WORK = $(BUILD)/views_work
 VIEW_CORNER_slow = slow_1p08V_125C
@@ -282,6 +282,8 @@ $(VIEWS_DIR)/done: $(FINISH_DIR)/xcode.gds flow/views.tcl flow/views_sdc.tcl $(S
 	@for mode in func shift; do grep -v '^set_driving_cell' $(VIEWS_DIR)/xcode_$$mode.sdc > $(VIEWS_WORK)/xcode_$${mode}_model.sdc; done
 	$(call view_model,func,slow,VIEW_LEF=$(VIEWS_DIR)/xcode.lef)
 	$(call view_model,func,fast)
+	$(call view_model,shift,slow)
+	$(call view_model,shift,fast)
 	cp $(FINISH_DIR)/xcode.gds $(FINISH_DIR)/xcode.v $(FINISH_DIR)/xcode.spef $(FINISH_DIR)/xcode_slow.spef $(FINISH_DIR)/xcode_fast.spef $(VIEWS_DIR)/
 	cp $(FLOORPLAN_DIR)/pin_order.txt $(VIEWS_DIR)/xcode_pin_order.txt
 	@ls $(VIEWS_DIR) | tee $@

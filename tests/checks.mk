@@ -130,54 +130,73 @@ latency-netlist-selftest: equiv-selftest latency-netlist
 	@if test "$$(cat $(CHECK_DIR)/latency/changed.status)" = 0 && tail -1 $(CHECK_DIR)/latency/changed.log | grep -q "LATENCY PASS"; \
 	then echo "LATENCY-NETLIST-SELFTEST FAIL: the changed netlist passed"; exit 1; else echo "LATENCY-NETLIST-SELFTEST PASS: the changed netlist failed"; fi
 
-# Hand-off views as a chip reads them, each corner in sessions of its own: the abstract's pins against the pin plan
-# and the final DEF, and the model's port slacks in a chip top against the flat block's under the same constraints
+# Hand-off views as a chip reads them, each corner and mode in sessions of its own: the abstract's pins against the
+# pin plan and the final DEF, and each model's port slacks in a chip top against the flat block's under the hand-off
+# constraints of its mode
 .PHONY: views-check views-check-selftest
 VIEWS_CHECK_DIR = $(CHECK_DIR)/views
 VIEWS_SELFTEST_DIR = $(CHECK_DIR)/views_selftest
+VIEWS_MODES = func shift
+VIEWS_SDC = $(VIEWS_MODES:%=$(VIEWS_DIR)/xcode_%.sdc)
 # The flat block's parasitics at each corner, which the models were written from
 VIEWS_SPEF_slow = $(FINISH_DIR)/xcode_slow.spef
 VIEWS_SPEF_fast = $(FINISH_DIR)/xcode_fast.spef
-VIEWS_MODEL_slow = $(call view_model_file,func,slow)
-VIEWS_MODEL_fast = $(call view_model_file,func,fast)
-VIEWS_INPUTS = $(VIEWS_DIR)/xcode.lef $(VIEWS_MODEL_slow) $(VIEWS_MODEL_fast) $(VIEWS_DIR)/xcode_func.sdc $(call view_derates_file,slow) $(call view_derates_file,fast) \
+VIEWS_MODELS = $(foreach mode,$(VIEWS_MODES),$(call view_model_file,$(mode),slow) $(call view_model_file,$(mode),fast))
+VIEWS_INPUTS = $(VIEWS_DIR)/xcode.lef $(VIEWS_MODELS) $(VIEWS_SDC) $(call view_derates_file,slow) $(call view_derates_file,fast) \
                $(VIEWS_DIR)/xcode_pin_order.txt $(FINISH_DIR)/xcode.def $(FINISH_DIR)/xcode.odb $(VIEWS_SPEF_slow) $(VIEWS_SPEF_fast)
 VIEWS_COMPARE = python3 tests/checks/views_compare.py
 VIEWS_MOVED_PIN = pcs_rx_lane0_block[0]
 VIEWS_SCALED_PIN = pcs_tx_lane0_block[0]
+VIEWS_SCALED_SCAN_PIN = scan_out[0]
 
 views_inputs_present = missing="$$(for file in $(VIEWS_INPUTS); do test -f $$file || echo $$file; done)"; \
 	test -z "$$missing" || { echo "views-check: missing" $$missing; echo "$(1) FAIL: missing inputs"; exit 1; }
 
-# Time one corner in a chip top with the model and in the flat block: folder, corner, abstract, model
-# Both views read the functional hand-off constraints without their driving cells, as the models were written.
-define views_corner
-	@rm -rf $(1)/$(2) && mkdir -p $(1)/$(2)
-	@grep -v '^set_driving_cell' $(VIEWS_DIR)/xcode_func.sdc > $(1)/$(2)/xcode_func.sdc
-	@echo "views-check: $(2) chip top with $(3) and $(4)"
-	@VIEWS_OUT=$(1)/$(2) VIEWS_ROLE=$(2) VIEWS_MODE=func VIEWS_CORNER=$(VIEW_CORNER_$(2)) VIEWS_LEF=$(3) VIEWS_MODEL=$(4) \
-	VIEWS_CELL_LIB=$(firstword $(VIEW_LIBS_$(2))) VIEWS_SDC=$(1)/$(2)/xcode_func.sdc VIEWS_DERATES=$(call view_derates_file,$(2)) \
-	VIEWS_PORTS=$(1)/$(2)/model_ports.txt \
-	$(VIEWS_CHECK_CMD) tests/checks/views_top.tcl > $(1)/$(2)/top.log 2>&1 \
-	    || { tail -5 $(1)/$(2)/top.log; echo "VIEWS-CHECK FAIL: the $(2) chip top stopped"; exit 1; }
-	@grep '^views:' $(1)/$(2)/top.log
-	@echo "views-check: $(2) flat block $(FINISH_DIR)/xcode.odb with $(VIEWS_SPEF_$(2))"
-	@VIEWS_ROLE=$(2) VIEWS_MODE=func VIEWS_CORNER=$(VIEW_CORNER_$(2)) VIEWS_LIBS="$(VIEW_LIBS_$(2))" VIEWS_DB=$(FINISH_DIR)/xcode.odb \
-	VIEWS_SPEF=$(VIEWS_SPEF_$(2)) VIEWS_SDC=$(1)/$(2)/xcode_func.sdc VIEWS_DERATES=$(call view_derates_file,$(2)) \
-	VIEWS_PORTS=$(1)/$(2)/flat_ports.txt \
-	$(VIEWS_CHECK_CMD) tests/checks/views_flat.tcl > $(1)/$(2)/flat.log 2>&1 \
-	    || { tail -5 $(1)/$(2)/flat.log; echo "VIEWS-CHECK FAIL: the $(2) flat block stopped"; exit 1; }
-	@grep '^views:' $(1)/$(2)/flat.log
+# Time one mode at one corner in a chip top with the model: folder, corner, mode, abstract, model
+# Both views read the mode's hand-off constraints without their driving cells, as the models were written.
+define views_top
+	@mkdir -p $(1)/$(2)
+	@grep -v '^set_driving_cell' $(VIEWS_DIR)/xcode_$(3).sdc > $(1)/$(2)/xcode_$(3).sdc
+	@echo "views-check: $(2) $(3) chip top with $(4) and $(5)"
+	@VIEWS_OUT=$(1)/$(2) VIEWS_ROLE=$(2) VIEWS_MODE=$(3) VIEWS_CORNER=$(VIEW_CORNER_$(2)) VIEWS_LEF=$(4) VIEWS_MODEL=$(5) \
+	VIEWS_CELL_LIB=$(firstword $(VIEW_LIBS_$(2))) VIEWS_SDC=$(1)/$(2)/xcode_$(3).sdc VIEWS_DERATES=$(call view_derates_file,$(2)) \
+	VIEWS_PORTS=$(1)/$(2)/model_$(3).txt $(VIEWS_CHECK_CMD) tests/checks/views_top.tcl > $(1)/$(2)/top_$(3).log 2>&1 \
+	    || { tail -5 $(1)/$(2)/top_$(3).log; echo "VIEWS-CHECK FAIL: the $(2) $(3) chip top stopped"; exit 1; }
+	@grep '^views:' $(1)/$(2)/top_$(3).log
 endef
 
-# Compare both corners of a folder and write its report
+# Time one mode at one corner in the flat block: folder, corner, mode
+define views_flat
+	@mkdir -p $(1)/$(2)
+	@grep -v '^set_driving_cell' $(VIEWS_DIR)/xcode_$(3).sdc > $(1)/$(2)/xcode_$(3).sdc
+	@echo "views-check: $(2) $(3) flat block $(FINISH_DIR)/xcode.odb with $(VIEWS_SPEF_$(2))"
+	@VIEWS_ROLE=$(2) VIEWS_MODE=$(3) VIEWS_CORNER=$(VIEW_CORNER_$(2)) VIEWS_LIBS="$(VIEW_LIBS_$(2))" VIEWS_DB=$(FINISH_DIR)/xcode.odb \
+	VIEWS_SPEF=$(VIEWS_SPEF_$(2)) VIEWS_SDC=$(1)/$(2)/xcode_$(3).sdc VIEWS_DERATES=$(call view_derates_file,$(2)) \
+	VIEWS_PORTS=$(1)/$(2)/flat_$(3).txt $(VIEWS_CHECK_CMD) tests/checks/views_flat.tcl > $(1)/$(2)/flat_$(3).log 2>&1 \
+	    || { tail -5 $(1)/$(2)/flat_$(3).log; echo "VIEWS-CHECK FAIL: the $(2) $(3) flat block stopped"; exit 1; }
+	@grep '^views:' $(1)/$(2)/flat_$(3).log
+endef
+
+# Time both views of every mode at every corner: folder, abstract
+define views_all
+	$(call views_top,$(1),slow,func,$(2),$(call view_model_file,func,slow))
+	$(call views_flat,$(1),slow,func)
+	$(call views_top,$(1),slow,shift,$(2),$(call view_model_file,shift,slow))
+	$(call views_flat,$(1),slow,shift)
+	$(call views_top,$(1),fast,func,$(2),$(call view_model_file,func,fast))
+	$(call views_flat,$(1),fast,func)
+	$(call views_top,$(1),fast,shift,$(2),$(call view_model_file,shift,fast))
+	$(call views_flat,$(1),fast,shift)
+endef
+
+# Compare both corners of a folder in both modes and write its report
 views_compare = $(VIEWS_COMPARE) compare --pin-order $(VIEWS_DIR)/xcode_pin_order.txt --def $(FINISH_DIR)/xcode.def --views $(VIEWS_DIR) \
-	--corner slow $(1)/slow --corner fast $(1)/fast --report $(1)/views_check.txt
+	--corner slow $(1)/slow --corner fast $(1)/fast $(VIEWS_MODES:%=--mode %) --report $(1)/views_check.txt
 
 views-check:
 	@$(call views_inputs_present,VIEWS-CHECK)
-	$(call views_corner,$(VIEWS_CHECK_DIR),slow,$(VIEWS_DIR)/xcode.lef,$(VIEWS_MODEL_slow))
-	$(call views_corner,$(VIEWS_CHECK_DIR),fast,$(VIEWS_DIR)/xcode.lef,$(VIEWS_MODEL_fast))
+	@rm -rf $(VIEWS_CHECK_DIR)
+	$(call views_all,$(VIEWS_CHECK_DIR),$(VIEWS_DIR)/xcode.lef)
 	@$(call views_compare,$(VIEWS_CHECK_DIR))
 
 # A copy's check must fail with the fault, and the real views' check must not have it: folder, fault, what
@@ -190,23 +209,38 @@ define views_found
 	else echo "views-check-selftest: $(3) was found"; fi
 endef
 
-# The same check on a copy of the abstract with one north pin 5 um off, and on a copy of the slow model with one
-# output's delay tables half as long again, must find the pin and the output, which the real views' check must not
+# Take the flat block's tables of the real views into a copy's folder, since that session reads neither the abstract
+# nor a model: folder
+define views_flat_copied
+	@for role in slow fast; do mkdir -p $(1)/$$role && cp $(VIEWS_MODES:%=$(VIEWS_SELFTEST_DIR)/real/$$role/flat_%.txt) $(1)/$$role/; done
+endef
+
+# The same check on a copy of the abstract with one north pin 5 um off, and on copies of the slow functional model and
+# the fast shift model with one output's delay tables half as long again, must find the pin and both outputs, which
+# the real views' check must not
 views-check-selftest:
 	@$(call views_inputs_present,VIEWS-CHECK-SELFTEST)
-	@mkdir -p $(VIEWS_SELFTEST_DIR)/real $(VIEWS_SELFTEST_DIR)/moved $(VIEWS_SELFTEST_DIR)/scaled
+	@rm -rf $(VIEWS_SELFTEST_DIR) && mkdir -p $(VIEWS_SELFTEST_DIR)/real $(VIEWS_SELFTEST_DIR)/moved $(VIEWS_SELFTEST_DIR)/scaled
 	@echo "views-check-selftest: the real views"
-	$(call views_corner,$(VIEWS_SELFTEST_DIR)/real,slow,$(VIEWS_DIR)/xcode.lef,$(VIEWS_MODEL_slow))
-	$(call views_corner,$(VIEWS_SELFTEST_DIR)/real,fast,$(VIEWS_DIR)/xcode.lef,$(VIEWS_MODEL_fast))
+	$(call views_all,$(VIEWS_SELFTEST_DIR)/real,$(VIEWS_DIR)/xcode.lef)
 	@$(call views_compare,$(VIEWS_SELFTEST_DIR)/real) > $(VIEWS_SELFTEST_DIR)/real/compare.log; tail -1 $(VIEWS_SELFTEST_DIR)/real/compare.log
 	@echo "views-check-selftest: $(VIEWS_MOVED_PIN) moved 5 um in a copy of $(VIEWS_DIR)/xcode.lef"
 	@$(VIEWS_COMPARE) move-pin $(VIEWS_DIR)/xcode.lef $(VIEWS_SELFTEST_DIR)/moved/xcode.lef '$(VIEWS_MOVED_PIN)' 5
-	$(call views_corner,$(VIEWS_SELFTEST_DIR)/moved,slow,$(VIEWS_SELFTEST_DIR)/moved/xcode.lef,$(VIEWS_MODEL_slow))
-	$(call views_corner,$(VIEWS_SELFTEST_DIR)/moved,fast,$(VIEWS_SELFTEST_DIR)/moved/xcode.lef,$(VIEWS_MODEL_fast))
+	$(call views_flat_copied,$(VIEWS_SELFTEST_DIR)/moved)
+	$(call views_top,$(VIEWS_SELFTEST_DIR)/moved,slow,func,$(VIEWS_SELFTEST_DIR)/moved/xcode.lef,$(call view_model_file,func,slow))
+	$(call views_top,$(VIEWS_SELFTEST_DIR)/moved,slow,shift,$(VIEWS_SELFTEST_DIR)/moved/xcode.lef,$(call view_model_file,shift,slow))
+	$(call views_top,$(VIEWS_SELFTEST_DIR)/moved,fast,func,$(VIEWS_SELFTEST_DIR)/moved/xcode.lef,$(call view_model_file,func,fast))
+	$(call views_top,$(VIEWS_SELFTEST_DIR)/moved,fast,shift,$(VIEWS_SELFTEST_DIR)/moved/xcode.lef,$(call view_model_file,shift,fast))
 	$(call views_found,$(VIEWS_SELFTEST_DIR)/moved,slow abstract fault: $(VIEWS_MOVED_PIN): at,the moved pin)
-	@echo "views-check-selftest: delay tables of $(VIEWS_SCALED_PIN) scaled by 1.5 in a copy of $(VIEWS_MODEL_slow)"
-	@$(VIEWS_COMPARE) scale-arc $(VIEWS_MODEL_slow) $(VIEWS_SELFTEST_DIR)/scaled/$(notdir $(VIEWS_MODEL_slow)) '$(VIEWS_SCALED_PIN)' 1.5
-	$(call views_corner,$(VIEWS_SELFTEST_DIR)/scaled,slow,$(VIEWS_DIR)/xcode.lef,$(VIEWS_SELFTEST_DIR)/scaled/$(notdir $(VIEWS_MODEL_slow)))
-	$(call views_corner,$(VIEWS_SELFTEST_DIR)/scaled,fast,$(VIEWS_DIR)/xcode.lef,$(VIEWS_MODEL_fast))
-	$(call views_found,$(VIEWS_SELFTEST_DIR)/scaled,slow timing fault: $(VIEWS_SCALED_PIN): setup slack,the scaled output)
-	@echo "VIEWS-CHECK-SELFTEST PASS: the moved pin and the scaled output were found"
+	@echo "views-check-selftest: delay tables of $(VIEWS_SCALED_PIN) scaled by 1.5 in a copy of $(call view_model_file,func,slow)"
+	@$(VIEWS_COMPARE) scale-arc $(call view_model_file,func,slow) $(VIEWS_SELFTEST_DIR)/scaled/func_slow.lib '$(VIEWS_SCALED_PIN)' 1.5
+	@echo "views-check-selftest: delay tables of $(VIEWS_SCALED_SCAN_PIN) scaled by 1.5 in a copy of $(call view_model_file,shift,fast)"
+	@$(VIEWS_COMPARE) scale-arc $(call view_model_file,shift,fast) $(VIEWS_SELFTEST_DIR)/scaled/shift_fast.lib '$(VIEWS_SCALED_SCAN_PIN)' 1.5
+	$(call views_flat_copied,$(VIEWS_SELFTEST_DIR)/scaled)
+	$(call views_top,$(VIEWS_SELFTEST_DIR)/scaled,slow,func,$(VIEWS_DIR)/xcode.lef,$(VIEWS_SELFTEST_DIR)/scaled/func_slow.lib)
+	$(call views_top,$(VIEWS_SELFTEST_DIR)/scaled,slow,shift,$(VIEWS_DIR)/xcode.lef,$(call view_model_file,shift,slow))
+	$(call views_top,$(VIEWS_SELFTEST_DIR)/scaled,fast,func,$(VIEWS_DIR)/xcode.lef,$(call view_model_file,func,fast))
+	$(call views_top,$(VIEWS_SELFTEST_DIR)/scaled,fast,shift,$(VIEWS_DIR)/xcode.lef,$(VIEWS_SELFTEST_DIR)/scaled/shift_fast.lib)
+	$(call views_found,$(VIEWS_SELFTEST_DIR)/scaled,slow func timing fault: $(VIEWS_SCALED_PIN): setup slack,the scaled functional output)
+	$(call views_found,$(VIEWS_SELFTEST_DIR)/scaled,fast shift timing fault: $(VIEWS_SCALED_SCAN_PIN): setup slack,the scaled scan output)
+	@echo "VIEWS-CHECK-SELFTEST PASS: the moved pin and both scaled outputs were found"

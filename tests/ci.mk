@@ -44,7 +44,7 @@ ci-current-selftest: ci-flow
 ci-checks: ci-flow
 	$(MAKE) checks checks-selftest
 
-# Write the hand-off views and read them in a chip top at both corners, with the check's self-test
+# Write the hand-off views and read them in a chip top in both modes at both corners, with the check's self-test
 ci-views: ci-flow
 	$(MAKE) views
 	$(MAKE) views-check views-check-selftest

@@ -1,4 +1,4 @@
-# xcode flat at one corner, as the views were written
+# xcode flat at one corner in one mode, as the views were written
 
 # Read the technology and the cells
 read_lef $::env(TECH_LEF)

@@ -1,4 +1,4 @@
-# xcode views in a chip top at one corner
+# xcode views in a chip top at one corner in one mode
 
 source $::env(FLOW_SETTINGS)
 set out $::env(VIEWS_OUT)
