@@ -22,12 +22,18 @@ Views
    * - Abstract
      - ``build/views/xcode.lef``
      - outline, signal pins with their antenna figures, supply pins on TopMetal1, and obstructions on Metal1 to TopMetal1 over the whole outline
-   * - Timing model, slow corner
+   * - Timing model, functional mode, slow corner
      - ``build/views/xcode_slow_1p08V_125C.lib``
      - 1.08 V, 125 C, with the 5% OCV and the 6% aging derate on cell delays
-   * - Timing model, fast corner
+   * - Timing model, functional mode, fast corner
      - ``build/views/xcode_fast_1p32V_m40C.lib``
      - 1.32 V, -40 C, with 5% OCV and no aging
+   * - Timing model, scan shift, slow corner
+     - ``build/views/xcode_shift_slow_1p08V_125C.lib``
+     - the same corner in the scan shift mode at 25 MHz
+   * - Timing model, scan shift, fast corner
+     - ``build/views/xcode_shift_fast_1p32V_m40C.lib``
+     - the same corner in the scan shift mode at 25 MHz
    * - Netlist
      - ``build/views/xcode.v``
      - the routed netlist
@@ -35,16 +41,16 @@ Views
      - ``build/views/xcode.spef``, ``xcode_slow.spef``, ``xcode_fast.spef``
      - extracted from the routed layout, and the same with the capacitance scaled by 1.12 for the slow corner and by 0.88 for the fast one, as sign-off reads it
    * - Constraints
-     - ``build/views/xcode_func.sdc``, ``xcode_shift.sdc``, ``xcode_common.sdc``
-     - the block's SDC for the functional and the scan shift mode, as sign-off reads it
-   * - Model constraints
-     - ``build/views/xcode_views.sdc``, ``xcode_views_common.sdc``
-     - the functional SDC without its driving cells, from which both timing models are written
+     - ``build/views/xcode_func.sdc``, ``xcode_shift.sdc``
+     - the block's constraints of the functional and the scan shift mode as plain SDC, every port named
+   * - Derates
+     - ``build/views/xcode_derates_slow_1p08V_125C.sdc``, ``xcode_derates_fast_1p32V_m40C.sdc``
+     - the timing derates of each corner, for both modes
    * - Pin order
      - ``build/views/xcode_pin_order.txt``
      - the edge, group and order of every signal pin
 
-The SDC files take their port references from the sign-off command's procedures (``source /opt/signoff/sdc.tcl``). In a timing session of your own, set ``::clock_tree_built`` to 1 before you read them, or they time ideal clocks. Set ``::SIGNOFF_ROLE`` to ``fast`` for the fast corner, or the aging derate of the slow corner applies.
+The constraint files are written by the timer from the block's own constraints, and any SDC reader takes them as they are. Read the file of the mode and then the derates of the corner, for example ``xcode_func.sdc`` and ``xcode_derates_slow_1p08V_125C.sdc``. Both modes share the derates, and the mode files are the same at both corners. Clocks are ideal in the mode files, as the block's constraints stand before the clock tree, so every port delay counts from the clock edge at the registers. When you propagate the clocks to time the routed netlist with its SPEF, the port delays count from the clock edge at the block's clock port instead. Input paths then gain, and output paths lose, the mean insertion delay of their clock (see Clocks) against the budgets that sign-off checked.
 
 Outline and pins
 ----------------
@@ -327,22 +333,27 @@ Each port budget is the share of the clock period that the chip's logic outside 
 
 In the scan shift mode every port has half of the 40 ns shift period on its own clock. The setup uncertainty is 3% of the period and the hold uncertainty 50 ps, and the block's transition limits are 1.0 ns on data and 0.4 ns on clocks.
 
-The Liberty models are written from the routed layout with the parasitics of their corner, in the functional mode, one corner in each session:
+The Liberty models are written from the routed layout with the parasitics of their corner, one model for each mode at each corner, each in a session of its own:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Model
+     - Functional mode
+     - Scan shift
      - Libraries and derates
    * - Slow, 1.08 V, 125 C
      - ``build/views/xcode_slow_1p08V_125C.lib``
+     - ``build/views/xcode_shift_slow_1p08V_125C.lib``
      - the kit's slow standard cells and SRAMs, late cell derate 1.11 (5% OCV and 6% aging), early 0.95
    * - Fast, 1.32 V, -40 C
      - ``build/views/xcode_fast_1p32V_m40C.lib``
+     - ``build/views/xcode_shift_fast_1p32V_m40C.lib``
      - the kit's fast standard cells and its fast SRAM models (characterized at -55 C), late derate 1.05, early 0.95
 
-The model constraints leave out the SDC's driving cells, so the models assume no driver, and your own drivers set the transition at each input. The setup and hold arcs of the models carry the block's derates, but their clock-to-output arcs do not, so apply the same derates at the chip (late 1.11 at the slow corner and 1.05 at the fast one, early 0.95) as the block's SDC does. Time the chip's clocks as propagated, or the model's clock tree delay is taken off the outputs. ``make views-check`` reads both models and the abstract in a chip top, one corner a session, and compares their port timing with the flat extracted block; the worst difference stays within 20 ps on inputs and 2% of the clock-to-output time on outputs. For sign-off, time the chip flat with the block's netlist and the SPEF of each corner, and use the models for planning and for early timing of the chip. On the block's own layout, sign-off gave a worst setup slack of +0.144 ns (functional mode, slow corner) and a worst hold slack of +0.089 ns (fast corner), with extracted parasitics, in run S6.
+Each model is written from the constraint file of its mode without the driving cells, and with the derates of its corner. The models therefore assume no driver, and your own drivers set the transition at each input. The setup and hold arcs of the models carry the block's derates, but their clock-to-output arcs do not, so read the derate file of the corner at the chip too. Time the chip's clocks as propagated, or the model's clock tree delay is taken off the outputs.
+
+``make views-check`` reads each model and the abstract in a chip top, one corner and mode a session, with the constraint file of the mode (without its driving cells) and the derates of the corner. It compares their port timing with the flat extracted block under the same files. The worst difference stays within 20 ps on inputs and 2% of the clock-to-output time on outputs, with one exception on the safe side. The hold arc of ``ahb_hwdata[3]`` in the shift models is tighter than the flat block by 37.5 ps at the slow corner and 14.7 ps at the fast one (views of the layout of run S6). For sign-off, time the chip flat with the block's netlist and the SPEF of each corner, and use the models for planning and for early timing of the chip. On the block's own layout, sign-off gave a worst setup slack of +0.144 ns (functional mode, slow corner) and a worst hold slack of +0.089 ns (fast corner), with extracted parasitics, in run S6.
 
 Test
 ----
@@ -385,6 +396,8 @@ Every flop of the block is a scan flop on one of 16 chains. Chain *k* runs from 
      - All three clocks at 25 MHz, and all resets held high (released).
 
 ``scan_mode`` bypasses the reset synchronizers, so that the reset ports control every register in test. The longest chain shifts in 53.8 us at 25 MHz. In run S6 a pattern was shifted through all 16 chains of the routed netlist (``make scan-sim``).
+
+Time scan shift at the chip with the shift models (``xcode_shift_slow_1p08V_125C.lib`` and ``xcode_shift_fast_1p32V_m40C.lib``) and ``xcode_shift.sdc``. In that mode the models time ``scan_in`` and ``scan_out`` of every chain on the clock of its chain, and the functional ports on their own clocks, as the tester drives them. The three resets are held released in scan shift, so the shift models have no arcs for them. Neither mode switches ``scan_en`` or ``scan_mode``, so no model has an arc for them either, and your own test constraints must time their changes between shift and capture.
 
 The twelve SRAMs have no BIST access from outside. Their BIST inputs are tied inactive inside their wrappers, and their ``A_DLY`` and ``B_DLY`` pins are tied to 1.
 
