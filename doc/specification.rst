@@ -391,9 +391,12 @@ Every tree has the same levels, from the port down:
    * - Level
      - Cells
      - Where they stand
+   * - Port buffer
+     - ``sg13g2_buf_16``
+     - 2 um inside the core's west edge at the port, so that the port net, which drives no diffusion, needs no antenna diode
    * - Root delay chain
      - ``sg13g2_buf_4``, as many as the SRAM taps need (1 on ``core_clk`` and 7 on ``rx_clk`` in run T4, none on ``tx_clk``)
-     - beside the port on the west edge, so that the taps can start ahead of the register tree
+     - near the port, so that the taps can start ahead of the register tree
    * - Tree levels
      - trunk masters (below), sized by load, at most 8 loads each
      - at the centre of their loads, which follow the units' regions of the floorplan

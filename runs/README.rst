@@ -236,6 +236,26 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,204,099 (sign-off's cell area); figures in ``runs/signoff.csv``
      - :doc:`r11_release_1_0`
+   * - T4
+     - 28f479f flow without the port buffers and padding, three trunk rounds (not committed)
+     - trunk stage, with trials of the stage on its routed layout
+     - -0.070 (flow, before the ECO)
+     - -0.26
+     - -0.136 (flow, fast, before the ECO)
+     - 9 gcells before detailed routing
+     - 0
+     - trunk report 1,367 pieces off the rule (three rounds), 694 (one round)
+     - :doc:`r12_trunk_tree`
+   * - T4P
+     - 28f479f
+     - finished layout (the committed flow, padding given as a trial setting)
+     - +0.032 (flow)
+     - 0.00
+     - +0.076 (flow, fast)
+     - 17 gcells before detailed routing
+     - 0
+     - 2,223,275 placed without fill; 3,641 hold buffers; trunk report 748 pieces off the rule
+     - :doc:`r12_trunk_tree`
 
 RTL freeze
 ----------
