@@ -28,12 +28,17 @@ module xcode_client
   int     decoy_headers_bad [4] = '{0, 0, 0, 0};
   int     headers_bad_driven [4] = '{0, 0, 0, 0};
   longint header_bad_time_ps [4] = '{0, 0, 0, 0};
+  int     marker_moves [4] = '{0, 0, 0, 0};
+  int     markers_moved = 0;
+  longint moved_marker = -1;
 
   longint     beat = 0;
   bit         idle_run = 1;
   logic [7:0] bip [4] = '{8'h00, 8'h00, 8'h00, 8'h00};
   logic [57:0] scrambler = '0;
   block_t     sent [4][RING];
+  longint     move_marker [4] = '{-1, -1, -1, -1};
+  int         move_step [4] = '{0, 0, 0, 0};
 
   function automatic block_t random_block();
     logic [63:0] payload;
@@ -149,7 +154,27 @@ module xcode_client
         if (delayed < 0) begin
           next_blocks[physical] = filler_block();
         end else begin
-          next_blocks[physical] = sent[lane][delayed % RING];
+          longint source;
+          source = delayed;
+
+          // Swap the next marker with the block after it (late) or before it (early)
+          // The block after the current one is read from the ring, which holds it only on a lane skewed by one block or more.
+          if (marker_moves[lane] != 0 && move_marker[lane] < 0 && is_marker_beat(delayed + 2)) begin
+            move_marker[lane] = delayed + 2;
+            move_step[lane] = marker_moves[lane] > 0 ? 1 : -1;
+            marker_moves[lane] = 0;
+          end
+          if (move_marker[lane] >= 0) begin
+            if (delayed == move_marker[lane]) source = delayed + move_step[lane];
+            else if (delayed == move_marker[lane] + move_step[lane]) source = move_marker[lane];
+            if (delayed == move_marker[lane] + (move_step[lane] > 0 ? 1 : 0)) begin
+              moved_marker = move_marker[lane];
+              markers_moved++;
+              move_marker[lane] = -1;
+            end
+          end
+
+          next_blocks[physical] = sent[lane][source % RING];
           if (is_marker_beat(delayed) && delayed < lane_start[physical])
             next_blocks[physical] = early_marker_block(lane, delayed);
         end

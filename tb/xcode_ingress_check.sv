@@ -25,6 +25,7 @@ module xcode_ingress_check
   int     mismatches = 0;
   logic [3:0] positions_seen = '0;
   longint first_marker = -1;
+  longint stream_marker = -1;
   block_event_t block_events [$];
 
   bit            stream_open = 0;
@@ -122,6 +123,7 @@ module xcode_ingress_check
       walk(marker, beats, has_marker, position, after);
       if (beat_available(beats[3]) && compare_block(decoded, beats, 1, 0) == 0) begin
         next_beat = marker;
+        stream_marker = marker;
         if (first_marker < 0) first_marker = marker;
         return 1;
       end

@@ -971,6 +971,111 @@ module xcode_tb;
     freeze_and_count(baseline, current);
   endtask
 
+  // Move one marker of a logical lane a block off its place, with every lane kept locked
+  task automatic move_one_marker(int lane, int step, int losses, counters_t baseline);
+    counters_t   current;
+    logic [31:0] status;
+    int          streams;
+    int          moved;
+    longint      marker;
+    int          waited;
+    bit          dropped;
+    string       side;
+
+    // Name the side without a conditional operator, which Verilator pads to the longer string
+    if (step > 0) side = "late";
+    else side = "early";
+    streams = u_ingress.streams;
+    moved = u_client.markers_moved;
+    if (skew_of_physical[physical_of_lane(lane)] < 1) fail($sformatf("logical lane %0d needs a skew of one block or more", lane));
+    u_client.marker_moves[lane] = step;
+    waited = 0;
+    while (u_client.markers_moved == moved && waited < 2 * period) begin
+      cycles(1);
+      waited++;
+    end
+    if (u_client.markers_moved == moved) begin
+      fail($sformatf("the marker of logical lane %0d was not moved", lane));
+      return;
+    end
+    marker = u_client.moved_marker;
+    phase($sformatf("marker of beat %0d sent on logical lane %0d one block %s", marker, lane, side));
+
+    // Watch the alignment fall and return while the lanes stay locked
+    dropped = 0;
+    waited = 0;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (status[3:0] != 4'hF) fail($sformatf("lane lock lost after one moved marker (STATUS %h)", status));
+      if (!status[STATUS_INGRESS_ALIGNED] && !dropped) begin
+        dropped = 1;
+        phase($sformatf("ingress alignment lost %0d cycles after the moved marker", waited));
+      end
+      if (status[STATUS_INGRESS_ALIGNED] && dropped) break;
+      if (!dropped && waited > period / 2) begin
+        fail($sformatf("ingress kept its alignment over a marker one block %s on logical lane %0d", side, lane));
+        break;
+      end
+      if (waited > 3 * period) begin
+        fail("ingress did not align again within three marker periods");
+        break;
+      end
+      cycles(8);
+      waited += 10;
+    end
+    wait_up(2.5);
+
+    // Check the new stream and the counters
+    waited = 0;
+    while (u_ingress.stream_marker <= marker && waited < 2 * period) begin
+      cycles(1);
+      waited++;
+    end
+    if (u_ingress.streams != streams + 1)
+      fail($sformatf("%0d new streams on line_out after one moved marker", u_ingress.streams - streams));
+    else if (u_ingress.stream_marker != marker + period)
+      fail($sformatf("the new stream follows the marker of beat %0d, the next marker is beat %0d",
+                     u_ingress.stream_marker, marker + period));
+    else
+      phase($sformatf("new stream on line_out from the marker of beat %0d", u_ingress.stream_marker));
+    cycles(200);
+    read_counters(current);
+    expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), losses);
+    expect_delta("deskew parity errors", field_delta(current.ingress_events, baseline.ingress_events, 16, 16), 0);
+    expect_delta("lock losses", field_delta(current.lock_losses, baseline.lock_losses, 0, 32), 0);
+    for (int physical = 0; physical < 4; physical++) begin
+      expect_delta($sformatf("sync header errors of physical lane %0d", physical),
+                   field_delta(current.rx_errors[physical], baseline.rx_errors[physical], 16, 16), 0);
+      if (physical != physical_of_lane(lane))
+        expect_delta($sformatf("BIP errors of physical lane %0d", physical),
+                     field_delta(current.rx_errors[physical], baseline.rx_errors[physical], 0, 16), 0);
+    end
+    check_ingress_map();
+  endtask
+
+  task automatic run_marker_moved();
+    counters_t baseline;
+    counters_t current;
+
+    watchdog_cycles = 30000;
+    lane_of_physical = '{2, 0, 3, 1};
+    skew_of_physical = '{6, 1, 0, 3};
+    bring_up();
+    periods(0.5);
+    read_counters(baseline);
+
+    phase("one marker of logical lane 0 one block late");
+    move_one_marker(0, 1, 1, baseline);
+    periods(0.5);
+
+    phase("one marker of logical lane 2 one block early");
+    move_one_marker(2, -1, 2, baseline);
+    periods(0.5);
+
+    if (u_ingress.streams != 3) fail($sformatf("line_out carried %0d streams", u_ingress.streams));
+    freeze_and_count(baseline, current);
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     int          waits;
@@ -1494,6 +1599,7 @@ module xcode_tb;
       "min_resets":       run_min_resets();
       "marker_positions": run_marker_positions();
       "lock_loss":        run_lock_loss();
+      "marker_moved":     run_marker_moved();
       "registers":        run_registers();
       "tx_restart":       run_tx_restart();
       "egress_errors":    run_egress_errors();
