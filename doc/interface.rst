@@ -293,14 +293,16 @@ BIP3 bit *b* is the even parity of a set of bits of every block of the lane from
 Lane lock
 ---------
 
-Each receive lane looks for a marker of any logical lane. Any marker of any logical lane can start the search. A lane locks when a second marker of the same logical lane follows it exactly ``MARKER_PERIOD`` blocks later, and otherwise the search starts again at the next marker. Once locked, the block at every ``MARKER_PERIOD`` position is taken as the marker, whatever its contents. A marker whose fixed fields (M0 to M2 and M4 to M6) do not match the locked logical lane is a mismatch, and the lane loses its lock after four mismatches in a row, which is counted. A matching marker whose BIP3 differs from the one computed over the received lane counts a BIP error. The marker at which a lane locks is not checked against BIP3, since no whole period lies behind it; every later matching marker is. A block with an invalid sync header counts a sync header error on the lane in every state.
+Each receive lane looks for a marker of any logical lane. Any marker of any logical lane can start the search. A lane locks when a second marker of the same logical lane follows it exactly ``MARKER_PERIOD`` blocks later, and otherwise the search starts again at the next marker. Once locked, the block at every ``MARKER_PERIOD`` position is taken as the marker, whatever its contents. A marker that arrives one block early or late on a locked lane is therefore a mismatch: the block at the marker position is removed in its place, and the marker itself passes on as a data block. A marker whose fixed fields (M0 to M2 and M4 to M6) do not match the locked logical lane is a mismatch, and the lane loses its lock after four mismatches in a row, which is counted. A matching marker whose BIP3 differs from the one computed over the received lane counts a BIP error. The marker at which a lane locks is not checked against BIP3, since no whole period lies behind it; every later matching marker is. A block with an invalid sync header counts a sync header error on the lane in every state.
 
 Ingress alignment
 -----------------
 
 Ingress aligns on the first marker that all four locked lanes hold within ``DESKEW_MAX`` blocks of each other, and the four lanes must carry four different logical lanes. Lanes whose markers lie up to ``DESKEW_MAX`` blocks apart always align, and lanes whose markers lie more than ``DESKEW_MAX + 2`` blocks apart never do. The two blocks between cover the pointer synchronizers, through which the core sees each lane's fill level. A lane whose marker has waited too long by that rule without the other lanes drops that marker and every block up to its own next marker, and keeps its lock. Lanes that lock one or more marker periods apart therefore align on the first marker that all four hold.
 
-Once aligned, ingress sends a record block with beat position 0, the data blocks of the period and, ahead of the data block that holds the next marker beat, the next record. Ingress loses its alignment when a lane loses its lock, when a lane has no marker at the predicted place or has one elsewhere, and on a receive reset. A loss of alignment is counted, the unsent part of the stream is discarded and ingress aligns again.
+Once aligned, ingress sends a record block with beat position 0, the data blocks of the period and, ahead of the data block that holds the next marker beat, the next record. Ingress loses its alignment when a lane loses its lock, when the blocks that a lane writes into its deskew buffer have no marker at the predicted place or have one elsewhere, and on a receive reset. A loss of alignment is counted, the unsent part of the stream is discarded and ingress aligns again.
+
+Each lane's deskew buffer holds 256 blocks. While ``line_out_ready`` is low, ingress holds and the lanes keep writing, so a stall longer than the time that the free part of a buffer takes to fill (about 260 core cycles from an empty buffer) fills it. A block that finds its buffer full is dropped, and the lane writes nothing more until its next marker. The read side then meets that marker where a data beat was predicted, and ingress loses its alignment and aligns again.
 
 Transmit lanes
 --------------

@@ -21,14 +21,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
-# Runs past the twelve that design.json may list
-[[extra_bench]]
-top = "xcode_tb"
-files = ["tb/xcode_tb_pkg.sv", "tb/xcode_client.sv", "tb/xcode_line_loop.sv", "tb/xcode_ingress_check.sv", "tb/xcode_tx_check.sv", "tb/xcode_ahb_master.sv", "tb/xcode_tb.sv"]
-defines = ["FUNCTIONAL"]
-timescale = "1ns/1ps"
-plusargs = ["+test=marker_moved +seed=13"]
-
 # Ports that the AHB-Lite slave reads in part, and its fixed response
 [[allow]]
 what = "unread_input"

@@ -31,6 +31,7 @@ module xcode_client
   int     marker_moves [4] = '{0, 0, 0, 0};
   int     markers_moved = 0;
   longint moved_marker = -1;
+  int     moved_bip_errors [4] = '{0, 0, 0, 0};
 
   longint     beat = 0;
   bit         idle_run = 1;
@@ -73,6 +74,34 @@ module xcode_client
     index = delayed / period;
     if (index % 4 == 0) return filler_block();
     return marker_block(int'((lane + index) % 4), random32());
+  endfunction
+
+  // Note what a marker sent in place of a data block changes downstream
+  // The descrambler takes the marker as that block's payload, which changes the block and, through
+  // the taps at 39 and 58 bits, the first 58 payload bits of the next block in stream order. A marker
+  // sent early leaves the displaced block in the receiver's next BIP3 period in place of the marker.
+  function automatic void note_moved_marker(int lane, longint marker, longint place);
+    logic [63:0] delta;
+    longint      next_beat;
+    int          next_lane;
+
+    delta = sent[lane][marker % RING][65:2] ^ sent[lane][place % RING][65:2];
+    slot_changes[4 * place + lane] = '{1'b1, delta ^ (delta << 39) ^ (delta << 58)};
+
+    // Find the next block in stream order, past the marker beat
+    next_beat = place;
+    next_lane = lane + 1;
+    if (next_lane == 4) begin
+      next_lane = 0;
+      next_beat++;
+      if (is_marker_beat(next_beat)) next_beat++;
+    end
+    slot_changes[4 * next_beat + next_lane] = '{1'b0, (delta >> 25) ^ (delta >> 6)};
+
+    if (place < marker && bip_update(8'h00, sent[lane][marker % RING]) != bip_update(8'h00, sent[lane][place % RING]))
+      moved_bip_errors[lane]++;
+    moved_marker = marker;
+    markers_moved++;
   endfunction
 
   // Build one beat of the four logical lanes
@@ -168,8 +197,7 @@ module xcode_client
             if (delayed == move_marker[lane]) source = delayed + move_step[lane];
             else if (delayed == move_marker[lane] + move_step[lane]) source = move_marker[lane];
             if (delayed == move_marker[lane] + (move_step[lane] > 0 ? 1 : 0)) begin
-              moved_marker = move_marker[lane];
-              markers_moved++;
+              note_moved_marker(lane, move_marker[lane], move_marker[lane] + move_step[lane]);
               move_marker[lane] = -1;
             end
           end

@@ -26,6 +26,8 @@ module xcode_ingress_check
   logic [3:0] positions_seen = '0;
   longint first_marker = -1;
   longint stream_marker = -1;
+  int     changed_slots = 0;
+  int     changed_slots_differing = 0;
   block_event_t block_events [$];
 
   bit            stream_open = 0;
@@ -78,7 +80,11 @@ module xcode_ingress_check
         if (report) fail($sformatf("line_out: beat %0d is not in the client history", beat));
         return 16;
       end
-      expected = transcode(history[beat % HISTORY][slot % 4]);
+      expected = transcode(received_block(beat, slot % 4));
+      if (report && slot_changes.exists(4 * beat + slot % 4)) begin
+        changed_slots++;
+        if (expected != transcode(history[beat % HISTORY][slot % 4])) changed_slots_differing++;
+      end
       actual = {decoded.error_slot[slot], decoded.slots[slot]};
       mask = '1;
       if (stream_head && slot == 0) begin

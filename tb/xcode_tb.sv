@@ -643,8 +643,14 @@ module xcode_tb;
   endtask
 
   task automatic run_back_pressure();
-    counters_t baseline;
-    counters_t current;
+    counters_t   baseline;
+    counters_t   stall_baseline;
+    counters_t   current;
+    logic [31:0] status;
+    longint      marker;
+    int          streams;
+    int          waited;
+    bit          lost;
 
     watchdog_cycles = 40000;
     lane_of_physical = '{3, 2, 1, 0};
@@ -685,6 +691,67 @@ module xcode_tb;
     expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), 0);
     phase($sformatf("%0d transmit underflows under back-pressure", current.tx_underflows[15:0]));
     if (u_ingress.streams != 1) fail($sformatf("line_out carried %0d streams", u_ingress.streams));
+
+    // Overflow the deskew buffers
+    // An empty buffer of 256 blocks fills in 262 core cycles, so a stall of 400 cycles fills every
+    // lane's buffer. It starts an eighth of a period past a marker and ends long before the next one
+    // reaches any lane, so that all four lanes write again from the same marker.
+    phase("line_out_ready low for 400 cycles");
+    read_counters(stall_baseline);
+    streams = u_ingress.streams;
+    wait_client_beat(period / 8);
+    marker = u_client.beat - period / 8;
+    u_loop.ready_percent = 0;
+    cycles(400);
+    u_loop.ready_percent = 100;
+
+    // Watch the alignment fall and return while the lanes stay locked
+    lost = 0;
+    waited = 0;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (status[3:0] != 4'hF) begin
+        fail($sformatf("lane lock lost after the deskew buffers overflowed (STATUS %h)", status));
+        break;
+      end
+      if (!status[STATUS_INGRESS_ALIGNED] && !lost) begin
+        lost = 1;
+        phase($sformatf("ingress alignment lost %0d cycles after line_out_ready rose", waited));
+      end
+      if (status[STATUS_INGRESS_ALIGNED] && lost) break;
+      if (waited > 3 * period) begin
+        if (lost) fail("ingress did not align again within three marker periods");
+        else fail("ingress kept its alignment after the deskew buffers overflowed");
+        break;
+      end
+      cycles(2);
+      waited += 4;
+    end
+    wait_up(2.5);
+
+    // One new stream from a marker after the overflow
+    waited = 0;
+    while (u_ingress.stream_marker <= marker && waited < 2 * period) begin
+      cycles(1);
+      waited++;
+    end
+    if (u_ingress.streams != streams + 1)
+      fail($sformatf("%0d new streams on line_out after the overflow", u_ingress.streams - streams));
+    else if (u_ingress.stream_marker < marker + period)
+      fail($sformatf("the new stream follows the marker of beat %0d, the stall began after beat %0d",
+                     u_ingress.stream_marker, marker));
+    else
+      phase($sformatf("new stream on line_out from the marker of beat %0d, the stall began after beat %0d",
+                      u_ingress.stream_marker, marker));
+    periods(1);
+    read_counters(current);
+    expect_clean_receive(stall_baseline, current);
+    expect_delta("losses of ingress alignment after the overflow",
+                 field_delta(current.ingress_events, stall_baseline.ingress_events, 0, 16), 1);
+    expect_delta("deskew parity errors after the overflow",
+                 field_delta(current.ingress_events, stall_baseline.ingress_events, 16, 16), 0);
+    if (u_ingress.streams != streams + 1) fail($sformatf("line_out carried %0d streams", u_ingress.streams));
+    check_ingress_map();
     freeze_and_count(baseline, current);
   endtask
 
@@ -897,10 +964,54 @@ module xcode_tb;
     freeze_and_count(baseline, current);
   endtask
 
+  // Send one marker of a logical lane a block late (step 1) or early (step -1)
+  // Every lane must keep its lock and ingress its alignment until the lane's next marker has passed.
+  task automatic move_marker(int lane, int step);
+    logic [31:0] status;
+    int          moved;
+    int          waited;
+    string       side;
+
+    // Name the side without a conditional operator, which Verilator pads to the longer string
+    if (step > 0) side = "late";
+    else side = "early";
+    if (skew_of_physical[physical_of_lane(lane)] < 1) fail($sformatf("logical lane %0d needs a skew of one block or more", lane));
+    moved = u_client.markers_moved;
+    u_client.marker_moves[lane] = step;
+    waited = 0;
+    while (u_client.markers_moved == moved && waited < 2 * period) begin
+      cycles(1);
+      waited++;
+    end
+    if (u_client.markers_moved == moved) begin
+      fail($sformatf("the marker of logical lane %0d was not moved", lane));
+      return;
+    end
+    phase($sformatf("marker of beat %0d sent one block %s on logical lane %0d", u_client.moved_marker, side, lane));
+
+    waited = 0;
+    while (waited < int'(1.25 * period * 1.024)) begin
+      read_register(REG_STATUS, status);
+      if (status[3:0] != 4'hF) begin
+        fail($sformatf("lane lock lost after a marker one block %s (STATUS %h)", side, status));
+        return;
+      end
+      if (!status[STATUS_INGRESS_ALIGNED]) begin
+        fail($sformatf("ingress lost its alignment after a marker one block %s (STATUS %h)", side, status));
+        return;
+      end
+      cycles(8);
+      waited += 10;
+    end
+  endtask
+
   task automatic run_lock_loss();
     counters_t baseline;
+    counters_t moved_baseline;
     counters_t current;
     int        streams;
+    int        changed;
+    int        differing;
     int        bip_lanes [4];
     int        sync_lanes [4];
 
@@ -955,6 +1066,37 @@ module xcode_tb;
     expect_delta("lock losses", field_delta(current.lock_losses, baseline.lock_losses, 0, 32), 0);
     expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), 0);
 
+    // A locked lane takes the block at the marker place as the marker and passes the moved marker on as data
+    phase("one marker of logical lane 0 one block late, then one of logical lane 3 one block early");
+    read_counters(moved_baseline);
+    changed = u_ingress.changed_slots;
+    differing = u_ingress.changed_slots_differing;
+    move_marker(0, 1);
+    move_marker(3, -1);
+    cycles(200);
+    read_counters(current);
+    for (int physical = 0; physical < 4; physical++) begin
+      expect_delta($sformatf("BIP errors of physical lane %0d after the moved markers", physical),
+                   field_delta(current.rx_errors[physical], moved_baseline.rx_errors[physical], 0, 16),
+                   u_client.moved_bip_errors[lane_of_physical[physical]]);
+      expect_delta($sformatf("sync header errors of physical lane %0d after the moved markers", physical),
+                   field_delta(current.rx_errors[physical], moved_baseline.rx_errors[physical], 16, 16), 0);
+    end
+    expect_delta("lock losses after the moved markers", field_delta(current.lock_losses, moved_baseline.lock_losses, 0, 32), 0);
+    expect_delta("losses of ingress alignment after the moved markers",
+                 field_delta(current.ingress_events, moved_baseline.ingress_events, 0, 16), 0);
+    expect_delta("deskew parity errors after the moved markers",
+                 field_delta(current.ingress_events, moved_baseline.ingress_events, 16, 16), 0);
+    if (u_ingress.streams != streams) fail("line_out restarted after a moved marker");
+
+    // Each moved marker changes its own slot and the start of the next slot in stream order
+    expect_delta("line_out slots changed by the moved markers", u_ingress.changed_slots - changed, 4);
+    expect_delta("line_out slots that differ from the client at the moved markers",
+                 u_ingress.changed_slots_differing - differing, 4);
+    phase($sformatf("%0d line_out slots carry the moved markers, %0d differ from the client, BIP errors expected on logical lane 3: %0d",
+                    u_ingress.changed_slots - changed, u_ingress.changed_slots_differing - differing,
+                    u_client.moved_bip_errors[3]));
+
     phase("four corrupted markers in a row on logical lane 3");
     u_client.corrupt_markers[3] = 4;
     periods(4.3);
@@ -968,111 +1110,6 @@ module xcode_tb;
     expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), 1);
     if (u_ingress.streams != streams + 1) fail($sformatf("%0d new streams after the lock loss", u_ingress.streams - streams));
     periods(0.5);
-    freeze_and_count(baseline, current);
-  endtask
-
-  // Move one marker of a logical lane a block off its place, with every lane kept locked
-  task automatic move_one_marker(int lane, int step, int losses, counters_t baseline);
-    counters_t   current;
-    logic [31:0] status;
-    int          streams;
-    int          moved;
-    longint      marker;
-    int          waited;
-    bit          dropped;
-    string       side;
-
-    // Name the side without a conditional operator, which Verilator pads to the longer string
-    if (step > 0) side = "late";
-    else side = "early";
-    streams = u_ingress.streams;
-    moved = u_client.markers_moved;
-    if (skew_of_physical[physical_of_lane(lane)] < 1) fail($sformatf("logical lane %0d needs a skew of one block or more", lane));
-    u_client.marker_moves[lane] = step;
-    waited = 0;
-    while (u_client.markers_moved == moved && waited < 2 * period) begin
-      cycles(1);
-      waited++;
-    end
-    if (u_client.markers_moved == moved) begin
-      fail($sformatf("the marker of logical lane %0d was not moved", lane));
-      return;
-    end
-    marker = u_client.moved_marker;
-    phase($sformatf("marker of beat %0d sent on logical lane %0d one block %s", marker, lane, side));
-
-    // Watch the alignment fall and return while the lanes stay locked
-    dropped = 0;
-    waited = 0;
-    forever begin
-      read_register(REG_STATUS, status);
-      if (status[3:0] != 4'hF) fail($sformatf("lane lock lost after one moved marker (STATUS %h)", status));
-      if (!status[STATUS_INGRESS_ALIGNED] && !dropped) begin
-        dropped = 1;
-        phase($sformatf("ingress alignment lost %0d cycles after the moved marker", waited));
-      end
-      if (status[STATUS_INGRESS_ALIGNED] && dropped) break;
-      if (!dropped && waited > period / 2) begin
-        fail($sformatf("ingress kept its alignment over a marker one block %s on logical lane %0d", side, lane));
-        break;
-      end
-      if (waited > 3 * period) begin
-        fail("ingress did not align again within three marker periods");
-        break;
-      end
-      cycles(8);
-      waited += 10;
-    end
-    wait_up(2.5);
-
-    // Check the new stream and the counters
-    waited = 0;
-    while (u_ingress.stream_marker <= marker && waited < 2 * period) begin
-      cycles(1);
-      waited++;
-    end
-    if (u_ingress.streams != streams + 1)
-      fail($sformatf("%0d new streams on line_out after one moved marker", u_ingress.streams - streams));
-    else if (u_ingress.stream_marker != marker + period)
-      fail($sformatf("the new stream follows the marker of beat %0d, the next marker is beat %0d",
-                     u_ingress.stream_marker, marker + period));
-    else
-      phase($sformatf("new stream on line_out from the marker of beat %0d", u_ingress.stream_marker));
-    cycles(200);
-    read_counters(current);
-    expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), losses);
-    expect_delta("deskew parity errors", field_delta(current.ingress_events, baseline.ingress_events, 16, 16), 0);
-    expect_delta("lock losses", field_delta(current.lock_losses, baseline.lock_losses, 0, 32), 0);
-    for (int physical = 0; physical < 4; physical++) begin
-      expect_delta($sformatf("sync header errors of physical lane %0d", physical),
-                   field_delta(current.rx_errors[physical], baseline.rx_errors[physical], 16, 16), 0);
-      if (physical != physical_of_lane(lane))
-        expect_delta($sformatf("BIP errors of physical lane %0d", physical),
-                     field_delta(current.rx_errors[physical], baseline.rx_errors[physical], 0, 16), 0);
-    end
-    check_ingress_map();
-  endtask
-
-  task automatic run_marker_moved();
-    counters_t baseline;
-    counters_t current;
-
-    watchdog_cycles = 30000;
-    lane_of_physical = '{2, 0, 3, 1};
-    skew_of_physical = '{6, 1, 0, 3};
-    bring_up();
-    periods(0.5);
-    read_counters(baseline);
-
-    phase("one marker of logical lane 0 one block late");
-    move_one_marker(0, 1, 1, baseline);
-    periods(0.5);
-
-    phase("one marker of logical lane 2 one block early");
-    move_one_marker(2, -1, 2, baseline);
-    periods(0.5);
-
-    if (u_ingress.streams != 3) fail($sformatf("line_out carried %0d streams", u_ingress.streams));
     freeze_and_count(baseline, current);
   endtask
 
@@ -1599,7 +1636,6 @@ module xcode_tb;
       "min_resets":       run_min_resets();
       "marker_positions": run_marker_positions();
       "lock_loss":        run_lock_loss();
-      "marker_moved":     run_marker_moved();
       "registers":        run_registers();
       "tx_restart":       run_tx_restart();
       "egress_errors":    run_egress_errors();

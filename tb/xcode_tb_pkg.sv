@@ -119,6 +119,14 @@ package xcode_tb_pkg;
   beat_t history [HISTORY];
   longint history_newest = -1;
 
+  // Payload changes on the way to line_out, keyed by 4 * beat + logical lane
+  typedef struct packed {
+    logic        control;
+    logic [63:0] flip;
+  } slot_change_t;
+
+  slot_change_t slot_changes [longint];
+
   // Beats expected on the transmit lanes
   tx_entry_t tx_expected [$];
 
@@ -132,6 +140,19 @@ package xcode_tb_pkg;
 
   function automatic bit is_marker_beat(longint beat);
     return (beat % period) == 0;
+  endfunction
+
+  // Client block as ingress receives it
+  function automatic block_t received_block(longint beat, int lane);
+    block_t       block;
+    slot_change_t change;
+    block = history[beat % HISTORY][lane];
+    if (slot_changes.exists(4 * beat + lane)) begin
+      change = slot_changes[4 * beat + lane];
+      if (change.control) block[1:0] = 2'b01;
+      block[65:2] ^= change.flip;
+    end
+    return block;
   endfunction
 
   // Ingress view of a client block, with code 15 flagged and kept to bits 63:8
