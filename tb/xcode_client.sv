@@ -28,12 +28,18 @@ module xcode_client
   int     decoy_headers_bad [4] = '{0, 0, 0, 0};
   int     headers_bad_driven [4] = '{0, 0, 0, 0};
   longint header_bad_time_ps [4] = '{0, 0, 0, 0};
+  int     marker_moves [4] = '{0, 0, 0, 0};
+  int     markers_moved = 0;
+  longint moved_marker = -1;
+  int     moved_bip_errors [4] = '{0, 0, 0, 0};
 
   longint     beat = 0;
   bit         idle_run = 1;
   logic [7:0] bip [4] = '{8'h00, 8'h00, 8'h00, 8'h00};
   logic [57:0] scrambler = '0;
   block_t     sent [4][RING];
+  longint     move_marker [4] = '{-1, -1, -1, -1};
+  int         move_step [4] = '{0, 0, 0, 0};
 
   function automatic block_t random_block();
     logic [63:0] payload;
@@ -68,6 +74,34 @@ module xcode_client
     index = delayed / period;
     if (index % 4 == 0) return filler_block();
     return marker_block(int'((lane + index) % 4), random32());
+  endfunction
+
+  // Note what a marker sent in place of a data block changes downstream
+  // The descrambler takes the marker as that block's payload, which changes the block and, through
+  // the taps at 39 and 58 bits, the first 58 payload bits of the next block in stream order. A marker
+  // sent early leaves the displaced block in the receiver's next BIP3 period in place of the marker.
+  function automatic void note_moved_marker(int lane, longint marker, longint place);
+    logic [63:0] delta;
+    longint      next_beat;
+    int          next_lane;
+
+    delta = sent[lane][marker % RING][65:2] ^ sent[lane][place % RING][65:2];
+    slot_changes[4 * place + lane] = '{1'b1, delta ^ (delta << 39) ^ (delta << 58)};
+
+    // Find the next block in stream order, past the marker beat
+    next_beat = place;
+    next_lane = lane + 1;
+    if (next_lane == 4) begin
+      next_lane = 0;
+      next_beat++;
+      if (is_marker_beat(next_beat)) next_beat++;
+    end
+    slot_changes[4 * next_beat + next_lane] = '{1'b0, (delta >> 25) ^ (delta >> 6)};
+
+    if (place < marker && bip_update(8'h00, sent[lane][marker % RING]) != bip_update(8'h00, sent[lane][place % RING]))
+      moved_bip_errors[lane]++;
+    moved_marker = marker;
+    markers_moved++;
   endfunction
 
   // Build one beat of the four logical lanes
@@ -149,7 +183,26 @@ module xcode_client
         if (delayed < 0) begin
           next_blocks[physical] = filler_block();
         end else begin
-          next_blocks[physical] = sent[lane][delayed % RING];
+          longint source;
+          source = delayed;
+
+          // Swap the next marker with the block after it (late) or before it (early)
+          // The block after the current one is read from the ring, which holds it only on a lane skewed by one block or more.
+          if (marker_moves[lane] != 0 && move_marker[lane] < 0 && is_marker_beat(delayed + 2)) begin
+            move_marker[lane] = delayed + 2;
+            move_step[lane] = marker_moves[lane] > 0 ? 1 : -1;
+            marker_moves[lane] = 0;
+          end
+          if (move_marker[lane] >= 0) begin
+            if (delayed == move_marker[lane]) source = delayed + move_step[lane];
+            else if (delayed == move_marker[lane] + move_step[lane]) source = move_marker[lane];
+            if (delayed == move_marker[lane] + (move_step[lane] > 0 ? 1 : 0)) begin
+              note_moved_marker(lane, move_marker[lane], move_marker[lane] + move_step[lane]);
+              move_marker[lane] = -1;
+            end
+          end
+
+          next_blocks[physical] = sent[lane][source % RING];
           if (is_marker_beat(delayed) && delayed < lane_start[physical])
             next_blocks[physical] = early_marker_block(lane, delayed);
         end
