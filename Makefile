@@ -118,15 +118,20 @@ $(CTS_DIR)/xcode.def: $(CTS_DIR)/key
 	$(PNR_CMD) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	@grep -E '^Clock tree' $(CTS_DIR)/cts.log
 
-# Global route, repair, antennas, fill, detailed route
+# Global route, repair, antennas, fill, detailed route, from the clock tree's layout with a stack on every trunk pin
 ROUTE_DIRTY ?= 0
-ROUTE_INPUTS = flow/route.tcl flow/read_design.tcl flow/extract.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(CTS_DIR)/xcode.odb
+ROUTE_INPUTS = flow/route.tcl flow/read_design.tcl flow/extract.tcl scripts/trunk_prestack.py scripts/trunk_stack.py scripts/trunk_masters.py \
+               scripts/trunk_report.py scripts/trunk_hold.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk \
+               $(CTS_DIR)/xcode.def
 route: $(ROUTE_DIR)/xcode.def
 $(ROUTE_DIR)/key: $(CTS_DIR)/xcode.def FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS) ROUTE_DIRTY=$(ROUTE_DIRTY))
 
 $(ROUTE_DIR)/xcode.def: $(ROUTE_DIR)/key
-	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" ROUTE_DIRTY=$(ROUTE_DIRTY) \
+	python3 scripts/trunk_prestack.py $(TRUNK_LEFS) --def $(CTS_DIR)/xcode.def --out $(ROUTE_DIR)/prestacked.def \
+	    > $(ROUTE_DIR)/prestack.log || { tail -5 $(ROUTE_DIR)/prestack.log; exit 1; }
+	@grep -E 'pin stacks|without' $(ROUTE_DIR)/prestack.log
+	STAGE_DIR=$(ROUTE_DIR) INPUT_DEF=$(ROUTE_DIR)/prestacked.def REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" ROUTE_DIRTY=$(ROUTE_DIRTY) \
 	$(PNR_CMD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E '^(Global route|Route)' $(ROUTE_DIR)/route.log
 

@@ -12,7 +12,6 @@ puts "ECO: [keep_clock_trees] clock tree cells and [keep_port_buffers] port buff
 
 # Take the fill out, so that new cells find room
 remove_fillers
-pad_trunk_cells
 
 # Repair what the extracted layout misses, route the changed nets and extract again, for a few rounds
 for {set round 1} {$round <= $eco_rounds} {incr round} {

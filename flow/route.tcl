@@ -5,6 +5,11 @@ source [file join [file dirname [info script]] read_design.tcl]
 set reports $::env(STAGE_DIR)/reports
 time_modes_and_corners
 
+# The route starts from the clock tree's layout with a pin stack on every trunk pin, read from a DEF, which holds
+# neither the supply connections nor the marks that keep cells as they are
+connect_supplies
+puts "Route: [keep_clock_trees] clock tree cells and [keep_port_buffers] port buffers kept as they are"
+
 # Hold the trunk nets, which carry the trunk rule from the clock tree stage, to the trunk layers
 set trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
@@ -14,8 +19,19 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 set_net_routing -layers $clock_trunk_route_layers [get_nets $trunk_nets]
-pad_trunk_cells
-puts "Route: [llength $trunk_nets] trunk nets held to $clock_trunk_route_layers"
+
+# Fix the cells on the trunk nets, whose pins carry the stacks, so that the repairs' legalization leaves them in place
+set fixed 0
+foreach name $trunk_nets {
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            $inst setPlacementStatus FIRM
+            incr fixed
+        }
+    }
+}
+puts "Route: [llength $trunk_nets] trunk nets held to $clock_trunk_route_layers, $fixed cells on them fixed in place"
 
 # Global route with capacity held back where the cells' pins crowd the lower layers
 foreach {layer adjustment} $global_route_adjustments {

@@ -102,7 +102,7 @@ set root_delay_buffer sg13g2_buf_4
 set clock_port_buffer sg13g2_buf_16
 # Metal4 tracks between the input and output stacks of a trunk cell: two for the rule's spacing, and one to spare
 set clock_stack_tracks 3
-# Free sites on each side of the cells on the trunk nets, 0 for none
+# Free sites on each side of the cells on the trunk nets while the clock tree stage legalizes them, 0 for none
 set clock_cell_padding 2
 
 # Timing repair after the tree

@@ -143,13 +143,13 @@ def planned_point(inst, pin, bottom, top, setting):
         name, y = min(((name, min(heights, key=lambda h: abs(h - bottom_y))) for name, heights in fits),
                       key=lambda entry: abs(entry[1] - bottom_y))
         point = trunk.place_point(x, y, macro, placement, units)
-        if crowded(join_rects(point, top, setting), setting, inst, pin):
+        if top is not None and crowded(join_rects(point, top, setting), setting, inst, pin):
             continue
         row = point[1] // setting['row height']
         if any(abs(point[0] - other) < apart for other in setting['placed'][row] | setting['placed'][row + 1]
                | setting['placed'][row - 1]):
             continue
-        choices.append((abs(point[0] - top[0]), abs(point[1] - bottom[1]), point, name))
+        choices.append((abs(point[0] - (bottom if top is None else top)[0]), abs(point[1] - bottom[1]), point, name))
     if not choices:
         return None
     _, _, point, name = min(choices)
