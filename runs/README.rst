@@ -256,6 +256,16 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,223,275 placed without fill; 3,641 hold buffers; trunk report 748 pieces off the rule
      - :doc:`r12_trunk_tree`
+   * - T4S
+     - 9bb8e36
+     - finished layout, stacks drawn before routing
+     - +0.163 (flow)
+     - 0.00
+     - +0.087 (flow, fast)
+     - 13 gcells before detailed routing
+     - 0
+     - 2,216,244 placed without fill; 2,370 hold buffers; trunk report 247 pieces off the rule
+     - :doc:`r12_trunk_tree`
 
 RTL freeze
 ----------

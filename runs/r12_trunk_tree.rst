@@ -92,6 +92,40 @@ The review of the clock plan (*xcode design review*, K5) showed that a clock por
      - +0.144, +0.089 (sign-off)
      - +0.032, +0.076 (flow)
 
+Run T4S: stacks drawn before routing
+------------------------------------
+
+The review's first finding (*xcode design review*, K1) was that access points planned after routing come too late: the router has by then run other trunks past the pins, so 228 accesses in T4 found no clear track. The route stage now draws the stacks first (``scripts/trunk_prestack.py``). On the clock tree layout of T4P it planned 5,548 stacks. 114 cells moved by up to four sites to find a clear track, and 10 pins of clock gates and buffers found none. The cells on the trunk nets are then fixed in place, so that the legalization after the route stage's repairs leaves the stacks on their pins.
+
+The router connects to the stacks, but at about 500 pins it also makes an access of its own beside the stack, and the trunk stage moves those to the stack again. Before the trunk stage the routed layout had 5,050 stacks within the rule. After the trunk stage's single round the rework left only 6 pieces off the rule, but also 123 router violations for the last route. 60 of them are spacings between widened trunk pieces on Metal5 and the supply grid, where the router had tapered the trunk to pass a via stack of the grid, 24 are read by the router as off its grid at widened taper patches, and the rest lie between two trunk nets or between a trunk and another net. The last route clears them and jogs and tapers the trunks there again.
+
+Two trials on T4S's routed layout did not lower the final figure. Moving the router's own accesses beside a drawn stack onto the stack in the same pass gave 256 pieces against 260. Dropping the taper patches and ending widened pieces at the tapered ends left 1,161 violations (1,084 of minimum area) and was dropped at once.
+
+.. list-table:: Runs T4P and T4S, finished layouts (flow figures)
+   :header-rows: 1
+
+   * - Figure
+     - T4P
+     - T4S
+   * - Pin stacks within the rule, of the cell pins on trunk nets
+     - 5,409 of 5,558
+     - 5,513 of 5,558
+   * - Pieces off the rule: jogs, other wire off the layers, narrow
+     - 573, 132, 43 (748)
+     - 187, 22, 38 (247)
+   * - ``core_clk`` register skew, slow and fast
+     - 0.743, 0.559
+     - 0.645, 0.514
+   * - ``rx_clk`` and ``tx_clk`` register skew, slow
+     - 0.191, 0.060
+     - 0.109, 0.050
+   * - Hold buffers
+     - 3,641
+     - 2,370
+   * - Setup (slow) and hold (fast) after the ECO
+     - +0.032, +0.076
+     - +0.163, +0.087
+
 Skew
 ----
 
@@ -102,4 +136,4 @@ A trial balanced the trees on global routes in the clock tree stage, with ``repa
 Not done
 --------
 
-The trunk cells are still placed by the tree builder, and the trunk nets are routed by the router before the rework. Placing the trunk cells at planned points and routing the trunks by script as fixed wiring before the signal route were not built. The leaf clusters keep the libraries' fanout limit of 8, which already sets the number of leaf drivers (2,552 at least for 20,402 flops).
+The trunk cells are still placed by the tree builder, which puts them at the centre of their loads, and the trunk wires are routed by the router to the stacks that the route stage draws. Routing the trunk wires by script as fixed wiring before the signal route was not built, and the last route of the trunk stage still reroutes the trunks wherever a router violation is left. The leaf clusters keep the libraries' fanout limit of 8, which already sets the number of leaf drivers (2,552 at least for 20,402 flops).
