@@ -266,13 +266,49 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,216,244 placed without fill; 2,370 hold buffers; trunk report 247 pieces off the rule
      - :doc:`r12_trunk_tree`
+   * - S7
+     - ed2ce38
+     - release 1.1: ``make signoff`` on a clean checkout, full sign-off without the release bars (one pending row), SIGNOFF PASS, project checks and views check
+     - +0.163 (sign-off)
+     - 0.00
+     - +0.087 (sign-off, fast)
+     - 13 gcells before detailed routing
+     - 0
+     - 2,216,244 (sign-off's cell area); figures in ``runs/signoff.csv``
+     - :doc:`r13_release_1_1`
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 17e4441, the last commit that changed ``rtl/``, whose layout passed the full sign-off in run S2. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Verdict
+   * - 1.1
+     - ed2ce38
+     - S7
+     - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` lists the trunk rule (247 pieces off it)
+   * - 1.0
+     - e031267
+     - S6
+     - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` listed the trunk rule (2,597 pieces off it)
+
+Each release rebuilds from its own commit with ``make signoff``.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout that ``make signoff`` rebuilds from commit ed2ce38, run S7. The full sign-off passed in both modes at all three corners, and the project's checks and the views check passed in both modes. It is not signed off for release, because ``signoff/pending`` still lists the trunk rule, on which the release bars fail.
+
 Release 1.0
 -----------
 
-Release 1.0 is the layout that ``make signoff`` rebuilds from commit e031267, run S6. The full sign-off passed in both modes at all three corners, and the project's checks and the views check passed. It is not signed off for release, because ``signoff/pending`` still lists the trunk rule, on which the release bars fail.
+Release 1.0 is the layout that ``make signoff`` rebuilds from commit e031267, run S6. The full sign-off passed in both modes at all three corners, and the project's checks and the views check passed. It was not signed off for release for the same reason.
