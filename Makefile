@@ -137,10 +137,11 @@ $(ROUTE_DIR)/xcode.def: $(ROUTE_DIR)/key
 
 # Trunk rework: pin stacks moved to their planned tracks and tapered pieces taken to full width on the routed layout,
 # the other nets routed around the trunks while they are held, then one route with them released
-# Rounds after the first start again from the routed layout with the accesses near the last violations kept as routed;
-# in run T4 three rounds left twice the pieces off the rule that one did.
+# Rounds after the first start again from the routed layout with the accesses and pieces near the violations that the
+# earlier rounds left kept as routed. With the stacks drawn before routing, two rounds left 191 pieces off the rule against
+# 260 for one, and a third changed nothing (run T4R).
 TRUNK_DIR = $(BUILD)/trunk
-TRUNK_ROUNDS ?= 1
+TRUNK_ROUNDS ?= 2
 TRUNK_LEFS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
 TRUNK_INPUTS = flow/trunk.tcl flow/trunk_hold.tcl flow/trunk_check.tcl flow/read_design.tcl flow/extract.tcl scripts/trunk_stack.py scripts/trunk_widen.py \
                scripts/trunk_hold.py scripts/trunk_report.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk \

@@ -147,7 +147,7 @@ The clock structure of release 1.1 (*xcode specification*, Clock trees) changed 
      - Two trunk cells in neighbouring rows whose single stack tracks fall on one column, such as the input of ``sg13g2_buf_8`` (0.96 um only) above the clock input of ``sg13g2_slgcp_1`` (5.76 um only) with the gate 4.80 um to the west. Access points planned after routing have no clear track, the stack falls back to the router's Via1, and a trunk wire that runs along that column passes the other stack at no spacing. Leaf driver inputs, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` inputs and both pins of every clock gate have a single track.
      - serious
      - the stacks are planned and drawn before routing, at the start of the route stage: cells with two trunk pins first, and a cell whose pin finds no clear track moves by up to four sites along its row (114 cells moved, 10 pins left without a track in run T4S). The trunk cells are then fixed in place, and the router routes the trunks to the stacks. Pins left without a track get their stack on the router's Via1 in the trunk stage
-     - trunk report of runs T4, T4S and of the release run
+     - trunk report of runs T4, T4S, T4R and of the release runs
    * - K2
      - The masters' criterion measures the widest distance between an input and an output track, not the tracks of each pin: ``sg13g2_slgcp_1`` passes at four tracks apart with one track on each pin, so one taken track leaves it no stack.
      - minor

@@ -472,7 +472,7 @@ The stacks are planned and drawn before routing, by ``scripts/trunk_prestack.py`
 
 The trunk rule covers every routed wire of a trunk net. The only metal of a trunk net below Metal4 is a pin stack: Via1, Via2 and Via3 (and Via4 where the wire is on Metal5) standing on one point over the cell pin, with the landing metal that these vias need on Metal1 to Metal3. A landing may be no longer and no wider than the largest landing that the technology LEF's vias and minimum areas call for. Its length is the longest via pad or, if longer, the minimum area over the default width, and its width is the wider of the widest via pad and the default width, which gives 0.70 x 0.29 um on Metal1 and 0.72 x 0.38 um on Metal2 and Metal3. Anything else is off the rule: a jog on Metal1 to Metal3 that joins vias on two points, a longer or wider landing, any other wire below Metal4, and a tapered or narrow piece on Metal4 or Metal5. ``scripts/trunk_report.py`` counts the pin stacks and lists every piece off the rule by class.
 
-The router reaches a pin through vias on different points where the track above the pin is taken, and it narrows a double-width wire near each pin to the default width (TAPER). Neither can be turned off, so a trunk stage after detailed routing reworks the trunks. It moves each such pin access to a stack on a clear track over the pin, on the trunk wire's own track when the pin has one and with its Metal4 join at least 0.42 um from every other trunk net (where no track is clear, on the router's Via1), takes every tapered Metal4 and Metal5 piece to full width, and joins collinear pieces of a net into one wire, ending each at the via that it serves, because the router reads overlapping pieces and stubs past a via as faults and reroutes the net. The trunk nets are then held as special wiring while the router moves the other nets out of their way, released, and routed once more to clear what is left.
+The router reaches a pin through vias on different points where the track above the pin is taken, and it narrows a double-width wire near each pin to the default width (TAPER). Neither can be turned off, so a trunk stage after detailed routing reworks the trunks. It moves each such pin access to a stack on a clear track over the pin, on the trunk wire's own track when the pin has one and with its Metal4 join at least 0.42 um from every other trunk net (where no track is clear, on the router's Via1), takes every tapered Metal4 and Metal5 piece to full width, and joins collinear pieces of a net into one wire, ending each at the via that it serves, because the router reads overlapping pieces and stubs past a via as faults and reroutes the net. The trunk nets are then held as special wiring while the router moves the other nets out of their way, and released. A second round starts again from the routed layout and keeps the pieces near the violations that the first one left as the router made them, which leaves fewer violations for the last route. The trunks are then routed once more to clear what is left.
 
 The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 288 mW at the typical corner the static drop is 0.19% on VDD and 0.23% on VSS (release run S7), with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 34.3% of the limit, on a Metal1 rail. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
 

@@ -266,6 +266,16 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,216,244 placed without fill; 2,370 hold buffers; trunk report 247 pieces off the rule
      - :doc:`r12_trunk_tree`
+   * - T4R
+     - ed2ce38 flow with two trunk rounds (``TRUNK_ROUNDS=2``)
+     - finished layout
+     - +0.162 (flow)
+     - 0.00
+     - +0.087 (flow, fast)
+     - 13 gcells before detailed routing
+     - 0
+     - 2,213,786 placed without fill; 2,097 hold buffers; trunk report 191 pieces off the rule
+     - :doc:`r12_trunk_tree`
    * - S7
      - ed2ce38
      - release 1.1: ``make signoff`` on a clean checkout, full sign-off without the release bars (one pending row), SIGNOFF PASS, project checks and views check

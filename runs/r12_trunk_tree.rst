@@ -126,6 +126,41 @@ Two trials on T4S's routed layout did not lower the final figure. Moving the rou
      - +0.032, +0.076
      - +0.163, +0.087
 
+Run T4R: a second round
+-----------------------
+
+With the stacks drawn before routing, the multi-round scheme that failed in T4 pays again. Each round after the first starts from the routed layout and keeps the accesses and pieces near the violations that the earlier rounds left as the router made them, which with the stacks in place are few. On T4S's routed layout a second round cut the violations left for the last route from 123 to 78, and a third changed nothing (77). The stage now runs two rounds.
+
+.. list-table:: Trunk stage rounds on the routed layout of T4S (flow figures after the stage)
+   :header-rows: 1
+
+   * - Rounds
+     - Violations left for the last route
+     - Jogs
+     - Other wire off the layers
+     - Narrow
+     - Total
+   * - one (T4S)
+     - 123
+     - 187
+     - 22
+     - 51
+     - 260
+   * - two (T4R)
+     - 78
+     - 133
+     - 29
+     - 29
+     - 191
+   * - three
+     - 77
+     - 134
+     - 28
+     - 30
+     - 192
+
+On the finished layout of T4R the report lists 191 pieces (133 jogs, 29 other pieces, 29 narrow), and 5,515 of 5,558 trunk pins stand on stacks. The skew of ``core_clk`` fell to 0.559 ns at the slow corner and 0.463 ns at the fast one, and the hold buffers to 2,097, with setup at +0.162 ns and hold at +0.087 ns after the ECO. Of the 78 violations that the second round leaves, 33 are Metal5 pieces of one trunk that overlap where a kept router shape meets a joined wire, and 8 are spacings to the supply grid.
+
 Skew
 ----
 
