@@ -3,7 +3,7 @@ xcode integration notes
 
 xcode is the 40GBASE-R to OPU3 1024b/1027b transcoder of the 40G muxponder, placed once on the chip. It comes to you as a hard block on IHP SG13G2, routed flat on Metal1 to Metal5 with its own power grid up to TopMetal1, together with the views that ``make views`` writes. What is seen at its ports and registers is given in *xcode interface*.
 
-Every measured figure on this page names the run that made it. Run S7 is the release run of release 1.1 (``make signoff`` from a clean checkout of commit ed2ce38), and run S6 that of release 1.0 (commit e031267). Their sign-off figures stand in *xcode runs*, and figures from the flow's own reports and views come from the same builds. The outline, the pins and the scan chains are the same in both.
+Every measured figure on this page names the run that made it. Run S8 is the release run of release 1.1 (``make signoff`` from a clean checkout of commit 8163f70), and run S6 that of release 1.0 (commit e031267). Their sign-off figures stand in *xcode runs*, and figures from the flow's own reports and views come from the same builds. The outline, the pins and the scan chains are the same in both.
 
 Views
 -----
@@ -65,10 +65,10 @@ Place xcode in orientation R0. Its long edge faces north, towards the PCS and th
      - Run
    * - Die
      - 2,583.84 x 1,939.14 um (5.010 mm2)
-     - S6, S7
+     - S6, S8
    * - Core
      - 2,563.68 x 1,916.46 um (4.913 mm2), from (10.08, 11.34) to (2,573.76, 1,927.80) um
-     - S6, S7
+     - S6, S8
    * - Origin
      - the south-west corner of the die, which is (0, 0) of the LEF
      -
@@ -83,7 +83,7 @@ The abstract obstructs Metal1 to TopMetal1 over the whole outline. TopMetal2 ove
 
 Pins lie on two edges. Each north group is spread evenly over a quarter of the edge between 20 um keep-outs at the corners, and the west pins are spread evenly over the whole west edge. Pins snap to the routing tracks (0.48 um across the north edge, 0.42 um along the west edge), so the pitch varies by one track in places. Positions are pin centres, x on the north edge (y = 1,939.14 um) and y on the west edge (x = 0).
 
-.. list-table:: Pins in runs S6 and S7
+.. list-table:: Pins in runs S6 and S8
    :header-rows: 1
 
    * - Edge, layer
@@ -196,23 +196,23 @@ The IR figures assume chip straps on TopMetal2 at a 75.6 um pitch, running east 
      - Value
      - Run
    * - Power at the workload, typical corner (1.2 V)
-     - 288.2 mW
-     - S7
+     - 288.0 mW
+     - S8
    * - Current at the 1.2 V nominal supply
      - 240 mA on each rail
-     - derived from S7
+     - derived from S8
    * - Mean current per source, and per chip strap of each net
      - 0.28 mA and 9.6 mA
-     - derived from S7
+     - derived from S8
    * - Static drop in the block, from the sources to the cells
      - 0.19% on VDD (2.3 mV), 0.23% on VSS (2.7 mV)
-     - S7
+     - S8
    * - Left for the chip above the sources, of 3% on each rail
      - 2.81% on VDD (33.7 mV), 2.77% on VSS (33.3 mV)
-     - derived from S7
+     - derived from S8
    * - Worst grid current density in the block
-     - 34.3% of the LEF's DC limit at 125 C, on a Metal1 rail
-     - S7
+     - 34.4% of the LEF's DC limit at 125 C, on a Metal1 rail
+     - S8
 
 The drops add, so your grid from the supply pads down to the crossings over the block must stay within the share that the table leaves.
 
@@ -239,7 +239,7 @@ Each clock port drives the input of one ``sg13g2_buf_16``, 2 um inside the block
 
 ``tx_clk`` must be frequency-locked to the client rate that the OPU3 demapper delivers. The lane FIFOs hold only 16 entries, so any lasting offset fills or empties them. A slow ``tx_clk`` stalls egress and holds ``line_in_ready`` low, and a fast one makes the FIFOs underflow, which is counted in ``TX_UNDERFLOWS`` and restarts the transmit lanes at the next marker. ``core_clk`` must not run below 160 MHz, because the core has only 2.4% of headroom over the receive rate (*xcode specification*, Rates).
 
-The insertion delays below run from the clock port to the register clock pins, at each corner in a session of its own with that corner's parasitics (``flow/clock_report.tcl``, release run S7). Skew is the spread between the earliest and the latest register.
+The insertion delays below run from the clock port to the register clock pins, at each corner in a session of its own with that corner's parasitics (``flow/clock_report.tcl``, release run S8). Skew is the spread between the earliest and the latest register.
 
 .. list-table:: Insertion delay and skew at the registers (ns)
    :header-rows: 1
@@ -251,9 +251,9 @@ The insertion delays below run from the clock port to the register clock pins, a
      - Fast, skew
    * - ``core_clk``
      - 2.91
-     - 0.65
+     - 0.56
      - 1.19
-     - 0.51
+     - 0.46
    * - ``rx_clk``
      - 2.84
      - 0.11
@@ -265,7 +265,7 @@ The insertion delays below run from the clock port to the register clock pins, a
      - 0.63
      - 0.05
 
-The SRAM clock pins are fed about 1.0 ns ahead of the register clock pins of their clock, because the SRAM read takes most of a core period (*xcode specification*, Memories). In run S7 their mean arrival leads the registers' by 1.17 ns on ``core_clk`` and 1.11 ns on ``rx_clk`` at the slow corner. This offset is built into the block's own trees, and the chip needs nothing for it.
+The SRAM clock pins are fed about 1.0 ns ahead of the register clock pins of their clock, because the SRAM read takes most of a core period (*xcode specification*, Memories). In run S8 their mean arrival leads the registers' by 1.17 ns on ``core_clk`` and 1.11 ns on ``rx_clk`` at the slow corner. This offset is built into the block's own trees, and the chip needs nothing for it.
 
 Resets
 ------
@@ -353,14 +353,14 @@ The Liberty models are written from the routed layout with the parasitics of the
 
 Each model is written from the constraint file of its mode without the driving cells, and with the derates of its corner. The models therefore assume no driver, and your own drivers set the transition at each input. The setup and hold arcs of the models carry the block's derates, but their clock-to-output arcs do not, so read the derate file of the corner at the chip too. Time the chip's clocks as propagated, or the model's clock tree delay is taken off the outputs.
 
-``make views-check`` reads each model and the abstract in a chip top, one corner and mode a session, with the constraint file of the mode (without its driving cells) and the derates of the corner. It compares their port timing with the flat extracted block under the same files. The worst difference stays within 20 ps on inputs and 2% of the clock-to-output time on outputs (run S7). On the layout of run S6 the hold arc of ``ahb_hwdata[3]`` in the shift models came out tighter than the flat block, by 37.5 ps at the slow corner and 14.7 ps at the fast one, which is on the safe side, and the check allows an input's hold up to 50 ps low for that reason. On the layout of run S7 no input came out low. For sign-off, time the chip flat with the block's netlist and the SPEF of each corner, and use the models for planning and for early timing of the chip. On the block's own layout, sign-off gave a worst setup slack of +0.163 ns (functional mode, slow corner) and a worst hold slack of +0.087 ns (fast corner), with extracted parasitics, in run S7.
+``make views-check`` reads each model and the abstract in a chip top, one corner and mode a session, with the constraint file of the mode (without its driving cells) and the derates of the corner. It compares their port timing with the flat extracted block under the same files. The worst difference stays within 20 ps on inputs and 2% of the clock-to-output time on outputs (run S8). On the layout of run S6 the hold arc of ``ahb_hwdata[3]`` in the shift models came out tighter than the flat block, by 37.5 ps at the slow corner and 14.7 ps at the fast one, which is on the safe side, and the check allows an input's hold up to 50 ps low for that reason. On the layouts of release 1.1 no input came out low. For sign-off, time the chip flat with the block's netlist and the SPEF of each corner, and use the models for planning and for early timing of the chip. On the block's own layout, sign-off gave a worst setup slack of +0.162 ns (functional mode, slow corner) and a worst hold slack of +0.087 ns (fast corner), with extracted parasitics, in run S8.
 
 Test
 ----
 
 Every flop of the block is a scan flop on one of 16 chains. Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, and each chain stays within one clock domain, so no chain needs a lockup latch.
 
-.. list-table:: Scan chains in runs S6 and S7
+.. list-table:: Scan chains in runs S6 and S8
    :header-rows: 1
 
    * - Chains
@@ -395,7 +395,7 @@ Every flop of the block is a scan flop on one of 16 chains. Chain *k* runs from 
      - 1
      - All three clocks at 25 MHz, and all resets held high (released).
 
-``scan_mode`` bypasses the reset synchronizers, so that the reset ports control every register in test. The longest chain shifts in 53.8 us at 25 MHz. In run S7 a pattern was shifted through all 16 chains of the routed netlist (``make scan-sim``).
+``scan_mode`` bypasses the reset synchronizers, so that the reset ports control every register in test. The longest chain shifts in 53.8 us at 25 MHz. In run S8 a pattern was shifted through all 16 chains of the routed netlist (``make scan-sim``).
 
 Time scan shift at the chip with the shift models (``xcode_shift_slow_1p08V_125C.lib`` and ``xcode_shift_fast_1p32V_m40C.lib``) and ``xcode_shift.sdc``. In that mode the models time ``scan_in`` and ``scan_out`` of every chain on the clock of its chain, and the functional ports on their own clocks, as the tester drives them. The three resets are held released in scan shift, so the shift models have no arcs for them. Neither mode switches ``scan_en`` or ``scan_mode``, so no model has an arc for them either, and your own test constraints must time their changes between shift and capture.
 
@@ -410,7 +410,7 @@ Sign-off of the block ran on its own layout, with the kit's SRAMs checked as bla
    :header-rows: 1
 
    * - Check
-     - On the block, run S7
+     - On the block, run S8
      - What the chip must run
    * - DRC
      - main rules passed, with no waiver

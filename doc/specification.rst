@@ -371,7 +371,7 @@ Placement blockages keep logic off the routes out of the block. The corridor eas
    * - East, north of the SRAM block
      - ``line_in`` registers, egress gearbox, expansion, scrambler, marker insertion
 
-The regions are reported, not fenced: the floorplan script gives each region's planned density and the placement its placed density, and no region may start above 65%. That target is missed by the centre region. The rows north of the SRAM block hold the transmit FIFOs, the ingress gearbox and the egress units, 1.39 mm2 of cells in 2.11 mm2 of rows (65.7%), so no split of that band keeps every region at 65%. The ingress gearbox takes 71.7% of the centre region by assignment, and the placer spreads it into the rows beside it, where the placed density of every region stays at or below 65.3% (runs S6 and S7). Moving units of that band west, where the regions start between 28% and 49%, would lengthen the gearbox's path to the ``line_out`` pins or the egress path from the ``line_in`` pins, so the miss is kept and reported.
+The regions are reported, not fenced: the floorplan script gives each region's planned density and the placement its placed density, and no region may start above 65%. That target is missed by the centre region. The rows north of the SRAM block hold the transmit FIFOs, the ingress gearbox and the egress units, 1.39 mm2 of cells in 2.11 mm2 of rows (65.7%), so no split of that band keeps every region at 65%. The ingress gearbox takes 71.7% of the centre region by assignment, and the placer spreads it into the rows beside it, where the placed density of every region stays at or below 65.3% (runs S6 and S8). Moving units of that band west, where the regions start between 28% and 49%, would lengthen the gearbox's path to the ``line_out`` pins or the egress path from the ``line_in`` pins, so the miss is kept and reported.
 
 Pins follow the neighbours' order on the north edge on Metal4 (1,055 pins: the receive lanes bit-interleaved, then the transmit lanes, then ``line_out_*`` and ``line_in_*`` bit-ascending, each group over about a quarter of the edge), and the AHB-Lite, reset and scan pins are on the west edge on Metal3. The three clock ports are on the west edge on Metal5, 0.40 um wide and 2 um long, so that each tree is on the trunk layers from its port.
 
@@ -395,7 +395,7 @@ Every tree has the same levels, from the port down:
      - ``sg13g2_buf_16``
      - 2 um inside the core's west edge at the port, so that the port net, which drives no diffusion, needs no antenna diode
    * - Root delay chain
-     - ``sg13g2_buf_4``, as many as the SRAM taps need (1 on ``core_clk`` and 7 on ``rx_clk`` in run S7, none on ``tx_clk``)
+     - ``sg13g2_buf_4``, as many as the SRAM taps need (1 on ``core_clk`` and 7 on ``rx_clk`` in run S8, none on ``tx_clk``)
      - near the port, so that the taps can start ahead of the register tree
    * - Tree levels
      - trunk masters (below), sized by load, at most 8 loads each
@@ -474,11 +474,11 @@ The trunk rule covers every routed wire of a trunk net. The only metal of a trun
 
 The router reaches a pin through vias on different points where the track above the pin is taken, and it narrows a double-width wire near each pin to the default width (TAPER). Neither can be turned off, so a trunk stage after detailed routing reworks the trunks. It moves each such pin access to a stack on a clear track over the pin, on the trunk wire's own track when the pin has one and with its Metal4 join at least 0.42 um from every other trunk net (where no track is clear, on the router's Via1), takes every tapered Metal4 and Metal5 piece to full width, and joins collinear pieces of a net into one wire, ending each at the via that it serves, because the router reads overlapping pieces and stubs past a via as faults and reroutes the net. The trunk nets are then held as special wiring while the router moves the other nets out of their way, and released. A second round starts again from the routed layout and keeps the pieces near the violations that the first one left as the router made them, which leaves fewer violations for the last route. The trunks are then routed once more to clear what is left.
 
-The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 288 mW at the typical corner the static drop is 0.19% on VDD and 0.23% on VSS (release run S7), with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 34.3% of the limit, on a Metal1 rail. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
+The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 288 mW at the typical corner the static drop is 0.19% on VDD and 0.23% on VSS (release run S8), with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 34.4% of the limit, on a Metal1 rail. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
 
 Timing closure
 --------------
 
 The flow times both modes at both corners as sign-off does. Each scene reads its mode's SDC with its own corner's role, so the aging derate applies to the slow corner alone, and the routed layout is extracted with the platform's rules and the technology LEF's cut resistance, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one. The SDC is read again after the parasitics, because the port budgets count from the mean clock arrival at the registers. The router's own extraction was not used for this, since it gave long clock nets half of sign-off's resistance and read hold up to 0.23 ns better than sign-off on the same endpoints.
 
-On the layout of run R5, the flow's worst slacks were within 1.4 ps of sign-off's in both modes, and among the endpoints within 0.5 ns of their limit the largest difference was 28 ps (hold at the fast corner). The ECO after routing therefore aims at 0.03 ns of setup and of hold at every corner, in rounds of repair, routing of the changed nets and extraction. The hold buffers fell from 19,890 (run S2, with margins of 0.3 ns and 0.25 ns on the router's extraction) to 1,680 (release run S6). Release 1.1 needs 2,370 (run S7), because the skew of ``core_clk`` is wider (*Run T4: a clock tree built for the trunk rule*).
+On the layout of run R5, the flow's worst slacks were within 1.4 ps of sign-off's in both modes, and among the endpoints within 0.5 ns of their limit the largest difference was 28 ps (hold at the fast corner). The ECO after routing therefore aims at 0.03 ns of setup and of hold at every corner, in rounds of repair, routing of the changed nets and extraction. The hold buffers fell from 19,890 (run S2, with margins of 0.3 ns and 0.25 ns on the router's extraction) to 1,680 (release run S6). Release 1.1 needs 2,097 (run S8), because the skew of ``core_clk`` is wider (*Run T4: a clock tree built for the trunk rule*).

@@ -278,13 +278,23 @@ Every run that decided something has a record in this folder. Figures are at the
      - :doc:`r12_trunk_tree`
    * - S7
      - ed2ce38
-     - release 1.1: ``make signoff`` on a clean checkout, full sign-off without the release bars (one pending row), SIGNOFF PASS, project checks and views check
+     - first clean run of the release 1.1 flow with one trunk round: ``make signoff``, SIGNOFF PASS without the release bars, project checks and views check
      - +0.163 (sign-off)
      - 0.00
      - +0.087 (sign-off, fast)
      - 13 gcells before detailed routing
      - 0
      - 2,216,244 (sign-off's cell area); figures in ``runs/signoff.csv``
+     - :doc:`r13_release_1_1`
+   * - S8
+     - 8163f70
+     - release 1.1: ``make signoff`` on a clean checkout, full sign-off without the release bars (one pending row), SIGNOFF PASS, project checks and views check
+     - +0.162 (sign-off)
+     - 0.00
+     - +0.087 (sign-off, fast)
+     - 13 gcells before detailed routing
+     - 0
+     - 2,213,786 (sign-off's cell area); figures in ``runs/signoff.csv``; trunk report 191 pieces off the rule
      - :doc:`r13_release_1_1`
 
 RTL freeze
@@ -303,9 +313,9 @@ Releases
      - Run
      - Verdict
    * - 1.1
-     - ed2ce38
-     - S7
-     - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` lists the trunk rule (247 pieces off it)
+     - 8163f70
+     - S8
+     - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` lists the trunk rule (191 pieces off it)
    * - 1.0
      - e031267
      - S6
@@ -316,7 +326,7 @@ Each release rebuilds from its own commit with ``make signoff``.
 Release 1.1
 -----------
 
-Release 1.1 is the layout that ``make signoff`` rebuilds from commit ed2ce38, run S7. The full sign-off passed in both modes at all three corners, and the project's checks and the views check passed in both modes. It is not signed off for release, because ``signoff/pending`` still lists the trunk rule, on which the release bars fail.
+Release 1.1 is the layout that ``make signoff`` rebuilds from commit 8163f70, run S8. The full sign-off passed in both modes at all three corners, and the project's checks and the views check passed in both modes. It is not signed off for release, because ``signoff/pending`` still lists the trunk rule, on which the release bars fail.
 
 Release 1.0
 -----------

@@ -1,28 +1,32 @@
-Run S7: release 1.1
-===================
+Runs S7 and S8: release 1.1
+===========================
 
-Release 1.1 is the layout that ``make signoff`` rebuilds from a clean checkout of commit ed2ce38: the clock trees of the fourth attempt at the trunk rule (*Run T4: a clock tree built for the trunk rule*), the hand-off constraints as plain SDC with scan shift models, and the bench cases of a moved marker and a deskew overflow. The trunk report still lists 247 pieces off the rule, so ``signoff/pending`` holds its row, and ``make signoff`` ran the full sign-off without the release bars. Release 1.1 is therefore not signed off for release. Every check of the full sign-off passed.
+Release 1.1 is the layout that ``make signoff`` rebuilds from a clean checkout of commit 8163f70, run S8: the clock trees of the fourth attempt at the trunk rule (*Run T4: a clock tree built for the trunk rule*), the hand-off constraints as plain SDC with scan shift models, and the bench cases of a moved marker and a deskew overflow. The trunk report still lists 191 pieces off the rule, so ``signoff/pending`` holds its row, and ``make signoff`` ran the full sign-off without the release bars. Release 1.1 is therefore not signed off for release. Every check of the full sign-off passed.
 
-The run
--------
+Run S7
+------
 
-``make signoff`` on a clean clone of commit ed2ce38, with an empty home folder and 12 threads for the flow, took 45 minutes. Its finished DEF is byte for byte that of run T4S.
+The first clean run of the new flow, ``make signoff`` on a clone of commit ed2ce38 with one trunk round, passed every check of the sign-off and every project check: setup +0.163 ns, hold +0.087 ns, 288.2 mW, 247 pieces off the trunk rule. Its finished DEF was byte for byte that of run T4S. The trunk stage then gained its second round (run T4R), and S8 repeated the release run on that flow.
+
+Run S8
+------
+
+``make signoff`` on a clean clone of commit 8163f70, with an empty home folder and 12 threads for the flow, took 36 minutes. Its finished DEF is byte for byte that of run T4R.
 
 ::
 
    signoff: 1 rows stand in signoff/pending, so the release bars are not applied
-   PASS  slack        36 of 36 items passed, 281 s
-   PASS  mutants      2 of 2 items passed, 328 s
+   PASS  slack        36 of 36 items passed, 254 s
+   PASS  mutants      2 of 2 items passed, 300 s
            note: survivor 23 (all): rtl/xcode_marker_remove.sv:45: u_marker_remove.marker_fault stuck at 0 in '~marker_fault', in the logic of u_descrambler.scrambled_beat_valid
            note: survivor 96 (control): rtl/xcode_assembly.sv:72: u_assembly.slots_record_q is never reset
-   PASS  ir           2 of 2 items passed, 918 s
-   PASS  lvs          11 of 11 items passed, 1166 s
-   PASS  drc          3 of 3 items passed, 1236 s
-   figures: ... cell_area_um2=2.2162e+06 wire_length_um=9.2461e+06 power_mw=288.2 period_ns=6.25
-            setup_slack_ns=0.16316 hold_slack_ns=0.086974 ...
+   PASS  ir           2 of 2 items passed, 816 s
+   PASS  lvs          11 of 11 items passed, 1014 s
+   figures: ... cell_area_um2=2.2138e+06 wire_length_um=9.2425e+06 power_mw=287.96 period_ns=6.25
+            setup_slack_ns=0.16249 hold_slack_ns=0.086979 ...
    SIGNOFF PASS xcode: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The project's checks that followed all passed: the current density (34.3% of the DC limit at worst, on a Metal1 rail, ``runs/reports/s7_current_density.txt``) and its self-test, the trunk report against ``signoff/pending`` (``runs/reports/s7_trunk_excerpt.txt``) and its self-test, equivalence of the routed netlist with the RTL, scan shift through all 16 chains, the four-state reset (0 of 26 control outputs unknown), both latency bounds on the RTL and on the routed netlist (19 and 15 cycles), each with its self-test, and the views check in both modes at both corners with its self-test (``runs/reports/s7_views_check.txt``).
+The project's checks that followed all passed: the current density (34.4% of the DC limit at worst, on a Metal1 rail, ``runs/reports/s8_current_density.txt``) and its self-test, the trunk report against ``signoff/pending`` (``runs/reports/s8_trunk_excerpt.txt``) and its self-test, equivalence of the routed netlist with the RTL, scan shift through all 16 chains, the four-state reset (0 of 26 control outputs unknown), both latency bounds on the RTL and on the routed netlist (19 and 15 cycles), each with its self-test, and the views check in both modes at both corners with its self-test (``runs/reports/s8_views_check.txt``).
 
 Release 1.0 against release 1.1
 -------------------------------
@@ -34,19 +38,19 @@ Clock figures are the flow's, from ``flow/clock_report.tcl`` at each corner in a
 
    * - Figure
      - Release 1.0 (S6)
-     - Release 1.1 (S7)
+     - Release 1.1 (S8)
    * - Trunk nets, cell pins on them
      - 1,432, 5,801
      - 1,337, 5,558
    * - Pin stacks within the rule
      - 4,914
-     - 5,513
+     - 5,515
    * - Pieces off the rule: jog, landing, other wire off the layers, narrow, unrouted
      - 1,782, 0, 758, 57, 0 (2,597)
-     - 187, 0, 22, 38, 0 (247)
+     - 133, 0, 29, 29, 0 (191)
    * - ``core_clk`` insertion and skew, slow; fast (ns)
      - 3.32, 0.60; 1.29, 0.44
-     - 2.91, 0.65; 1.19, 0.51
+     - 2.91, 0.56; 1.19, 0.46
    * - ``rx_clk`` insertion and skew, slow; fast (ns)
      - 3.37, 0.14; 1.27, 0.10
      - 2.84, 0.11; 1.11, 0.09
@@ -58,16 +62,16 @@ Clock figures are the flow's, from ``flow/clock_report.tcl`` at each corner in a
      - 1.17, 1.11
    * - Hold buffers
      - 1,680
-     - 2,370
+     - 2,097
    * - Placed cells without fill
      - 118,725
-     - 119,205
+     - 118,932
    * - Cell area (sign-off)
      - 2,204,099 um2
-     - 2,216,244 um2
+     - 2,213,786 um2
    * - Power at the workload, typical corner
      - 283.5 mW
-     - 288.2 mW
+     - 288.0 mW
    * - Static IR drop, VDD and VSS
      - 0.23%, 0.22%
      - 0.19%, 0.23%
@@ -82,16 +86,16 @@ Worst slack by mode and corner (ns). The flow's figures are those of its finish 
 
    * - Check
      - S6, sign-off
-     - S7, flow
-     - S7, sign-off
+     - S8, flow
+     - S8, sign-off
    * - Setup, functional, slow
      - +0.144 (flow of R7: +0.143)
-     - +0.163
-     - +0.163
+     - +0.162
+     - +0.162
    * - Setup, functional, fast
      - not recorded
      - +1.811
-     - +1.810
+     - +1.811
    * - Setup, scan shift, slow
      - +2.910
      - +2.806
@@ -102,8 +106,8 @@ Worst slack by mode and corner (ns). The flow's figures are those of its finish 
      - +0.087
    * - Hold, functional, slow
      - not recorded
-     - +0.190
-     - +0.192
+     - +0.188
+     - +0.188
    * - Hold, scan shift, fast
      - +0.089
      - +0.087
@@ -114,14 +118,14 @@ Worst paths
 
 ::
 
-   setup  func   slow  +0.163 ns  u_ingress_gearbox.offset_q[5][7]$_DFF_PP0_/Q to u_ingress_gearbox.store_q[838]$_DFF_P_/D
+   setup  func   slow  +0.162 ns  u_ingress_gearbox.offset_q[5][7]$_DFF_PP0_/Q to u_ingress_gearbox.store_q[838]$_DFF_P_/D
    setup  shift  slow  +2.807 ns  u_tx_fifo1.g_entry[3].entry_q[66]$_DFF_P_/Q to u_tx_control.read_gray_q[1]$_DFF_PP0_/D
    hold   func   fast  +0.087 ns  u_regs.rx_copy_sync_errors_q[23]$_DFF_P_/Q to u_regs.egress_records_q[23]$_DFF_PP0_/SCD
    hold   shift  fast  +0.087 ns  the same path
-   hold   func   slow  +0.192 ns  line_in_data[62] to u_line_in.head_data_q[62]$_DFF_P_/D
+   hold   func   slow  +0.188 ns  line_in_data[62] to u_line_in.head_data_q[62]$_DFF_P_/D
    output setup func slow  +0.654 ns  u_regs.rx_copy_valid_q$_DFFE_PP0P_/Q to ahb_hrdata[27]
 
-The worst data slew is 0.939 ns at ``u_crossbar._1781_/B1`` against the 1.0 ns limit.
+The worst data slew is 0.967 ns at ``u_crossbar._1763_/B1`` against the 1.0 ns limit.
 
 Mutants
 -------
