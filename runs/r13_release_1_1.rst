@@ -138,3 +138,5 @@ Not run
 * The release bars, for the pending trunk row.
 * The kit's extra DRC rules and its density rules, which sign-off leaves out for a design of this size; fill and density are the chip's.
 * A top level that places the block: the views check reads the views in a chip top of the block alone.
+
+CI (``.ci/run``) passed on a clean clone of commit 9eee690, which holds the flow of S7, and on a clean clone of commit 8163f70, the flow of S8, each with an empty home folder, in about 29 and 34 minutes.
