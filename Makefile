@@ -40,7 +40,7 @@ ROUTE_DIR = $(BUILD)/route
 FINISH_DIR = $(BUILD)/finish
 VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all synth floorplan place route-check cts route trunk eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
+.PHONY: all synth floorplan place route-check cts route trunk trunk-draw eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
 all: place
 
 synth: $(SYNTH_DIR)/xcode.v
@@ -178,6 +178,26 @@ $(TRUNK_DIR)/xcode.def: $(TRUNK_DIR)/key
 	@grep -E '^Trunk' $(TRUNK_DIR)/trunk.log
 	@rm -f $(TRUNK_DIR)/stacked.def $(TRUNK_DIR)/widened.def $(TRUNK_DIR)/held.def $(TRUNK_DIR)/held_routed.def \
 	    $(TRUNK_DIR)/released.def $(TRUNK_DIR)/released_routed.def $(TRUNK_DIR)/rewidened.def
+
+# Trunk wiring drawn by script on the clock tree's layout with its pin stacks, and checked alone before any signal net
+# is routed: wiring faults and router violations of the trunk nets must both be 0. Not yet a stage of the flow
+TRUNK_DRAW_DIR = $(BUILD)/trunk_draw
+trunk-draw: $(TRUNK_DRAW_DIR)/reports/check.txt
+$(TRUNK_DRAW_DIR)/reports/check.txt: $(CTS_DIR)/xcode.def scripts/trunk_prestack.py scripts/trunk_draw.py tools/trunk_draw_check.tcl
+	@mkdir -p $(TRUNK_DRAW_DIR)/reports
+	python3 scripts/trunk_prestack.py $(TRUNK_LEFS) --def $(CTS_DIR)/xcode.def --out $(TRUNK_DRAW_DIR)/prestacked.def \
+	    > $(TRUNK_DRAW_DIR)/prestack.log || { tail -5 $(TRUNK_DRAW_DIR)/prestack.log; exit 1; }
+	@grep -E 'pin stacks' $(TRUNK_DRAW_DIR)/prestack.log
+	$(PIN) python3 scripts/trunk_draw.py $(TRUNK_LEFS) --def $(TRUNK_DRAW_DIR)/prestacked.def --out $(TRUNK_DRAW_DIR)/drawn.def \
+	    --trunks-out $(TRUNK_DRAW_DIR)/trunks.def --report $(TRUNK_DRAW_DIR)/reports/trunk_draw.txt > $(TRUNK_DRAW_DIR)/draw.log; \
+	    echo $$? > $(TRUNK_DRAW_DIR)/draw.status; test $$(cat $(TRUNK_DRAW_DIR)/draw.status) -le 1 || { tail -5 $(TRUNK_DRAW_DIR)/draw.log; exit 1; }
+	@grep -E 'drawn|missed' $(TRUNK_DRAW_DIR)/draw.log
+	STAGE_DIR=$(TRUNK_DRAW_DIR) INPUT_DEF=$(TRUNK_DRAW_DIR)/trunks.def \
+	$(PNR_CMD) tools/trunk_draw_check.tcl > $(TRUNK_DRAW_DIR)/check.log 2>&1 || { tail -20 $(TRUNK_DRAW_DIR)/check.log; exit 1; }
+	@grep '^Trunk draw' $(TRUNK_DRAW_DIR)/check.log | tee $@.new
+	@test $$(cat $(TRUNK_DRAW_DIR)/draw.status) -eq 0 || { echo "trunk draw: nets missed, see $(TRUNK_DRAW_DIR)/reports/trunk_draw.txt"; exit 1; }
+	@grep -q '^Trunk draw: 0 wiring faults, 0 router violations' $@.new || { echo "trunk draw: the drawn trunks are not clean"; exit 1; }
+	@mv $@.new $@
 
 # ECO on the reworked layout: timing repair on extracted parasitics
 ECO_DIR = $(BUILD)/eco

@@ -342,7 +342,7 @@ Most data registers have no reset. Their scan flops take a constant on the reset
 Size
 ----
 
-``COMPACT_BLOCKS`` is the number of blocks compacted in one pass. At 16 one pass covers both halves of a 1027-bit block every four cycles, with one compactor per half. At 8 one compactor covers one half in each of two cycles, and the expansion follows the same setting. The value nearer to 105,000 cells at the first synthesis is kept.
+``COMPACT_BLOCKS`` is the number of blocks compacted in one pass. At 16 one pass covers both halves of a 1027-bit block every four cycles, with one compactor per half. At 8 one compactor covers one half in each of two cycles, and the expansion follows the same setting. The value nearer to 105,000 cells at the first synthesis is kept. Trial synthesis gave 77,660 cells at 16 and 70,909 at 8, without buffers and ties, so 16 is kept. The planned size of the frozen netlist at ``COMPACT_BLOCKS`` = 16 is 81,556 synthesized cells without buffers and ties (92,716 in all), against the requirements' estimate of about 105,000, because each compaction and expansion half needs one select and one AND-OR tree per word rather than a full crossbar (*Run T1: trial synthesis*).
 
 Floorplan
 ---------
@@ -473,6 +473,35 @@ The stacks are planned and drawn before routing, by ``scripts/trunk_prestack.py`
 The trunk rule covers every routed wire of a trunk net. The only metal of a trunk net below Metal4 is a pin stack: Via1, Via2 and Via3 (and Via4 where the wire is on Metal5) standing on one point over the cell pin, with the landing metal that these vias need on Metal1 to Metal3. A landing may be no longer and no wider than the largest landing that the technology LEF's vias and minimum areas call for. Its length is the longest via pad or, if longer, the minimum area over the default width, and its width is the wider of the widest via pad and the default width, which gives 0.70 x 0.29 um on Metal1 and 0.72 x 0.38 um on Metal2 and Metal3. Anything else is off the rule: a jog on Metal1 to Metal3 that joins vias on two points, a longer or wider landing, any other wire below Metal4, and a tapered or narrow piece on Metal4 or Metal5. ``scripts/trunk_report.py`` counts the pin stacks and lists every piece off the rule by class.
 
 The router reaches a pin through vias on different points where the track above the pin is taken, and it narrows a double-width wire near each pin to the default width (TAPER). Neither can be turned off, so a trunk stage after detailed routing reworks the trunks. It moves each such pin access to a stack on a clear track over the pin, on the trunk wire's own track when the pin has one and with its Metal4 join at least 0.42 um from every other trunk net (where no track is clear, on the router's Via1), takes every tapered Metal4 and Metal5 piece to full width, and joins collinear pieces of a net into one wire, ending each at the via that it serves, because the router reads overlapping pieces and stubs past a via as faults and reroutes the net. The trunk nets are then held as special wiring while the router moves the other nets out of their way, and released. A second round starts again from the routed layout and keeps the pieces near the violations that the first one left as the router made them, which leaves fewer violations for the last route. The trunks are then routed once more to clear what is left.
+
+Trunk route plan
+~~~~~~~~~~~~~~~~
+
+The trunk wiring is to be drawn by script on the stacked layout before any signal net is routed, and held through the signal route, the repairs and the ECO, so that no router ever reaches a trunk. ``scripts/trunk_draw.py`` does the drawing. It lays a node on every crossing of a Metal4 track (0.48 um pitch, vertical) with a Metal5 track (0.42 um pitch, horizontal). Trunk wires run along their layer's direction from node to node at 0.40 um, and a ``Via4_YX`` joins the layers at a node, whose pads lie inside the wire. A node is free for a net only if a 0.40 um wire through it keeps 0.42 um from every shape of another net. The shapes that take nodes are the supply grid on Metal4 and Metal5, the SRAMs on Metal4 (their whole outline), the block's Metal4 pins, and the stacks and drawn wires of the other trunk nets.
+
+With these rules the grid leaves the following tracks to the trunks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Shape that takes tracks
+     - Tracks left to trunks
+   * - Beside a TopMetal1 strap, at every rail
+     - the rail-to-strap stack, 1.43 um wide on Metal4 and 3.14 um on Metal5
+     - Metal4: none within 2 tracks of the strap's centre. Metal5: the 4 middle tracks of the 9 in each row, within 4 tracks of the strap
+   * - Over the SRAM block
+     - Metal5 straps of 2 um at a 10 um pitch, Metal4 taken by the macros
+     - Metal5: the tracks more than 1.62 um from a strap's centre, about 16 of every 24
+   * - Elsewhere
+     - none
+     - every track, with two trunks at least two tracks apart and the nets' own pieces never on neighbouring tracks
+
+So a trunk crosses the SRAM block on Metal5 alone, between the straps, and comes down on Metal4 only in the channels and beside the block. A Metal4 trunk never passes a strap column, and a Metal5 trunk passes it only on the middle tracks of a row.
+
+Each net is drawn as a tree from its first stack: a search over the free nodes joins the nearest stack that is left to the tree each time, with a via priced as 4 um of wire, until every stack is joined. The shortest nets are drawn first, so that the long ones go round them. Every wire ends at its last stack, via or port node, since the router reads a wire end past them as a dead end. The script counts and lists every net that it cannot draw, with its cause, rather than leave it to the router unseen. The drawn trunks are then checked on their own, with the wiring check (opens, dead ends, rings) and the router's rule check, both of which must count 0 before the signal route. ``make trunk-draw`` runs the stacks, the drawing and both checks on the clock tree's layout.
+
+The plan is not complete: the tree cells still stand at the centre of their loads, not on planned spines, the registers in the SRAM channels are still reached round the block ends, and the drawn trunks are not yet a stage of the flow. *Run D1: trunk wiring drawn by script* gives the state of the drawing.
 
 The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 288 mW at the typical corner the static drop is 0.19% on VDD and 0.23% on VSS (release run S8), with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 34.4% of the limit, on a Metal1 rail. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
 

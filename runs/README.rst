@@ -296,6 +296,26 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,213,786 (sign-off's cell area); figures in ``runs/signoff.csv``; trunk report 191 pieces off the rule
      - :doc:`r13_release_1_1`
+   * - B1
+     - 06b3bde
+     - the release 1.1 flow rebuilt to the finished layout (``make finish``); no sign-off
+     - +0.162
+     - 0.00
+     - +0.087 (fast)
+     - 13 gcells before detailed routing
+     - 0
+     - 3,214,001 placed with fill (65%); trunk report 191 pieces off the rule, as in S8
+     - :doc:`r14_trunk_draw`
+   * - D1
+     - this record's commit
+     - trunk wiring drawn by script on the clock tree's layout of B1, checked alone (``make trunk-draw``); not routed further
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - trunk nets alone: see the record
+     - n/a
+     - :doc:`r14_trunk_draw`
 
 RTL freeze
 ----------

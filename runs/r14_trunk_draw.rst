@@ -1,0 +1,39 @@
+Runs B1 and D1: trunk wiring drawn by script
+============================================
+
+Release 1.1 left 191 pieces of the clock trunks off the rule, because the router routes the trunk wires to the drawn pin stacks and then jogs and tapers them wherever it clears a violation. This attempt, the fifth, draws the trunk wiring itself on the trunk tracks before any signal net is routed, so that the router is never asked to route a trunk. The plan is the specification's *Trunk route plan*. The drawing is ``scripts/trunk_draw.py``, and ``make trunk-draw`` runs it with the pin stacks and checks the drawn trunks on their own.
+
+Run B1: the committed flow rebuilt
+----------------------------------
+
+``make finish`` from an empty build folder at commit 06b3bde (the flow of release 1.1) rebuilt the layout of run S8: the same slack at every scene (setup +0.162 ns in the functional mode at the slow corner, hold +0.087 ns at the fast one) and the same trunk report, 191 pieces off the rule (133 jogs, 29 off layers, 29 narrow) with 5,515 of 5,558 trunk pins on stacks. Its clock tree layout is the input of every trial below. Sign-off was not run on it.
+
+Run D1: drawing on the clock tree's layout
+------------------------------------------
+
+The clock tree's layout has 1,337 trunk nets with 2 to 8 pins each, the three clock port nets among them, and the pin stacks leave 10 cell pins without a stack (no clear track over the pin). The supply grid puts 78,524 shapes on Metal4 and Metal5, which take their nodes before any trunk is drawn.
+
+=====  ================================================  ==============  ================  ===============  ==========
+Trial  Search                                            Nets drawn      Time              Wiring faults    Violations
+=====  ================================================  ==============  ================  ===============  ==========
+D1a    ties go to the nearer node                        1,330 of 1,337  26 min            not checked      not checked
+D1b    ties go to the node further along the path        1,325 of 1,337  about 3 min       628              766
+D1c    D1b, own pieces kept apart, wires end at anchors  see below       see below         see below        see below
+=====  ================================================  ==============  ================  ===============  ==========
+
+D1a was correct but slow: with every node between two stacks at the same estimate, the search opened most of the rectangle between them. D1b breaks ties toward the node that has come further, and the search then runs along the path.
+
+The checks of D1b, on the trunk nets alone::
+
+   [INFO DRT-9905] check_wiring: 628 faults.
+   Viol/Layer      Metal1 Metal2 Metal3 Metal4 Metal5
+   Metal Spacing        0      0      0    134      4
+   Open                53     41     41    493      0
+   Violations left: 616 DeadEnd, 134 Metal Spacing on Metal4, 12 Open, 4 Metal Spacing on Metal5.
+
+They gave three causes. The 616 dead ends are the first stack of each net: its tree started at the node next to the stack, up to 0.21 um past the stack's point, and the router reads the wire's end past the stack as a dead end. The 138 spacing violations lie between two pieces of one net on neighbouring tracks, 0.08 um apart, where a branch ran beside the net's own stack or wire. The 12 opens are the nets that were not drawn: 10 have a cell pin without a stack, and for 2 the search found no clear path within 250 tracks of the net. D1c ends every wire at its last stack, via or port node, bars a node beside the net's own metal across its track, and bars a node that meets the tree end on anywhere but where the path leaves it, which would close a ring.
+
+What was not run
+----------------
+
+The drawn trunks are not yet a stage of the flow. No signal route, repair, ECO, sign-off or trunk report ran on a layout with drawn trunks, so there is no release 1.2 and none of its before-and-after figures. The tree cells were not moved onto spines, and the channel registers of ``core_clk`` were not given taps at the channel ends, so the skew of release 1.1 (0.56 ns) stands.
