@@ -501,7 +501,7 @@ So a trunk crosses the SRAM block on Metal5 alone, between the straps, and comes
 
 Each net is drawn as a tree from its first stack: a search over the free nodes joins the nearest stack that is left to the tree each time, with a via priced as 4 um of wire, until every stack is joined. The shortest nets are drawn first, so that the long ones go round them. Every wire ends at its last stack, via or port node, since the router reads a wire end past them as a dead end. The script counts and lists every net that it cannot draw, with its cause, rather than leave it to the router unseen. The drawn trunks are then checked on their own, with the wiring check (opens, dead ends, rings) and the router's rule check, both of which must count 0 before the signal route. ``make trunk-draw`` runs the stacks, the drawing and both checks on the clock tree's layout.
 
-The plan is not complete: the tree cells still stand at the centre of their loads, not on planned spines, the registers in the SRAM channels are still reached round the block ends, and the drawn trunks are not yet a stage of the flow. *Run D1: trunk wiring drawn by script* gives the state of the drawing.
+The plan is not complete: the tree cells still stand at the centre of their loads, not on planned spines, the registers in the SRAM channels are still reached round the block ends, and the drawn trunks are not yet a stage of the flow. *Runs B1 and D1: trunk wiring drawn by script* gives the state of the drawing.
 
 The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 288 mW at the typical corner the static drop is 0.19% on VDD and 0.23% on VSS (release run S8), with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 34.4% of the limit, on a Metal1 rail. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
 
