@@ -313,7 +313,7 @@ Every run that decided something has a record in this folder. Figures are at the
      - n/a
      - n/a
      - n/a
-     - trunk nets alone: 299 wiring faults, 403 router violations; 1,314 of 1,337 nets drawn (D1c)
+     - trunk nets alone: 135 wiring faults, 239 router violations; 1,325 of 1,337 nets drawn (D1d, ``make trunk-draw``)
      - n/a
      - :doc:`r14_trunk_draw`
 

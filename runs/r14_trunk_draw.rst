@@ -19,6 +19,7 @@ Trial  Search                                            Nets drawn      Time   
 D1a    ties go to the nearer node                        1,330 of 1,337  26 min            not checked      not checked
 D1b    ties go to the node further along the path        1,325 of 1,337  about 3 min       628              766
 D1c    D1b, own pieces kept apart, wires end at anchors  1,314 of 1,337  about 15 min      299              403      
+D1d    D1c with windows up to 1,200 tracks               1,325 of 1,337  about 40 min      135              239      
 =====  ================================================  ==============  ================  ===============  ==========
 
 D1a was correct but slow: with every node between two stacks at the same estimate, the search opened most of the rectangle between them. D1b breaks ties toward the node that has come further, and the search then runs along the path.
@@ -44,6 +45,16 @@ D1c cleared the dead ends of the drawn nets and a quarter of the spacing violati
    Trunk draw: 299 wiring faults, 403 router violations on the drawn trunks
 
 All 276 dead ends left are now the Metal1 to Metal3 landings of the stacks of the 23 nets that were not drawn, and the 23 opens are those nets. The 104 spacing violations still lie between two pieces of one net on neighbouring Metal4 tracks, 0.08 um apart over a length of 0.40 um, the size of a stack's patch. Their cause was not found. The 13 nets without a path are long nets of ``u_crossbar``, ``u_assembly`` and the upper levels of ``core_clk`` and ``tx_clk``, whose stacks stand in crowded rows of the channel mouths and the north band. Most of D1c's time goes to the last 137 nets, the longest ones, whose failed searches open wide windows.
+
+D1d is ``make trunk-draw`` as committed, run end to end, which also searches a window of 1,200 tracks around a net before it gives up (D1c stopped at 250). Only 2 nets were then left without a path, but the wide searches took the drawing to about 40 minutes::
+
+   trunk draw: 1325 of 1337 trunk nets drawn, Metal4 173467 um, Metal5 207300 um, 7193 vias
+   trunk draw:    10 nets missed: a cell pin without a stack
+   trunk draw:     2 nets missed: no clear path on the trunk tracks
+   Trunk draw: 135 wiring faults, 239 router violations on the drawn trunks
+   trunk draw: nets missed, see build/trunk_draw/reports/trunk_draw.txt
+
+The 104 spacing violations between pieces of one net are unchanged from D1c, and the rest are the opens and stack landings of the 12 nets not drawn.
 
 The drawn trunks are therefore not clean, and the check of ``make trunk-draw`` fails on them, as it must. The next steps are to find the cause of the remaining spacing violations, to give the nets without a path a wider search or an order that draws them before their neighbours, and to give the 10 pins without a stack a clear track in the stack planning.
 
