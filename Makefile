@@ -40,7 +40,7 @@ ROUTE_DIR = $(BUILD)/route
 FINISH_DIR = $(BUILD)/finish
 VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all synth floorplan place route-check cts route trunk trunk-draw eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
+.PHONY: all synth floorplan place route-check cts route trunk trunk-draw trunk-search-compare trunk-search-compare-selftest eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
 all: place
 
 synth: $(SYNTH_DIR)/xcode.v
@@ -182,14 +182,19 @@ $(TRUNK_DIR)/xcode.def: $(TRUNK_DIR)/key
 # Trunk wiring drawn by script on the clock tree's layout with its pin stacks, and checked alone before any signal net
 # is routed: wiring faults and router violations of the trunk nets must both be 0. Not yet a stage of the flow
 TRUNK_DRAW_DIR = $(BUILD)/trunk_draw
+# The drawing's path search, built from its C source
+TRUNK_SEARCH = $(BUILD)/trunk_search/trunk_search.so
+$(TRUNK_SEARCH): scripts/trunk_search.c
+	@mkdir -p $(@D)
+	$(CC) -O2 -Wall -Wextra -Werror -shared -fPIC -o $@ $<
 trunk-draw: $(TRUNK_DRAW_DIR)/reports/check.txt
-$(TRUNK_DRAW_DIR)/reports/check.txt: $(CTS_DIR)/xcode.def scripts/trunk_prestack.py scripts/trunk_draw.py tools/trunk_draw_check.tcl
+$(TRUNK_DRAW_DIR)/reports/check.txt: $(CTS_DIR)/xcode.def scripts/trunk_prestack.py scripts/trunk_draw.py tools/trunk_draw_check.tcl $(TRUNK_SEARCH)
 	@mkdir -p $(TRUNK_DRAW_DIR)/reports
 	python3 scripts/trunk_prestack.py $(TRUNK_LEFS) --def $(CTS_DIR)/xcode.def --out $(TRUNK_DRAW_DIR)/prestacked.def \
 	    > $(TRUNK_DRAW_DIR)/prestack.log || { tail -5 $(TRUNK_DRAW_DIR)/prestack.log; exit 1; }
 	@grep -E 'pin stacks' $(TRUNK_DRAW_DIR)/prestack.log
 	$(PIN) python3 scripts/trunk_draw.py $(TRUNK_LEFS) --def $(TRUNK_DRAW_DIR)/prestacked.def --out $(TRUNK_DRAW_DIR)/drawn.def \
-	    --trunks-out $(TRUNK_DRAW_DIR)/trunks.def --report $(TRUNK_DRAW_DIR)/reports/trunk_draw.txt > $(TRUNK_DRAW_DIR)/draw.log; \
+	    --search-library $(TRUNK_SEARCH) --trunks-out $(TRUNK_DRAW_DIR)/trunks.def --report $(TRUNK_DRAW_DIR)/reports/trunk_draw.txt > $(TRUNK_DRAW_DIR)/draw.log; \
 	    echo $$? > $(TRUNK_DRAW_DIR)/draw.status; test $$(cat $(TRUNK_DRAW_DIR)/draw.status) -le 1 || { tail -5 $(TRUNK_DRAW_DIR)/draw.log; exit 1; }
 	@grep -E 'drawn|missed' $(TRUNK_DRAW_DIR)/draw.log
 	STAGE_DIR=$(TRUNK_DRAW_DIR) INPUT_DEF=$(TRUNK_DRAW_DIR)/trunks.def \
@@ -198,6 +203,27 @@ $(TRUNK_DRAW_DIR)/reports/check.txt: $(CTS_DIR)/xcode.def scripts/trunk_prestack
 	@test $$(cat $(TRUNK_DRAW_DIR)/draw.status) -eq 0 || { echo "trunk draw: nets missed, see $(TRUNK_DRAW_DIR)/reports/trunk_draw.txt"; exit 1; }
 	@grep -q '^Trunk draw: 0 wiring faults, 0 router violations' $@.new || { echo "trunk draw: the drawn trunks are not clean"; exit 1; }
 	@mv $@.new $@
+
+# The C search must draw what the search in Python draws: both draw the 400 shortest trunk nets of the drawing's input,
+# and their DEFs must be the same; the self-test gives the C search another weight of its estimate, which must differ
+TRUNK_COMPARE_DIR = $(BUILD)/trunk_compare
+trunk_compare_draw = $(PIN) python3 scripts/trunk_draw.py $(TRUNK_LEFS) --def $(TRUNK_DRAW_DIR)/prestacked.def --nets 400 \
+    --out $(TRUNK_COMPARE_DIR)/$(1).def --report $(TRUNK_COMPARE_DIR)/$(1).txt $(2) > $(TRUNK_COMPARE_DIR)/$(1).log \
+    || { tail -5 $(TRUNK_COMPARE_DIR)/$(1).log; exit 1; }
+trunk-search-compare: $(TRUNK_DRAW_DIR)/reports/check.txt $(TRUNK_SEARCH)
+	@mkdir -p $(TRUNK_COMPARE_DIR)
+	$(call trunk_compare_draw,python,)
+	$(call trunk_compare_draw,native,--search-library $(TRUNK_SEARCH))
+	@cmp -s $(TRUNK_COMPARE_DIR)/python.def $(TRUNK_COMPARE_DIR)/native.def \
+	    && echo "trunk search: the C and Python searches drew the same 400 nets" \
+	    || { echo "trunk search: the C and Python searches drew differently"; exit 1; }
+trunk-search-compare-selftest: $(TRUNK_DRAW_DIR)/reports/check.txt $(TRUNK_SEARCH)
+	@mkdir -p $(TRUNK_COMPARE_DIR)
+	$(call trunk_compare_draw,python,)
+	$(call trunk_compare_draw,greedy,--search-library $(TRUNK_SEARCH) --greed 1.3)
+	@! cmp -s $(TRUNK_COMPARE_DIR)/python.def $(TRUNK_COMPARE_DIR)/greedy.def \
+	    && echo "trunk search self-test: a search with another weight was found to draw differently" \
+	    || { echo "trunk search self-test: the comparison found no difference"; exit 1; }
 
 # ECO on the reworked layout: timing repair on extracted parasitics
 ECO_DIR = $(BUILD)/eco

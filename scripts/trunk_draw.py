@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Draw the wiring of the trunk nets of a placed DEF on the trunk tracks, from their pin stacks, ahead of routing."""
 import argparse
+import ctypes
 import heapq
 import math
 import time
@@ -135,24 +136,74 @@ def read_pins(path, layers):
 class Router:
     """A search over the nodes of the two trunk layers: wires run along their layer's direction, vias join the layers."""
 
-    def __init__(self, grid, via_cost):
+    def __init__(self, grid, via_cost, greed, library=None):
         self.grid = grid
         self.via_cost = via_cost
+        self.greed = greed
         self.bottom, self.top = grid.layers
+        self.native = None
+        if library:
+            # The same search in C (scripts/trunk_search.c), which make builds
+            native = ctypes.CDLL(library)
+            native.trunk_search_init.argtypes = [ctypes.c_int, ctypes.c_int]
+            pointer = numpy.ctypeslib.ndpointer(dtype=numpy.int32, flags='C_CONTIGUOUS')
+            native.trunk_search.argtypes = [pointer, pointer, ctypes.c_int32, pointer, ctypes.c_int, pointer, ctypes.c_int,
+                                            pointer, ctypes.c_int] + [ctypes.c_int] * 4 + [ctypes.c_int64] * 5 + \
+                                           [ctypes.c_double, pointer, ctypes.c_int64]
+            native.trunk_search.restype = ctypes.c_int64
+            if native.trunk_search_init(grid.columns, grid.rows):
+                raise MemoryError('no memory for the native search')
+            self.native = native
+
+    def native_route(self, owner, sources, targets, window, own):
+        """Router.route through the C search."""
+        grid = self.grid
+        number = {self.bottom: 0, self.top: 1}
+
+        def triples(nodes):
+            array = numpy.array([(number[layer], column, row) for layer, column, row in nodes] or [(0, 0, 0)],
+                                dtype=numpy.int32).reshape(-1)
+            return array, len(nodes)
+
+        source_array, source_count = triples(sources)
+        target_array, target_count = triples(targets)
+        own_array, own_count = triples(own)
+        size = 4 * (grid.columns + grid.rows) + 1000
+        while True:
+            path = numpy.zeros(3 * size, dtype=numpy.int32)
+            length = self.native.trunk_search(grid.nodes[self.bottom], grid.nodes[self.top], owner, source_array,
+                                              source_count, target_array, target_count, own_array, own_count, *window,
+                                              grid.x0, grid.x_pitch, grid.y0, grid.y_pitch, self.via_cost, self.greed,
+                                              path, size)
+            if length >= 0:
+                break
+            if size > 2 * grid.columns * grid.rows:
+                raise MemoryError('the native search ran out of memory')
+            size *= 4
+        if not length:
+            return None
+        layers = (self.bottom, self.top)
+        return [(layers[path[3 * k]], int(path[3 * k + 1]), int(path[3 * k + 2])) for k in range(length)]
 
     def route(self, owner, sources, targets, window, own):
         """Cheapest path from any source node to any target node inside the window; nodes are (layer, column, row).
         A new node may not stand beside the net's own metal (own) across its track, nor meet the tree (sources) end on
-        but where it leaves it, since the two would lie closer than the spacing or close a ring."""
+        but where it leaves it, since the two would lie closer than the spacing or close a ring; and a path may not
+        change layer twice one pitch apart, since its two wires on the other layer would then stand on neighbouring
+        tracks. The estimate is weighted by the greed, which finds a path sooner for a little more wire."""
+        if self.native:
+            return self.native_route(owner, sources, targets, window, own)
         grid = self.grid
         free = {layer: grid.nodes[layer] for layer in grid.layers}
         goals = set(targets)
         aims = [(grid.x(column), grid.y(row)) for _, column, row in targets]
         x_low, y_low, x_high, y_high = window
 
+        greed = self.greed
+
         def estimate(column, row):
             x, y = grid.x(column), grid.y(row)
-            return min(abs(x - ax) + abs(y - ay) for ax, ay in aims)
+            return greed * min(abs(x - ax) + abs(y - ay) for ax, ay in aims)
 
         cost = {}
         before = {}
@@ -179,8 +230,12 @@ class Router:
             else:
                 steps = [((layer, column - 1, row), grid.x_pitch), ((layer, column + 1, row), grid.x_pitch),
                          ((self.bottom, column, row), self.via_cost)]
+            back = before[node]
+            jogged = back is not None and back[0] == layer and before[back] is not None and before[back][0] != layer
             for step, price in steps:
                 step_layer, step_column, step_row = step
+                if jogged and step_layer != layer:
+                    continue
                 if not (x_low <= step_column <= x_high and y_low <= step_row <= y_high):
                     continue
                 holder = free[step_layer][step_column, step_row]
@@ -270,7 +325,7 @@ def draw_net(name, net, owner, stacks, port_nodes, router, grid, margins):
     lines = defaultdict(list)
     anchors = defaultdict(set)
     vias = []
-    for first, second in edges:
+    for first, second in sorted(edges):
         if first[0] != second[0]:
             vias.append((grid.x(first[1]), grid.y(first[2])))
             anchors[(layer, grid.x(first[1]))].add(grid.y(first[2]))
@@ -322,7 +377,10 @@ def main():
     parser.add_argument('--layers', default='Metal4,Metal5', help='trunk layers, bottom up')
     parser.add_argument('--via', default='Via4_YX', help='via between the trunk layers')
     parser.add_argument('--via-cost', type=float, default=4.0, help='price of a via in um of wire')
-    parser.add_argument('--margins', default='60,300,1200', help='search windows around a net, in tracks, tried in turn')
+    parser.add_argument('--greed', type=float, default=1.0, help='weight of the distance estimate of the search, 1 or more')
+    parser.add_argument('--search-library', help='the search built from trunk_search.c; without it the search runs in Python')
+    parser.add_argument('--nets', type=int, help='draw only this many of the shortest nets, to compare the two searches')
+    parser.add_argument('--margins', default='60,300,1200,6000', help='search windows around a net, in tracks, tried in turn')
     parser.add_argument('--report', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--trunks-out', help='a copy of the output with the trunk nets alone, for the wiring checks')
@@ -411,27 +469,48 @@ def main():
             return 0
         return max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
 
-    router = Router(grid, round(args.via_cost * units))
+    router = Router(grid, round(args.via_cost * units), args.greed, args.search_library)
     margins = [int(value) for value in args.margins.split(',')]
-    drawn = {}
-    missed = defaultdict(list)
-    order = sorted(trunk_names, key=extent)
-    started = time.time()
-    for count, name in enumerate(order, 1):
-        result, cause = draw_net(name, nets[name], owners[name], stacks[name], port_nodes.get(name), router, grid, margins)
-        if result is None:
-            missed[cause].append(name)
-        else:
-            wires, points = result
-            drawn[name] = result
-            for layer, _, start, end, _, _ in wires:
-                grid.mark(layer, (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
-                                  max(start[0], end[0]) + half, max(start[1], end[1]) + half), owners[name])
-            for point in points:
-                for layer in layers:
-                    grid.mark(layer, (point[0] - half, point[1] - half, point[0] + half, point[1] + half), owners[name])
-        if count % 200 == 0:
-            print(f'trunk draw: {count} of {len(order)} nets, {len(drawn)} drawn, {time.time() - started:.0f} s')
+    base = {layer: nodes.copy() for layer, nodes in grid.nodes.items()}
+
+    def draw_all(order):
+        """Draw the nets in the given order on a grid that holds only the fixed shapes and the stacks."""
+        for layer in layers:
+            grid.nodes[layer][:] = base[layer]
+        drawn = {}
+        missed = defaultdict(list)
+        started = time.time()
+        for count, name in enumerate(order, 1):
+            result, cause = draw_net(name, nets[name], owners[name], stacks[name], port_nodes.get(name), router, grid,
+                                     margins)
+            if result is None:
+                missed[cause].append(name)
+            else:
+                wires, points = result
+                drawn[name] = result
+                for layer, _, start, end, _, _ in wires:
+                    grid.mark(layer, (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                                      max(start[0], end[0]) + half, max(start[1], end[1]) + half), owners[name])
+                for point in points:
+                    for layer in layers:
+                        grid.mark(layer, (point[0] - half, point[1] - half, point[0] + half, point[1] + half),
+                                  owners[name])
+            if count % 200 == 0:
+                print(f'trunk draw: {count} of {len(order)} nets, {len(drawn)} drawn, {time.time() - started:.0f} s')
+        return drawn, missed
+
+    # Draw the shortest nets first, so that the long ones go round them; if some find no clear path, draw again from
+    # the start with those first, and keep the pass that misses fewer
+    order = sorted(trunk_names, key=extent)[:args.nets]
+    drawn, missed = draw_all(order)
+    blocked = missed.get('no clear path on the trunk tracks', [])
+    if blocked:
+        print(f'trunk draw: {len(blocked)} nets found no clear path, drawing again with them first')
+        first = len(drawn)
+        again, again_missed = draw_all(sorted(blocked, key=extent) + [name for name in order if name not in blocked])
+        if len(again) > first:
+            drawn, missed = again, again_missed
+        print(f'trunk draw: the first pass drew {first} nets, the second {len(again)}; keeping the pass with {len(drawn)}')
 
     # Report the drawn and the missed nets
     length = defaultdict(int)

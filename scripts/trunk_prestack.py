@@ -61,6 +61,34 @@ def move(spans, inst, start, end):
             span[0], span[1] = start, end
 
 
+def push(spans, inst, start, end, row_span, movable, reach):
+    """Moves that clear start to end for a cell by pushing its neighbours on the side it moves to along the row, each by
+    at most reach and only cells that may move, or None; the moves are (name, new start, new end)."""
+    here = next(span for span in spans if span[2] == inst)
+    moves = []
+    if start > here[0]:
+        edge = end
+        for span in sorted((span for span in spans if span[2] != inst and span[0] >= here[1]), key=lambda span: span[0]):
+            if span[0] >= edge:
+                break
+            shift = edge - span[0]
+            if span[2] not in movable or shift > reach or span[1] + shift > row_span[1]:
+                return None
+            moves.append((span[2], span[0] + shift, span[1] + shift))
+            edge = span[1] + shift
+    else:
+        edge = start
+        for span in sorted((span for span in spans if span[2] != inst and span[1] <= here[0]), key=lambda span: -span[1]):
+            if span[1] <= edge:
+                break
+            shift = span[1] - edge
+            if span[2] not in movable or shift > reach or span[0] - shift < row_span[0]:
+                return None
+            moves.append((span[2], span[0] - shift, span[1] - shift))
+            edge = span[0] - shift
+    return moves
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='def_file', required=True)
@@ -70,6 +98,7 @@ def main():
     parser.add_argument('--pitch', type=float, default=0.48, help='Metal4 track pitch, equal to the site width')
     parser.add_argument('--tracks', type=int, default=2, help='tracks between two trunk stacks of one cell or row')
     parser.add_argument('--row-height', type=float, default=3.78)
+    parser.add_argument('--shift', type=int, default=8, help='sites by which a cell may move for a clear track')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
     try:
@@ -118,10 +147,21 @@ def main():
         for name, pin in pins[inst]:
             planned[(inst, pin)] = plan_pin(inst, pin, setting)
 
-    # Move a cell with a pin that has no clear track by a few sites, where its row has room, and plan it again
+    # Move a cell with a pin that has no clear track by a few sites, where its row has room, and plan it again;
+    # where the row has no room, push the neighbours that are on no trunk net along by as much, and where that finds
+    # no clear track either, move the cell to a gap in a row nearby
     rows = row_occupancy(components, lef, units)
     site = round(args.pitch * units)
+    row_spans = {}
+    for x, y, count, step in re.findall(r'^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;',
+                                        open(args.def_file).read(), re.M):
+        row_spans[int(y)] = (int(x), int(x) + int(count) * int(step))
+    fixed_cells = set(re.findall(r'^\s*- (\S+) \S+ \+ (?:FIXED|FIRM|COVER)', open(args.def_file).read(), re.M))
+    movable = {name for name, (master, placement) in components.items()
+               if placement and name not in pins and name not in fixed_cells
+               and lef.macros.get(master) and lef.macros[master]['size'][1] < 4}
     moved = {}
+    pushed = {}
     for inst in order:
         if all(planned[(inst, pin)] for _, pin in pins[inst]):
             continue
@@ -129,30 +169,74 @@ def main():
         width = round(lef.macros[master]['size'][0] * units)
         for pin in (pin for _, pin in pins[inst]):
             forget(inst, pin, planned, setting)
-        for shift in (1, -1, 2, -2, 3, -3, 4, -4):
-            start = x + shift * site
-            if not free(rows[y], start, start + width, inst):
-                continue
-            components[inst] = (master, (start, y, orient))
-            trial = {pin: plan_pin(inst, pin, setting) for _, pin in pins[inst]}
-            if all(trial.values()):
-                planned.update({(inst, pin): point for pin, point in trial.items()})
-                move(rows[y], inst, start, start + width)
-                moved[inst] = (start, y)
+        done = False
+        for pushing in (False, True):
+            for shift in (sign * sites for sites in range(1, args.shift + 1) for sign in (1, -1)):
+                start = x + shift * site
+                if pushing:
+                    moves = push(rows[y], inst, start, start + width, row_spans.get(y, (start, start + width)), movable,
+                                 args.shift * site)
+                    if moves is None:
+                        continue
+                elif not free(rows[y], start, start + width, inst):
+                    continue
+                else:
+                    moves = []
+                components[inst] = (master, (start, y, orient))
+                trial = {pin: plan_pin(inst, pin, setting) for _, pin in pins[inst]}
+                if all(trial.values()):
+                    planned.update({(inst, pin): point for pin, point in trial.items()})
+                    move(rows[y], inst, start, start + width)
+                    moved[inst] = (start, y)
+                    for name, new_start, new_end in moves:
+                        move(rows[y], name, new_start, new_end)
+                        components[name] = (components[name][0], (new_start, y, components[name][1][2]))
+                        moved[name] = (new_start, y)
+                        pushed[name] = True
+                    done = True
+                    break
+                for pin in trial:
+                    forget(inst, pin, {(inst, pin): trial[pin]}, setting)
+                components[inst] = (master, (x, y, orient))
+            if done:
                 break
-            for pin in trial:
-                forget(inst, pin, {(inst, pin): trial[pin]}, setting)
-            components[inst] = (master, (x, y, orient))
-        else:
+        # Else move it to a gap two or four rows away, which have the orientation of its own row
+        row_height = round(args.row_height * units)
+        for rows_away in (2, -2, 4, -4):
+            if done:
+                break
+            new_y = y + rows_away * row_height
+            if new_y not in row_spans:
+                continue
+            for shift in (0, *(sign * sites for sites in range(1, 5 * args.shift + 1) for sign in (1, -1))):
+                start = x + shift * site
+                if start < row_spans[new_y][0] or start + width > row_spans[new_y][1] \
+                        or not free(rows[new_y], start, start + width, inst):
+                    continue
+                components[inst] = (master, (start, new_y, orient))
+                trial = {pin: plan_pin(inst, pin, setting) for _, pin in pins[inst]}
+                if all(trial.values()):
+                    planned.update({(inst, pin): point for pin, point in trial.items()})
+                    rows[y] = [span for span in rows[y] if span[2] != inst]
+                    rows[new_y].append([start, start + width, inst])
+                    moved[inst] = (start, new_y)
+                    done = True
+                    break
+                for pin in trial:
+                    forget(inst, pin, {(inst, pin): trial[pin]}, setting)
+                components[inst] = (master, (x, y, orient))
+        if not done:
             planned.update({(inst, pin): plan_pin(inst, pin, setting) for _, pin in pins[inst]})
 
     # Add the stacks to the routes of their nets
     added = defaultdict(int)
     missed = defaultdict(int)
+    missed_pins = []
     for inst in order:
         for name, pin in pins[inst]:
             if not planned[(inst, pin)]:
                 missed[(components[inst][0], pin)] += 1
+                missed_pins.append(f'{inst}/{pin}')
                 continue
             point, via1 = planned[(inst, pin)]
             net = nets[name]
@@ -169,10 +253,13 @@ def main():
                 net.patches.append((layer, None, rect))
             net.patches.append((trunk_layer, None, (point[0] - half, point[1] - half, point[0] + half, point[1] + half)))
             added[name] += 1
-    print(f'trunk prestack: {sum(added.values())} pin stacks on {len(added)} trunk nets, {len(moved)} cells moved by up to '
-          f'four sites for a clear track, {sum(missed.values())} pins without a clear track')
+    print(f'trunk prestack: {sum(added.values())} pin stacks on {len(added)} trunk nets, {len(moved) - len(pushed)} cells '
+          f'moved for a clear track (along the row by up to {args.shift} sites, or to a gap up to four rows away), {len(pushed)} cells on no trunk net pushed aside for them, '
+          f'{sum(missed.values())} pins without a clear track')
     for (master, pin), count in sorted(missed.items(), key=lambda entry: -entry[1]):
         print(f'trunk prestack: {count:5d} pins of {master} {pin} without a clear track')
+    for name in missed_pins:
+        print(f'trunk prestack: no clear track for {name}')
 
     # Write the DEF with the stacks as the routes of the trunk nets
     with open(args.def_file) as source, open(args.out, 'w') as out:
