@@ -2,9 +2,9 @@
 
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 
-.PHONY: ci ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
+.PHONY: proof-assembly-record proof-assembly-record-selftest ci ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
 
-ci: ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest
+ci: ci-model proof-assembly-record proof-assembly-record-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest
 	@echo "CI PASS"
 
 # Check the reference model
@@ -60,3 +60,25 @@ latency:
 	$(SIM_CMD) -f $(BUILD)/latency/files.f --top xcode_latency_tb --seed 1 > $(BUILD)/latency/latency.log 2>&1 || true
 	@grep FIGURE $(BUILD)/latency/latency.log || true
 	@tail -1 $(BUILD)/latency/latency.log | grep -q "LATENCY PASS" || { echo "latency test failed, see $(BUILD)/latency/latency.log"; exit 1; }
+
+# Unbounded proof that the slot record flag of u_assembly needs no reset: a copy of the unit whose flag is never reset
+# agrees with the design on slots_valid always and on slots_record wherever slots_valid is 1, the only way u_compact
+# reads it. The self-test gives the proof a copy that loads the flag on every cycle, which it must refuse.
+PROOF_DIR = $(BUILD)/proofs
+define run_proof
+	@rm -rf $(PROOF_DIR)/$(1) && mkdir -p $(PROOF_DIR)/$(1)
+	@cp rtl/xcode_assembly.sv tests/proofs/assembly_record_proof.sv tests/proofs/assembly_record.sby $(PROOF_DIR)/$(1)/
+	@python3 tests/proofs/unreset_record.py $(2) rtl/xcode_assembly.sv $(PROOF_DIR)/$(1)/xcode_assembly_unreset.sv
+	@cd $(PROOF_DIR)/$(1) && { timeout 600 sby -f assembly_record.sby > sby.log 2>&1; echo $$? > sby.status; }
+	@grep -E 'summary: engine|DONE' $(PROOF_DIR)/$(1)/sby.log | sed 's/^SBY [0-9:]* //'
+endef
+proof-assembly-record:
+	$(call run_proof,assembly_record,)
+	@test "$$(cat $(PROOF_DIR)/assembly_record/sby.status)" = 0 && grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/assembly_record/sby.log \
+	    && echo "PROOF PASS: slots_record_q of u_assembly needs no reset" \
+	    || { echo "PROOF FAIL: see $(PROOF_DIR)/assembly_record/sby.log"; exit 1; }
+proof-assembly-record-selftest:
+	$(call run_proof,assembly_record_bad,--bad)
+	@test "$$(cat $(PROOF_DIR)/assembly_record_bad/sby.status)" = 2 && grep -q 'DONE (FAIL, rc=2)' $(PROOF_DIR)/assembly_record_bad/sby.log \
+	    && echo "PROOF-SELFTEST PASS: the copy that loads the flag on every cycle was refused" \
+	    || { echo "PROOF-SELFTEST FAIL: the proof did not refuse the bad copy, see $(PROOF_DIR)/assembly_record_bad/sby.log"; exit 1; }
