@@ -40,7 +40,7 @@ ROUTE_DIR = $(BUILD)/route
 FINISH_DIR = $(BUILD)/finish
 VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all synth floorplan place route-check cts route trunk trunk-draw trunk-search-compare trunk-search-compare-selftest eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
+.PHONY: all synth floorplan place route-check cts route trunk-draw trunk-search-compare trunk-search-compare-selftest eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
 all: place
 
 synth: $(SYNTH_DIR)/xcode.v
@@ -118,91 +118,59 @@ $(CTS_DIR)/xcode.def: $(CTS_DIR)/key
 	$(PNR_CMD) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	@grep -E '^Clock tree' $(CTS_DIR)/cts.log
 
-# Global route, repair, antennas, fill, detailed route, from the clock tree's layout with a stack on every trunk pin
+# Trunk wiring drawn by script on the clock tree's layout, and checked alone before any signal net is routed: every
+# trunk pin gets a stack, every trunk net is drawn, and wiring faults and router violations of the trunks must be 0
+# (ROUTE_DIRTY=1 goes on past them). The drawn trunks' parasitics are extracted alone, for the estimates of the route.
+TRUNK_LEFS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
+# The drawing's path search, built from its C source
+TRUNK_SEARCH = $(BUILD)/trunk_search/trunk_search.so
+$(TRUNK_SEARCH): scripts/trunk_search.c
+	@mkdir -p $(@D)
+	$(CC) -O2 -Wall -Wextra -Werror -shared -fPIC -o $@ $<
+define draw_trunks
+	python3 scripts/trunk_prestack.py $(TRUNK_LEFS) --def $(CTS_DIR)/xcode.def --out $(1)/prestacked.def \
+	    > $(1)/prestack.log || { tail -5 $(1)/prestack.log; exit 1; }
+	@grep -E 'pin stacks|no clear track' $(1)/prestack.log
+	$(PIN) python3 scripts/trunk_draw.py $(TRUNK_LEFS) --def $(1)/prestacked.def --out $(1)/drawn.def \
+	    --search-library $(TRUNK_SEARCH) --trunks-out $(1)/trunks.def --report $(1)/reports/trunk_draw.txt > $(1)/draw.log; \
+	    echo $$? > $(1)/draw.status; test $$(cat $(1)/draw.status) -le 1 || { tail -5 $(1)/draw.log; exit 1; }
+	@grep -E 'drawn|missed' $(1)/draw.log
+	STAGE_DIR=$(1) INPUT_DEF=$(1)/trunks.def \
+	$(PNR_CMD) tools/trunk_draw_check.tcl > $(1)/check.log 2>&1 || { tail -20 $(1)/check.log; exit 1; }
+	@grep '^Trunk draw' $(1)/check.log | tee $(1)/reports/check.txt
+	@test $(2) = 1 || test $$(cat $(1)/draw.status) -eq 0 || { echo "trunk draw: nets missed, see $(1)/reports/trunk_draw.txt"; exit 1; }
+	@test $(2) = 1 || grep -q '^Trunk draw: 0 wiring faults, 0 router violations' $(1)/reports/check.txt \
+	    || { echo "trunk draw: the drawn trunks are not clean"; exit 1; }
+endef
+
+# Global route, repair, antennas, fill and detailed route, from the clock tree's layout with every trunk net drawn and
+# held as special wiring, which the router keeps as it is; the held nets' statements are put back for extraction
 ROUTE_DIRTY ?= 0
 ROUTE_INPUTS = flow/route.tcl flow/read_design.tcl flow/extract.tcl scripts/trunk_prestack.py scripts/trunk_stack.py scripts/trunk_masters.py \
+               scripts/trunk_draw.py scripts/trunk_search.c tools/trunk_draw_check.tcl \
                scripts/trunk_report.py scripts/trunk_hold.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk \
                $(CTS_DIR)/xcode.def
 route: $(ROUTE_DIR)/xcode.def
 $(ROUTE_DIR)/key: $(CTS_DIR)/xcode.def FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS) ROUTE_DIRTY=$(ROUTE_DIRTY))
 
-$(ROUTE_DIR)/xcode.def: $(ROUTE_DIR)/key
-	python3 scripts/trunk_prestack.py $(TRUNK_LEFS) --def $(CTS_DIR)/xcode.def --out $(ROUTE_DIR)/prestacked.def \
-	    > $(ROUTE_DIR)/prestack.log || { tail -5 $(ROUTE_DIR)/prestack.log; exit 1; }
-	@grep -E 'pin stacks|without' $(ROUTE_DIR)/prestack.log
-	STAGE_DIR=$(ROUTE_DIR) INPUT_DEF=$(ROUTE_DIR)/prestacked.def REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" ROUTE_DIRTY=$(ROUTE_DIRTY) \
+$(ROUTE_DIR)/xcode.def: $(ROUTE_DIR)/key $(TRUNK_SEARCH)
+	@mkdir -p $(ROUTE_DIR)/reports
+	$(call draw_trunks,$(ROUTE_DIR),$(ROUTE_DIRTY))
+	EXTRACT_DEF=$(ROUTE_DIR)/trunks.def EXTRACT_SPEF=$(ROUTE_DIR)/trunks.spef EXTRACT_RULES=$(PLATFORM_DIR)/$$(awk '$$2 == "extraction_rules" {print $$3}' $(FLOW_SETTINGS)) \
+	$(EXTRACT_CMD) flow/extract.tcl > $(ROUTE_DIR)/trunks_extract.log 2>&1 || { tail -5 $(ROUTE_DIR)/trunks_extract.log; exit 1; }
+	python3 scripts/trunk_hold.py hold $(TRUNK_LEFS) --def $(ROUTE_DIR)/drawn.def --held $(ROUTE_DIR)/held.json --out $(ROUTE_DIR)/held.def
+	STAGE_DIR=$(ROUTE_DIR) INPUT_DEF=$(ROUTE_DIR)/held.def TRUNK_HELD=$(ROUTE_DIR)/held.json TRUNK_SPEF=$(ROUTE_DIR)/trunks.spef \
+	REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" ROUTE_DIRTY=$(ROUTE_DIRTY) \
 	$(PNR_CMD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E '^(Global route|Route)' $(ROUTE_DIR)/route.log
 
-# Trunk rework: pin stacks moved to their planned tracks and tapered pieces taken to full width on the routed layout,
-# the other nets routed around the trunks while they are held, then one route with them released
-# Rounds after the first start again from the routed layout with the accesses and pieces near the violations that the
-# earlier rounds left kept as routed. With the stacks drawn before routing, two rounds left 191 pieces off the rule against
-# 260 for one, and a third changed nothing (run T4R).
-TRUNK_DIR = $(BUILD)/trunk
-TRUNK_ROUNDS ?= 2
-TRUNK_LEFS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
-TRUNK_INPUTS = flow/trunk.tcl flow/trunk_hold.tcl flow/trunk_check.tcl flow/read_design.tcl flow/extract.tcl scripts/trunk_stack.py scripts/trunk_widen.py \
-               scripts/trunk_hold.py scripts/trunk_report.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk \
-               $(ROUTE_DIR)/xcode.def
-trunk: $(TRUNK_DIR)/xcode.def
-$(TRUNK_DIR)/key: $(ROUTE_DIR)/xcode.def FORCE
-	$(call stage_key,$(TRUNK_INPUTS),$(TOOL_VERSIONS) TRUNK_ROUNDS=$(TRUNK_ROUNDS))
-
-$(TRUNK_DIR)/xcode.def: $(TRUNK_DIR)/key
-	@rm -f $(TRUNK_DIR)/reports/held_*.rpt $(TRUNK_DIR)/reports/released_*.rpt
-	@keep=""; for round in $$(seq 1 $(TRUNK_ROUNDS)); do \
-	    python3 scripts/trunk_stack.py $(TRUNK_LEFS) --def $(ROUTE_DIR)/xcode.def $$keep --out $(TRUNK_DIR)/stacked.def \
-	        && python3 scripts/trunk_widen.py --def $(TRUNK_DIR)/stacked.def $$keep --out $(TRUNK_DIR)/widened.def \
-	        && python3 scripts/trunk_hold.py hold $(TRUNK_LEFS) --def $(TRUNK_DIR)/widened.def --held $(TRUNK_DIR)/held.json \
-	           --out $(TRUNK_DIR)/held.def \
-	        && STAGE_DIR=$(TRUNK_DIR) INPUT_DEF=$(TRUNK_DIR)/held.def TRUNK_ROUND=$$round \
-	           $(PNR_CMD) flow/trunk_hold.tcl > $(TRUNK_DIR)/held_$$round.log 2>&1 \
-	        || { tail -20 $(TRUNK_DIR)/held_$$round.log; exit 1; }; \
-	    python3 scripts/trunk_hold.py release --def $(TRUNK_DIR)/held_routed.def --held $(TRUNK_DIR)/held.json \
-	        --out $(TRUNK_DIR)/released.def \
-	        && STAGE_DIR=$(TRUNK_DIR) INPUT_DEF=$(TRUNK_DIR)/released.def TRUNK_ROUND=$$round \
-	           $(PNR_CMD) flow/trunk_check.tcl > $(TRUNK_DIR)/released_$$round.log 2>&1 \
-	        || { tail -20 $(TRUNK_DIR)/released_$$round.log; exit 1; }; \
-	    echo "trunk: round $$round, $$(grep -c 'violation type' $(TRUNK_DIR)/reports/held_$$round.rpt) router violations with the trunks held," \
-	         "$$(grep -c 'violation type' $(TRUNK_DIR)/reports/released_$$round.rpt) with them released"; \
-	    keep="$$keep --keep-mixed $(TRUNK_DIR)/reports/held_$$round.rpt --keep $(TRUNK_DIR)/reports/released_$$round.rpt"; \
-	done
-	STAGE_DIR=$(TRUNK_DIR) INPUT_DEF=$(TRUNK_DIR)/released.def TRUNK_STEP=released \
-	$(PNR_CMD) flow/trunk.tcl > $(TRUNK_DIR)/trunk_released.log 2>&1 || { tail -20 $(TRUNK_DIR)/trunk_released.log; exit 1; }
-	@grep -E '^Trunk' $(TRUNK_DIR)/trunk_released.log
-	python3 scripts/trunk_widen.py --def $(TRUNK_DIR)/released_routed.def --out $(TRUNK_DIR)/rewidened.def
-	STAGE_DIR=$(TRUNK_DIR) INPUT_DEF=$(TRUNK_DIR)/rewidened.def TRUNK_STEP=widened \
-	$(PNR_CMD) flow/trunk.tcl > $(TRUNK_DIR)/trunk.log 2>&1 || { tail -20 $(TRUNK_DIR)/trunk.log; exit 1; }
-	@grep -E '^Trunk' $(TRUNK_DIR)/trunk.log
-	@rm -f $(TRUNK_DIR)/stacked.def $(TRUNK_DIR)/widened.def $(TRUNK_DIR)/held.def $(TRUNK_DIR)/held_routed.def \
-	    $(TRUNK_DIR)/released.def $(TRUNK_DIR)/released_routed.def $(TRUNK_DIR)/rewidened.def
-
-# Trunk wiring drawn by script on the clock tree's layout with its pin stacks, and checked alone before any signal net
-# is routed: wiring faults and router violations of the trunk nets must both be 0. Not yet a stage of the flow
+# The trunk drawing alone, as the route stage runs it, with its checks; it fails unless every trunk net is drawn clean
 TRUNK_DRAW_DIR = $(BUILD)/trunk_draw
-# The drawing's path search, built from its C source
-TRUNK_SEARCH = $(BUILD)/trunk_search/trunk_search.so
-$(TRUNK_SEARCH): scripts/trunk_search.c
-	@mkdir -p $(@D)
-	$(CC) -O2 -Wall -Wextra -Werror -shared -fPIC -o $@ $<
 trunk-draw: $(TRUNK_DRAW_DIR)/reports/check.txt
 $(TRUNK_DRAW_DIR)/reports/check.txt: $(CTS_DIR)/xcode.def scripts/trunk_prestack.py scripts/trunk_draw.py tools/trunk_draw_check.tcl $(TRUNK_SEARCH)
 	@mkdir -p $(TRUNK_DRAW_DIR)/reports
-	python3 scripts/trunk_prestack.py $(TRUNK_LEFS) --def $(CTS_DIR)/xcode.def --out $(TRUNK_DRAW_DIR)/prestacked.def \
-	    > $(TRUNK_DRAW_DIR)/prestack.log || { tail -5 $(TRUNK_DRAW_DIR)/prestack.log; exit 1; }
-	@grep -E 'pin stacks' $(TRUNK_DRAW_DIR)/prestack.log
-	$(PIN) python3 scripts/trunk_draw.py $(TRUNK_LEFS) --def $(TRUNK_DRAW_DIR)/prestacked.def --out $(TRUNK_DRAW_DIR)/drawn.def \
-	    --search-library $(TRUNK_SEARCH) --trunks-out $(TRUNK_DRAW_DIR)/trunks.def --report $(TRUNK_DRAW_DIR)/reports/trunk_draw.txt > $(TRUNK_DRAW_DIR)/draw.log; \
-	    echo $$? > $(TRUNK_DRAW_DIR)/draw.status; test $$(cat $(TRUNK_DRAW_DIR)/draw.status) -le 1 || { tail -5 $(TRUNK_DRAW_DIR)/draw.log; exit 1; }
-	@grep -E 'drawn|missed' $(TRUNK_DRAW_DIR)/draw.log
-	STAGE_DIR=$(TRUNK_DRAW_DIR) INPUT_DEF=$(TRUNK_DRAW_DIR)/trunks.def \
-	$(PNR_CMD) tools/trunk_draw_check.tcl > $(TRUNK_DRAW_DIR)/check.log 2>&1 || { tail -20 $(TRUNK_DRAW_DIR)/check.log; exit 1; }
-	@grep '^Trunk draw' $(TRUNK_DRAW_DIR)/check.log | tee $@.new
-	@test $$(cat $(TRUNK_DRAW_DIR)/draw.status) -eq 0 || { echo "trunk draw: nets missed, see $(TRUNK_DRAW_DIR)/reports/trunk_draw.txt"; exit 1; }
-	@grep -q '^Trunk draw: 0 wiring faults, 0 router violations' $@.new || { echo "trunk draw: the drawn trunks are not clean"; exit 1; }
-	@mv $@.new $@
+	$(call draw_trunks,$(TRUNK_DRAW_DIR),0)
 
 # The C search must draw what the search in Python draws: both draw the 400 shortest trunk nets of the drawing's input,
 # and their DEFs must be the same; the self-test gives the C search another weight of its estimate, which must differ
@@ -225,21 +193,24 @@ trunk-search-compare-selftest: $(TRUNK_DRAW_DIR)/reports/check.txt $(TRUNK_SEARC
 	    && echo "trunk search self-test: a search with another weight was found to draw differently" \
 	    || { echo "trunk search self-test: the comparison found no difference"; exit 1; }
 
-# ECO on the reworked layout: timing repair on extracted parasitics
+# ECO on the routed layout, with the trunks still held: timing repair on extracted parasitics; the trunks are then released
 ECO_DIR = $(BUILD)/eco
-ECO_INPUTS = flow/eco.tcl flow/read_design.tcl flow/extract.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(TRUNK_DIR)/xcode.odb
+ECO_INPUTS = flow/eco.tcl flow/read_design.tcl flow/extract.tcl scripts/trunk_hold.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk \
+             $(ROUTE_DIR)/xcode.odb
 eco: $(ECO_DIR)/xcode.def
-$(ECO_DIR)/key: $(TRUNK_DIR)/xcode.def FORCE
+$(ECO_DIR)/key: $(ROUTE_DIR)/xcode.def FORCE
 	$(call stage_key,$(ECO_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
 
 $(ECO_DIR)/xcode.def: $(ECO_DIR)/key
-	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(TRUNK_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" \
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/xcode.odb TRUNK_HELD=$(ROUTE_DIR)/held.json REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" \
 	$(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E '^ECO' $(ECO_DIR)/eco.log
+	python3 scripts/trunk_hold.py release --def $(ECO_DIR)/xcode.def --held $(ROUTE_DIR)/held.json --out $(ECO_DIR)/released.def
 
-# Finish: final layout, netlist, parasitics, timing reports and the merged GDS
+# Finish, from the ECO's layout with the trunks released: the router's check, final layout, netlist, parasitics, timing
+# reports and the merged GDS
 FINISH_INPUTS = flow/finish.tcl flow/clock_report.tcl flow/read_design.tcl scripts/gds_merge.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) \
-                tools/tools.mk flow/extract.tcl $(ECO_DIR)/xcode.odb
+                tools/tools.mk flow/extract.tcl $(ECO_DIR)/released.def
 KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds)
 finish: $(FINISH_DIR)/xcode.gds
@@ -247,7 +218,7 @@ $(FINISH_DIR)/key: $(ECO_DIR)/xcode.def FORCE
 	$(call stage_key,$(FINISH_INPUTS),$(TOOL_VERSIONS))
 
 $(FINISH_DIR)/xcode.def: $(FINISH_DIR)/key
-	STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(ECO_DIR)/xcode.odb \
+	STAGE_DIR=$(FINISH_DIR) INPUT_DEF=$(ECO_DIR)/released.def \
 	$(PNR_CMD) flow/finish.tcl > $(FINISH_DIR)/finish.log 2>&1 || { tail -20 $(FINISH_DIR)/finish.log; exit 1; }
 	@grep -E '^Finish' $(FINISH_DIR)/finish.log
 	@for role in slow fast; do \
@@ -412,7 +383,7 @@ early: $(PLACE_DIR)/xcode.def
 	signoff run signoff/xcode.toml --early $<
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(TRUNK_DIR) $(FINISH_DIR) $(VIEWS_DIR) $(VIEWS_WORK)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINISH_DIR) $(TRUNK_DRAW_DIR) $(VIEWS_DIR) $(VIEWS_WORK)
 
 include tests/ci.mk
 include tests/checks.mk

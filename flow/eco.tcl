@@ -7,7 +7,7 @@ time_modes_and_corners
 set_thread_count $::env(THREADS)
 set spef $::env(STAGE_DIR)/xcode.spef
 
-# Mark the trees and port buffers again, which the trunk stage's DEF does not carry
+# Mark the trees and port buffers again, which the route stage's DEF does not carry
 puts "ECO: [keep_clock_trees] clock tree cells and [keep_port_buffers] port buffers kept as they are"
 
 # Take the fill out, so that new cells find room
@@ -34,12 +34,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # Put the fill back and check the routes
 filler_placement $fill_cells
 connect_supplies
-check_placement -verbose -report_file_name $reports/check_placement.txt
+puts "ECO: [check_placement_held $reports/check_placement.txt] trunk cells under their own held stacks, the placement's only faults"
 detailed_route -check_only -output_drc $reports/drc.rpt
 
-# Count what the router left, and save the layout
+# Count what the router left, apart from the held trunks' grown copies, and save the layout with the trunks still held
 lassign [count_route_faults $reports] violations unrouted
-puts "ECO: $violations router violations, $unrouted unrouted nets"
+lassign [count_held_trunk_violations $reports/drc.rpt [held_trunk_nets]] violations among
+puts "ECO: $violations router violations, $unrouted unrouted nets, and $among between the held trunks' grown copies alone"
 write_db $::env(STAGE_DIR)/xcode.odb
 write_def $::env(STAGE_DIR)/xcode.def
 

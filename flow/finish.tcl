@@ -5,8 +5,14 @@ source [file join [file dirname [info script]] read_design.tcl]
 set reports $::env(STAGE_DIR)/reports
 time_modes_and_corners
 
+# The layout is read from the ECO's DEF with the trunks released, as routed nets with the trunk rule
 connect_supplies
 check_placement -verbose -report_file_name $reports/check_placement.txt
+
+# The router's check of the released layout, trunks and their rule spacing included
+detailed_route -check_only -output_drc $reports/drc.rpt
+lassign [count_route_faults $reports] violations unrouted
+puts "Finish: $violations router violations, $unrouted unrouted nets"
 write_db $::env(STAGE_DIR)/xcode.odb
 write_def $::env(STAGE_DIR)/xcode.def
 write_verilog $::env(STAGE_DIR)/xcode.v

@@ -148,9 +148,18 @@ proc count_route_faults {reports {report drc.rpt}} {
 # Extract the routed wires and time each scene with its corner's share of the capacitance, as sign-off reads them
 # The extraction runs in the open tool that sign-off uses, from a DEF of the layout, since the router's own extraction
 # gave long clock nets up to half of sign-off's resistance and read hold up to 0.23 ns better than sign-off.
+# While the drawn trunks are held as special wiring (TRUNK_HELD names the held nets' statements), the DEF is released
+# first, so that the trunks are extracted as the routed nets that they are.
 proc extract_routed_parasitics {spef} {
     set def [file rootname $spef]_extract.def
     write_def $def
+    if {[info exists ::env(TRUNK_HELD)]} {
+        if {[catch {exec python3 [file join $::flow_dir .. scripts trunk_hold.py] release --def $def --held $::env(TRUNK_HELD) \
+                --out $def.released 2>@1} message]} {
+            error "extract: the held trunks of $def could not be released ($message)"
+        }
+        file rename -force $def.released $def
+    }
     set ::env(EXTRACT_DEF) $def
     set ::env(EXTRACT_SPEF) $spef
     set ::env(EXTRACT_RULES) $::env(PLATFORM_DIR)/$::extraction_rules
@@ -158,6 +167,14 @@ proc extract_routed_parasitics {spef} {
         error "extract: the extraction of $def failed, see [file rootname $spef]_extract.log ($message)"
     }
     file delete $def
+    read_scaled_spef $spef
+
+    # Read the constraints again, so that the port references count from the clock arrivals on the extracted wires
+    read_mode_constraints
+}
+
+# Read a SPEF into every scene, with each corner's share of the capacitance
+proc read_scaled_spef {spef} {
     foreach {role factor} $::extraction_capacitance_scale {
         set scaled [file rootname $spef]_$role.spef
         exec sed "1,40s/^\\*C_UNIT 1 PF/*C_UNIT $factor PF/" $spef > $scaled
@@ -168,7 +185,93 @@ proc extract_routed_parasitics {spef} {
             read_spef -corner ${mode}_$role $scaled
         }
     }
+}
 
-    # Read the constraints again, so that the port references count from the clock arrivals on the extracted wires
-    read_mode_constraints
+# The trunk nets held as special wiring: the special nets that carry a clock
+proc held_trunk_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Estimates leave the held trunks without wire, since they have no route of their own: TRUNK_SPEF gives their drawn
+# wiring's parasitics, extracted alone, to read after each estimate
+proc read_trunk_parasitics {} {
+    if {[info exists ::env(TRUNK_SPEF)]} {
+        read_scaled_spef $::env(TRUNK_SPEF)
+    }
+}
+
+# Count the router's violations of a report apart from those between held trunks alone, whose held copies are grown by
+# the rule's spacing and so meet each other; these go once the trunks are released, where the finish stage checks them
+proc count_held_trunk_violations {report trunk_names} {
+    set held [dict create]
+    foreach name $trunk_names {
+        dict set held $name 1
+    }
+    set among 0
+    set total 0
+    set drc [open $report]
+    set text [read $drc]
+    close $drc
+    foreach block [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+        incr total
+        set sources [regexp -all -inline {net:(\S+)} [lindex [split $block \n] 1]]
+        set only_trunks [expr {[llength $sources] > 0}]
+        foreach {match name} $sources {
+            if {![dict exists $held $name]} {
+                set only_trunks 0
+            }
+        }
+        incr among $only_trunks
+    }
+    return [list [expr {$total - $among}] $among]
+}
+
+# Check the placement while the trunks are held: the placer reads each held stack as a blockage over the cell whose pin
+# it stands on, so that category is allowed for the cells on the held trunk nets alone, and every other fault fails
+proc check_placement_held {report} {
+    set trunk_cells [dict create]
+    foreach name [held_trunk_nets] {
+        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            dict set trunk_cells [[$iterm getInst] getName] 1
+        }
+    }
+    if {![catch {check_placement -verbose -report_file_name $report} message]} {
+        return 0
+    }
+    if {![file exists $report]} {
+        error "check_placement failed without a report: $message"
+    }
+    # The report is JSON: each category's name, then its violations with the instances that they name
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set heads [regexp -all -inline -indices {"([A-Za-z_]+)": \{"description"} $text]
+    if {![llength $heads]} {
+        error "check_placement failed, and its report $report names no category: $message"
+    }
+    set own 0
+    for {set k 0} {$k < [llength $heads]} {incr k 2} {
+        lassign [lindex $heads [expr {$k + 1}]] first last
+        set category [string range $text $first $last]
+        set start [lindex [lindex $heads $k] 1]
+        set end [expr {$k + 2 < [llength $heads] ? [lindex [lindex $heads [expr {$k + 2}]] 0] : [string length $text]}]
+        set names [regexp -all -inline {"name": "([^"]+)"} [string range $text $start $end]]
+        if {![llength $names]} {
+            error "check_placement: $category without an instance, see $report"
+        }
+        foreach {match name} $names {
+            if {$category eq "Blocked_layers_failures" && [dict exists $trunk_cells [string map {\\\\ \\} $name]]} {
+                incr own
+            } else {
+                error "check_placement: $category at $name, see $report"
+            }
+        }
+    }
+    return $own
 }

@@ -5,20 +5,16 @@ source [file join [file dirname [info script]] read_design.tcl]
 set reports $::env(STAGE_DIR)/reports
 time_modes_and_corners
 
-# The route starts from the clock tree's layout with a pin stack on every trunk pin, read from a DEF, which holds
-# neither the supply connections nor the marks that keep cells as they are
+# The route starts from the clock tree's layout with every trunk net drawn and held as special wiring, read from a DEF,
+# which holds neither the supply connections nor the marks that keep cells as they are
 connect_supplies
 puts "Route: [keep_clock_trees] clock tree cells and [keep_port_buffers] port buffers kept as they are"
 
-# Hold the trunk nets, which carry the trunk rule from the clock tree stage, to the trunk layers
-set trunk_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-        lappend trunk_nets [$net getName]
-    }
+# The held trunk nets, which the router treats as fixed shapes and routes nothing of
+set trunk_nets [held_trunk_nets]
+if {![llength $trunk_nets]} {
+    error "route: no trunk net held as special wiring in $::env(INPUT_DEF)"
 }
-set_net_routing -layers $clock_trunk_route_layers [get_nets $trunk_nets]
 
 # Fix the cells on the trunk nets, whose pins carry the stacks, so that the repairs' legalization leaves them in place
 set fixed 0
@@ -31,7 +27,7 @@ foreach name $trunk_nets {
         }
     }
 }
-puts "Route: [llength $trunk_nets] trunk nets held to $clock_trunk_route_layers, $fixed cells on them fixed in place"
+puts "Route: [llength $trunk_nets] trunk nets held as drawn, $fixed cells on them fixed in place"
 
 # Global route with capacity held back where the cells' pins crowd the lower layers
 foreach {layer adjustment} $global_route_adjustments {
@@ -56,6 +52,7 @@ if {$overflow > $route_overflow_limit && !$dirty} {
 
 # Repair timing on the global routes, then route the touched nets again
 estimate_parasitics -global_routing
+read_trunk_parasitics
 foreach scene {func_slow shift_slow func_fast shift_fast} {
     puts [format "Global route: %-10s setup %7.3f ns, hold %7.3f ns before repair" $scene \
         [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
@@ -67,6 +64,7 @@ repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+read_trunk_parasitics
 
 # Stop here unless timing is nearly met
 report_checks -path_delay max -scene func_slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/global_route_setup.rpt
@@ -83,21 +81,22 @@ if {!$dirty && ($setup < $route_setup_limit || $hold < $route_hold_limit)} {
 # Repair antennas on the global routes
 repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
 detailed_placement
-check_placement -verbose -report_file_name $reports/check_placement.txt
+puts "Route: [check_placement_held $reports/check_placement.txt] trunk cells under their own held stacks, the placement's only faults"
 
 # Fill the rows before detailed routing, with plain fill only
 filler_placement $fill_cells
-check_placement -verbose -report_file_name $reports/check_placement_filled.txt
+puts "Route: [check_placement_held $reports/check_placement_filled.txt] trunk cells under their own held stacks after fill"
 
 # Detailed route
 set_thread_count $::env(THREADS)
-# Route the trunks first, so that they keep their layers and room
-detailed_route -output_drc $reports/drc.rpt -verbose 1 -first_nets $trunk_nets {*}$detailed_route_options
+# The held trunks stay as drawn: the router loads them as fixed shapes and keeps the rule's spacing to their held copies
+detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$detailed_route_options
 check_antennas -report_file $reports/antenna.rpt
 
-# Count router violations and unrouted nets
+# Count router violations and unrouted nets, apart from those between held trunks alone
 lassign [count_route_faults $reports] violations unrouted
-puts "Route: $violations router violations, $unrouted unrouted nets"
+lassign [count_held_trunk_violations $reports/drc.rpt $trunk_nets] violations among
+puts "Route: $violations router violations, $unrouted unrouted nets, and $among between the held trunks' grown copies alone"
 
 write_db $::env(STAGE_DIR)/xcode.odb
 write_def $::env(STAGE_DIR)/xcode.def

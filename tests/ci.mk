@@ -24,9 +24,9 @@ ci-slack: ci-flow
 	python3 scripts/check_slack.py $(CTS_DIR)/cts.log flow_cts_slack signoff/pending
 	python3 scripts/check_slack.py $(FINISH_DIR)/finish.log flow_finish_slack signoff/pending
 
-# Hold the router's violations and unrouted nets to the pending list
+# Hold the router's violations and unrouted nets of the finished layout, with the trunks released, to the pending list
 ci-route: ci-flow
-	python3 scripts/check_route.py $(ECO_DIR)/reports/drc.rpt $(ECO_DIR)/reports/unrouted.txt signoff/pending
+	python3 scripts/check_route.py $(FINISH_DIR)/reports/drc.rpt $(FINISH_DIR)/reports/unrouted.txt signoff/pending
 
 # The route check must fail on a report with one short that the pending list does not name
 check-route-selftest:
