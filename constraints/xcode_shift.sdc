@@ -9,8 +9,8 @@ create_clock -name core_clk -period $shift_period [get_ports core_clk]
 create_clock -name rx_clk -period $shift_period [get_ports rx_clk]
 create_clock -name tx_clk -period $shift_period [get_ports tx_clk]
 
-# Every scan flop takes its scan input while the shift enable is held high
-set_case_analysis 1 [get_ports scan_en]
+# The shift enable is not held here: the tester switches it between shift and capture, so it is timed below as a
+# tester-driven input of every domain's scan flops and clock gates
 # Test mode bypasses the reset synchronizers so that the reset ports reach every register
 set_case_analysis 1 [get_ports scan_mode]
 # The tester holds every reset released while it shifts, since a reset would clear the chains
@@ -37,3 +37,9 @@ foreach {ports clock} $port_clocks {
         set_output_delay {*}$outside($clock) -min 0.0 $outputs
     }
 }
+
+# The shift enable takes core_clk's budget from the loop above. It also reaches the scan flops and clock gates of the
+# lane clocks, which the tester runs in step with core_clk in shift, from the same period: those paths are bounded by
+# one shift period from the same reference, in place of the crossing bounds of the shared constraints, which are meant
+# for the synchronized crossings of the functional mode
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {rx_clk tx_clk}]

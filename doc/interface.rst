@@ -205,7 +205,7 @@ Scan
      - out
      - chain outputs, 0 until the chains are stitched in the layout
 
-Chains 0 to 13 are clocked by ``core_clk``, chain 14 by ``rx_clk`` and chain 15 by ``tx_clk``, in proportion to the flops of each domain. In shift mode every clock runs at 25 MHz with ``scan_en`` and ``scan_mode`` high.
+Chains 0 to 13 are clocked by ``core_clk``, chain 14 by ``rx_clk`` and chain 15 by ``tx_clk``, in proportion to the flops of each domain. In scan shift mode every clock runs at 25 MHz with ``scan_mode`` high, and the tester holds ``scan_en`` high to shift and low to capture; the shift models time ``scan_en`` against each clock.
 
 The 1027-bit block
 ------------------
