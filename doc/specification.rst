@@ -286,7 +286,7 @@ The egress pipeline stalls as a whole when the core sees 12 or more entries in t
 Markers and the record
 ----------------------
 
-After deskew the four markers of one period arrive in the same core cycle, as one beat. ``u_deskew_read`` counts the data beats of the period, so it knows before every data block whether the next marker beat falls inside it. Before the first beat of the block that will hold the markers, the read pauses for four cycles and a record is sent down the pipeline, built from that prediction. The record's 1027 bits are out before the block arrives, so its latency stays that of a plain block, and the deskew buffer absorbs the four beats. The record then carries beat position *p*, the number of data beats of the next data block that come before the marker beat. A marker that is missing at its predicted place, or a marker flag elsewhere, is a loss of alignment.
+After deskew the four markers of one period arrive in the same core cycle, as one beat. ``u_deskew_read`` counts the data beats of the period, so it knows before every data block whether the next marker beat falls inside it. Before the first beat of the block that will hold the markers, the read pauses for four cycles and a record is sent down the pipeline, built from that prediction. The record's 1027 bits are out before the block arrives, so its latency stays that of a plain block, and the deskew buffer absorbs the four beats. The record then carries beat position *p*, the number of data beats of the next data block that come before the marker beat. A marker that is missing at its predicted place, or a marker flag elsewhere, is a loss of alignment. No beat that carries a marker flag reaches the descrambler: the marker beat is removed where it is predicted, and a beat with a marker flag anywhere else is dropped as it raises the abort. The testbench asserts this on every core cycle.
 
 Egress inserts the marker beat at the recorded position, in logical lane order 0 to 3, with the fixed marker fields and BIP3 computed over the scrambled transmit lane. BIP7 is the complement of BIP3. Received BIP errors are counted per lane at ingress and are not carried.
 
@@ -468,16 +468,16 @@ Only the leaf drivers' outputs reach registers, so every net above them is a tru
 
 The tree builder places the cells, balances the branches to a skew aim of 0.15 ns at the slow corner, and the trunk nets get the rule. Every cell with a pin on a trunk net keeps two free sites on each side while the clock tree stage legalizes it, so that the stacks of neighbouring cells in a row can stand apart. The SRAM pins hang on the trees as the Memories section describes, each lead tuned to 1.0 ns by delay buffers.
 
-The stacks are planned and drawn before routing, by ``scripts/trunk_prestack.py`` at the start of the route stage. Each stack stands on a track over its pin, at least two tracks from the cell's other trunk stack and from the trunk stacks in its own and the neighbouring rows, as near the middle of the pin as that allows. Cells with two trunk pins are planned first. A cell with a pin that finds no clear track moves by up to four sites along its row, where the row has room, and is planned again. Each stack is Via1 to Via3 on one point with the landings of their minimum area and a full-width Metal4 patch of the minimum area over its top via. The cells on the trunk nets are then fixed in place, so that the repairs' legalization leaves the stacks on their pins, and the router routes the trunk nets first, on Metal4 and Metal5 only, to the stacks.
+The stacks are planned and drawn before routing, by ``scripts/trunk_prestack.py`` at the start of the route stage. Each stack stands on a track over its pin, at least two tracks from the cell's other trunk stack and from the trunk stacks in its own and the neighbouring rows, as near the middle of the pin as that allows. Cells with two trunk pins are planned first. A cell with a pin that finds no clear track moves by up to eight sites along its row where the row has room; where it has none, the cells on no trunk net beside it are pushed along by as much; and where that finds no clear track either, the cell moves to a gap two or four rows away, which have the orientation of its own row. It is then planned again. Each stack is Via1 to Via3 on one point with the landings of their minimum area and a full-width Metal4 patch of the minimum area over its top via. The cells on the trunk nets are then fixed in place, so that the repairs' legalization leaves the stacks on their pins, and the trunk wiring is drawn to the stacks by script, as the trunk route plan below describes.
 
 The trunk rule covers every routed wire of a trunk net. The only metal of a trunk net below Metal4 is a pin stack: Via1, Via2 and Via3 (and Via4 where the wire is on Metal5) standing on one point over the cell pin, with the landing metal that these vias need on Metal1 to Metal3. A landing may be no longer and no wider than the largest landing that the technology LEF's vias and minimum areas call for. Its length is the longest via pad or, if longer, the minimum area over the default width, and its width is the wider of the widest via pad and the default width, which gives 0.70 x 0.29 um on Metal1 and 0.72 x 0.38 um on Metal2 and Metal3. Anything else is off the rule: a jog on Metal1 to Metal3 that joins vias on two points, a longer or wider landing, any other wire below Metal4, and a tapered or narrow piece on Metal4 or Metal5. ``scripts/trunk_report.py`` counts the pin stacks and lists every piece off the rule by class.
 
-The router reaches a pin through vias on different points where the track above the pin is taken, and it narrows a double-width wire near each pin to the default width (TAPER). Neither can be turned off, so a trunk stage after detailed routing reworks the trunks. It moves each such pin access to a stack on a clear track over the pin, on the trunk wire's own track when the pin has one and with its Metal4 join at least 0.42 um from every other trunk net (where no track is clear, on the router's Via1), takes every tapered Metal4 and Metal5 piece to full width, and joins collinear pieces of a net into one wire, ending each at the via that it serves, because the router reads overlapping pieces and stubs past a via as faults and reroutes the net. The trunk nets are then held as special wiring while the router moves the other nets out of their way, and released. A second round starts again from the routed layout and keeps the pieces near the violations that the first one left as the router made them, which leaves fewer violations for the last route. The trunks are then routed once more to clear what is left.
+The router reaches a pin through vias on different points where the track above the pin is taken, and it narrows a double-width wire near each pin to the default width (TAPER). Neither can be turned off, so no trunk is left to the router: the trunk wiring is drawn by script and held as the router's fixed shapes (trunk route plan, below). Releases 1.0 and 1.1 instead reworked the routed trunks in a stage after detailed routing; that stage is removed, since with drawn trunks it has nothing to act on.
 
 Trunk route plan
 ~~~~~~~~~~~~~~~~
 
-The trunk wiring is to be drawn by script on the stacked layout before any signal net is routed, and held through the signal route, the repairs and the ECO, so that no router ever reaches a trunk. ``scripts/trunk_draw.py`` does the drawing. It lays a node on every crossing of a Metal4 track (0.48 um pitch, vertical) with a Metal5 track (0.42 um pitch, horizontal). Trunk wires run along their layer's direction from node to node at 0.40 um, and a ``Via4_YX`` joins the layers at a node, whose pads lie inside the wire. A node is free for a net only if a 0.40 um wire through it keeps 0.42 um from every shape of another net. The shapes that take nodes are the supply grid on Metal4 and Metal5, the SRAMs on Metal4 (their whole outline), the block's Metal4 pins, and the stacks and drawn wires of the other trunk nets.
+The trunk wiring is drawn by script on the stacked layout before any signal net is routed, and held through the signal route, the repairs and the ECO, so that no router ever reaches a trunk. ``scripts/trunk_draw.py`` does the drawing. It lays a node on every crossing of a Metal4 track (0.48 um pitch, vertical) with a Metal5 track (0.42 um pitch, horizontal). Trunk wires run along their layer's direction from node to node at 0.40 um, and a ``Via4_YX`` joins the layers at a node, whose pads lie inside the wire. A node is free for a net only if a 0.40 um wire through it keeps 0.42 um from every shape of another net. The shapes that take nodes are the supply grid on Metal4 and Metal5, the SRAMs on Metal4 (their whole outline), the block's Metal4 pins, and the stacks and drawn wires of the other trunk nets.
 
 With these rules the grid leaves the following tracks to the trunks:
 
@@ -499,9 +499,11 @@ With these rules the grid leaves the following tracks to the trunks:
 
 So a trunk crosses the SRAM block on Metal5 alone, between the straps, and comes down on Metal4 only in the channels and beside the block. A Metal4 trunk never passes a strap column, and a Metal5 trunk passes it only on the middle tracks of a row.
 
-Each net is drawn as a tree from its first stack: a search over the free nodes joins the nearest stack that is left to the tree each time, with a via priced as 4 um of wire, until every stack is joined. The shortest nets are drawn first, so that the long ones go round them. Every wire ends at its last stack, via or port node, since the router reads a wire end past them as a dead end. The script counts and lists every net that it cannot draw, with its cause, rather than leave it to the router unseen. The drawn trunks are then checked on their own, with the wiring check (opens, dead ends, rings) and the router's rule check, both of which must count 0 before the signal route. ``make trunk-draw`` runs the stacks, the drawing and both checks on the clock tree's layout.
+Each net is drawn as a tree from its first stack: a search over the free nodes joins the nearest stack that is left to the tree each time, with a via priced as 4 um of wire, until every stack is joined. A path may not change layer twice one pitch apart, since its two wires on the other layer would then stand on neighbouring tracks, and no new node may stand beside the net's own metal across its track. The search looks first in a window of 60 tracks around the net's stacks, then 300, 1,200 and the whole grid. The shortest nets are drawn first, so that the long ones go round them; if a net finds no clear path, the drawing starts again with the blocked nets first and keeps the pass that draws more. Every wire ends at its last stack, via or port node, since the router reads a wire end past them as a dead end. The script counts and lists every net that it cannot draw, with its cause, rather than leave it to the router unseen. The search runs in C (``scripts/trunk_search.c``); the same search in Python, with the same order of ties, stays in the script, and ``make trunk-search-compare`` holds the two to the same drawing of the 400 shortest nets.
 
-The plan is not complete: the tree cells still stand at the centre of their loads, not on planned spines, the registers in the SRAM channels are still reached round the block ends, and the drawn trunks are not yet a stage of the flow. *Runs B1 and D1: trunk wiring drawn by script* gives the state of the drawing.
+The drawing is the first step of the route stage, after the stacks. The drawn trunks are checked on their own, with the wiring check (opens, dead ends, rings) and the router's rule check, and the stage stops unless every trunk net is drawn and both checks count 0. The drawn trunks are then extracted alone, and their parasitics stand in for the trunks' in the estimates before detailed routing, since an estimate gives held wiring none. The trunk nets are held as special wiring, each wire grown on both sides by the rule's spacing less the layer's least spacing (0.21 um), so that the router loads them as fixed shapes and keeps the rule's spacing to them. They stay held through the global route, the repairs, the detailed route and the ECO; each extraction releases them in the DEF that it reads, and the finish stage reads the ECO's layout with them released and runs the router's check on it. ``make trunk-draw`` runs the stacks, the drawing and both checks alone on the clock tree's layout.
+
+The plan is not complete: the tree cells still stand at the centre of their loads, not on planned spines, and the registers in the SRAM channels are still reached round the block ends. *Release 1.2: clock trunks drawn as fixed wiring* gives the state of the drawing in the flow.
 
 The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 288 mW at the typical corner the static drop is 0.19% on VDD and 0.23% on VSS (release run S8), with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 34.4% of the limit, on a Metal1 rail. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
 
