@@ -40,7 +40,7 @@ ROUTE_DIR = $(BUILD)/route
 FINISH_DIR = $(BUILD)/finish
 VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all synth floorplan place route-check cts route trunk-draw trunk-search-compare trunk-search-compare-selftest eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
+.PHONY: all synth floorplan place route-check cts route trunk-draw trunk-kept trunk-search-compare trunk-search-compare-selftest eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
 all: place
 
 synth: $(SYNTH_DIR)/xcode.v
@@ -347,6 +347,20 @@ trunk-report-listed:
 TRUNK_REPORT = python3 scripts/trunk_report.py $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
 trunk-report: $(FINISH_DIR)/xcode.def
 	$(TRUNK_REPORT) --clock core_clk --clock rx_clk --clock tx_clk --def $< --report $(FINISH_DIR)/reports/trunk.txt
+
+# The trunks are kept as drawn through the signal route, the repairs and the ECO: the trunk report of the drawn layout,
+# before any signal net is routed, and that of the finished layout must agree line for line
+trunk-kept: $(FINISH_DIR)/xcode.def
+	@for stage in drawn finished; do \
+	    def=$(ROUTE_DIR)/drawn.def; [ $$stage = drawn ] || def=$(FINISH_DIR)/xcode.def; \
+	    $(TRUNK_REPORT) --clock core_clk --clock rx_clk --clock tx_clk --def $$def --report $(BUILD)/trunk_$$stage.txt \
+	        > $(BUILD)/trunk_$$stage.log; status=$$?; \
+	    [ $$status -le 1 ] || { tail -5 $(BUILD)/trunk_$$stage.log; echo "trunk kept: no trunk report of $$def"; exit 1; }; \
+	    tail -n +2 $(BUILD)/trunk_$$stage.txt > $(BUILD)/trunk_$$stage.body; \
+	done
+	@cmp -s $(BUILD)/trunk_drawn.body $(BUILD)/trunk_finished.body \
+	    && echo "trunk kept: the trunk reports of the drawn and the finished layout agree line for line" \
+	    || { diff $(BUILD)/trunk_drawn.body $(BUILD)/trunk_finished.body | head -20; echo "trunk kept: the finished trunks differ from the drawn ones"; exit 1; }
 
 # The trunk report must pass the clean case on its pin stacks, find each class in the bad case and stop on an unreadable net
 check-trunk-selftest:

@@ -60,7 +60,7 @@ foreach scene {func_slow shift_slow func_fast shift_fast} {
 global_route -start_incremental
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $setup_repair_margin
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_timing -hold -hold_margin $route_hold_repair_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

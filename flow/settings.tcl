@@ -117,6 +117,10 @@ set route_overflow_limit 20
 set detailed_route_options {}
 set route_setup_limit -0.1
 set route_hold_limit -0.05
+# Hold margin of the repair on the global routes. With the drawn trunks' extracted parasitics in the estimate, the
+# margin of 0.1 ns left hold at +0.053 ns after detailed routing at the fast corner and cost 3,051 hold buffers, which took
+# setup from +0.168 ns to -0.143 ns in one run (runs R1 and R2 of release 1.2); the ECO repairs what is left with 0.03 ns
+set route_hold_repair_margin 0.05
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -63,10 +63,15 @@ def special_text(net, vias, widths, default_width, grid, grow):
     parts = []
     for layer, taper, start, end, before, after in net.wires:
         width = default_width[layer] if taper == 'TAPER' else widths.get(layer, default_width[layer])
-        # A wire with the rule's spacing is held that much wider, so that the router keeps the others at that spacing
+        # A routed wire reaches half its width past each end point, and a special wire stops at them, so the held copy
+        # runs on by that much; and a wire with the rule's spacing is held that much wider and longer on every side, so
+        # that the router keeps the others at that spacing, ends included
+        reach = [width // 2 if extension is None else extension for extension in (before, after)]
         width += 2 * grow.get(layer, 0)
-        first = f'( {start[0]} {start[1]}{"" if before is None else f" {before}"} )'
-        second = f'( {end[0]} {end[1]}{"" if after is None else f" {after}"} )'
+        reach = [value + grow.get(layer, 0) for value in reach]
+        step = [(end[0] > start[0]) - (end[0] < start[0]), (end[1] > start[1]) - (end[1] < start[1])]
+        first = f'( {start[0] - step[0] * reach[0]} {start[1] - step[1] * reach[0]} )'
+        second = f'( {end[0] + step[0] * reach[1]} {end[1] + step[1] * reach[1]} )'
         parts.append(f'{layer} {width} {first} {second}')
     for name, point, orient in net.vias:
         parts.append(f'{vias[name]["layers"][0]} 0 ( {point[0]} {point[1]} ) {name}{"" if orient == "N" else f" {orient}"}')

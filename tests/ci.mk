@@ -32,9 +32,9 @@ ci-route: ci-flow
 check-route-selftest:
 	! python3 scripts/check_route.py tests/cases/route/one_short.rpt tests/cases/route/none_unrouted.txt tests/cases/route/pending
 
-# The trunk report on the routed layout, whose misses must stand in the pending list
+# The trunk report on the routed layout, whose misses must stand in the pending list, and the same report as drawn
 ci-trunk: ci-flow
-	$(MAKE) trunk-report-listed
+	$(MAKE) trunk-report-listed trunk-kept
 
 # The current-density check must fail on an overloaded rail of the routed layout
 ci-current-selftest: ci-flow
