@@ -179,6 +179,28 @@ The clock structure of release 1.1 (*xcode specification*, Clock trees) changed 
      - none in the plan: the tree builder keeps the sense of every sink, and sign-off times every register, where a clock of the wrong sense shows as a half-period path
      - sign-off timing of the release run
 
+Trunk route plan of release 1.2
+-------------------------------
+
+The trunk route plan (*xcode specification*, Clock trees) changed the clock architecture again: the trunk wiring is drawn by script and held as fixed wiring through the route. The requirements ask for a review of it by a reviewer who had no part in it, working concrete cases from the requirements and the plan alone. That review has not been held, because no such reviewer was available when the plan changed, and it stays open. The cases that it was to work through were instead checked against the flow's own results. These are checks of the plan by the people who wrote it, not review findings, and they are listed so that the review can start from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - What the flow shows, and where
+   * - A trunk that must pass a supply strap
+     - The drawing marks every node within the rule's spacing of the supply grid's Metal4 and Metal5 shapes as taken before any trunk is drawn, so a trunk passes a TopMetal1 strap column only on the middle Metal5 tracks of a row and crosses the SRAM block on Metal5 between its straps. The router's check of the drawn trunks alone counts 0 violations, and that of the finished layout counts none against the grid (*Release 1.2: clock trunks drawn as fixed wiring*).
+   * - Two trunk cells in neighbouring rows whose stacks fall on one column
+     - The stacks stay two tracks apart across neighbouring rows. Where a pin finds no clear track, its cell moves along its row, pushes its neighbours on no trunk net aside, or moves two or four rows away: every one of the 5,558 trunk pins has a stack (K1 above left 10 without).
+   * - A gate behind a 1,027-bit bank
+     - Unchanged from K6: the tree below each gate is built by the tree builder and its trunk nets are drawn like every other; the clock transition is left to sign-off's ``electrical`` check.
+   * - The registers in the SRAM channels
+     - Not changed: they are still reached round the block ends, and channel taps are not built. The skew of ``core_clk`` stays above its aim.
+   * - Hold at the fast corner after the skew changes
+     - The flow repairs hold at both corners after the tree, on the global routes and in the ECO on extracted parasitics; the drawn trunks' own extracted parasitics take part in the estimates before detailed routing.
+
 Changes after the reviews
 -------------------------
 
