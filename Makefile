@@ -40,7 +40,7 @@ ROUTE_DIR = $(BUILD)/route
 FINISH_DIR = $(BUILD)/finish
 VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all synth floorplan place route-check cts route trunk-draw trunk-kept trunk-search-compare trunk-search-compare-selftest eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
+.PHONY: all synth floorplan place route-check cts route trunk-draw trunk-kept signoff-record trunk-search-compare trunk-search-compare-selftest eco finish image-final views power-sources current-density current-density-selftest signoff trunk-report-listed trunk-report check-trunk-selftest image check-floorplan early trial-synth clean-flow FORCE
 all: place
 
 synth: $(SYNTH_DIR)/xcode.v
@@ -328,15 +328,22 @@ current-density-selftest:
 	grep -q '^over ' $(BUILD)/current_selftest/report.txt
 
 # Sign-off of the level from the committed files: the flow to GDS, the sign-off command and the project's own checks
-# The release bars apply once signoff/pending lists nothing; until then the full sign-off runs without them
+# The release bars apply once signoff/pending lists nothing, and then the run compares its figures with the committed
+# record (runs/signoff.csv), which a run of its own writes (make signoff-record); until then the full sign-off runs
+# without the bars and renews the record
 PENDING_ROWS = $(shell grep -cv '^\s*\(#\|$$\)' signoff/pending)
-SIGNOFF_BARS = $(if $(filter 0,$(PENDING_ROWS)),--release,)
+SIGNOFF_BARS = $(if $(filter 0,$(PENDING_ROWS)),--release,--record)
 signoff: finish power-sources views
 	git diff --exit-code signoff/xcode.power.toml
-	@$(if $(SIGNOFF_BARS),echo "signoff: release bars applied",echo "signoff: $(PENDING_ROWS) rows stand in signoff/pending, so the release bars are not applied")
-	signoff run signoff/xcode.toml $(SIGNOFF_BARS) --record --out $(SIGNOFF_DIR)
+	@$(if $(filter --release,$(SIGNOFF_BARS)),echo "signoff: release bars applied",echo "signoff: $(PENDING_ROWS) rows stand in signoff/pending, so the release bars are not applied")
+	signoff run signoff/xcode.toml $(SIGNOFF_BARS) --out $(SIGNOFF_DIR)
 	$(MAKE) current-density current-density-selftest trunk-report-listed check-trunk-selftest checks checks-selftest latency \
 	    views-check views-check-selftest
+
+# The full sign-off without the bars, writing the record of figures that a release run compares with
+signoff-record: finish power-sources views
+	git diff --exit-code signoff/xcode.power.toml
+	signoff run signoff/xcode.toml --record --out $(SIGNOFF_DIR)
 
 # The trunk report's misses must stand in the pending list
 trunk-report-listed:

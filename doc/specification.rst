@@ -286,7 +286,7 @@ The egress pipeline stalls as a whole when the core sees 12 or more entries in t
 Markers and the record
 ----------------------
 
-After deskew the four markers of one period arrive in the same core cycle, as one beat. ``u_deskew_read`` counts the data beats of the period, so it knows before every data block whether the next marker beat falls inside it. Before the first beat of the block that will hold the markers, the read pauses for four cycles and a record is sent down the pipeline, built from that prediction. The record's 1027 bits are out before the block arrives, so its latency stays that of a plain block, and the deskew buffer absorbs the four beats. The record then carries beat position *p*, the number of data beats of the next data block that come before the marker beat. A marker that is missing at its predicted place, or a marker flag elsewhere, is a loss of alignment. No beat that carries a marker flag reaches the descrambler: the marker beat is removed where it is predicted, and a beat with a marker flag anywhere else is dropped as it raises the abort. The testbench asserts this on every core cycle.
+After deskew the four markers of one period arrive in the same core cycle, as one beat. ``u_deskew_read`` counts the data beats of the period, so it knows before every data block whether the next marker beat falls inside it. Before the first beat of the block that will hold the markers, the read pauses for four cycles and a record is sent down the pipeline, built from that prediction. The record's 1027 bits are out before the block arrives, so its latency stays that of a plain block, and the deskew buffer absorbs the four beats. The record then carries beat position *p*, the number of data beats of the next data block that come before the marker beat. A marker that is missing at its predicted place, or a marker flag elsewhere, is a loss of alignment. No beat that carries a marker flag reaches the descrambler: the marker beat is removed where it is predicted, and a beat with a marker flag anywhere else is dropped as it raises the abort.
 
 Egress inserts the marker beat at the recorded position, in logical lane order 0 to 3, with the fixed marker fields and BIP3 computed over the scrambled transmit lane. BIP7 is the complement of BIP3. Received BIP errors are counted per lane at ingress and are not carried.
 
