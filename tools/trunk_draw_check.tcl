@@ -21,4 +21,14 @@ while {[gets $drc line] >= 0} {
     }
 }
 close $drc
-puts "Trunk draw: $faults wiring faults, $violations router violations on the drawn trunks"
+# Count the antenna violations of the drawn trunks, which no later repair reaches while they are held
+check_antennas -report_file $reports/trunk_draw_antenna.rpt
+set antennas 0
+set report [open $reports/trunk_draw_antenna.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match "*(VIOLATED)*" $line]} {
+        incr antennas
+    }
+}
+close $report
+puts "Trunk draw: $faults wiring faults, $violations router violations, $antennas antenna violations on the drawn trunks"
