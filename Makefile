@@ -139,7 +139,7 @@ define draw_trunks
 	$(PNR_CMD) tools/trunk_draw_check.tcl > $(1)/check.log 2>&1 || { tail -20 $(1)/check.log; exit 1; }
 	@grep '^Trunk draw' $(1)/check.log | tee $(1)/reports/check.txt
 	@test $(2) = 1 || test $$(cat $(1)/draw.status) -eq 0 || { echo "trunk draw: nets missed, see $(1)/reports/trunk_draw.txt"; exit 1; }
-	@test $(2) = 1 || grep -q '^Trunk draw: 0 wiring faults, 0 router violations' $(1)/reports/check.txt \
+	@test $(2) = 1 || grep -q '^Trunk draw: 0 wiring faults, 0 router violations, 0 antenna violations' $(1)/reports/check.txt \
 	    || { echo "trunk draw: the drawn trunks are not clean"; exit 1; }
 endef
 

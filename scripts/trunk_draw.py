@@ -271,8 +271,32 @@ def terminals(point, grid):
     return [(grid.layers[0], column, r) for r in sorted(rows) if 0 <= r < grid.rows], column
 
 
-def draw_net(name, net, owner, stacks, port_nodes, router, grid, margins):
-    """Route one trunk net from stack to stack; returns its wires and vias, or the cause of a miss."""
+def draw_net(name, net, owner, stacks, port_nodes, router, grid, margins, reaches=None):
+    """Route one trunk net from stack to stack; returns its wires and vias, or the cause of a miss. Reaches give,
+    for the stacks on gate inputs, how many rows the lower layer's wire through them may reach either way."""
+    layer = grid.layers[0]
+    # Cut the lower layer's track of each gate input's stack just past its reach, for this net only, so that the wire
+    # that joins the gate on that layer stays within the antenna ratio
+    cuts = []
+    for point, rows in (reaches or {}).items():
+        column, offset = divmod(point[0] - grid.x0, grid.x_pitch)
+        row = (point[1] - grid.y0) // grid.y_pitch
+        if offset:
+            continue
+        for cut in (row - rows - 1, row + rows + 2):
+            if 0 <= cut < grid.rows and grid.nodes[layer][column, cut] == FREE:
+                cuts.append((column, cut))
+    for column, cut in cuts:
+        grid.nodes[layer][column, cut] = TAKEN
+    try:
+        return draw_tree(name, net, owner, stacks, port_nodes, router, grid, margins)
+    finally:
+        for column, cut in cuts:
+            grid.nodes[layer][column, cut] = FREE
+
+
+def draw_tree(name, net, owner, stacks, port_nodes, router, grid, margins):
+    """Route one trunk net from stack to stack on the grid as it stands."""
     layer = grid.layers[0]
     if len(stacks) < sum(1 for inst, _ in net.pins if inst != 'PIN'):
         return None, 'a cell pin without a stack'
@@ -379,6 +403,8 @@ def main():
     parser.add_argument('--via-cost', type=float, default=4.0, help='price of a via in um of wire')
     parser.add_argument('--greed', type=float, default=1.0, help='weight of the distance estimate of the search, 1 or more')
     parser.add_argument('--search-library', help='the search built from trunk_search.c; without it the search runs in Python')
+    parser.add_argument('--antenna-ratio', type=float, default=180.0,
+                        help='largest ratio of the lower trunk layer\'s wire area to the gate area that it joins alone')
     parser.add_argument('--nets', type=int, help='draw only this many of the shortest nets, to compare the two searches')
     parser.add_argument('--margins', default='60,300,1200,6000', help='search windows around a net, in tracks, tried in turn')
     parser.add_argument('--report', required=True)
@@ -462,6 +488,27 @@ def main():
         for point in stacks[name]:
             grid.mark(layers[0], (point[0] - half, point[1] - half, point[0] + half, point[1] + half), owners[name])
 
+    # The reach of the lower layer's wire through each stack on a gate input: the antenna ratio of that wire, its area
+    # over the gate's, stays within the limit; a wire through two gates' stacks is held to the smaller gate's reach
+    reaches = defaultdict(dict)
+    width_um = grid.width / units
+    for name in trunk_names:
+        for point in stacks[name]:
+            found = trunk.cell_pin_at(point, nets[name], {'landing layers': ['Metal1'], 'components': components,
+                                                          'lef': lef, 'units': units})
+            if not found:
+                continue
+            master = components[found[0]][0]
+            gate = lef.macros[master]['pins'][found[1]].get('gate area', 0.0)
+            if gate > 0:
+                # The wire may run either way from the stack, so each way gets half the length that the ratio allows
+                length = args.antenna_ratio * gate / width_um - 2 * width_um
+                reaches[name][point] = max(1, int(length / 2 * units // grid.y_pitch))
+    print(f'trunk draw: {sum(len(points) for points in reaches.values())} stacks on gate inputs, lower layer reach '
+          f'{min((r for points in reaches.values() for r in points.values()), default=0) * grid.y_pitch / units:.0f} um '
+          f'either way at least, '
+          f'for an antenna ratio of {args.antenna_ratio:.0f}')
+
     # Draw the shortest nets first, so that the long ones go round them
     def extent(name):
         points = stacks[name] + [(grid.x(column), grid.y(row)) for _, column, row in port_nodes.get(name, [])]
@@ -482,7 +529,7 @@ def main():
         started = time.time()
         for count, name in enumerate(order, 1):
             result, cause = draw_net(name, nets[name], owners[name], stacks[name], port_nodes.get(name), router, grid,
-                                     margins)
+                                     margins, reaches.get(name))
             if result is None:
                 missed[cause].append(name)
             else:

@@ -131,6 +131,8 @@ def read_lef(path, lef):
             elif context == 'pin':
                 if key == 'DIRECTION':
                     pin['direction'] = words[1]
+                elif key == 'ANTENNAGATEAREA':
+                    pin['gate area'] = max(pin.get('gate area', 0.0), float(words[1]))
                 elif key == 'PORT':
                     context = 'port'
                 elif key == 'END' and len(words) == 2:
