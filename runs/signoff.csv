@@ -1,16 +1,16 @@
 name,figure,value
 xcode,bench_egress_blocks_per_kcycle,3906
 xcode,bench_ingress_blocks_per_kcycle,3906
-xcode,cell_area_um2,2.21379e+06
+xcode,cell_area_um2,2.20907e+06
 xcode,core_area_um2,4.91319e+06
 xcode,die_area_um2,5.01043e+06
-xcode,excepted_endpoints,2416
+xcode,excepted_endpoints,7195
 xcode,exceptions,15
-xcode,hold_slack_ns,0.086979
-xcode,max_delays_ns,12.65
+xcode,hold_slack_ns,0.092925
+xcode,max_delays_ns,52.65
 xcode,period_ns,6.25
-xcode,power_mw,287.963
-xcode,setup_slack_ns,0.162489
+xcode,power_mw,288.126
+xcode,setup_slack_ns,0.032978
 xcode,synth_cells,92716
-xcode,timed_endpoints,85763
-xcode,wire_length_um,9.24246e+06
+xcode,timed_endpoints,106297
+xcode,wire_length_um,9.25408e+06
