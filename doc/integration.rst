@@ -397,7 +397,7 @@ Every flop of the block is a scan flop on one of 16 chains. Chain *k* runs from 
 
 ``scan_mode`` bypasses the reset synchronizers, so that the reset ports control every register in test. The longest chain shifts in 53.8 us at 25 MHz. In run S8 a pattern was shifted through all 16 chains of the routed netlist (``make scan-sim``).
 
-Time scan shift at the chip with the shift models (``xcode_shift_slow_1p08V_125C.lib`` and ``xcode_shift_fast_1p32V_m40C.lib``) and ``xcode_shift.sdc``. In that mode the models time ``scan_in`` and ``scan_out`` of every chain on the clock of its chain, and the functional ports on their own clocks, as the tester drives them. The tester switches ``scan_en`` between shift and capture, so the shift models time it too: as an input on ``core_clk`` with the same budget as the other tester-driven inputs (half the 40 ns period, from the mean clock arrival at the registers). Its paths to the scan flops and clock gates of ``rx_clk`` and ``tx_clk``, which the tester runs in step with ``core_clk`` in shift, are bounded by one shift period from the same reference. The three resets are held released in scan shift, and ``scan_mode`` stays high for the whole test, so the shift models have no arcs for them. The functional models hold ``scan_en`` and ``scan_mode`` low and have no arcs for them.
+Time scan shift at the chip with the shift models (``xcode_shift_slow_1p08V_125C.lib`` and ``xcode_shift_fast_1p32V_m40C.lib``) and ``xcode_shift.sdc``. In that mode the models time ``scan_in`` and ``scan_out`` of every chain on the clock of its chain, and the functional ports on their own clocks, as the tester drives them. The tester switches ``scan_en`` between shift and capture, so the shift models time it too: as an input on ``core_clk`` with the same budget as the other tester-driven inputs (half the 40 ns period, from the mean clock arrival at the registers). Its paths to the scan flops and clock gates of ``rx_clk`` and ``tx_clk``, which the tester runs in step with ``core_clk`` in shift, are bounded by one shift period from the same reference. A Liberty model can't hold that bound, which ignores clock latency: the shift models give ``scan_en`` setup and hold arcs to each of the three clocks, and only those to ``core_clk`` are checked against the flat block (``make views-check``), so time the lane clocks' arcs with margin or on the flat block. The three resets are held released in scan shift, and ``scan_mode`` stays high for the whole test, so the shift models have no arcs for them. The functional models hold ``scan_en`` and ``scan_mode`` low and have no arcs for them.
 
 The twelve SRAMs have no BIST access from outside. Their BIST inputs are tied inactive inside their wrappers, and their ``A_DLY`` and ``B_DLY`` pins are tied to 1.
 

@@ -18,6 +18,13 @@ if {$mode eq "func"} {
     set_input_delay 0.0 -clock tx_clk [get_ports tx_rst_n]
 }
 
+# In scan shift the block bounds scan_en's paths to the lane clocks' flops by a max delay that ignores clock latency,
+# which a Liberty model can't hold either, so both views compare the enable on its own clock, core_clk, alone; sign-off
+# times the lane clocks' paths on the flat block
+if {$mode eq "shift"} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks {rx_clk tx_clk}]
+}
+
 # Write the worst slacks and the arrivals of every port
 puts "views: timing the ports in the $mode mode at $::env(VIEWS_CORNER)"
 set table [open $::env(VIEWS_PORTS) w]
