@@ -499,9 +499,9 @@ With these rules the grid leaves the following tracks to the trunks:
 
 So a trunk crosses the SRAM block on Metal5 alone, between the straps, and comes down on Metal4 only in the channels and beside the block. A Metal4 trunk never passes a strap column, and a Metal5 trunk passes it only on the middle tracks of a row.
 
-Each net is drawn as a tree from its first stack: a search over the free nodes joins the nearest stack that is left to the tree each time, with a via priced as 4 um of wire, until every stack is joined. A path may not change layer twice one pitch apart, since its two wires on the other layer would then stand on neighbouring tracks, and no new node may stand beside the net's own metal across its track. The search looks first in a window of 60 tracks around the net's stacks, then 300, 1,200 and the whole grid. The shortest nets are drawn first, so that the long ones go round them; if a net finds no clear path, the drawing starts again with the blocked nets first and keeps the pass that draws more. Every wire ends at its last stack, via or port node, since the router reads a wire end past them as a dead end. The script counts and lists every net that it cannot draw, with its cause, rather than leave it to the router unseen. The search runs in C (``scripts/trunk_search.c``); the same search in Python, with the same order of ties, stays in the script, and ``make trunk-search-compare`` holds the two to the same drawing of the 400 shortest nets.
+Each net is drawn as a tree from its first stack: a search over the free nodes joins the nearest stack that is left to the tree each time, with a via priced as 4 um of wire, until every stack is joined. A path may not change layer twice one pitch apart, since its two wires on the other layer would then stand on neighbouring tracks, and no new node may stand beside the net's own metal across its track. The search looks first in a window of 60 tracks around the net's stacks, then 300, 1,200 and the whole grid. While a net is drawn, the Metal4 track of each stack on a gate input is cut just past half the length of wire that an antenna ratio of 180 allows for that gate (its area from the cell LEF), either way from the stack, so that the Metal4 wire that joins the gate before any Metal5 stays within the antenna limit of 200; no antenna repair reaches the trunks once they are held. The shortest nets are drawn first, so that the long ones go round them; if a net finds no clear path, the drawing starts again with the blocked nets first and keeps the pass that draws more. Every wire ends at its last stack, via or port node, since the router reads a wire end past them as a dead end. The script counts and lists every net that it cannot draw, with its cause, rather than leave it to the router unseen. The search runs in C (``scripts/trunk_search.c``); the same search in Python, with the same order of ties, stays in the script, and ``make trunk-search-compare`` holds the two to the same drawing of the 400 shortest nets.
 
-The drawing is the first step of the route stage, after the stacks. The drawn trunks are checked on their own, with the wiring check (opens, dead ends, rings) and the router's rule check, and the stage stops unless every trunk net is drawn and both checks count 0. The drawn trunks are then extracted alone, and their parasitics stand in for the trunks' in the estimates before detailed routing, since an estimate gives held wiring none. The trunk nets are held as special wiring, each wire grown on both sides by the rule's spacing less the layer's least spacing (0.21 um), so that the router loads them as fixed shapes and keeps the rule's spacing to them. They stay held through the global route, the repairs, the detailed route and the ECO; each extraction releases them in the DEF that it reads, and the finish stage reads the ECO's layout with them released and runs the router's check on it. ``make trunk-draw`` runs the stacks, the drawing and both checks alone on the clock tree's layout.
+The drawing is the first step of the route stage, after the stacks. The drawn trunks are checked on their own, with the wiring check (opens, dead ends, rings), the router's rule check and the antenna check, and the stage stops unless every trunk net is drawn and all three count 0. The drawn trunks are then extracted alone, and their parasitics stand in for the trunks' in the estimates before detailed routing, since an estimate gives held wiring none. The trunk nets are held as special wiring, each wire grown on both sides by the rule's spacing less the layer's least spacing (0.21 um), so that the router loads them as fixed shapes and keeps the rule's spacing to them. They stay held through the global route, the repairs, the detailed route and the ECO; each extraction releases them in the DEF that it reads, and the finish stage reads the ECO's layout with them released and runs the router's check on it. ``make trunk-draw`` runs the stacks, the drawing and both checks alone on the clock tree's layout.
 
 The plan is not complete: the tree cells still stand at the centre of their loads, not on planned spines, and the registers in the SRAM channels are still reached round the block ends. *Release 1.2: clock trunks drawn as fixed wiring* gives the state of the drawing in the flow.
 

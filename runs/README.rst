@@ -316,6 +316,56 @@ Every run that decided something has a record in this folder. Figures are at the
      - trunk nets alone: 135 wiring faults, 239 router violations; 1,325 of 1,337 nets drawn (D1d, ``make trunk-draw``)
      - n/a
      - :doc:`r14_trunk_draw`
+   * - D2
+     - 3efb16b
+     - trunk wiring drawn on the clock tree's layout of B1, checked alone: every pin stacked, every net drawn
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - trunk nets alone: 0 wiring faults, 0 router violations; 1,337 of 1,337 nets drawn in 73 s (D2e)
+     - n/a
+     - :doc:`r15_release_1_2`
+   * - R1
+     - 5da8e67
+     - finished layout, trunks drawn in the route stage and held through the route and the ECO
+     - +0.043 (flow)
+     - 0.00
+     - +0.100 (flow, fast)
+     - 10 gcells before detailed routing
+     - 947 on the released layout (spacings at trunk ends)
+     - 2,220,905 placed without fill
+     - :doc:`r15_release_1_2`
+   * - R2
+     - R1 with the held copies run on past their ends (not committed)
+     - route stage, stopped by its setup limit after the hold repair on the global routes
+     - -0.143 (flow, global route)
+     - -0.71
+     - +0.119 (flow)
+     - 15 gcells
+     - n/a
+     - 3,050 hold buffers at global route
+     - :doc:`r15_release_1_2`
+   * - R3
+     - 9d2a7f9
+     - finished layout; ``make signoff-record``: 28 checks passed, ``antenna`` failed (6 trunk nets)
+     - +0.033 (sign-off)
+     - 0.00
+     - +0.093 (sign-off, fast)
+     - 15 gcells before detailed routing
+     - 0
+     - 2,209,070 (sign-off's cell area); 2,089 hold buffers; trunk report clean; figures in ``runs/signoff.csv``
+     - :doc:`r15_release_1_2`
+   * - R4
+     - f566111
+     - finished layout with the antenna reach in the drawing; ``signoff run --only antenna`` passed
+     - +0.041 (flow)
+     - 0.00
+     - +0.092 (flow, fast)
+     - 16 gcells before detailed routing
+     - 0
+     - 2,209,892 placed without fill; 2,218 hold buffers; trunk report clean, the same as drawn
+     - :doc:`r15_release_1_2`
 
 RTL freeze
 ----------
