@@ -366,6 +366,16 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,209,892 placed without fill; 2,218 hold buffers; trunk report clean, the same as drawn
      - :doc:`r15_release_1_2`
+   * - S9
+     - 44c12a8
+     - release 1.2: ``make signoff`` on a clean checkout, full sign-off under the release bars, SIGNOFF PASS, project checks and views check
+     - +0.042 (sign-off)
+     - 0.00
+     - +0.092 (sign-off, fast)
+     - 16 gcells before detailed routing
+     - 0
+     - 2,209,892 (sign-off's cell area); trunk report 0 pieces off the rule; figures within 2% of ``runs/signoff.csv``
+     - :doc:`r15_release_1_2`
 
 RTL freeze
 ----------
@@ -382,6 +392,10 @@ Releases
      - Commit
      - Run
      - Verdict
+   * - 1.2
+     - 44c12a8
+     - S9
+     - SIGNOFF PASS of the full sign-off under the release bars, with ``signoff/pending`` empty and the trunk report clean; signed off for release
    * - 1.1
      - 8163f70
      - S8
@@ -392,6 +406,11 @@ Releases
      - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` listed the trunk rule (2,597 pieces off it)
 
 Each release rebuilds from its own commit with ``make signoff``.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout that ``make signoff`` rebuilds from commit 44c12a8, run S9. The full sign-off passed under the release bars in both modes at all three corners, and the project's checks and the views check passed. It is signed off for release; the trunk report is clean. In S9 the clone stood in a folder of its own, where sign-off had no lock to compare; ``signoff lock`` in the project's folder passed.
 
 Release 1.1
 -----------
