@@ -501,7 +501,7 @@ So a trunk crosses the SRAM block on Metal5 alone, between the straps, and comes
 
 Each net is drawn as a tree from its first stack: a search over the free nodes joins the nearest stack that is left to the tree each time, with a via priced as 4 um of wire, until every stack is joined. A path may not change layer twice one pitch apart, since its two wires on the other layer would then stand on neighbouring tracks, and no new node may stand beside the net's own metal across its track. The search looks first in a window of 60 tracks around the net's stacks, then 300, 1,200 and the whole grid. While a net is drawn, the Metal4 track of each stack on a gate input is cut just past half the length of wire that an antenna ratio of 180 allows for that gate (its area from the cell LEF), either way from the stack, so that the Metal4 wire that joins the gate before any Metal5 stays within the antenna limit of 200; no antenna repair reaches the trunks once they are held. The shortest nets are drawn first, so that the long ones go round them; if a net finds no clear path, the drawing starts again with the blocked nets first and keeps the pass that draws more. Every wire ends at its last stack, via or port node, since the router reads a wire end past them as a dead end. The script counts and lists every net that it cannot draw, with its cause, rather than leave it to the router unseen. The search runs in C (``scripts/trunk_search.c``); the same search in Python, with the same order of ties, stays in the script, and ``make trunk-search-compare`` holds the two to the same drawing of the 400 shortest nets.
 
-The drawing is the first step of the route stage, after the stacks. The drawn trunks are checked on their own, with the wiring check (opens, dead ends, rings), the router's rule check and the antenna check, and the stage stops unless every trunk net is drawn and all three count 0. The drawn trunks are then extracted alone, and their parasitics stand in for the trunks' in the estimates before detailed routing, since an estimate gives held wiring none. The trunk nets are held as special wiring, each wire grown on both sides by the rule's spacing less the layer's least spacing (0.21 um), so that the router loads them as fixed shapes and keeps the rule's spacing to them. They stay held through the global route, the repairs, the detailed route and the ECO; each extraction releases them in the DEF that it reads, and the finish stage reads the ECO's layout with them released and runs the router's check on it. ``make trunk-draw`` runs the stacks, the drawing and both checks alone on the clock tree's layout.
+The drawing is the first step of the route stage, after the stacks. The drawn trunks are checked on their own, with the wiring check (opens, dead ends, rings), the router's rule check and the antenna check, and the stage stops unless every trunk net is drawn and all three count 0. The drawn trunks are then extracted alone, and their parasitics stand in for the trunks' in the estimates before detailed routing, since an estimate gives held wiring none. The trunk nets are held as special wiring, each wire grown on both sides by the rule's spacing less the layer's least spacing (0.21 um), so that the router loads them as fixed shapes and keeps the rule's spacing to them. They stay held through the global route, the repairs, the detailed route and the ECO; each extraction releases them in the DEF that it reads, and the finish stage reads the ECO's layout with them released and runs the router's check on it. ``make trunk-draw`` runs the stacks, the drawing and the three checks alone on the clock tree's layout.
 
 The plan is not complete: the tree cells still stand at the centre of their loads, not on planned spines, and the registers in the SRAM channels are still reached round the block ends. *Release 1.2: clock trunks drawn as fixed wiring* gives the state of the drawing in the flow.
 
@@ -512,4 +512,4 @@ Timing closure
 
 The flow times both modes at both corners as sign-off does. Each scene reads its mode's SDC with its own corner's role, so the aging derate applies to the slow corner alone, and the routed layout is extracted with the platform's rules and the technology LEF's cut resistance, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one. The SDC is read again after the parasitics, because the port budgets count from the mean clock arrival at the registers. The router's own extraction was not used for this, since it gave long clock nets half of sign-off's resistance and read hold up to 0.23 ns better than sign-off on the same endpoints.
 
-On the layout of run R5, the flow's worst slacks were within 1.4 ps of sign-off's in both modes, and among the endpoints within 0.5 ns of their limit the largest difference was 28 ps (hold at the fast corner). The ECO after routing therefore aims at 0.03 ns of setup and of hold at every corner, in rounds of repair, routing of the changed nets and extraction. The hold buffers fell from 19,890 (run S2, with margins of 0.3 ns and 0.25 ns on the router's extraction) to 1,680 (release run S6). Release 1.1 needs 2,097 (run S8), because the skew of ``core_clk`` is wider (*Run T4: a clock tree built for the trunk rule*).
+On the layout of run R5, the flow's worst slacks were within 1.4 ps of sign-off's in both modes, and among the endpoints within 0.5 ns of their limit the largest difference was 28 ps (hold at the fast corner). The ECO after routing therefore aims at 0.03 ns of setup and of hold at every corner, in rounds of repair, routing of the changed nets and extraction. The hold buffers fell from 19,890 (run S2, with margins of 0.3 ns and 0.25 ns on the router's extraction) to 1,680 (release run S6). Release 1.1 needs 2,097 (run S8), because the skew of ``core_clk`` is wider (*Run T4: a clock tree built for the trunk rule*). Release 1.2 needs 2,218 (run S9) with a narrower skew of 0.44 ns, 1,290 of them from the repair on the global routes at a margin of 0.05 ns (*Release 1.2: clock trunks drawn as fixed wiring*).
