@@ -30,6 +30,8 @@ Every trial of D2 drew on the clock tree layout of run B1 (the release 1.1 flow 
      - all of the above
      - 1,337 of 1,337 nets drawn in 73 s: 0 wiring faults, 0 router violations
 
+``make trunk-search-compare`` and its self-test passed at commit b64f054 on the clock tree layout of the release flow, with the antenna reach of R4 in force: the C and Python searches drew the same 400 shortest nets, and a C search with a weight of 1.3 on its estimate was found to draw differently.
+
 A weight of the search's distance estimate above 1 was also tried in Python (1,000 nets in 43 s at 1.3 and 28 s at 2.0, against 390 s at 1.0). It was not kept, since the C search at 1.0 is faster still and draws the shortest paths.
 
 Flow runs R1 to R4
