@@ -2,9 +2,9 @@
 
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 
-.PHONY: proof-assembly-record proof-assembly-record-selftest ci ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
+.PHONY: proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
 
-ci: ci-model proof-assembly-record proof-assembly-record-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest
+ci: ci-model proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest
 	@echo "CI PASS"
 
 # Check the reference model
@@ -82,3 +82,24 @@ proof-assembly-record-selftest:
 	@test "$$(cat $(PROOF_DIR)/assembly_record_bad/sby.status)" = 2 && grep -q 'DONE (FAIL, rc=2)' $(PROOF_DIR)/assembly_record_bad/sby.log \
 	    && echo "PROOF-SELFTEST PASS: the copy that loads the flag on every cycle was refused" \
 	    || { echo "PROOF-SELFTEST FAIL: the proof did not refuse the bad copy, see $(PROOF_DIR)/assembly_record_bad/sby.log"; exit 1; }
+
+# Unbounded proof that bit 1 of u_tx_control's core-side level does not change the stall: a copy of the unit that
+# holds the bit at 1 in the comparison with the stall level agrees with the design on every output, on both clocks,
+# from a reset of both domains on. The self-test holds bit 2 instead, which the proof must refuse.
+define run_stall_proof
+	@rm -rf $(PROOF_DIR)/$(1) && mkdir -p $(PROOF_DIR)/$(1)
+	@cp rtl/xcode_sync.sv rtl/xcode_tx_control.sv tests/proofs/stall_level_proof.sv tests/proofs/stall_level.sby $(PROOF_DIR)/$(1)/
+	@python3 tests/proofs/stall_level.py $(2) rtl/xcode_tx_control.sv $(PROOF_DIR)/$(1)/xcode_tx_control_held.sv
+	@cd $(PROOF_DIR)/$(1) && { timeout 600 sby -f stall_level.sby > sby.log 2>&1; echo $$? > sby.status; }
+	@grep -E 'summary: engine|DONE' $(PROOF_DIR)/$(1)/sby.log | sed 's/^SBY [0-9:]* //'
+endef
+proof-stall-level:
+	$(call run_stall_proof,stall_level,)
+	@test "$$(cat $(PROOF_DIR)/stall_level/sby.status)" = 0 && grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/stall_level/sby.log \
+	    && echo "PROOF PASS: bit 1 of u_tx_control's core-side level does not change the stall" \
+	    || { echo "PROOF FAIL: see $(PROOF_DIR)/stall_level/sby.log"; exit 1; }
+proof-stall-level-selftest:
+	$(call run_stall_proof,stall_level_bad,--bad)
+	@test "$$(cat $(PROOF_DIR)/stall_level_bad/sby.status)" = 2 && grep -q 'DONE (FAIL, rc=2)' $(PROOF_DIR)/stall_level_bad/sby.log \
+	    && echo "PROOF-SELFTEST PASS: the copy that holds bit 2 at 1 was refused" \
+	    || { echo "PROOF-SELFTEST FAIL: the proof did not refuse the bad copy, see $(PROOF_DIR)/stall_level_bad/sby.log"; exit 1; }
