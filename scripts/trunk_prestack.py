@@ -152,10 +152,15 @@ def main():
     # no clear track either, move the cell to a gap in a row nearby
     rows = row_occupancy(components, lef, units)
     site = round(args.pitch * units)
-    row_spans = {}
+    # A row beside the SRAM block has a segment on each side of it, so each row holds the list of its segments, and a
+    # cell may stand only wholly inside one of them
+    row_spans = defaultdict(list)
     for x, y, count, step in re.findall(r'^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;',
                                         open(args.def_file).read(), re.M):
-        row_spans[int(y)] = (int(x), int(x) + int(count) * int(step))
+        row_spans[int(y)].append((int(x), int(x) + int(count) * int(step)))
+
+    def segment(row, start, end):
+        return next((span for span in row_spans.get(row, ()) if span[0] <= start and end <= span[1]), None)
     fixed_cells = set(re.findall(r'^\s*- (\S+) \S+ \+ (?:FIXED|FIRM|COVER)', open(args.def_file).read(), re.M))
     movable = {name for name, (master, placement) in components.items()
                if placement and name not in pins and name not in fixed_cells
@@ -173,9 +178,11 @@ def main():
         for pushing in (False, True):
             for shift in (sign * sites for sites in range(1, args.shift + 1) for sign in (1, -1)):
                 start = x + shift * site
+                row_span = segment(y, start, start + width)
+                if row_span is None:
+                    continue
                 if pushing:
-                    moves = push(rows[y], inst, start, start + width, row_spans.get(y, (start, start + width)), movable,
-                                 args.shift * site)
+                    moves = push(rows[y], inst, start, start + width, row_span, movable, args.shift * site)
                     if moves is None:
                         continue
                 elif not free(rows[y], start, start + width, inst):
@@ -210,8 +217,7 @@ def main():
                 continue
             for shift in (0, *(sign * sites for sites in range(1, 5 * args.shift + 1) for sign in (1, -1))):
                 start = x + shift * site
-                if start < row_spans[new_y][0] or start + width > row_spans[new_y][1] \
-                        or not free(rows[new_y], start, start + width, inst):
+                if segment(new_y, start, start + width) is None or not free(rows[new_y], start, start + width, inst):
                     continue
                 components[inst] = (master, (start, new_y, orient))
                 trial = {pin: plan_pin(inst, pin, setting) for _, pin in pins[inst]}
