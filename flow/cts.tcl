@@ -29,10 +29,115 @@ exec python3 [file join [file dirname [info script]] .. scripts trunk_masters.py
 source $::env(STAGE_DIR)/trunk_masters.tcl
 set tree_masters [lsearch -all -inline -regexp $clock_trunk_masters {^sg13g2_(buf|inv)_}]
 puts "Clock tree: trunk masters $tree_masters"
-foreach master [list $sram_clock_buffer $sram_pad_buffer $root_delay_buffer $clock_port_buffer] {
+foreach master [list $sram_clock_buffer $sram_pad_buffer $root_delay_buffer $clock_port_buffer $channel_tap_buffer] {
     if {$master ni $clock_trunk_masters} {
         error "cts: $master is not a trunk master"
     }
+}
+
+# The SRAM rows as the tree sees them: the block's west and east ends, and its rows' spans in y, joined where they abut
+set sram_west 1e9
+set sram_east -1e9
+set sram_rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set sram_west [expr {min($sram_west, [$box xMin] / double($dbu))}]
+    set sram_east [expr {max($sram_east, [$box xMax] / double($dbu))}]
+    lappend sram_rows [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set joined {}
+foreach row [lsort -real -index 0 $sram_rows] {
+    lassign $row low high
+    if {[llength $joined] && $low <= [lindex $joined end 1] + 0.01} {
+        lset joined end 1 [expr {max([lindex $joined end 1], $high)}]
+    } else {
+        lappend joined [list $low $high]
+    }
+}
+# Channels below the lowest row and between rows; above the top row the core is open, and clock gates are no taps' loads
+set channels {}
+set below [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+foreach row $joined {
+    lappend channels [list $below [lindex $row 0]]
+    set below [lindex $row 1]
+}
+
+# The channel of a point, or -1 outside every channel (beside the block, above it or inside a row)
+proc channel_of {x y} {
+    if {$x <= $::sram_west || $x >= $::sram_east} {
+        return -1
+    }
+    set index 0
+    foreach channel $::channels {
+        if {$y >= [lindex $channel 0] && $y < [lindex $channel 1]} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
+# Channel taps: a straight wire from a driver above the block or in another channel to registers in a channel would
+# cross an SRAM row, which no trunk can, so the tree builder would time a wire that is drawn round the block's end.
+# Those registers hang on a tap at the channel's nearer end instead, which the builder treats as a sink of the driver's
+# tree and the root of the channel's own, so every tree wire that it times can be drawn as timed.
+set channel_taps 0
+foreach net [$block getNets] {
+    set driver ""
+    set sinks [dict create]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK" || ![$iterm isInputSignal]} continue
+        if {[regexp {^sg13g2_slgcp_} [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set channel [channel_of [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {$channel >= 0} {
+            dict lappend sinks $channel $iterm
+        }
+    }
+    if {![dict size $sinks]} continue
+    if {$driver ne ""} {
+        lassign [$driver getLocation] dx dy
+        set dx [expr {$dx / double($dbu)}]
+        set dy [expr {$dy / double($dbu)}]
+    } else {
+        set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+        set dx [expr {[$box xMin] / double($dbu)}]
+        set dy [expr {[$box yMin] / double($dbu)}]
+    }
+    set own [channel_of $dx $dy]
+    # A driver beside the block reaches every channel at that end without crossing a row
+    if {$dx <= $sram_west || $dx >= $sram_east} continue
+    dict for {channel iterms} $sinks {
+        if {$channel == $own || [llength $iterms] < $channel_tap_min} continue
+        set cx 0.0
+        foreach iterm $iterms {
+            set cx [expr {$cx + [lindex [[$iterm getInst] getLocation] 0] / double($dbu)}]
+        }
+        set cx [expr {$cx / [llength $iterms]}]
+        set west [expr {$sram_west - 2 * $sram_halo}]
+        set east [expr {$sram_east + 2 * $sram_halo}]
+        set entry [expr {abs($dx - $west) + abs($cx - $west) <= abs($dx - $east) + abs($cx - $east) ? $west : $east}]
+        lassign [lindex $channels $channel] low high
+        set name "[$net getName]_channel${channel}_tap"
+        set pins [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+        set tap [insert_buffer -buffer_cell $channel_tap_buffer -load_pins $pins -location [list $entry [expr {($low + $high) / 2.0}]] \
+            -buffer_name $name -net_name ${name}_net]
+        set_dont_touch $tap
+        incr channel_taps
+        puts [format "Clock tree: channel tap %s for %d registers of %s, at the %s end, %.0f um from the driver" \
+            [get_full_name $tap] [llength $iterms] [$net getName] [expr {$entry == $west ? "west" : "east"}] \
+            [expr {abs($dx - $entry) + abs($dy - ($low + $high) / 2.0)}]]
+    }
+}
+puts "Clock tree: $channel_taps channel taps"
+if {$channel_taps} {
+    detailed_placement
 }
 
 # Build the trees
@@ -172,13 +277,6 @@ foreach clock $clock_ports {
 }
 
 # Each channel between the SRAM rows opens at both ends of the block, so a tap runs in from the nearer one
-set sram_west 1e9
-set sram_east -1e9
-foreach entry $sram_pins {
-    set box [[[lindex $entry 1] getInst] getBBox]
-    set sram_west [expr {min($sram_west, [$box xMin] / double($dbu))}]
-    set sram_east [expr {max($sram_east, [$box xMax] / double($dbu))}]
-}
 set entries [list [expr {$sram_west - 2 * $sram_halo}] [expr {$sram_east + 2 * $sram_halo}]]
 
 # Feed each SRAM clock pin through its own buffer, with repeaters along its channel, from the tree net that gives the offset
