@@ -409,6 +409,9 @@ Every tree has the same levels, from the port down:
    * - SRAM taps
      - per SRAM clock pin: ``sg13g2_buf_8`` repeaters every 400 um, ``sg13g2_buf_4`` delay buffers, and a ``sg13g2_buf_8`` in the channel
      - from the tree net that gives the offset, into the channel from its nearer end, then along it to the pin
+   * - Channel taps
+     - ``sg13g2_buf_8``, one for each clock net and SRAM channel where the net's driver stands above the block or in another channel and reaches at least 8 registers in the channel (9 on ``core_clk``, none on ``rx_clk`` and ``tx_clk``, whose channel registers are driven from beside the block)
+     - on the channel's centre line, 30 um outside the block's nearer end (the end that gives the shorter way from the driver to the registers' centre); the tree builder builds the channel's tree below it
 
 Only the leaf drivers' outputs reach registers, so every net above them is a trunk net, and every pin on a trunk net needs a pin stack within the rule. A cell with both pins on trunk nets needs two stacks, whose Metal4 wires must lie two tracks apart (0.96 um) for the rule's 0.40 um width and 0.42 um spacing. ``scripts/trunk_masters.py`` derives the masters that allow this from the cell LEF: for each clock buffer, inverter and clock gate it lists the Metal4 tracks over the input and the output pin on which a single-cut Via1 pad fits inside the Metal1 pin shape. A master may stand at a tree level if an input track and an output track lie at least three tracks apart, the rule's two and one to spare, so that a taken track does not force a jog. The clock tree stage runs the script and builds the trees and the SRAM taps from these masters alone.
 
@@ -466,6 +469,8 @@ Only the leaf drivers' outputs reach registers, so every net above them is a tru
      - 1
      - leaf only
 
+The channel taps are inserted before the trees are built. The tree builder times a tree wire as a straight connection between its pins, but no trunk can cross an SRAM row: Metal4 is taken by the macros and Metal5 runs only east and west. A tree net from a driver north of the block to registers in a channel is therefore drawn round the block's end, up to 1,900 um where it was timed at 550 (release 1.2, the registers of ``u_crossbar`` behind ``u_transport_gate``), and those registers came 0.3 ns late. With a tap at the channel's nearer end, the driver's net runs to a point beside the block and the channel's tree stays inside the channel, so every wire that the builder times is drawn the way it was timed, and the builder balances the channels' trees against the rest. The registers are not moved to their gates instead, because they follow the data: the transport registers of each lane capture that lane's SRAM read data at the macros' pin edge (lane 0 in the south channel, lanes 1 and 2 in the middle channel, lane 3 north of the block), and moving them to the gate would carry each lane's 264 read bits round the block instead of one clock wire.
+
 The tree builder places the cells, balances the branches to a skew aim of 0.15 ns at the slow corner, and the trunk nets get the rule. Every cell with a pin on a trunk net keeps two free sites on each side while the clock tree stage legalizes it, so that the stacks of neighbouring cells in a row can stand apart. The SRAM pins hang on the trees as the Memories section describes, each lead tuned to 1.0 ns by delay buffers.
 
 The stacks are planned and drawn before routing, by ``scripts/trunk_prestack.py`` at the start of the route stage. Each stack stands on a track over its pin, at least two tracks from the cell's other trunk stack and from the trunk stacks in its own and the neighbouring rows, as near the middle of the pin as that allows. Cells with two trunk pins are planned first. A cell with a pin that finds no clear track moves by up to eight sites along its row where the row has room; where it has none, the cells on no trunk net beside it are pushed along by as much; and where that finds no clear track either, the cell moves to a gap two or four rows away, which have the orientation of its own row. It is then planned again. Each stack is Via1 to Via3 on one point with the landings of their minimum area and a full-width Metal4 patch of the minimum area over its top via. The cells on the trunk nets are then fixed in place, so that the repairs' legalization leaves the stacks on their pins, and the trunk wiring is drawn to the stacks by script, as the trunk route plan below describes.
@@ -503,7 +508,7 @@ Each net is drawn as a tree from its first stack: a search over the free nodes j
 
 The drawing is the first step of the route stage, after the stacks. The drawn trunks are checked on their own, with the wiring check (opens, dead ends, rings), the router's rule check and the antenna check, and the stage stops unless every trunk net is drawn and all three count 0. The drawn trunks are then extracted alone, and their parasitics stand in for the trunks' in the estimates before detailed routing, since an estimate gives held wiring none. The trunk nets are held as special wiring, each wire grown on both sides by the rule's spacing less the layer's least spacing (0.21 um), so that the router loads them as fixed shapes and keeps the rule's spacing to them. They stay held through the global route, the repairs, the detailed route and the ECO; each extraction releases them in the DEF that it reads, and the finish stage reads the ECO's layout with them released and runs the router's check on it. ``make trunk-draw`` runs the stacks, the drawing and the three checks alone on the clock tree's layout.
 
-The plan is not complete: the tree cells still stand at the centre of their loads, not on planned spines, and the registers in the SRAM channels are still reached round the block ends. *Release 1.2: clock trunks drawn as fixed wiring* gives the state of the drawing in the flow.
+The plan is not complete: the tree cells still stand at the centre of their loads, not on planned spines. The registers in the SRAM channels are fed through the channel taps above. *Release 1.2: clock trunks drawn as fixed wiring* gives the state of the drawing in the flow, and *Release 1.3: channel taps for core_clk* the effect of the taps.
 
 The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 288 mW at the typical corner the static drop is 0.19% on VDD and 0.23% on VSS (release run S8), with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 34.4% of the limit, on a Metal1 rail. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
 

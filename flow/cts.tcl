@@ -124,7 +124,10 @@ foreach net [$block getNets] {
         set east [expr {$sram_east + 2 * $sram_halo}]
         set entry [expr {abs($dx - $west) + abs($cx - $west) <= abs($dx - $east) + abs($cx - $east) ? $west : $east}]
         lassign [lindex $channels $channel] low high
-        set name "[$net getName]_channel${channel}_tap"
+        # Name the tap after its net with every character but letters, digits and underscores made an underscore, as the
+        # tree builder names its cells: an escaped bracket in a new net's name comes out of extraction as a name that
+        # no SPEF reader takes
+        set name "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]_channel${channel}_tap"
         set pins [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
         set tap [insert_buffer -buffer_cell $channel_tap_buffer -load_pins $pins -location [list $entry [expr {($low + $high) / 2.0}]] \
             -buffer_name $name -net_name ${name}_net]
