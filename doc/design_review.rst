@@ -201,6 +201,28 @@ The trunk route plan (*xcode specification*, Clock trees) changed the clock arch
    * - Hold at the fast corner after the skew changes
      - The flow repairs hold at both corners after the tree, on the global routes and in the ECO on extracted parasitics; the drawn trunks' own extracted parasitics take part in the estimates before detailed routing.
 
+Channel taps of release 1.3
+---------------------------
+
+Release 1.3 changes the clock plan once more: the registers that a clock net reaches in an SRAM channel from a driver above the block hang on a tap at the channel's nearer end (*xcode specification*, Clock trees). This change has not had the independent review either, for the same reason, and it stays open with the review of the trunk route plan. The cases below were checked against the flow's results by the people who made the change; they are not review findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - What the flow shows, and where
+   * - The registers in the SRAM channels
+     - 9 taps on ``core_clk`` feed the registers of the transport gate in both channels and those of the assembly, compaction and descrambler gates in the middle channel; the registers behind the transport gate are no longer the late end of the skew, which fell from 0.44 to 0.29 ns at the slow corner (*Release 1.3: channel taps for core_clk*). The aim of 0.15 ns is still missed.
+   * - A tap's trunk that must pass the block's end and the supply straps
+     - The taps' nets are drawn like every other trunk net; the drawn trunks' own check counted 0 wiring faults, 0 router violations and 0 antenna violations, and the trunk report of the finished layout is clean.
+   * - Two trunk cells in neighbouring rows, one of them moved for a clear track
+     - The taps moved cells so that the stack planning shifted two of them past the end of their row segment; the route stage's placement check stopped the run, and the planning now keeps a cell inside one segment of its row.
+   * - Hold at the fast corner after the skew changes
+     - Hold buffers fell from 2,218 to 1,552; worst hold +0.045 ns (scan shift, fast) in the flow.
+   * - A gate behind a 1,027-bit bank
+     - Not changed by the taps.
+
 Changes after the reviews
 -------------------------
 

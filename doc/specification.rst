@@ -395,7 +395,7 @@ Every tree has the same levels, from the port down:
      - ``sg13g2_buf_16``
      - 2 um inside the core's west edge at the port, so that the port net, which drives no diffusion, needs no antenna diode
    * - Root delay chain
-     - ``sg13g2_buf_4``, as many as the SRAM taps need (1 on ``core_clk`` and 7 on ``rx_clk`` in run S8, none on ``tx_clk``)
+     - ``sg13g2_buf_4``, as many as the SRAM taps need (4 on ``core_clk`` and 8 on ``rx_clk`` in release run S10, none on ``tx_clk``)
      - near the port, so that the taps can start ahead of the register tree
    * - Tree levels
      - trunk masters (below), sized by load, at most 8 loads each
@@ -517,4 +517,4 @@ Timing closure
 
 The flow times both modes at both corners as sign-off does. Each scene reads its mode's SDC with its own corner's role, so the aging derate applies to the slow corner alone, and the routed layout is extracted with the platform's rules and the technology LEF's cut resistance, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one. The SDC is read again after the parasitics, because the port budgets count from the mean clock arrival at the registers. The router's own extraction was not used for this, since it gave long clock nets half of sign-off's resistance and read hold up to 0.23 ns better than sign-off on the same endpoints.
 
-On the layout of run R5, the flow's worst slacks were within 1.4 ps of sign-off's in both modes, and among the endpoints within 0.5 ns of their limit the largest difference was 28 ps (hold at the fast corner). The ECO after routing therefore aims at 0.03 ns of setup and of hold at every corner, in rounds of repair, routing of the changed nets and extraction. The hold buffers fell from 19,890 (run S2, with margins of 0.3 ns and 0.25 ns on the router's extraction) to 1,680 (release run S6). Release 1.1 needs 2,097 (run S8), because the skew of ``core_clk`` is wider (*Run T4: a clock tree built for the trunk rule*). Release 1.2 needs 2,218 (run S9) with a narrower skew of 0.44 ns, 1,290 of them from the repair on the global routes at a margin of 0.05 ns (*Release 1.2: clock trunks drawn as fixed wiring*).
+On the layout of run R5, the flow's worst slacks were within 1.4 ps of sign-off's in both modes, and among the endpoints within 0.5 ns of their limit the largest difference was 28 ps (hold at the fast corner). The ECO after routing therefore aims at 0.03 ns of setup and of hold at every corner, in rounds of repair, routing of the changed nets and extraction. The hold buffers fell from 19,890 (run S2, with margins of 0.3 ns and 0.25 ns on the router's extraction) to 1,680 (release run S6). Release 1.1 needs 2,097 (run S8), because the skew of ``core_clk`` is wider (*Run T4: a clock tree built for the trunk rule*). Release 1.2 needs 2,218 (run S9) with a narrower skew of 0.44 ns, 1,290 of them from the repair on the global routes at a margin of 0.05 ns (*Release 1.2: clock trunks drawn as fixed wiring*). They did not fall with that skew because 453 of them sat on paths from the deskew lanes into the crossbar, whose transport registers were still 0.3 ns late. Release 1.3 needs 1,552 (run S10): with the channel taps, the buffers on paths whose capture clock is more than 0.1 ns after the launch clock fell from 453 to 7 (*Release 1.3: channel taps for core_clk*).
