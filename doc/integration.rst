@@ -3,7 +3,7 @@ xcode integration notes
 
 xcode is the 40GBASE-R to OPU3 1024b/1027b transcoder of the 40G muxponder, placed once on the chip. It comes to you as a hard block on IHP SG13G2, routed flat on Metal1 to Metal5 with its own power grid up to TopMetal1, together with the views that ``make views`` writes. What is seen at its ports and registers is given in *xcode interface*.
 
-Every measured figure on this page names the run that made it. Run S8 is the release run of release 1.1 (``make signoff`` from a clean checkout of commit 8163f70), and run S6 that of release 1.0 (commit e031267). Their sign-off figures stand in *xcode runs*, and figures from the flow's own reports and views come from the same builds. The outline, the pins and the scan chains are the same in both.
+Every measured figure on this page names the run that made it. Run S10 is the release run of release 1.3 (``make signoff`` from a clean checkout of commit c6ebc83), run S8 that of release 1.1 (commit 8163f70), and run S6 that of release 1.0 (commit e031267). Their sign-off figures stand in *xcode runs*, and figures from the flow's own reports and views come from the same builds. The outline, the pins and the scan chains are the same in all three.
 
 Views
 -----
@@ -196,23 +196,23 @@ The IR figures assume chip straps on TopMetal2 at a 75.6 um pitch, running east 
      - Value
      - Run
    * - Power at the workload, typical corner (1.2 V)
-     - 288.0 mW
-     - S8
+     - 286.5 mW
+     - S10
    * - Current at the 1.2 V nominal supply
-     - 240 mA on each rail
-     - derived from S8
+     - 239 mA on each rail
+     - derived from S10
    * - Mean current per source, and per chip strap of each net
      - 0.28 mA and 9.6 mA
-     - derived from S8
+     - derived from S10
    * - Static drop in the block, from the sources to the cells
-     - 0.19% on VDD (2.3 mV), 0.23% on VSS (2.7 mV)
-     - S8
+     - 0.23% on VDD (2.8 mV), 0.20% on VSS (2.4 mV)
+     - S10
    * - Left for the chip above the sources, of 3% on each rail
-     - 2.81% on VDD (33.7 mV), 2.77% on VSS (33.3 mV)
-     - derived from S8
+     - 2.77% on VDD (33.2 mV), 2.80% on VSS (33.6 mV)
+     - derived from S10
    * - Worst grid current density in the block
-     - 34.4% of the LEF's DC limit at 125 C, on a Metal1 rail
-     - S8
+     - 36.4% of the LEF's DC limit at 125 C, on a Metal1 rail
+     - S10
 
 The drops add, so your grid from the supply pads down to the crossings over the block must stay within the share that the table leaves.
 
@@ -239,7 +239,7 @@ Each clock port drives the input of one ``sg13g2_buf_16``, 2 um inside the block
 
 ``tx_clk`` must be frequency-locked to the client rate that the OPU3 demapper delivers. The lane FIFOs hold only 16 entries, so any lasting offset fills or empties them. A slow ``tx_clk`` stalls egress and holds ``line_in_ready`` low, and a fast one makes the FIFOs underflow, which is counted in ``TX_UNDERFLOWS`` and restarts the transmit lanes at the next marker. ``core_clk`` must not run below 160 MHz, because the core has only 2.4% of headroom over the receive rate (*xcode specification*, Rates).
 
-The insertion delays below run from the clock port to the register clock pins, at each corner in a session of its own with that corner's parasitics (``flow/clock_report.tcl``, release run S8). Skew is the spread between the earliest and the latest register.
+The insertion delays below run from the clock port to the register clock pins, at each corner in a session of its own with that corner's parasitics (``flow/clock_report.tcl``, release run S10). Skew is the spread between the earliest and the latest register.
 
 .. list-table:: Insertion delay and skew at the registers (ns)
    :header-rows: 1
@@ -250,22 +250,22 @@ The insertion delays below run from the clock port to the register clock pins, a
      - Fast, mean
      - Fast, skew
    * - ``core_clk``
-     - 2.91
-     - 0.56
-     - 1.19
-     - 0.46
+     - 3.58
+     - 0.29
+     - 1.39
+     - 0.24
    * - ``rx_clk``
-     - 2.84
-     - 0.11
-     - 1.11
+     - 3.26
+     - 0.15
+     - 1.25
      - 0.09
    * - ``tx_clk``
-     - 1.46
-     - 0.05
-     - 0.63
-     - 0.05
+     - 1.17
+     - 0.08
+     - 0.51
+     - 0.07
 
-The SRAM clock pins are fed about 1.0 ns ahead of the register clock pins of their clock, because the SRAM read takes most of a core period (*xcode specification*, Memories). In run S8 their mean arrival leads the registers' by 1.17 ns on ``core_clk`` and 1.11 ns on ``rx_clk`` at the slow corner. This offset is built into the block's own trees, and the chip needs nothing for it.
+The SRAM clock pins are fed about 1.0 ns ahead of the register clock pins of their clock, because the SRAM read takes most of a core period (*xcode specification*, Memories). In run S10 their mean arrival leads the registers' by 1.19 ns on ``core_clk`` and 1.14 ns on ``rx_clk`` at the slow corner. This offset is built into the block's own trees, and the chip needs nothing for it.
 
 Resets
 ------
@@ -353,7 +353,7 @@ The Liberty models are written from the routed layout with the parasitics of the
 
 Each model is written from the constraint file of its mode without the driving cells, and with the derates of its corner. The models therefore assume no driver, and your own drivers set the transition at each input. The setup and hold arcs of the models carry the block's derates, but their clock-to-output arcs do not, so read the derate file of the corner at the chip too. Time the chip's clocks as propagated, or the model's clock tree delay is taken off the outputs.
 
-``make views-check`` reads each model and the abstract in a chip top, one corner and mode a session, with the constraint file of the mode (without its driving cells) and the derates of the corner. It compares their port timing with the flat extracted block under the same files. The worst difference stays within 20 ps on inputs and 2% of the clock-to-output time on outputs (run S8). On the layout of run S6 the hold arc of ``ahb_hwdata[3]`` in the shift models came out tighter than the flat block, by 37.5 ps at the slow corner and 14.7 ps at the fast one, which is on the safe side, and the check allows an input's hold up to 50 ps low for that reason. On the layouts of release 1.1 no input came out low. For sign-off, time the chip flat with the block's netlist and the SPEF of each corner, and use the models for planning and for early timing of the chip. On the block's own layout, sign-off gave a worst setup slack of +0.162 ns (functional mode, slow corner) and a worst hold slack of +0.087 ns (fast corner), with extracted parasitics, in run S8.
+``make views-check`` reads each model and the abstract in a chip top, one corner and mode a session, with the constraint file of the mode (without its driving cells) and the derates of the corner. It compares their port timing with the flat extracted block under the same files. The worst difference stays within 20 ps on inputs and 2% of the clock-to-output time on outputs (runs S8 and S10). On the layout of run S6 the hold arc of ``ahb_hwdata[3]`` in the shift models came out tighter than the flat block, by 37.5 ps at the slow corner and 14.7 ps at the fast one, which is on the safe side, and the check allows an input's hold up to 50 ps low for that reason. On the layouts of release 1.1 no input came out low. For sign-off, time the chip flat with the block's netlist and the SPEF of each corner, and use the models for planning and for early timing of the chip. On the block's own layout, sign-off gave a worst setup slack of +0.174 ns (functional mode, slow corner) and a worst hold slack of +0.051 ns (scan shift, fast corner), with extracted parasitics, in run S10 (+0.162 ns and +0.087 ns in run S8).
 
 Test
 ----
@@ -395,7 +395,7 @@ Every flop of the block is a scan flop on one of 16 chains. Chain *k* runs from 
      - 1 to shift, 0 to capture
      - All three clocks at 25 MHz, and all resets held high (released).
 
-``scan_mode`` bypasses the reset synchronizers, so that the reset ports control every register in test. The longest chain shifts in 53.8 us at 25 MHz. In run S8 a pattern was shifted through all 16 chains of the routed netlist (``make scan-sim``).
+``scan_mode`` bypasses the reset synchronizers, so that the reset ports control every register in test. The longest chain shifts in 53.8 us at 25 MHz. In runs S8 and S10 a pattern was shifted through all 16 chains of the routed netlist (``make scan-sim``).
 
 Time scan shift at the chip with the shift models (``xcode_shift_slow_1p08V_125C.lib`` and ``xcode_shift_fast_1p32V_m40C.lib``) and ``xcode_shift.sdc``. In that mode the models time ``scan_in`` and ``scan_out`` of every chain on the clock of its chain, and the functional ports on their own clocks, as the tester drives them. The tester switches ``scan_en`` between shift and capture, so the shift models time it too: as an input on ``core_clk`` with the same budget as the other tester-driven inputs (half the 40 ns period, from the mean clock arrival at the registers). Its paths to the scan flops and clock gates of ``rx_clk`` and ``tx_clk``, which the tester runs in step with ``core_clk`` in shift, are bounded by one shift period from the same reference. A Liberty model can't hold that bound, which ignores clock latency: the shift models give ``scan_en`` setup and hold arcs to each of the three clocks, and only those to ``core_clk`` are checked against the flat block (``make views-check``), so time the lane clocks' arcs with margin or on the flat block. The three resets are held released in scan shift, and ``scan_mode`` stays high for the whole test, so the shift models have no arcs for them. The functional models hold ``scan_en`` and ``scan_mode`` low and have no arcs for them.
 
@@ -410,7 +410,7 @@ Sign-off of the block ran on its own layout, with the kit's SRAMs checked as bla
    :header-rows: 1
 
    * - Check
-     - On the block, run S8
+     - On the block, run S10
      - What the chip must run
    * - DRC
      - main rules passed, with no waiver

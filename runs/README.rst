@@ -376,6 +376,66 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,209,892 (sign-off's cell area); trunk report 0 pieces off the rule; figures within 2% of ``runs/signoff.csv``
      - :doc:`r15_release_1_2`
+   * - K1
+     - 46ed158 (the taps' settings then in the clock tree script; not committed so)
+     - finished layout with channel taps; the first route stage stopped at the placement check (stacks shifted past a row segment's end), the second, with 40565f4's fix, finished
+     - +0.172 (flow)
+     - 0.00
+     - +0.045 (flow, shift, fast)
+     - 5 gcells before detailed routing
+     - 0
+     - 2,199,466 placed without fill; 1,552 hold buffers; ``core_clk`` skew 0.289 ns; trunk report clean, the same as drawn
+     - :doc:`r16_release_1_3`
+   * - K2
+     - K1 with the drawn trunks' wire resistance and capacitance for the tree (not committed)
+     - clock tree; the same tree as K1, dropped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r16_release_1_3`
+   * - K3
+     - 46ed158
+     - finished layout, from the floorplan in the project's folder
+     - +0.172 (flow)
+     - 0.00
+     - +0.045 (flow, shift, fast)
+     - 5 gcells before detailed routing
+     - 0
+     - the same as K1 in every figure
+     - :doc:`r16_release_1_3`
+   * - S10a
+     - 46ed158
+     - ``make signoff`` on a clean checkout, stopped: sign-off's timing could not read the SPEF of its own extraction at a channel tap's escaped name
+     - n/a
+     - n/a
+     - n/a
+     - 5 gcells before detailed routing
+     - n/a
+     - led to the taps' plain names (a7d8f10)
+     - :doc:`r16_release_1_3`
+   * - K4
+     - a7d8f10
+     - finished layout; ``make signoff-record``: SIGNOFF PASS, 29 checks passed, record written (c6ebc83)
+     - +0.174 (sign-off)
+     - 0.00
+     - +0.051 (sign-off, shift, fast)
+     - 5 gcells before detailed routing
+     - 0
+     - 2,199,466 (sign-off's cell area); 1,552 hold buffers; 286.5 mW
+     - :doc:`r16_release_1_3`
+   * - S10
+     - c6ebc83
+     - release 1.3: ``make signoff`` on a clean checkout, full sign-off under the release bars, SIGNOFF PASS (30 checks, ``lock`` and ``record`` among them), project checks and views check
+     - +0.174 (sign-off)
+     - 0.00
+     - +0.051 (sign-off, shift, fast)
+     - 5 gcells before detailed routing
+     - 0
+     - 2,199,466 (sign-off's cell area); trunk report 0 pieces off the rule; figures within 2% of ``runs/signoff.csv`` (K4)
+     - :doc:`r16_release_1_3`
 
 RTL freeze
 ----------
@@ -392,6 +452,10 @@ Releases
      - Commit
      - Run
      - Verdict
+   * - 1.3
+     - c6ebc83
+     - S10
+     - SIGNOFF PASS of the full sign-off under the release bars, with ``signoff/pending`` empty, the lock compared and the trunk report clean; signed off for release
    * - 1.2
      - 44c12a8
      - S9
@@ -406,6 +470,11 @@ Releases
      - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` listed the trunk rule (2,597 pieces off it)
 
 Each release rebuilds from its own commit with ``make signoff``.
+
+Release 1.3
+-----------
+
+Release 1.3 is the layout that ``make signoff`` rebuilds from commit c6ebc83, run S10: release 1.2 with channel taps for ``core_clk``. The full sign-off passed under the release bars in both modes at all three corners, with the lock compared, and the project's checks and the views check passed. It is signed off for release; the trunk report is clean.
 
 Release 1.2
 -----------

@@ -197,3 +197,22 @@ Worst paths of K4 (sign-off)::
    setup  shift  slow  +2.879 ns  u_tx_fifo1.g_entry[5].entry_q[66]$_DFF_P_/Q to u_tx_control.read_gray_q[3]$_DFF_PP0_/D
    hold   func   fast  +0.073 ns  line_in_data[109] to u_line_in.head_data_q[109]$_DFF_P_/D
    hold   shift  fast  +0.051 ns  pcs_rx_lane0_block[64] to u_rx_lane0.input_block_q[64]$_DFF_P_/D
+
+Release run S10
+---------------
+
+``make signoff`` on a clean clone of commit c6ebc83, with 8 threads for the flow, took 66 minutes: 20 to the merged GDS, then the power sources (unchanged), the views, ``signoff run signoff/xcode.toml --release`` and the project's checks. ``signoff/pending`` is empty, so the release bars applied; the clone stood where sign-off compared the lock, and the run compared its figures with the record of run K4. The verdict::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS xcode: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The flow's figures were those of K3 and K4 to the last digit, and so were sign-off's. The project's checks that ``make signoff`` runs after sign-off passed: current density (36.4% worst, on a Metal1 rail), the trunk report (0 pieces off the rule), equivalence, scan shift, four-state reset, both latency bounds on the routed netlist, the views check, and each one's self-test. ``runs/reports`` holds the trunk report, the current-density report, the views check and the verdict lines of S10 (prefix ``s10_``), and ``doc/images/xcode_routed.png`` is drawn from the layout of K3, which S10 rebuilt unchanged.
+
+Not done
+--------
+
+- The skew of ``core_clk`` is 0.29 ns against the aim of 0.15 ns; the tree cells are not on planned spines, and the tree's larger insertion (4 root delay buffers against 1) was not analysed.
+- The 164 more hold buffers on port paths were not analysed.
+- Survivor 23 has no test and no proof.
+- The channel taps have not had the independent review that a changed clock plan needs; no reviewer without a part in it was available.
