@@ -209,6 +209,8 @@ Release run S10
 
 The flow's figures were those of K3 and K4 to the last digit, and so were sign-off's. The project's checks that ``make signoff`` runs after sign-off passed: current density (36.4% worst, on a Metal1 rail), the trunk report (0 pieces off the rule), equivalence, scan shift, four-state reset, both latency bounds on the routed netlist, the views check, and each one's self-test. ``runs/reports`` holds the trunk report, the current-density report, the views check and the verdict lines of S10 (prefix ``s10_``), and ``doc/images/xcode_routed.png`` is drawn from the layout of K3, which S10 rebuilt unchanged.
 
+CI (``.ci/run`` on a clean clone of commit 23309a6, an empty home folder, 6 threads) passed in 37 minutes (``CI PASS``), with both proofs and their self-tests.
+
 Not done
 --------
 
