@@ -31,6 +31,8 @@ Runs K1 to K3: channel taps
      - commit 46ed158 in the project's folder: the settings of the taps moved to ``flow/settings.tcl``, so the flow ran from the floorplan
      - every stage's figures the same as K1's, to the last digit of the logs
 
+The message of commit 46ed158 calls K1 "trial T1"; it is K1 here, since T1 names the trial synthesis of *xcode runs*.
+
 The taps stand on each channel's centre line, 30 um outside the block's nearer end: the assembly, compaction and descrambler taps at the east end, about 1,560 um of trunk from their gates, and the transport gate's at the west end (1,191 um to the middle channel, 1,595 um to the south one). ``rx_clk`` and ``tx_clk`` get none, since their channel registers are driven from beside the block.
 
 The pin stacks kept only one segment of each row
