@@ -40,6 +40,11 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 set_dont_touch $clock_gates
 puts "Synthesis: [llength $clock_gates] clock gates kept"
 
+# Keep the tie cells of the RTL, which hold the revision for a metal change
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" *]
+set_dont_touch $ties
+puts "Synthesis: [llength $ties] tie cells kept"
+
 # The inner stages guide the equivalence check
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
