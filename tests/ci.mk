@@ -4,7 +4,7 @@ BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 
 .PHONY: proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
 
-ci: ci-model proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest
+ci: ci-model proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest proof-marker-fault proof-marker-fault-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest
 	@echo "CI PASS"
 
 # Check the reference model
@@ -103,3 +103,5 @@ proof-stall-level-selftest:
 	@test "$$(cat $(PROOF_DIR)/stall_level_bad/sby.status)" = 2 && grep -q 'DONE (FAIL, rc=2)' $(PROOF_DIR)/stall_level_bad/sby.log \
 	    && echo "PROOF-SELFTEST PASS: the copy that holds bit 2 at 1 was refused" \
 	    || { echo "PROOF-SELFTEST FAIL: the proof did not refuse the bad copy, see $(PROOF_DIR)/stall_level_bad/sby.log"; exit 1; }
+
+include tests/proofs/marker.mk
