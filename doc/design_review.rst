@@ -179,49 +179,85 @@ The clock structure of release 1.1 (*xcode specification*, Clock trees) changed 
      - none in the plan: the tree builder keeps the sense of every sink, and sign-off times every register, where a clock of the wrong sense shows as a half-period path
      - sign-off timing of the release run
 
-Trunk route plan of release 1.2
--------------------------------
+Clock plan of releases 1.2 and 1.3
+----------------------------------
 
-The trunk route plan (*xcode specification*, Clock trees) changed the clock architecture again: the trunk wiring is drawn by script and held as fixed wiring through the route. The requirements ask for a review of it by a reviewer who had no part in it, working concrete cases from the requirements and the plan alone. That review has not been held, because no such reviewer was available when the plan changed, and it stays open. The cases that it was to work through were instead checked against the flow's own results. These are checks of the plan by the people who wrote it, not review findings, and they are listed so that the review can start from them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Case
-     - What the flow shows, and where
-   * - A trunk that must pass a supply strap
-     - The drawing marks every node within the rule's spacing of the supply grid's Metal4 and Metal5 shapes as taken before any trunk is drawn, so a trunk passes a TopMetal1 strap column only on the middle Metal5 tracks of a row and crosses the SRAM block on Metal5 between its straps. The router's check of the drawn trunks alone counts 0 violations, and that of the finished layout counts none against the grid (*Release 1.2: clock trunks drawn as fixed wiring*).
-   * - Two trunk cells in neighbouring rows whose stacks fall on one column
-     - The stacks stay two tracks apart across neighbouring rows. Where a pin finds no clear track, its cell moves along its row, pushes its neighbours on no trunk net aside, or moves two or four rows away: every one of the 5,558 trunk pins has a stack (K1 above left 10 without).
-   * - A gate behind a 1,027-bit bank
-     - Unchanged from K6: the tree below each gate is built by the tree builder and its trunk nets are drawn like every other; the clock transition is left to sign-off's ``electrical`` check.
-   * - The registers in the SRAM channels
-     - Not changed: they are still reached round the block ends, and channel taps are not built. The skew of ``core_clk`` stays above its aim.
-   * - Hold at the fast corner after the skew changes
-     - The flow repairs hold at both corners after the tree, on the global routes and in the ECO on extracted parasitics; the drawn trunks' own extracted parasitics take part in the estimates before detailed routing.
-
-Channel taps of release 1.3
----------------------------
-
-Release 1.3 changes the clock plan once more: the registers that a clock net reaches in an SRAM channel from a driver above the block hang on a tap at the channel's nearer end (*xcode specification*, Clock trees). This change has not had the independent review either, for the same reason, and it stays open with the review of the trunk route plan. The cases below were checked against the flow's results by the people who made the change; they are not review findings.
+The trunk route plan of release 1.2 and the channel taps of release 1.3 (*xcode specification*, Clock trees and Trunk route plan) changed the clock architecture twice more. They were reviewed together in the same way, from the requirements and the specification's sections on memories, floorplan, clock and power structure alone, after release 1.3. Each finding was then checked against the layout of release 1.3 as rebuilt in run B2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 6 40 10 30 20
 
-   * - Case
-     - What the flow shows, and where
-   * - The registers in the SRAM channels
-     - 9 taps on ``core_clk`` feed the registers of the transport gate in both channels and those of the assembly, compaction and descrambler gates in the middle channel; the registers behind the transport gate are no longer the late end of the skew, which fell from 0.44 to 0.29 ns at the slow corner (*Release 1.3: channel taps for core_clk*). The aim of 0.15 ns is still missed.
-   * - A tap's trunk that must pass the block's end and the supply straps
-     - The taps' nets are drawn like every other trunk net; the drawn trunks' own check counted 0 wiring faults, 0 router violations and 0 antenna violations, and the trunk report of the finished layout is clean.
-   * - Two trunk cells in neighbouring rows, one of them moved for a clear track
-     - The taps moved cells so that the stack planning shifted two of them past the end of their row segment; the route stage's placement check stopped the run, and the planning now keeps a cell inside one segment of its row.
-   * - Hold at the fast corner after the skew changes
-     - Hold buffers fell from 2,218 to 1,552; worst hold +0.045 ns (scan shift, fast) in the flow.
-   * - A gate behind a 1,027-bit bank
-     - Not changed by the taps.
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Every ``core_clk`` register sits 1.0 ns after the farthest SRAM clock pin, so its insertion delay is at least 1.72 ns, and with a launch at 1.91 ns, a clock-to-output of 0.45 ns and the 3.4 ns AHB-Lite output budget, 0.30 ns or less is left for the wire to the pin.
+     - none (does not hold)
+     - none needed: the port budgets count from the mean clock arrival at the registers, as the flow reads the constraints again after the tree and as sign-off's port check counts them, so the insertion delay does not come out of a budget. Run B2 has +0.395 ns on the worst ``ahb_hrdata`` output and +1.577 ns on ``line_out``; the integration notes give the insertion delays
+     - sign-off ``slack`` and ``clocks`` of the release runs
+   * - T2
+     - The plan called every net above the leaf drivers a trunk net, which makes each SRAM clock net one; its pin is a 0.26 um Metal2 square under macro blockages on Metal3 and Metal4, where no stack fits, so the trunk report would flag all 24.
+     - minor
+     - the plan now defines a leaf net as one that reaches a register's or an SRAM's clock pin, which is how the trunk report counts them; the tap's last buffer is the SRAM's leaf driver
+     - trunk report of the release runs (every trunk pin on a stack)
+   * - T3
+     - A tree net that reaches one to seven registers in a channel from a driver above the block gets no channel tap, so it is timed across an SRAM row and drawn round the block's end, as in release 1.2 (1,900 um drawn against 550 um timed, 0.3 ns late).
+     - serious
+     - no such net stands in run B2; the clock tree stage now counts every tree net that reaches registers in a channel from above the block or from another channel, after the trees and taps are built, and stops if there is one
+     - the clock tree stage of every build (0 in release 1.4)
+   * - T4
+     - The Memories section understates the early SRAM clock's cost: the enables need up to 0.97 ns of setup, the lead costs a setup check 1.22 to 1.28 ns with the derates, and the address setup at realistic slews is -0.38 to -0.81 ns, not -0.7 ns.
+     - minor
+     - the Memories section corrected; about 3.4 ns stay for the enable paths
+     - sign-off setup at the slow corner
+   * - T5
+     - The requirements share the IR limit between the levels, but the plan gave the block the whole 3%.
+     - minor
+     - the plan now says that the 3% is shared with the chip, whose drop down to the crossings adds to the block's, and the integration notes give the chip what the block leaves (2.77% on VDD in release 1.3). The sign-off command refuses a tighter bar beside the locked one, so sign-off still holds the block to 3%
+     - sign-off ``ir``; the integration notes' power table
+
+Spare cells and the metal-only change of releases 1.4 and 1.5
+-------------------------------------------------------------
+
+The spare cells of release 1.4 and the plan for metal-only changes (*xcode specification*, Spare cells and metal-only changes) were written into the specification before any script and reviewed in the same way, from the requirements, the plan's sections on scan, size and floorplan, and the interface's AHB-Lite, register and reset sections with the ``ALARMS`` change request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan did not say where the ``ALARMS`` select is decoded. Decoded in the data phase, the read path through five spare gates takes 1.95 ns to the output buffer, over the 2.66 ns that the 3.4 ns output budget leaves; and one more AND-OR term ahead of ``ahb_hrdata[3:0]`` adds 0.31 to 0.60 ns to paths with about 0.4 ns of slack.
+     - serious
+     - the select is decoded in the address phase into a spare flop loaded through a spare multiplexer on the enable of the other selects' clock gate (which holds it while ``ahb_hready`` is low), and the new term ahead of an output port's buffer takes the place of the repeaters between the old logic and the buffer
+     - sign-off setup of release 1.5 on ``ahb_hrdata``
+   * - E2
+     - A ``sg13g2_nor2_1`` taken 400 um from its load needs more than 430 um of route, where its output transition passes 1.0 ns at the slow corner.
+     - serious
+     - the change fails if the flow's design-rule report of its layout holds a violation that the base layout's does not
+     - the ECO stage of release 1.5; sign-off ``electrical``
+   * - E3
+     - A changed net of 400 um on one layer into an ``sg13g2_a21o_1`` input (0.213 um2 of gate) reaches an antenna ratio of 394, over the 308 allowed, and the usual repair adds a diode, which no metal-only change can.
+     - serious
+     - the route of a change stops on any antenna violation, and each spare group carries one ``sg13g2_antennanp`` from release 1.4 on, which a gate list can wire in
+     - the ECO route's antenna check; sign-off ``antenna``
+   * - E4
+     - A new set path from an event register within about 20 um of its spare flop can miss hold at the fast corner by up to 45 ps with 0.3 ns of skew, and no cell can be added to fix it.
+     - serious
+     - hold on the new paths is timed with every other path, and the gate list puts a spare ``sg13g2_buf_2`` on a path that misses it
+     - sign-off hold of release 1.5 at the fast corner
+   * - E5
+     - The plan's counts were wrong (a group has 12 gates, not 16; 0.36% of the core, not 0.3%), it claimed that one group covers a small register, defined the gate list's cut at registers (which would rebuild the whole read multiplexer), named no link between spare flops and RTL registers, and did not say that a changed net's old wires go.
+     - minor
+     - counts and capacity corrected (one change of the size of ``ALARMS`` takes four to five groups); the cut is at nets that the base layout carries; ``equiv`` and ``rtl`` match registers by function; the ECO stage takes the wiring off every changed net before it is routed again
+     - sign-off ``equiv``, ``rtl`` and ``routing`` of release 1.5
 
 Changes after the reviews
 -------------------------

@@ -181,7 +181,7 @@ AHB-Lite
      - out
      - read data, valid while ``ahb_hreadyout`` is high in a read's data phase
 
-The slave follows AMBA 3 AHB-Lite. ``ahb_haddr[1:0]`` is ignored, so every access reads or writes a whole register. Accesses complete with no wait state, except that a data phase whose address phase was taken in either of the two cycles after ``core_rst_n`` is released, or during them, is held with ``ahb_hreadyout`` low until the core copy of the reset is released. No access ever waits for the receive or transmit side. A read of an address that holds no register returns 0, and a write to it or to a read-only field is ignored. A read in the data phase that directly follows a write to the same register returns the written value.
+The slave follows AMBA 3 AHB-Lite. ``ahb_haddr[1:0]`` is ignored, so every access reads or writes a whole register. Accesses complete with no wait state, except that a data phase whose address phase was taken in either of the two cycles after ``core_rst_n`` is released, or during them, is held with ``ahb_hreadyout`` low until the core copy of the reset is released. No access ever waits for the receive or transmit side. A read of an address that holds no register returns 0, and a write to it or to a read-only field is ignored. A read in the data phase that directly follows a write to the same register returns the written value, except for ``ALARMS`` (see Registers).
 
 Scan
 ----
@@ -325,8 +325,8 @@ Every register is 32 bits wide at a word address. Fields not listed read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x78430100
-     - block identity and version
+     - 0x78430101
+     - [31:8] block identity and version, [7:0] revision
    * - 0x004
      - ``CONTROL``
      - RW
@@ -397,8 +397,13 @@ Every register is 32 bits wide at a word address. Fields not listed read 0.
      - RO
      - 0
      - [15:0] transmit underflows
+   * - 0x054
+     - ``ALARMS``
+     - RW1C
+     - 0
+     - [0] ingress alignment lost, [1] egress alignment lost, [2] deskew parity error, [3] block of type code 15 received
 
-Counters count up and wrap, and software takes differences. A write to ``MARKER_PERIOD`` or ``DESKEW_MAX`` outside its range stores the nearest end of the range. ``DESKEW_MAX`` is used by the core directly. ``RX_ENABLE``, ``MARKER_PERIOD`` and ``TX_ENABLE`` reach the receive and transmit sides only through their shadow registers, which every write to ``CONTROL`` loads through a handshake. The shadows are reset only by their own domain's reset, to an enabled path with the standard period, so a core reset alone leaves the receive and transmit sides as they were, and the core registers then read their reset values until software writes them again.
+Counters count up and wrap, and software takes differences. ``ALARMS`` latches the events between two reads of the counters. Each of its bits is set by the event that advances its counter (``ALARMS[0]`` and ``ALARMS[1]`` with bits 15:0 of ``INGRESS_EVENTS`` and ``EGRESS_EVENTS``, ``ALARMS[2]`` and ``ALARMS[3]`` with their bits 31:16), in the same cycle, so a read that shows the counter advanced also shows the bit set. A bit holds until software writes 1 to it. Writing 0 leaves a bit as it is, and a read does not clear it. An event in the data phase of a write that clears its bit wins, and the bit stays set. A read in the data phase that directly follows a clearing write returns the bits as the write left them: 0 for each bit that the write cleared, unless an event set it again in the write's data phase. The revision in ``ID[7:0]`` is 0x01 from release 1.5 on, the first revision with ``ALARMS``; releases 1.4 and earlier read 0x00 there and 0 at 0x054. A write to ``MARKER_PERIOD`` or ``DESKEW_MAX`` outside its range stores the nearest end of the range. ``DESKEW_MAX`` is used by the core directly. ``RX_ENABLE``, ``MARKER_PERIOD`` and ``TX_ENABLE`` reach the receive and transmit sides only through their shadow registers, which every write to ``CONTROL`` loads through a handshake. The shadows are reset only by their own domain's reset, to an enabled path with the standard period, so a core reset alone leaves the receive and transmit sides as they were, and the core registers then read their reset values until software writes them again.
 
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
@@ -450,13 +455,13 @@ Resets
      - What it does alone
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - clears all core registers, counters and the ingress and egress pipelines, flushes the deskew buffers and the transmit FIFOs, holds ``line_out_valid`` and ``line_in_ready`` low and then asserts ``line_in_resync``. The receive and transmit sides see it, flush their side of the buffers and start again at a marker. Their shadow configuration and counters are kept.
+     - clears all core registers, counters (``ALARMS`` too) and the ingress and egress pipelines, flushes the deskew buffers and the transmit FIFOs, holds ``line_out_valid`` and ``line_in_ready`` low and then asserts ``line_in_resync``. The receive and transmit sides see it, flush their side of the buffers and start again at a marker. Their shadow configuration and counters are kept.
    * - ``rx_rst_n``
      - 8 ``rx_clk`` cycles, with ``rx_clk`` running
-     - clears the lane front ends, the receive shadow and the receive counters. Ingress sees it within four core cycles, loses its alignment, flushes the deskew buffers and aligns again once the lanes lock.
+     - clears the lane front ends, the receive shadow and the receive counters. Ingress sees it within four core cycles, loses its alignment, flushes the deskew buffers and aligns again once the lanes lock. If ingress was aligned, the loss is counted and sets ``ALARMS[0]``, and ``ALARMS`` is otherwise kept.
    * - ``tx_rst_n``
      - 8 ``tx_clk`` cycles, with ``tx_clk`` running
-     - clears the transmit side and its underflow counter, and flushes the transmit FIFOs. Egress keeps its alignment, and the transmit lanes start again at the next marker.
+     - clears the transmit side and its underflow counter, and flushes the transmit FIFOs. Egress keeps its alignment, and the transmit lanes start again at the next marker. ``ALARMS`` is kept.
 
 The minimum lengths cover the two-stage reset synchronizers and the two-stage in-reset flags through which each other domain sees the reset, with margin, so that every pointer, handshake and snapshot that crosses between the domains returns to its idle state. Every clock must run while the reset of its own domain is released. No port takes a transfer while the logic behind it is in reset: ``line_in_ready`` and ``line_out_valid`` are low during a core reset, and the receive inputs are ignored during a receive reset.
 

@@ -299,7 +299,7 @@ Memories
 
 Each lane's deskew buffer is one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for payload bits 31:0 (``u_sram_low``), one for payload bits 63:32 (``u_sram_high``) and one ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (``u_sram_side``) for the sync header in bits 1:0, the marker flag in bit 2, nine parity bits in bits 11:3 (even parity of payload byte 0 to 7, then of the sync header and marker flag) and four spare bits tied to 0. Port A writes on ``rx_clk`` and port B reads on ``core_clk``. The BIST inputs are tied inactive, ``*_DLY`` is tied to 1, and every macro sits behind a wrapper. The kit's LEF gives 702.83 x 136.97 um and 419.95 x 136.97 um, so the twelve macros take 1.00 mm2.
 
-The B port's clock-to-output at the slow corner is 5.25 to 5.57 ns over the Liberty table, and 5.34 to 5.39 ns at a realistic clock slew (0.1 to 0.2 ns) and load (0.005 to 0.03 pF). With the 5% OCV and 6% aging derates on cell delays it becomes about 5.95 ns, against 6.25 ns less 0.19 ns of uncertainty and about 0.1 ns of capture setup, which leaves nothing. Each SRAM clock pin is therefore fed 1.0 ns ahead of the register leaves of its clock, through its own last-level buffer on an upper level of the tree, and the read data is captured in registers placed at the pins. The address and write data inputs have a setup time below zero (about -0.7 ns), so the early clock costs them nothing, and the early clock also absorbs the 1.03 ns input hold of the A port at the slow corner. The enables are different: they need up to 0.85 ns of setup over the Liberty table, so the early clock takes the full 1.0 ns from their paths, and these paths are timed like any other at the slow corner.
+The B port's clock-to-output at the slow corner is 5.25 to 5.57 ns over the Liberty table, and 5.34 to 5.39 ns at a realistic clock slew (0.1 to 0.2 ns) and load (0.005 to 0.03 pF). With the 5% OCV and 6% aging derates on cell delays it becomes about 5.95 ns, against 6.25 ns less 0.19 ns of uncertainty and about 0.1 ns of capture setup, which leaves nothing. Each SRAM clock pin is therefore fed 1.0 ns ahead of the register leaves of its clock, through its own last-level buffer on an upper level of the tree, and the read data is captured in registers placed at the pins. The address and write data inputs have a setup time below zero (-0.38 to -0.81 ns at realistic slews), so the early clock costs them 0.4 ns or less of their ample budget, and it also absorbs the 1.03 ns input hold of the A port at the slow corner. The enables are different: they need up to 0.97 ns of setup over the Liberty table, so the early clock takes its full lead from their paths. With the late derates on the tap and the early ones on the register branch, that lead costs a setup check 1.22 to 1.28 ns rather than 1.0 ns, which leaves about 3.4 ns to the enable paths, and these paths are timed like any other at the slow corner.
 
 Clocks, resets and crossings
 ----------------------------
@@ -413,7 +413,7 @@ Every tree has the same levels, from the port down:
      - ``sg13g2_buf_8``, one for each clock net and SRAM channel where the net's driver stands above the block or in another channel and reaches at least 8 registers in the channel (9 on ``core_clk``, none on ``rx_clk`` and ``tx_clk``, whose channel registers are driven from beside the block)
      - on the channel's centre line, 30 um outside the block's nearer end (the end that gives the shorter way from the driver to the registers' centre); the tree builder builds the channel's tree below it
 
-Only the leaf drivers' outputs reach registers, so every net above them is a trunk net, and every pin on a trunk net needs a pin stack within the rule. A cell with both pins on trunk nets needs two stacks, whose Metal4 wires must lie two tracks apart (0.96 um) for the rule's 0.40 um width and 0.42 um spacing. ``scripts/trunk_masters.py`` derives the masters that allow this from the cell LEF: for each clock buffer, inverter and clock gate it lists the Metal4 tracks over the input and the output pin on which a single-cut Via1 pad fits inside the Metal1 pin shape. A master may stand at a tree level if an input track and an output track lie at least three tracks apart, the rule's two and one to spare, so that a taken track does not force a jog. The clock tree stage runs the script and builds the trees and the SRAM taps from these masters alone.
+A net that reaches a register's clock pin or an SRAM's clock pin is a leaf net, and its driver is a leaf driver (for an SRAM, the last buffer of its tap). Every net above the leaf nets is a trunk net, and every pin on a trunk net needs a pin stack within the rule. The SRAM clock pins could take no stack, since the macros block Metal3 and Metal4 over them, and as leaf nets they need none. A cell with both pins on trunk nets needs two stacks, whose Metal4 wires must lie two tracks apart (0.96 um) for the rule's 0.40 um width and 0.42 um spacing. ``scripts/trunk_masters.py`` derives the masters that allow this from the cell LEF: for each clock buffer, inverter and clock gate it lists the Metal4 tracks over the input and the output pin on which a single-cut Via1 pad fits inside the Metal1 pin shape. A master may stand at a tree level if an input track and an output track lie at least three tracks apart, the rule's two and one to spare, so that a taken track does not force a jog. The clock tree stage runs the script and builds the trees and the SRAM taps from these masters alone.
 
 .. list-table:: Stack tracks over the clock pins, from the left edge of the cell (um)
    :header-rows: 1
@@ -473,7 +473,7 @@ The channel taps are inserted before the trees are built. The tree builder times
 
 The tree builder places the cells, balances the branches to a skew aim of 0.15 ns at the slow corner, and the trunk nets get the rule. Every cell with a pin on a trunk net keeps two free sites on each side while the clock tree stage legalizes it, so that the stacks of neighbouring cells in a row can stand apart. The SRAM pins hang on the trees as the Memories section describes, each lead tuned to 1.0 ns by delay buffers.
 
-The stacks are planned and drawn before routing, by ``scripts/trunk_prestack.py`` at the start of the route stage. Each stack stands on a track over its pin, at least two tracks from the cell's other trunk stack and from the trunk stacks in its own and the neighbouring rows, as near the middle of the pin as that allows. Cells with two trunk pins are planned first. A cell with a pin that finds no clear track moves by up to eight sites along its row where the row has room; where it has none, the cells on no trunk net beside it are pushed along by as much; and where that finds no clear track either, the cell moves to a gap two or four rows away, which have the orientation of its own row. It is then planned again. Each stack is Via1 to Via3 on one point with the landings of their minimum area and a full-width Metal4 patch of the minimum area over its top via. The cells on the trunk nets are then fixed in place, so that the repairs' legalization leaves the stacks on their pins, and the trunk wiring is drawn to the stacks by script, as the trunk route plan below describes.
+The stacks are planned and drawn before routing, by ``scripts/trunk_prestack.py`` at the start of the route stage. Each stack stands on a track over its pin, at least two tracks from the cell's other trunk stack and from the trunk stacks in its own and the neighbouring rows, as near the middle of the pin as that allows. Cells with two trunk pins are planned first. A cell with a pin that finds no clear track moves by up to eight sites along its row where the row has room; where it has none, the cells on no trunk net beside it are pushed along by as much; and where that finds no clear track either, the cell moves to a gap two to eight rows away, which have the orientation of its own row. It is then planned again. Such a move may go up to 40 times as far along the row as a move within its own row (154 um). The six- and eight-row moves and the longer reach came with the spare cells of release 1.4, whose placement left clock gates of the transmit FIFOs, which stand in a group of padded clock cells, without a clear track within four rows. Each stack is Via1 to Via3 on one point with the landings of their minimum area and a full-width Metal4 patch of the minimum area over its top via. The cells on the trunk nets are then fixed in place, so that the repairs' legalization leaves the stacks on their pins, and the trunk wiring is drawn to the stacks by script, as the trunk route plan below describes.
 
 The trunk rule covers every routed wire of a trunk net. The only metal of a trunk net below Metal4 is a pin stack: Via1, Via2 and Via3 (and Via4 where the wire is on Metal5) standing on one point over the cell pin, with the landing metal that these vias need on Metal1 to Metal3. A landing may be no longer and no wider than the largest landing that the technology LEF's vias and minimum areas call for. Its length is the longest via pad or, if longer, the minimum area over the default width, and its width is the wider of the widest via pad and the default width, which gives 0.70 x 0.29 um on Metal1 and 0.72 x 0.38 um on Metal2 and Metal3. Anything else is off the rule: a jog on Metal1 to Metal3 that joins vias on two points, a longer or wider landing, any other wire below Metal4, and a tapered or narrow piece on Metal4 or Metal5. ``scripts/trunk_report.py`` counts the pin stacks and lists every piece off the rule by class.
 
@@ -510,7 +510,87 @@ The drawing is the first step of the route stage, after the stacks. The drawn tr
 
 The plan is not complete: the tree cells still stand at the centre of their loads, not on planned spines. The registers in the SRAM channels are fed through the channel taps above. *Release 1.2: clock trunks drawn as fixed wiring* gives the state of the drawing in the flow, and *Release 1.3: channel taps for core_clk* the effect of the taps.
 
-The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail from those crossings to the cells, and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 288 mW at the typical corner the static drop is 0.19% on VDD and 0.23% on VSS (release run S8), with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 34.4% of the limit, on a Metal1 rail. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
+The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail, shared with the chip, whose drop down to the crossings adds to the block's. The block's part runs from those crossings to the cells, and the integration notes give the chip what the block leaves of the 3% (2.77% on VDD in release 1.3), and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 288 mW at the typical corner the static drop is 0.19% on VDD and 0.23% on VSS (release run S8), with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 34.4% of the limit, on a Metal1 rail. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
+
+Spare cells and metal-only changes
+----------------------------------
+
+A block that stays in service for twenty years is changed after tape-out in the metal and via layers alone, so that the base masks are kept. From release 1.4 on the block carries spare cells in its base layers, and the revision field of the ``ID`` register is metal-programmable.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in groups, and every group holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - In a group
+     - Use in a change
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - decodes, enables, gating terms
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, a short repeater
+   * - ``sg13g2_a21o_1``
+     - 2
+     - a set-or-hold term, one more term on a read data bit
+   * - ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - inverted AND-OR, compare or parity, load enable of a spare flop
+   * - ``sg13g2_buf_2``
+     - 1
+     - repeater, or delay on a short path
+   * - ``sg13g2_antennanp``
+     - 1
+     - diode for a changed net that breaks the antenna ratio
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - scan flop with reset, on the clock of its group's domain
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - ties of the group's inputs, eight pins each at most
+
+A group has 12 gates, a diode, two flops and five ties, 20 cells in 288.5 um2. Every gate input and each flop's ``D`` is tied low and each flop's ``RESET_B`` high, the diode is left unconnected, and every output but a flop's is left free, so a spare draws only leakage. The spares come to about 1% of the placed cells, the customary budget for metal-only changes: release 1.3 placed 117,352 cells, so 60 groups (1,200 cells, 17,300 um2 or 0.35% of the core) are planned, 52 on a grid and 8 beside the control units. A change of the size of the ``ALARMS`` register (five flops, eight AND-OR terms, a load-enable multiplexer and 17 two-input gates) takes the spares of four to five groups, so the groups near ``u_regs`` and those of the grid within 400 um of it serve one such change, and a second change of that size would reach further.
+
+The groups are placed on a grid found from the floorplan by query, after the first global placement. The area left to the grid is the core less the SRAM block's box with its halo, channels and the corridor east of it (from the block's west halo to the east core edge and from the south core edge to the block's top halo), less 40 um round that box, where the SRAM taps, the channel taps and the lanes' capture registers stand, and less the first 30 um under the north edge, whose rows take the fan-in of the 1,055 north pins. The grid is a square lattice that starts half a pitch inside the core's south-west corner; its pitch is the one within 20% of the square root of the area per grid group whose lattice comes closest to 51 points (52 points at 243.0 um in release 1.4). The eight other groups stand beside the control units that a change is most likely to touch: three at ``u_regs``, 40 um apart, and one each at ``u_deskew_read`` and ``u_marker_remove`` (ingress alignment), ``u_expand`` (egress alignment), ``u_marker_insert`` (record and marker regeneration) and ``u_tx_control``, at the centre of the unit's cells. The placement legalizes the groups' cells with the rest, and they then stay in their rows like any other cell.
+
+Each group's cells are named ``spare_GG_KIND_N``, with the group number ``GG``, the kind (``nand2``, ``nor2``, ``inv``, ``a21o``, ``a21oi``, ``xor2``, ``mux2``, ``buf``, ``antenna``, ``flop``, ``tielo``, ``tiehi``) and the cell's number in its group, so a query on ``spare_*`` finds every spare and one on ``spare_*_flop_*`` every spare flop. ``build/place/reports/spares.txt`` lists them with their group's clock. The gates, the diode and the ties are marked dont-touch, so that no repair sizes or removes them. The flops are not, because the clock tree builder does not take a dont-touch sink.
+
+Spare flops
+~~~~~~~~~~~
+
+A group's flops take the clock domain of the majority of the 16 registers nearest to the group, and every domain gets the flops of at least two groups: where fewer fall to a domain, the groups nearest to the centre of its registers take it. Release 1.4 has 110 spare flops on ``core_clk``, 4 on ``rx_clk`` and 6 on ``tx_clk``. Each spare flop's clock pin is connected to its domain's clock net before the clock tree is built, so the tree builder makes it a sink of that domain's tree like any register, and a later change does not touch the tree. The flops are on their domain's scan chains, stitched by location with the other flops, so a flop that a change uses stays scanned, and the scan shift simulation shifts through it. They count in the skew and insertion figures of their tree as any other register does. In the functional mode their ``D`` is constant, so they start and end no timing path but their chain's shift path.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID[7:0]`` is the block's revision. Each of its eight bits comes from a tie cell of its own (``xcode_tie``, a wrapper of ``sg13g2_tiehi`` or ``sg13g2_tielo``), kept through synthesis and placement, whose output reaches only the read multiplexer's gate for that bit. The next revision connects that gate's input to the nearest tie net of the other value, which is a change of one wire and its vias for each bit, and leaves the read multiplexer's gates as they are. Release 1.4 has revision 0x00.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change after tape-out leaves ``rtl/`` as the base revision, so that the build still makes the start layout from the committed files. Everything that the change adds is kept under ``eco/NAME/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``eco/NAME/change.patch``
+     - the change of the RTL, the reference model and the testbench, applied by the build to a copy of the sources in ``build/eco_NAME/src``
+   * - ``eco/NAME/gates.tcl``
+     - the changed logic in spare masters: each gate with its kind and the connection of each pin
+   * - ``signoff/xcode_NAME.toml``
+     - the change's sign-off, with the same limits and a ``[frozen]`` table whose start is the base layout
+
+The gate list holds the logic of every register and output that the new RTL changes, cut at nets that the base layout already carries: a register's output (by the register's RTL name), the net after an input port's buffer, the net on a named pin, and the net into an output port's buffer. An output that gains a term keeps its old logic, and one spare gate joins the old value with the new term ahead of the port's buffer. Every register that the change adds is a spare flop, and a register that the RTL loads with an enable is a spare flop behind a spare multiplexer. The change's netlist is proved equal to the resynthesized new RTL and checked against the new RTL in the change's sign-off (``equiv`` and ``rtl``), which match registers by function rather than by name, so the gate list is checked together with the change.
+
+The ECO stage (``flow/eco_spares.tcl``) starts from the base release's finished layout. It takes the gates in the order of the list and gives each the nearest spare of its kind that is still free to the centre of the gate's connections that are already placed. A connection to the base layout takes the copy of that net, through the buffers that repeat it, whose driver is nearest to the spare and which has fewer than 8 loads, so no net goes over the libraries' fanout limit. A new term ahead of an output port's buffer takes the place of the repeaters between the old logic and the buffer, which are left driving nothing. Each revision bit that changes is moved to the nearest tie of the new value. The stage disconnects each used spare's ties, connects its pins, and takes the wiring off every net whose connections changed. It stops, and names the gate, when no free spare of its kind lies within 400 um, and it adds, removes, moves and resizes no cell.
+
+Only the changed nets are then routed. Every other net, the clock trunks among them, is held as the router's fixed shapes in the same way as the drawn trunks (trunk route plan), the changed nets are routed globally and in detail, and the held nets are released again. The route stops unless the changed nets have no router violation, no open and no antenna violation, since no cell can be added to repair them; a diode of the spare groups can then be wired in by the gate list. The finish stage checks, extracts and times the result as for a full build, and the change fails if the flow's design-rule report (slew, capacitance and fanout) holds a violation that the base layout's does not. Hold on the new paths is timed at the fast corner like every other path, and a path that misses it gets a spare ``sg13g2_buf_2`` in the gate list. ``scripts/eco_layers.py`` compares the wiring of the two layouts layer by layer and lists the layers and vias on which it changed, which are the masks that a chip would make again.
 
 Timing closure
 --------------
