@@ -5,6 +5,7 @@
     "rtl/xcode_reset_sync.sv",
     "rtl/xcode_reset_stage.sv",
     "rtl/xcode_clock_gate.sv",
+    "rtl/xcode_tie.sv",
     "rtl/xcode_sram_2p_256x32.sv",
     "rtl/xcode_sram_2p_256x16.sv",
     "rtl/xcode_handshake_request.sv",

@@ -56,7 +56,8 @@ module xcode_regs (
   output logic         tx_update_enable
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h7843_0100;
+  localparam logic [23:0] BLOCK_ID = 24'h78_4301;
+  localparam logic [7:0]  REVISION = 8'h00;
 
   localparam logic [14:0] PERIOD_MIN = 15'd1024;
   localparam logic [14:0] PERIOD_MAX = 15'd16384;
@@ -523,10 +524,21 @@ module xcode_regs (
     rx_locked_view
   };
 
+  // Revision from kept tie cells
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    xcode_tie #(
+      .VALUE (REVISION[bit_index])
+    ) u_tie (
+      .value (revision[bit_index])
+    );
+  end
+
   // Read through the registered select
   always_comb begin
     read_data = '0;
-    if (select_q[SELECT_ID]) read_data |= BLOCK_ID;
+    if (select_q[SELECT_ID]) read_data |= {BLOCK_ID, revision};
     if (select_q[SELECT_CONTROL]) read_data |= {30'd0, control_q};
     if (select_q[SELECT_MARKER_PERIOD]) read_data |= {17'd0, marker_period_q};
     if (select_q[SELECT_DESKEW_MAX]) read_data |= {24'd0, deskew_max_q};
