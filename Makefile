@@ -87,7 +87,7 @@ $(FLOORPLAN_DIR)/xcode.odb: $(FLOORPLAN_DIR)/key
 	@grep -E '^(Outline|SRAM block|Grid|worst region)' $(FLOORPLAN_DIR)/floorplan.log
 
 # Placement: scan swap, timing-driven global placement, repair, legalization
-PLACE_INPUTS = flow/place.tcl flow/read_design.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/tie_fanout.tcl flow/region_density.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) \
+PLACE_INPUTS = flow/place.tcl flow/read_design.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/tie_fanout.tcl flow/spares.tcl flow/region_density.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) \
                $(SDC_FILES) tools/tools.mk $(FLOORPLAN_DIR)/xcode.odb
 $(PLACE_DIR)/key: $(FLOORPLAN_DIR)/xcode.odb FORCE
 	$(call stage_key,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))

@@ -455,5 +455,41 @@ foreach scene {func_slow shift_slow func_fast shift_fast} {
 }
 report_design_area
 
+# Stop on any tree net that reaches registers in a channel from above the block or from another channel
+# The channel taps cover nets with at least channel_tap_min registers there; a smaller group would be timed on a straight
+# wire across an SRAM row and drawn round the block's end.
+set crossing_nets 0
+foreach net [$block getNets] {
+    set driver ""
+    set sinks [dict create]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK" || ![$iterm isInputSignal]} continue
+        lassign [$inst getLocation] x y
+        set channel [channel_of [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {$channel >= 0} {
+            dict lappend sinks $channel $iterm
+        }
+    }
+    if {![dict size $sinks] || $driver eq ""} continue
+    lassign [$driver getLocation] dx dy
+    set dx [expr {$dx / double($dbu)}]
+    set dy [expr {$dy / double($dbu)}]
+    if {$dx <= $sram_west || $dx >= $sram_east} continue
+    dict for {channel iterms} $sinks {
+        if {$channel == [channel_of $dx $dy]} continue
+        puts [format "Clock tree: %s reaches %d registers in channel %d from (%.1f, %.1f)" [$net getName] [llength $iterms] $channel $dx $dy]
+        incr crossing_nets
+    }
+}
+puts "Clock tree: $crossing_nets tree nets reach a channel across an SRAM row"
+if {$crossing_nets} {
+    error "clock tree: $crossing_nets tree nets reach registers in a channel across an SRAM row"
+}
+
 write_db $::env(STAGE_DIR)/xcode.odb
 write_def $::env(STAGE_DIR)/xcode.def

@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 set spef $::env(STAGE_DIR)/xcode.spef
 
 # Mark the trees and port buffers again, which the route stage's DEF does not carry
-puts "ECO: [keep_clock_trees] clock tree cells and [keep_port_buffers] port buffers kept as they are"
+puts "ECO: [keep_clock_trees] clock tree cells, [keep_port_buffers] port buffers and [keep_spares] spare and revision cells kept as they are"
 
 # Take the fill out, so that new cells find room
 remove_fillers

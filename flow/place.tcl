@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] read_design.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] tie_fanout.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] region_density.tcl]
 set reports $::env(STAGE_DIR)/reports
 
@@ -17,12 +18,28 @@ set clock_gates [get_cells -filter "ref_name =~ sg13g2_*gcp_*" *]
 set_dont_touch $clock_gates
 puts "Placement: [llength $clock_gates] clock gates kept"
 
+# Keep the revision's tie cells, one for each bit, which repairs would otherwise merge into one
+set revision_ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_regs.g_revision* [$inst getName]] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        lappend revision_ties $inst
+    }
+}
+if {![llength $revision_ties]} {
+    error "placement: no tie cell of the revision found"
+}
+puts "Placement: [llength $revision_ties] revision tie cells kept"
+
 # Place for timing
 set placement_options [list -timing_driven -density $place_density]
 if {$place_routability_driven} {
     lappend placement_options -routability_driven
 }
 global_placement {*}$placement_options
+
+# Place the spare groups, whose flops join the chains of their domains
+place_spare_cells $reports/spares.txt
 
 # Stitch the scan chains by location
 stitch_scan_chains $scan_chain_clocks $scan_band_height $::env(STAGE_DIR)/scan_chains.txt

@@ -103,6 +103,19 @@ proc keep_clock_trees {} {
     return $count
 }
 
+# Keep the spare gates, diodes and ties and the revision's tie cells, on a layout read from a DEF; the spare flops stay free
+proc keep_spares {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {([string match spare_* $name] && ![string match spare_*_flop_* $name]) || [string match u_regs.g_revision* $name]} {
+            $inst setDoNotTouch 1
+            incr count
+        }
+    }
+    return $count
+}
+
 # Keep free sites beside the cells that drive the trunk nets, so that their pins get straight via stacks and full-width wires
 proc pad_trunk_cells {} {
     if {$::clock_cell_padding == 0} {

@@ -8,7 +8,7 @@ time_modes_and_corners
 # The route starts from the clock tree's layout with every trunk net drawn and held as special wiring, read from a DEF,
 # which holds neither the supply connections nor the marks that keep cells as they are
 connect_supplies
-puts "Route: [keep_clock_trees] clock tree cells and [keep_port_buffers] port buffers kept as they are"
+puts "Route: [keep_clock_trees] clock tree cells, [keep_port_buffers] port buffers and [keep_spares] spare and revision cells kept as they are"
 
 # The held trunk nets, which the router treats as fixed shapes and routes nothing of
 set trunk_nets [held_trunk_nets]

@@ -69,6 +69,35 @@ set regions {
 }
 set region_density_limit 0.65
 
+# Spare cells: the gates of each group by master, kind and count, its flops, and where the groups stand
+set spare_gates {
+    sg13g2_nand2_1 nand2 2
+    sg13g2_nor2_1 nor2 2
+    sg13g2_inv_2 inv 2
+    sg13g2_a21o_1 a21o 2
+    sg13g2_a21oi_1 a21oi 1
+    sg13g2_xor2_1 xor2 1
+    sg13g2_mux2_1 mux2 1
+    sg13g2_buf_2 buf 1
+    sg13g2_antennanp antenna 1
+}
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_flops_per_group 2
+set spare_tie_loads 8
+set spare_grid_groups 51
+set spare_unit_groups {u_regs 3 u_deskew_read 1 u_marker_remove 1 u_expand 1 u_marker_insert 1 u_tx_control 1}
+set spare_unit_spacing 40.0
+# The rows under the north pins carry the fan-in of the pins
+set spare_north_band 30.0
+# The SRAM taps and the lanes' capture registers stand just outside the SRAM block's halo
+set spare_sram_clearance 40.0
+set spare_domain_neighbours 16
+set spare_domain_min_groups 2
+
+# Metal-only changes: how far a gate of the change may stand from what it connects, and the loads a net may take
+set eco_spare_reach 400.0
+set eco_fanout_limit 8
+
 # Placement
 set place_density 0.68
 # Each tie and its opposite

@@ -207,15 +207,16 @@ def main():
                 components[inst] = (master, (x, y, orient))
             if done:
                 break
-        # Else move it to a gap two or four rows away, which have the orientation of its own row
+        # Else move it to a gap two to eight rows away, which have the orientation of its own row, up to 40 times as far along
+        # them: a group of clock gates with their padding can fill every row near its own
         row_height = round(args.row_height * units)
-        for rows_away in (2, -2, 4, -4):
+        for rows_away in (2, -2, 4, -4, 6, -6, 8, -8):
             if done:
                 break
             new_y = y + rows_away * row_height
             if new_y not in row_spans:
                 continue
-            for shift in (0, *(sign * sites for sites in range(1, 5 * args.shift + 1) for sign in (1, -1))):
+            for shift in (0, *(sign * sites for sites in range(1, 40 * args.shift + 1) for sign in (1, -1))):
                 start = x + shift * site
                 if segment(new_y, start, start + width) is None or not free(rows[new_y], start, start + width, inst):
                     continue
@@ -260,7 +261,7 @@ def main():
             net.patches.append((trunk_layer, None, (point[0] - half, point[1] - half, point[0] + half, point[1] + half)))
             added[name] += 1
     print(f'trunk prestack: {sum(added.values())} pin stacks on {len(added)} trunk nets, {len(moved) - len(pushed)} cells '
-          f'moved for a clear track (along the row by up to {args.shift} sites, or to a gap up to four rows away), {len(pushed)} cells on no trunk net pushed aside for them, '
+          f'moved for a clear track (along the row by up to {args.shift} sites, or to a gap up to eight rows away), {len(pushed)} cells on no trunk net pushed aside for them, '
           f'{sum(missed.values())} pins without a clear track')
     for (master, pin), count in sorted(missed.items(), key=lambda entry: -entry[1]):
         print(f'trunk prestack: {count:5d} pins of {master} {pin} without a clear track')
