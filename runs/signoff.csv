@@ -1,16 +1,16 @@
 name,figure,value
 xcode,bench_egress_blocks_per_kcycle,3906
 xcode,bench_ingress_blocks_per_kcycle,3906
-xcode,cell_area_um2,2.19947e+06
+xcode,cell_area_um2,2.21638e+06
 xcode,core_area_um2,4.91319e+06
 xcode,die_area_um2,5.01043e+06
-xcode,excepted_endpoints,7195
+xcode,excepted_endpoints,7229
 xcode,exceptions,15
-xcode,hold_slack_ns,0.051493
+xcode,hold_slack_ns,0.092877
 xcode,max_delays_ns,52.65
 xcode,period_ns,6.25
-xcode,power_mw,286.526
-xcode,setup_slack_ns,0.174321
-xcode,synth_cells,92716
-xcode,timed_endpoints,106297
-xcode,wire_length_um,9.22126e+06
+xcode,power_mw,287.158
+xcode,setup_slack_ns,0.035492
+xcode,synth_cells,92687
+xcode,timed_endpoints,106657
+xcode,wire_length_um,9.23582e+06
