@@ -235,9 +235,12 @@ $(FINISH_DIR)/xcode.gds: $(FINISH_DIR)/xcode.def
 
 # Layout picture of the finished design
 image-final: $(FINISH_DIR)/xcode.png
-$(FINISH_DIR)/xcode.png: $(FINISH_DIR)/xcode.def flow/image.tcl
+$(FINISH_DIR)/xcode.png: $(FINISH_DIR)/xcode.def flow/image.tcl scripts/spare_marks.py
 	IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=2.0 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/image.tcl > $(FINISH_DIR)/image.log 2>&1 || { tail -20 $(FINISH_DIR)/image.log; exit 1; }
+	@echo "image: ringing the spare groups"
+	marks="$$(python3 scripts/spare_marks.py --def $< --resolution 2.0 $$(identify -format '--width %w --height %h' $@))" \
+	    && eval convert $@ $$marks $@
 
 # Sign-off power sources where the chip's TopMetal2 straps cross the block's straps, generated from the finished DEF
 POWER_WORKLOAD = test=workload,seed=1
@@ -339,6 +342,7 @@ signoff: finish power-sources views
 	signoff run signoff/xcode.toml $(SIGNOFF_BARS) --out $(SIGNOFF_DIR)
 	$(MAKE) current-density current-density-selftest trunk-report-listed check-trunk-selftest checks checks-selftest latency \
 	    views-check views-check-selftest
+	$(MAKE) eco-signoff
 
 # The full sign-off without the bars, writing the record of figures that a release run compares with
 signoff-record: finish power-sources views
@@ -402,6 +406,91 @@ check-floorplan: $(PLACE_DIR)/xcode.def
 # Early sign-off of the placed design
 early: $(PLACE_DIR)/xcode.def
 	signoff run signoff/xcode.toml --early $<
+
+# Metal-only change on the finished layout of the base release, named by ECO_NAME: its sources are the committed ones
+# with eco/NAME/change.patch applied in a copy, its RTL is synthesized for the equivalence checks, its gates
+# (eco/NAME/gates.tcl) are put on spare cells, and only the changed nets are routed, with every other net held
+ECO_NAME ?= alarms
+ECO_SOURCE = eco/$(ECO_NAME)
+ECO_BUILD = $(BUILD)/eco_$(ECO_NAME)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_MAP_DIR = $(ECO_BUILD)/map
+ECO_ROUTE_DIR = $(ECO_BUILD)/route
+ECO_FINISH_DIR = $(ECO_BUILD)/finish
+ECO_SOURCE_FILES = $(shell git ls-files rtl tb model tests/cases design.json 2>/dev/null)
+.PHONY: eco-source eco-synth eco-map eco-route eco-finish eco-signoff eco-signoff-record eco-frozen
+eco-source: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(ECO_SOURCE)/change.patch scripts/eco_design.py $(ECO_SOURCE_FILES)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_SOURCE)/change.patch
+	python3 scripts/eco_design.py $(ECO_SRC)
+
+# The change's RTL, synthesized as the base release's was
+eco-synth: $(ECO_SRC)/design.json
+	$(MAKE) synth SYNTH_DIR=$(ECO_BUILD)/synth DESIGN_JSON=$(ECO_SRC)/design.json
+
+# Put the gates on spare cells in the base layout, route the changed nets alone, and finish as a full build does
+ECO_SPARE_INPUTS = flow/eco_spares.tcl flow/eco_route.tcl flow/eco_settings.tcl flow/read_design.tcl scripts/trunk_hold.py scripts/trunk_report.py $(FLOW_SETTINGS) \
+             flow/cells.tcl $(ECO_SOURCE)/gates.tcl tools/tools.mk $(FINISH_DIR)/xcode.def
+eco-map: $(ECO_ROUTE_DIR)/released.def
+$(ECO_MAP_DIR)/key: $(FINISH_DIR)/xcode.def FORCE
+	$(call stage_key,$(ECO_SPARE_INPUTS),$(TOOL_VERSIONS) ECO_NAME=$(ECO_NAME))
+
+$(ECO_ROUTE_DIR)/released.def: $(ECO_MAP_DIR)/key
+	@mkdir -p $(ECO_ROUTE_DIR)/reports
+	STAGE_DIR=$(ECO_MAP_DIR) INPUT_DEF=$(FINISH_DIR)/xcode.def ECO_NAME=$(ECO_NAME) ECO_GATES=$(ECO_SOURCE)/gates.tcl \
+	$(PNR_CMD) flow/eco_spares.tcl > $(ECO_MAP_DIR)/eco_spares.log 2>&1 || { tail -20 $(ECO_MAP_DIR)/eco_spares.log; exit 1; }
+	@grep -E '^ECO' $(ECO_MAP_DIR)/eco_spares.log
+	python3 scripts/trunk_hold.py hold $(TRUNK_LEFS) --def $(ECO_MAP_DIR)/patched.def --all-but $(ECO_MAP_DIR)/changed_nets.txt \
+	    --clear $(ECO_MAP_DIR)/spare_pins.txt --held $(ECO_ROUTE_DIR)/held.json --out $(ECO_ROUTE_DIR)/held.def \
+	    > $(ECO_ROUTE_DIR)/hold.log || { tail -5 $(ECO_ROUTE_DIR)/hold.log; exit 1; }
+	@grep -c 'is routed again' $(ECO_ROUTE_DIR)/hold.log | xargs -I{} echo "eco: {} nets over the used spares' pins routed again"
+	@tail -1 $(ECO_ROUTE_DIR)/hold.log
+	STAGE_DIR=$(ECO_ROUTE_DIR) INPUT_DEF=$(ECO_ROUTE_DIR)/held.def \
+	$(PNR_CMD) flow/eco_route.tcl > $(ECO_ROUTE_DIR)/eco_route.log 2>&1 || { tail -20 $(ECO_ROUTE_DIR)/eco_route.log; exit 1; }
+	@grep -E '^ECO route' $(ECO_ROUTE_DIR)/eco_route.log
+	python3 scripts/trunk_hold.py release --def $(ECO_ROUTE_DIR)/xcode.def --held $(ECO_ROUTE_DIR)/held.json --out $@
+
+eco-finish: $(ECO_FINISH_DIR)/xcode.gds
+$(ECO_FINISH_DIR)/xcode.def: $(ECO_ROUTE_DIR)/released.def flow/finish.tcl flow/extract.tcl
+	@mkdir -p $(ECO_FINISH_DIR)/reports
+	STAGE_DIR=$(ECO_FINISH_DIR) INPUT_DEF=$< \
+	$(PNR_CMD) flow/finish.tcl > $(ECO_FINISH_DIR)/finish.log 2>&1 || { tail -20 $(ECO_FINISH_DIR)/finish.log; exit 1; }
+	@grep -E '^Finish' $(ECO_FINISH_DIR)/finish.log
+	@echo "eco: design-rule violators that the change added to the flow's report, if any:"
+	@! grep -v -x -F -f $(FINISH_DIR)/reports/design_rules.rpt $(ECO_FINISH_DIR)/reports/design_rules.rpt | grep VIOLATED
+	python3 scripts/eco_layers.py --start $(FINISH_DIR)/xcode.def --final $@ --report $(ECO_FINISH_DIR)/reports/layers.txt
+
+$(ECO_FINISH_DIR)/xcode.gds: $(ECO_FINISH_DIR)/xcode.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd tech=$(KLAYOUT_TECH) -rd in_def=$< -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
+	    -rd gds="$(CELL_GDS)" -rd top=$(TOP) -rd out=$@ -r scripts/gds_merge.py > $(ECO_FINISH_DIR)/gds.log 2>&1 \
+	    || { tail -5 $(ECO_FINISH_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_FINISH_DIR)/gds.log
+
+# The change's frozen check alone, and its whole sign-off against the base release's finished layout, with the
+# project's checks and hand-off views of the changed layout; the release bars apply once signoff/pending is empty and
+# the record holds the change's figures
+ECO_SIGNOFF = signoff/xcode_$(ECO_NAME).toml
+ECO_SIGNOFF_DIR = $(BUILD)/signoff/xcode-$(ECO_NAME)
+ECO_RECORDED = $(shell grep -q '^xcode-$(ECO_NAME),' runs/signoff.csv && echo recorded)
+ECO_BARS = $(if $(and $(filter 0,$(PENDING_ROWS)),$(ECO_RECORDED)),--release,--record)
+ECO_MAKE = $(MAKE) -o $(ECO_FINISH_DIR)/xcode.def -o $(ECO_FINISH_DIR)/xcode.gds FINISH_DIR=$(ECO_FINISH_DIR) \
+    CHECK_DIR=$(ECO_BUILD)/checks VIEWS_DIR=$(ECO_BUILD)/views VIEWS_WORK=$(ECO_BUILD)/views_work \
+    DESIGN_JSON=$(ECO_SRC)/design.json SYNTH_DIR=$(ECO_BUILD)/synth SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
+eco-frozen: eco-finish eco-synth
+	signoff run $(ECO_SIGNOFF) --only frozen --out $(BUILD)/signoff/eco_$(ECO_NAME)_frozen
+
+# The change's whole sign-off without the bars, writing its record
+eco-signoff-record: eco-finish eco-synth
+	signoff run $(ECO_SIGNOFF) --record --out $(ECO_SIGNOFF_DIR)
+
+eco-signoff: eco-finish eco-synth
+	$(ECO_MAKE) views
+	@echo "signoff: the change's sign-off runs with $(ECO_BARS)"
+	signoff run $(ECO_SIGNOFF) $(ECO_BARS) --out $(ECO_SIGNOFF_DIR)
+	$(ECO_MAKE) current-density current-density-selftest trunk-report-listed check-trunk-selftest checks checks-selftest latency \
+	    views-check views-check-selftest
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINISH_DIR) $(TRUNK_DRAW_DIR) $(VIEWS_DIR) $(VIEWS_WORK)

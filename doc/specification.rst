@@ -562,7 +562,7 @@ Each group's cells are named ``spare_GG_KIND_N``, with the group number ``GG``, 
 Spare flops
 ~~~~~~~~~~~
 
-A group's flops take the clock domain of the majority of the 16 registers nearest to the group, and every domain gets the flops of at least two groups: where fewer fall to a domain, the groups nearest to the centre of its registers take it. Release 1.4 has 110 spare flops on ``core_clk``, 4 on ``rx_clk`` and 6 on ``tx_clk``. Each spare flop's clock pin is connected to its domain's clock net before the clock tree is built, so the tree builder makes it a sink of that domain's tree like any register, and a later change does not touch the tree. The flops are on their domain's scan chains, stitched by location with the other flops, so a flop that a change uses stays scanned, and the scan shift simulation shifts through it. They count in the skew and insertion figures of their tree as any other register does. In the functional mode their ``D`` is constant, so they start and end no timing path but their chain's shift path.
+A group's flops take the clock domain of the majority of the 16 registers nearest to the group, and every domain gets the flops of at least two groups: where fewer fall to a domain, the groups nearest to the centre of its registers take it. Release 1.4 has 110 spare flops on ``core_clk``, 6 on ``rx_clk`` and 4 on ``tx_clk``. Each spare flop's clock pin is connected to its domain's clock net before the clock tree is built, so the tree builder makes it a sink of that domain's tree like any register, and a later change does not touch the tree. The flops are on their domain's scan chains, stitched by location with the other flops, so a flop that a change uses stays scanned, and the scan shift simulation shifts through it. They count in the skew and insertion figures of their tree as any other register does. In the functional mode their ``D`` is constant, so they start and end no timing path but their chain's shift path.
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -586,9 +586,9 @@ A change after tape-out leaves ``rtl/`` as the base revision, so that the build 
    * - ``signoff/xcode_NAME.toml``
      - the change's sign-off, with the same limits and a ``[frozen]`` table whose start is the base layout
 
-The gate list holds the logic of every register and output that the new RTL changes, cut at nets that the base layout already carries: a register's output (by the register's RTL name), the net after an input port's buffer, the net on a named pin, and the net into an output port's buffer. An output that gains a term keeps its old logic, and one spare gate joins the old value with the new term ahead of the port's buffer. Every register that the change adds is a spare flop, and a register that the RTL loads with an enable is a spare flop behind a spare multiplexer. The change's netlist is proved equal to the resynthesized new RTL and checked against the new RTL in the change's sign-off (``equiv`` and ``rtl``), which match registers by function rather than by name, so the gate list is checked together with the change.
+The gate list holds the logic of every register and output that the new RTL changes, cut at nets that the base layout already carries: a register's output (by the register's RTL name), the net after an input port's buffer, the net on a named pin of a base cell, and the net into the buffers and inverter pairs that repeat an output port's value. An output that gains a term keeps its old logic, and one spare gate joins the old value with the new term ahead of those repeaters, which still drive the wire to the port. Every register that the change adds is a spare flop of the named clock, and a register that the RTL loads with an enable is a spare flop behind a spare multiplexer. Where the base layout already decodes part of what the change needs, the list takes that net by the pin of the base cell that carries it, since the base layout is frozen and rebuilt exactly from the same commit. The change's netlist is proved equal to the resynthesized new RTL and checked against the new RTL in the change's sign-off (``equiv`` and ``rtl``), which match registers by function rather than by name, so the gate list is checked together with the change.
 
-The ECO stage (``flow/eco_spares.tcl``) starts from the base release's finished layout. It takes the gates in the order of the list and gives each the nearest spare of its kind that is still free to the centre of the gate's connections that are already placed. A connection to the base layout takes the copy of that net, through the buffers that repeat it, whose driver is nearest to the spare and which has fewer than 8 loads, so no net goes over the libraries' fanout limit. A new term ahead of an output port's buffer takes the place of the repeaters between the old logic and the buffer, which are left driving nothing. Each revision bit that changes is moved to the nearest tie of the new value. The stage disconnects each used spare's ties, connects its pins, and takes the wiring off every net whose connections changed. It stops, and names the gate, when no free spare of its kind lies within 400 um, and it adds, removes, moves and resizes no cell.
+The ECO stage (``flow/eco_spares.tcl``, with its settings in ``flow/eco_settings.tcl``) starts from the base release's finished layout and takes the gates in the order of the list. A term ahead of an output port's buffers takes the free spare of its kind nearest to the first of them. A gate that the list places near a named base cell takes a spare within 250 um of that cell. Among the spares allowed, a gate takes the one with the least wire to its placed neighbours in the list, weighted three times, and to the nearest pin of its connections in the base layout, where a register's output, which has the whole period, counts 0.3 times and any other connection once. A connection to the base layout takes the copy of that net, through the buffers and inverter pairs that repeat it, whose nearest pin is nearest to the spare and which has fewer than 8 loads, so no net goes over the libraries' fanout limit; where every nearer copy is full, a free spare buffer takes over one of its loads and gives a new copy. A connection longer than 200 um, to the base layout or between the change's own gates, gets a spare buffer beside its driver, since the spare gates are of the smallest drive. Each revision bit that changes is moved to the nearest tie of the new value. The stage disconnects each used spare's ties, connects its pins, and takes the wiring off every net whose connections changed. It stops, and names the gate, when no free spare of its kind lies within reach, and it adds, removes, moves and resizes no cell.
 
 Only the changed nets are then routed. Every other net, the clock trunks among them, is held as the router's fixed shapes in the same way as the drawn trunks (trunk route plan), the changed nets are routed globally and in detail, and the held nets are released again. The route stops unless the changed nets have no router violation, no open and no antenna violation, since no cell can be added to repair them; a diode of the spare groups can then be wired in by the gate list. The finish stage checks, extracts and times the result as for a full build, and the change fails if the flow's design-rule report (slew, capacitance and fanout) holds a violation that the base layout's does not. Hold on the new paths is timed at the fast corner like every other path, and a path that misses it gets a spare ``sg13g2_buf_2`` in the gate list. ``scripts/eco_layers.py`` compares the wiring of the two layouts layer by layer and lists the layers and vias on which it changed, which are the masks that a chip would make again.
 

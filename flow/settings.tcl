@@ -94,10 +94,6 @@ set spare_sram_clearance 40.0
 set spare_domain_neighbours 16
 set spare_domain_min_groups 2
 
-# Metal-only changes: how far a gate of the change may stand from what it connects, and the loads a net may take
-set eco_spare_reach 400.0
-set eco_fanout_limit 8
-
 # Placement
 set place_density 0.68
 # Each tie and its opposite

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the trunk nets of a routed DEF as special wiring while the router works around them, and release them after."""
+"""Hold the trunk nets of a routed DEF, or every routed net but a given few, as special wiring while the router works
+around them, and release them after."""
 import argparse
 import json
 import re
@@ -87,12 +88,71 @@ def special_text(net, vias, widths, default_width, grid, grow):
     return text
 
 
+def wire_rects(net, vias, widths, default_width):
+    """Every shape of a net's routing by layer, in DEF units."""
+    shapes = []
+    for layer, taper, start, end, before, after in net.wires:
+        half = (default_width[layer] if taper == 'TAPER' else widths.get(layer, default_width[layer])) // 2
+        reach = [half if extension is None else extension for extension in (before, after)]
+        x1, x2 = min(start[0], end[0]), max(start[0], end[0])
+        y1, y2 = min(start[1], end[1]), max(start[1], end[1])
+        if x1 == x2:
+            shapes.append((layer, (x1 - half, y1 - reach[0], x2 + half, y2 + reach[1])))
+        else:
+            shapes.append((layer, (x1 - reach[0], y1 - half, x2 + reach[1], y2 + half)))
+    for name, point, orient in net.vias:
+        for layer, rects in trunk.via_pads(vias[name], point, orient).items():
+            shapes.extend((layer, rect) for rect in rects)
+    shapes.extend((layer, rect) for layer, taper, rect in net.patches)
+    return shapes
+
+
+def blocking_nets(path, nets, components, lef, vias, units, default_width, layers, margin):
+    """Nets other than a pin's own whose routing on the given layers comes within the margin of that pin, for each
+    INSTANCE PIN line of the file: a spare's pin that a change connects needs its access clear of them."""
+    boxes = []
+    for line in open(path):
+        words = line.split()
+        if not words or line.startswith('#'):
+            continue
+        inst, pin = words
+        if inst not in components or not components[inst][1]:
+            raise trunk.InputError(f'{path}: no placed instance {inst}')
+        master, placement = components[inst]
+        macro = lef.macros[master]
+        if pin not in macro['pins']:
+            raise trunk.InputError(f'{path}: {master} has no pin {pin}')
+        for layer in layers:
+            for kind, shape in macro['pins'][pin]['shapes'].get(layer, []):
+                if kind != 'rect':
+                    continue
+                (ax, ay), (bx, by) = (trunk.place_point(x, y, macro, placement, units) for x, y in (shape[:2], shape[2:]))
+                boxes.append((inst, pin, (min(ax, bx) - margin, min(ay, by) - margin, max(ax, bx) + margin, max(ay, by) + margin)))
+    own = {(inst, pin): name for name, net in nets.items() for inst, pin in net.pins}
+    found = {}
+    for name, net in nets.items():
+        if not (net.wires or net.vias or net.patches):
+            continue
+        for layer, (x1, y1, x2, y2) in wire_rects(net, vias, {}, default_width):
+            if layer not in layers:
+                continue
+            for inst, pin, (bx1, by1, bx2, by2) in boxes:
+                if own.get((inst, pin)) != name and x1 < bx2 and bx1 < x2 and y1 < by2 and by1 < y2:
+                    found.setdefault(name, f'{inst}/{pin}')
+    return found
+
+
 def hold(args):
     lef = trunk.Lef()
     for path in args.lef:
         trunk.read_lef(path, lef)
     print(f'trunk hold: reading {args.def_file}')
-    units, vias, rules, components, nets, _ = trunk.read_def(args.def_file, lef, lambda net, components: net.rule == args.rule)
+    routed_ones = set()
+    if args.all_but:
+        routed_ones = {line.strip() for line in open(args.all_but) if line.strip() and not line.startswith('#')}
+        print(f'trunk hold: holding every routed net but the {len(routed_ones)} of {args.all_but}')
+    units, vias, rules, components, nets, _ = trunk.read_def(
+        args.def_file, lef, lambda net, components: net.rule == args.rule or bool(args.all_but))
     widths = rules.get(args.rule, {})
     lef_text = open(args.lef[0]).read()
     grid = round(float(re.search(r'MANUFACTURINGGRID\s+([\d.]+)', lef_text)[1]) * units)
@@ -108,6 +168,20 @@ def hold(args):
     with open(args.def_file) as handle:
         lines = handle.readlines()
 
+    # Route again, with their wiring taken off, the nets whose wiring stands over the pins that must get an access
+    stripped = set()
+    if args.clear:
+        blocking = blocking_nets(args.clear, nets, components, lef, vias, units, default_width,
+                                 args.clear_layers.split(','), round(args.clear_margin * units))
+        trunks = sorted(name for name in blocking if nets[name].rule == args.rule)
+        if trunks:
+            print(f'trunk hold: the trunk net {trunks[0]} stands over pin {blocking[trunks[0]]}, which the change connects', file=sys.stderr)
+            return 1
+        for name, where in sorted(blocking.items()):
+            print(f'trunk hold: {name} is routed again, since it passes over {where}')
+        routed_ones.update(blocking)
+        stripped.update(blocking)
+
     # Leave the trunk nets of the given violations to the router
     free = set()
     for path in args.free:
@@ -121,11 +195,24 @@ def hold(args):
     for start, end in statements(lines, 'NETS'):
         text = ''.join(lines[start:end + 1])
         name = text.split()[1]
-        if name in nets and nets[name].rule == args.rule and name not in free:
+        if name in stripped:
+            head = re.split(r'\s\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\s', text, maxsplit=1)[0].rstrip()
+            lines[start] = head + ' ;\n'
+            drop_routing = range(start + 1, end + 1)
+            for index in drop_routing:
+                lines[index] = ''
+            continue
+        if name not in nets or name in free:
+            continue
+        if nets[name].rule == args.rule or (args.all_but and name not in routed_ones and nets[name].wires + nets[name].vias + nets[name].patches):
             held[name] = text
             drop.update(range(start, end + 1))
     if not held:
-        print(f'trunk hold: no net with rule {args.rule} in {args.def_file}', file=sys.stderr)
+        print(f'trunk hold: no net to hold in {args.def_file}', file=sys.stderr)
+        return 1
+    missing = routed_ones - set(nets)
+    if missing:
+        print(f'trunk hold: {len(missing)} nets of {args.all_but} are not in {args.def_file}, such as {sorted(missing)[0]}', file=sys.stderr)
         return 1
 
     # Write them as special nets with the same connections
@@ -134,7 +221,8 @@ def hold(args):
         net = nets[name]
         head = re.split(r'\s\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\s', text, maxsplit=1)[0].rstrip()
         head = re.sub(r'\s\+ NONDEFAULTRULE \S+', '', head)
-        special.append(head + special_text(net, vias, widths, default_width, grid, grow) + ' ;\n')
+        trunk_net = net.rule == args.rule
+        special.append(head + special_text(net, vias, widths if trunk_net else {}, default_width, grid, grow if trunk_net else {}) + ' ;\n')
     out = []
     in_special = False
     for index, line in enumerate(lines):
@@ -190,7 +278,7 @@ def release(args):
         out.append(line)
     with open(args.out, 'w') as handle:
         handle.writelines(out)
-    print(f'trunk release: {len(held)} trunk nets back as routed nets, wrote {args.out}')
+    print(f'trunk release: {len(held)} held nets back as routed nets, wrote {args.out}')
     return 0
 
 
@@ -201,6 +289,11 @@ def main():
     parser.add_argument('--lef', action='append', help='technology LEF first, then the cell LEFs (hold only)')
     parser.add_argument('--rule', default='clock_trunk', help='non-default rule of the trunk nets')
     parser.add_argument('--held', required=True, help='file of the held nets\' statements')
+    parser.add_argument('--all-but', help='file of the nets to route, one a line: every other routed net is held (hold only)')
+    parser.add_argument('--clear', help='file of INSTANCE PIN lines whose access the nets routed again may not find taken: '
+                        'nets over them are routed again too (hold only, with --all-but)')
+    parser.add_argument('--clear-layers', default='Metal1,Metal2', help='layers on which a pin\'s access must be clear')
+    parser.add_argument('--clear-margin', type=float, default=0.3, help='um round a pin in which other nets count')
     parser.add_argument('--free', action='append', default=[],
                         help='router report whose trunk nets are left to the router (hold only)')
     parser.add_argument('--out', required=True)

@@ -2,9 +2,9 @@
 
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 
-.PHONY: proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
+.PHONY: proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci ci-eco ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
 
-ci: ci-model proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest proof-marker-fault proof-marker-fault-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest
+ci: ci-model proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest proof-marker-fault proof-marker-fault-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest ci-eco
 	@echo "CI PASS"
 
 # Check the reference model
@@ -17,6 +17,16 @@ ci-signoff:
 
 # Build the layout at full size to the merged GDS
 ci-flow: finish
+
+# The metal-only change on the finished layout: its RTL and bench in sign-off's source checks, its layout held to the
+# base layout by the frozen check, its slack and routes to the pending list, and its netlist proved equal to its RTL
+ci-eco: ci-flow
+	$(MAKE) eco-finish eco-synth
+	python3 $(ECO_SRC)/model/test_model.py
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants,frozen --out $(BUILD)/signoff/ci_eco
+	python3 scripts/check_slack.py $(ECO_FINISH_DIR)/finish.log flow_eco_finish_slack signoff/pending
+	python3 scripts/check_route.py $(ECO_FINISH_DIR)/reports/drc.rpt $(ECO_FINISH_DIR)/reports/unrouted.txt signoff/pending
+	$(ECO_MAKE) equiv
 
 # Hold the flow's slack to the pending list, stage by stage
 ci-slack: ci-flow
