@@ -331,10 +331,11 @@ current-density-selftest:
 	grep -q '^over ' $(BUILD)/current_selftest/report.txt
 
 # Sign-off of the level from the committed files: the flow to GDS, the sign-off command and the project's own checks
-# The release bars apply once signoff/pending lists nothing, and then the run compares its figures with the committed
+# The release bars apply once signoff/pending lists no sign-off item, and then the run compares its figures with the committed
 # record (runs/signoff.csv), which a run of its own writes (make signoff-record); until then the full sign-off runs
 # without the bars and renews the record
-PENDING_ROWS = $(shell grep -cv '^\s*\(#\|$$\)' signoff/pending)
+# Only rows with a sign-off key (NAME:CHECK) hold the bars back; the project's own rows list its own checks' misses
+PENDING_ROWS = $(shell grep -c '^[^#[:space:]]*:' signoff/pending)
 SIGNOFF_BARS = $(if $(filter 0,$(PENDING_ROWS)),--release,--record)
 signoff: finish power-sources views
 	git diff --exit-code signoff/xcode.power.toml
@@ -469,7 +470,7 @@ $(ECO_FINISH_DIR)/xcode.gds: $(ECO_FINISH_DIR)/xcode.def
 	@tail -1 $(ECO_FINISH_DIR)/gds.log
 
 # The change's frozen check alone, and its whole sign-off against the base release's finished layout, with the
-# project's checks and hand-off views of the changed layout; the release bars apply once signoff/pending is empty and
+# project's checks and hand-off views of the changed layout; the release bars apply once signoff/pending lists no sign-off item and
 # the record holds the change's figures
 ECO_SIGNOFF = signoff/xcode_$(ECO_NAME).toml
 ECO_SIGNOFF_DIR = $(BUILD)/signoff/xcode-$(ECO_NAME)
