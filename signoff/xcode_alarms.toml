@@ -14,3 +14,8 @@ gds = "build/eco_alarms/finish/xcode.gds"
 start = "build/finish/xcode.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only change keeps the base masks, the block's pins and its outline, so the chip's floorplan and base layers stand"
+
+# The change's new registers stand on spare flops, which keep their spare names in the layout
+[[retimed]]
+registers = ["u_regs.alarms_q*", "u_regs.select_q[18]"]
+reason = "the metal-only change maps these registers onto spare flops (spare_GG_flop_N) without renaming them, since the base layout's cells stay as they are; equiv proves the changed netlist equal to the resynthesized RTL with them paired by function"
