@@ -1,7 +1,7 @@
 xcode design review
 ===================
 
-The plan was reviewed twice before the RTL was written, each time from the requirements and the plan alone, by working concrete cases through it. Every finding that held is listed below with the change it caused and the test or run that covers it. Bench runs are named by their ``+test`` argument (see *xcode testbench*), and the latency test is ``tests/latency_tb.sv``.
+The plan was reviewed twice before the RTL was written, and again for each later change of the architecture (the clock trees, the clock plan of releases 1.2 and 1.3, and the spare cells with the metal-only change), each time from the requirements and the plan alone, by working concrete cases through it. Every finding that held is listed below with the change it caused and the test or run that covers it. Bench runs are named by their ``+test`` argument (see *xcode testbench*), and the latency test is ``tests/latency_tb.sv``.
 
 First review
 ------------

@@ -3,7 +3,7 @@ xcode integration notes
 
 xcode is the 40GBASE-R to OPU3 1024b/1027b transcoder of the 40G muxponder, placed once on the chip. It comes to you as a hard block on IHP SG13G2, routed flat on Metal1 to Metal5 with its own power grid up to TopMetal1, together with the views that ``make views`` writes. What is seen at its ports and registers is given in *xcode interface*.
 
-Every measured figure on this page names the run that made it. Run S10 is the release run of release 1.3 (``make signoff`` from a clean checkout of commit c6ebc83), run S8 that of release 1.1 (commit 8163f70), and run S6 that of release 1.0 (commit e031267). Their sign-off figures stand in *xcode runs*, and figures from the flow's own reports and views come from the same builds. The outline, the pins and the scan chains are the same in all three.
+Every measured figure on this page names the run that made it. Run S11 is the release run of release 1.4 (``make signoff`` from a clean checkout of commit 627096a), run S10 that of release 1.3 (commit c6ebc83), run S8 that of release 1.1 (commit 8163f70), and run S6 that of release 1.0 (commit e031267). Their sign-off figures stand in *xcode runs*, and figures from the flow's own reports and views come from the same builds. The outline and the pins are the same in all of them. Release 1.4 adds spare cells, whose flops lengthen the scan chains slightly (see Test), and its timing, power and clock figures are given in *Release 1.4: spare cells in the base layers*; the tables below that name S10 were not renewed for it.
 
 Views
 -----
@@ -360,24 +360,24 @@ Test
 
 Every flop of the block is a scan flop on one of 16 chains. Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, and each chain stays within one clock domain, so no chain needs a lockup latch.
 
-.. list-table:: Scan chains in runs S6 and S8
+.. list-table:: Scan chains in run S11 (release 1.4, spare flops included)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops per chain
-   * - 0 to 2
+   * - 0
      - ``core_clk``
-     - 1,346
-   * - 3 to 13
+     - 1,354
+   * - 1 to 13
      - ``core_clk``
-     - 1,345
+     - 1,353
    * - 14
      - ``rx_clk``
-     - 1,234
+     - 1,240
    * - 15
      - ``tx_clk``
-     - 335
+     - 339
 
 .. list-table::
    :header-rows: 1
@@ -395,11 +395,18 @@ Every flop of the block is a scan flop on one of 16 chains. Chain *k* runs from 
      - 1 to shift, 0 to capture
      - All three clocks at 25 MHz, and all resets held high (released).
 
-``scan_mode`` bypasses the reset synchronizers, so that the reset ports control every register in test. The longest chain shifts in 53.8 us at 25 MHz. In runs S8 and S10 a pattern was shifted through all 16 chains of the routed netlist (``make scan-sim``).
+``scan_mode`` bypasses the reset synchronizers, so that the reset ports control every register in test. The longest chain shifts in 54.2 us at 25 MHz. In runs S8, S10 and S11 a pattern was shifted through all 16 chains of the routed netlist (``make scan-sim``).
 
 Time scan shift at the chip with the shift models (``xcode_shift_slow_1p08V_125C.lib`` and ``xcode_shift_fast_1p32V_m40C.lib``) and ``xcode_shift.sdc``. In that mode the models time ``scan_in`` and ``scan_out`` of every chain on the clock of its chain, and the functional ports on their own clocks, as the tester drives them. The tester switches ``scan_en`` between shift and capture, so the shift models time it too: as an input on ``core_clk`` with the same budget as the other tester-driven inputs (half the 40 ns period, from the mean clock arrival at the registers). Its paths to the scan flops and clock gates of ``rx_clk`` and ``tx_clk``, which the tester runs in step with ``core_clk`` in shift, are bounded by one shift period from the same reference. A Liberty model can't hold that bound, which ignores clock latency: the shift models give ``scan_en`` setup and hold arcs to each of the three clocks, and only those to ``core_clk`` are checked against the flat block (``make views-check``), so time the lane clocks' arcs with margin or on the flat block. The three resets are held released in scan shift, and ``scan_mode`` stays high for the whole test, so the shift models have no arcs for them. The functional models hold ``scan_en`` and ``scan_mode`` low and have no arcs for them.
 
 The twelve SRAMs have no BIST access from outside. Their BIST inputs are tied inactive inside their wrappers, and their ``A_DLY`` and ``B_DLY`` pins are tied to 1.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.4 on the block carries 60 groups of spare cells in its base layers (1,200 cells, named ``spare_*``), spread over the core outside the SRAM block and the band under the north pins, and beside the register file and the control units. Each group holds twelve gates, an antenna diode, two scan flops with reset on the clock and scan chain of their neighbourhood, and the ties that hold their inputs. ``ID[7:0]`` is the block's revision, held by a tie cell for each bit.
+
+A change after tape-out is made in the metal and via layers alone: the block's base layers, cell placement, pins and outline stay as they are, so your floorplan and the base masks of the chip stand. The block's own metal-only change of release 1.5 (``ALARMS``, revision 0x01) rewires Metal1 to Metal5 and Via1 to Via4 over the block; the masks from Metal1 up to Metal5 with their vias are made again, and TopVia1, TopMetal1 and everything below Metal1 are not. The change is not signed off (see the README's Open list), so the views of release 1.4 are the hand-off.
 
 Checks that stay with the chip
 ------------------------------

@@ -335,7 +335,7 @@ Scan
 
 Every flop is a scan flop on a chain, and each chain stays within one clock domain, so no chain needs a lockup latch between domains. Chains are stitched by location after the first global placement, and no chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers so that the reset ports control every register in test. A project simulation shifts a pattern through every chain at 25 MHz.
 
-There are 16 chains (``K`` = 16). The core domain has 18,833 flops and gets 14 chains of about 1,345 flops, and the receive (1,234 flops) and transmit (335 flops) domains get one chain each, so that the longest chain shifts in about 54 us at 25 MHz. The end of each chain passes an AND gate with ``scan_mode`` before its ``scan_out`` buffer, so every ``scan_out`` is low in the functional mode, whatever its last flop holds.
+There are 16 chains (``K`` = 16). The core domain has 18,833 flops of the RTL and 110 spare flops and gets 14 chains of about 1,353 flops, and the receive (1,234 and 6 spares) and transmit (335 and 4 spares) domains get one chain each, so that the longest chain shifts in about 54 us at 25 MHz. The end of each chain passes an AND gate with ``scan_mode`` before its ``scan_out`` buffer, so every ``scan_out`` is low in the functional mode, whatever its last flop holds.
 
 Most data registers have no reset. Their scan flops take a constant on the reset pin, and each group of eight neighbouring flops has a tie cell of its own, since one tie cell with a buffer tree behind it broke the 1.0 ns slew limit on hundreds of pins.
 

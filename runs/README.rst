@@ -436,11 +436,61 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,199,466 (sign-off's cell area); trunk report 0 pieces off the rule; figures within 2% of ``runs/signoff.csv`` (K4)
      - :doc:`r16_release_1_3`
+   * - B2
+     - 165190c
+     - release 1.3's flow rebuilt on a new machine, to the merged GDS
+     - +0.172 (flow)
+     - 0.00
+     - +0.045 (flow, shift, fast)
+     - 5 gcells before detailed routing
+     - 0
+     - as S10 to the last digit
+     - :doc:`r17_release_1_4`
+   * - T5a to T5d
+     - 70bfc88 to b4efd15 (flow in part not committed)
+     - trials of the spare cells, from placement to the finished layout
+     - +0.036 (T5d, flow)
+     - 0.00
+     - +0.093 (T5d, flow)
+     - 8 to 13 gcells
+     - 0 (T5d); T5a to T5c stopped at the trunk drawing, 3, 2 and 1 trunk pins without a clear track
+     - 2,216,382 (T5d)
+     - :doc:`r17_release_1_4`
+   * - V1
+     - add595c
+     - release 1.4's record: ``make signoff-record`` on a clean checkout, SIGNOFF PASS (29 checks)
+     - +0.035 (sign-off)
+     - 0.00
+     - +0.093 (sign-off, fast)
+     - 8 gcells before detailed routing
+     - 0
+     - 2,216,382 (sign-off's cell area); 1,791 hold buffers; 287.2 mW
+     - :doc:`r17_release_1_4`
+   * - S11
+     - 627096a
+     - release 1.4: ``make signoff`` on a clean checkout, full sign-off under the release bars, SIGNOFF PASS (30 checks, ``lock`` and ``record`` among them), project checks and views check
+     - +0.035 (sign-off)
+     - 0.00
+     - +0.093 (sign-off, fast)
+     - 8 gcells before detailed routing
+     - 0
+     - 2,216,382; trunk report 0 pieces off the rule; figures within 2% of ``runs/signoff.csv`` (V1)
+     - :doc:`r17_release_1_4`
+   * - E1a to E1m
+     - f62a03f (gate list and stage in part not committed before it)
+     - trials of the metal-only change of release 1.5 on the layouts of T5d and S11: mapping, route of the changed nets, finish
+     - -5.04 (E1b) to -0.008 (E1l), flow
+     - n/a
+     - +0.083 or more (flow)
+     - none; only the changed nets routed
+     - 0 after the held nets' copies are released
+     - 35 to 42 spares used; no cell added, removed or moved
+     - :doc:`r18_release_1_5`
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 17e4441, the last commit that changed ``rtl/``, whose layout passed the full sign-off in run S2. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+The RTL was frozen at commit 17e4441 until release 1.4, whose revision field comes from kept tie cells (commit 70bfc88, the reason being the metal-programmable revision that a change after tape-out needs). Release 1.5's RTL change, the ``ALARMS`` register, is not in ``rtl/``: it stands in ``eco/alarms/change.patch``, which the build applies to a copy, since a metal-only change keeps the base revision buildable. A later RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 Releases
 --------
@@ -452,6 +502,10 @@ Releases
      - Commit
      - Run
      - Verdict
+   * - 1.4
+     - 627096a
+     - S11
+     - SIGNOFF PASS of the full sign-off under the release bars, with ``signoff/pending`` empty, the lock compared and the trunk report clean; signed off for release
    * - 1.3
      - c6ebc83
      - S10
@@ -470,6 +524,11 @@ Releases
      - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` listed the trunk rule (2,597 pieces off it)
 
 Each release rebuilds from its own commit with ``make signoff``.
+
+Release 1.4
+-----------
+
+Release 1.4 is the layout that ``make signoff`` rebuilds from commit 627096a, run S11: release 1.3 with 60 groups of spare cells in its base layers and the revision field of ``ID`` held by kept tie cells. The full sign-off passed under the release bars in both modes at all three corners, with the lock compared and its figures within 2% of the record of V1, and the project's checks and the views check passed. It is signed off for release; the trunk report is clean.
 
 Release 1.3
 -----------
