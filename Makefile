@@ -477,7 +477,8 @@ ECO_SIGNOFF = signoff/xcode_$(ECO_NAME).toml
 ECO_SIGNOFF_DIR = $(BUILD)/signoff/xcode-$(ECO_NAME)
 ECO_RECORDED = $(shell grep -q '^xcode-$(ECO_NAME),' runs/signoff.csv && echo recorded)
 ECO_BARS = $(if $(and $(filter 0,$(PENDING_ROWS)),$(ECO_RECORDED)),--release,--record)
-ECO_MAKE = $(MAKE) -o $(ECO_FINISH_DIR)/xcode.def -o $(ECO_FINISH_DIR)/xcode.gds FINISH_DIR=$(ECO_FINISH_DIR) \
+ECO_MAKE = $(MAKE) -o $(ECO_FINISH_DIR)/xcode.def -o $(ECO_FINISH_DIR)/xcode.gds -o $(ECO_ROUTE_DIR)/released.def -o $(ECO_MAP_DIR)/key \
+    FINISH_DIR=$(ECO_FINISH_DIR) \
     CHECK_DIR=$(ECO_BUILD)/checks VIEWS_DIR=$(ECO_BUILD)/views VIEWS_WORK=$(ECO_BUILD)/views_work \
     DESIGN_JSON=$(ECO_SRC)/design.json SYNTH_DIR=$(ECO_BUILD)/synth SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
 eco-frozen: eco-finish eco-synth
