@@ -492,7 +492,7 @@ eco-signoff: eco-finish eco-synth
 	$(ECO_MAKE) views
 	@echo "signoff: the change's sign-off runs with $(ECO_BARS)"
 	signoff run $(ECO_SIGNOFF) $(ECO_BARS) --out $(ECO_SIGNOFF_DIR)
-	$(ECO_MAKE) current-density current-density-selftest trunk-report-listed check-trunk-selftest scan-sim scan-sim-selftest xprop \
+	$(ECO_MAKE) current-density current-density-selftest trunk-report check-trunk-selftest scan-sim scan-sim-selftest xprop \
 	    xprop-selftest latency-netlist latency views-check views-check-selftest
 
 clean-flow:
