@@ -103,10 +103,10 @@ xprop-rtl:
 
 # An RTL copy with ahb_hresp behind an unreset register must fail
 xprop-selftest: xprop-rtl
-	@echo "xprop-selftest: ahb_hresp from an unreset register in a copy of rtl/xcode_ahb_slave.sv"
-	@python3 tests/checks/unreset_copy.py rtl/xcode_ahb_slave.sv $(XPROP_DIR)/xcode_ahb_slave.sv \
+	@echo "xprop-selftest: ahb_hresp from an unreset register in a copy of $(filter %/xcode_ahb_slave.sv,$(RTL_FILES))"
+	@python3 tests/checks/unreset_copy.py $(filter %/xcode_ahb_slave.sv,$(RTL_FILES)) $(XPROP_DIR)/xcode_ahb_slave.sv \
 	    --signal ahb_hresp --clock core_clk --enable ahb_hsel
-	$(call run_simulation,xprop/unreset,xprop_tb,$(CELL_MODELS) $(SRAM_MODELS) $(patsubst rtl/xcode_ahb_slave.sv,$(XPROP_DIR)/xcode_ahb_slave.sv,$(RTL_FILES)) tests/checks/xprop_tb.sv)
+	$(call run_simulation,xprop/unreset,xprop_tb,$(CELL_MODELS) $(SRAM_MODELS) $(patsubst %/xcode_ahb_slave.sv,$(XPROP_DIR)/xcode_ahb_slave.sv,$(RTL_FILES)) tests/checks/xprop_tb.sv)
 	@if $(call simulation_failed,xprop/unreset,xprop) && grep -q '^xprop: ahb_hresp unknown' $(CHECK_DIR)/xprop/unreset.log; \
 	then echo "XPROP-SELFTEST PASS: the unreset ahb_hresp was found"; else echo "XPROP-SELFTEST FAIL: the unreset ahb_hresp went unseen"; exit 1; fi
 
