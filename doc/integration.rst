@@ -406,7 +406,7 @@ Spare cells and metal-only changes
 
 From release 1.4 on the block carries 60 groups of spare cells in its base layers (1,200 cells, named ``spare_*``), spread over the core outside the SRAM block and the band under the north pins, and beside the register file and the control units. Each group holds twelve gates, an antenna diode, two scan flops with reset on the clock and scan chain of their neighbourhood, and the ties that hold their inputs. ``ID[7:0]`` is the block's revision, held by a tie cell for each bit.
 
-A change after tape-out is made in the metal and via layers alone: the block's base layers, cell placement, pins and outline stay as they are, so your floorplan and the base masks of the chip stand. The block's own metal-only change of release 1.5 (``ALARMS``, revision 0x01) rewires Metal1 to Metal5 and Via1 to Via4 over the block; the masks from Metal1 up to Metal5 with their vias are made again, and TopVia1, TopMetal1 and everything below Metal1 are not. The change is not signed off (see the README's Open list), so the views of release 1.4 are the hand-off.
+A change after tape-out is made in the metal and via layers alone: the block's base layers, cell placement, pins and outline stay as they are, so your floorplan and the base masks of the chip stand. The block's own metal-only change of release 1.5 (``ALARMS``, revision 0x01) rewires Metal1 to Metal5 and Via1 to Via4 over the block; the masks from Metal1 up to Metal5 with their vias are made again, and TopVia1, TopMetal1 and everything below Metal1 are not. The change is signed off as release 1.5 (run S12), and its views, from ``make eco-signoff``, are the hand-off; ``ID`` reads 0x78430101.
 
 Checks that stay with the chip
 ------------------------------

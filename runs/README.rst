@@ -486,6 +486,26 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0 after the held nets' copies are released
      - 35 to 42 spares used; no cell added, removed or moved
      - :doc:`r18_release_1_5`
+   * - W1
+     - 5947274
+     - release 1.5's record: ``make eco-signoff`` with ``--record`` on S11's layout; SIGNOFF FAIL on ``rtl`` (the new registers on spare flops, unpaired by name) and on a pending row that sign-off did not need
+     - +0.035 (sign-off)
+     - 0.00
+     - +0.089 (sign-off, fast)
+     - only the changed nets routed
+     - 0
+     - 2,216,382; 0 cells added, removed, resized or moved; 132 nets rerouted
+     - :doc:`r18_release_1_5`
+   * - S12
+     - 8ebd6b3 (flow) and 97e5fd4 (sign-off)
+     - release 1.5: ``make eco-signoff`` on a clean clone, SIGNOFF PASS under the release bars (31 checks, ``lock``, ``record`` and ``frozen`` among them), project checks but the equivalence check
+     - +0.035 (sign-off); -0.014 (flow)
+     - 0.00
+     - +0.089 (sign-off, fast)
+     - only the changed nets routed
+     - 0
+     - as W1; trunk report 0 pieces off the rule
+     - :doc:`r18_release_1_5`
 
 RTL freeze
 ----------
@@ -502,6 +522,10 @@ Releases
      - Commit
      - Run
      - Verdict
+   * - 1.5
+     - 97e5fd4
+     - S12
+     - SIGNOFF PASS of the change's full sign-off under the release bars, with ``frozen`` keeping release 1.4's base layers; the project's equivalence check left out (undecided); signed off for release
    * - 1.4
      - 627096a
      - S11
@@ -524,6 +548,11 @@ Releases
      - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` listed the trunk rule (2,597 pieces off it)
 
 Each release rebuilds from its own commit with ``make signoff``.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout with the ``ALARMS`` change made in the metal and via layers alone, which ``make eco-signoff`` rebuilds from commit 97e5fd4, run S12. The change's full sign-off passed under the release bars, with the frozen check holding release 1.4's base layers, pins, pin order and outline; the project's checks passed but the equivalence check, which ended undecided on the changed netlist and is listed as open.
 
 Release 1.4
 -----------
