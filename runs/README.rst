@@ -525,7 +525,7 @@ Releases
    * - 1.5
      - 97e5fd4
      - S12
-     - SIGNOFF PASS of the change's full sign-off under the release bars, with ``frozen`` keeping release 1.4's base layers; the project's equivalence check left out (undecided); signed off for release
+     - SIGNOFF PASS of the change's full sign-off under the release bars, with ``frozen`` keeping release 1.4's base layers; the project's equivalence check undecided, so declared with that check open
    * - 1.4
      - 627096a
      - S11
