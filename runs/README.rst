@@ -476,7 +476,7 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,216,382; trunk report 0 pieces off the rule; figures within 2% of ``runs/signoff.csv`` (V1)
      - :doc:`r17_release_1_4`
-   * - E1a to E1m
+   * - E1a to E1n
      - f62a03f (gate list and stage in part not committed before it)
      - trials of the metal-only change of release 1.5 on the layouts of T5d and S11: mapping, route of the changed nets, finish
      - -5.04 (E1b) to -0.008 (E1l), flow

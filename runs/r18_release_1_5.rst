@@ -1,7 +1,7 @@
 Release 1.5: ALARMS as a metal-only change on release 1.4
 =========================================================
 
-Release 1.5 adds the latched alarm register ``ALARMS`` at 0x054 and advances the revision in ``ID[7:0]`` to 0x01 (*xcode interface*, Registers), made on release 1.4's finished layout in the metal and via layers alone (*xcode specification*, Spare cells and metal-only changes). ``rtl/`` stays at release 1.4; the change of the RTL, the reference model and the testbench is ``eco/alarms/change.patch``, and its logic in spare masters is ``eco/alarms/gates.tcl``. This record covers the change's tests, the trials of the ECO stage (E1a to E1m), the change's record run (W1) and its release run (S12).
+Release 1.5 adds the latched alarm register ``ALARMS`` at 0x054 and advances the revision in ``ID[7:0]`` to 0x01 (*xcode interface*, Registers), made on release 1.4's finished layout in the metal and via layers alone (*xcode specification*, Spare cells and metal-only changes). ``rtl/`` stays at release 1.4; the change of the RTL, the reference model and the testbench is ``eco/alarms/change.patch``, and its logic in spare masters is ``eco/alarms/gates.tcl``. This record covers the change's tests, the trials of the ECO stage (E1a to E1n), the change's record run (W1) and its release run (S12).
 
 Tests of the change
 -------------------
