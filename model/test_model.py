@@ -288,5 +288,136 @@ class EgressTest(unittest.TestCase):
         self.assertEqual(len(beats_broken), 1 + 4 * 2 + len(beats))
 
 
+class RegisterTest(unittest.TestCase):
+
+    ALL = (1 << model.ALARM_BITS) - 1
+
+    def test_id(self):
+        print("checking the ID register and its revision")
+        registers = model.EventRegisters()
+        self.assertEqual(registers.read(model.ID_ADDRESS), 0x7843_0101)
+        self.assertEqual(registers.read(model.ID_ADDRESS) & 0xFF, 0x01)
+        for address in (0x001, 0x002, 0x003):
+            self.assertEqual(registers.read(address), 0x7843_0101)
+
+    def test_reset_value_and_neighbours(self):
+        print("checking the reset value of ALARMS and its unmapped neighbours")
+        registers = model.EventRegisters()
+        self.assertEqual(registers.read(model.ALARMS_ADDRESS), 0)
+        registers.cycle(write=0xFFFF_FFFF)
+        self.assertEqual(registers.read(model.ALARMS_ADDRESS), 0)
+        registers.cycle(self.ALL)
+        for address in (0x058, 0x05C):
+            self.assertEqual(registers.read(address), 0)
+        self.assertEqual(registers.read(0x057), self.ALL)
+
+    def test_set_and_hold(self):
+        print("checking that each event sets its bit with its counter, and that the bit holds")
+        addresses = {model.ALARM_INGRESS_ALIGNMENT: (model.INGRESS_EVENTS_ADDRESS, 0),
+                     model.ALARM_EGRESS_ALIGNMENT: (model.EGRESS_EVENTS_ADDRESS, 0),
+                     model.ALARM_DESKEW_PARITY: (model.INGRESS_EVENTS_ADDRESS, 16),
+                     model.ALARM_ERROR_BLOCK: (model.EGRESS_EVENTS_ADDRESS, 16)}
+        for alarm, (address, low) in addresses.items():
+            registers = model.EventRegisters()
+            registers.cycle(1 << alarm)
+            self.assertEqual(registers.read(model.ALARMS_ADDRESS), 1 << alarm)
+            self.assertEqual(registers.read(address), 1 << low)
+            for _ in range(100):
+                registers.cycle()
+            self.assertEqual(registers.read(model.ALARMS_ADDRESS), 1 << alarm)
+            self.assertEqual(registers.read(model.ALARMS_ADDRESS), 1 << alarm)
+
+    def test_write_one_clears_alone(self):
+        print("checking that a write of 1 clears only its own bit")
+        for alarm in range(model.ALARM_BITS):
+            registers = model.EventRegisters()
+            registers.cycle(self.ALL)
+            registers.cycle(write=1 << alarm)
+            self.assertEqual(registers.read(model.ALARMS_ADDRESS), self.ALL & ~(1 << alarm))
+            registers.cycle()
+            self.assertEqual(registers.read(model.ALARMS_ADDRESS), self.ALL & ~(1 << alarm))
+
+    def test_write_zero_keeps(self):
+        print("checking that a write of 0 keeps a bit")
+        for alarm in range(model.ALARM_BITS):
+            registers = model.EventRegisters()
+            registers.cycle(1 << alarm)
+            registers.cycle(write=0)
+            self.assertEqual(registers.read(model.ALARMS_ADDRESS), 1 << alarm)
+            registers.cycle(write=0xFFFF_FFFF & ~(1 << alarm))
+            self.assertEqual(registers.read(model.ALARMS_ADDRESS), 1 << alarm)
+
+    def test_event_meets_clear(self):
+        print("checking that an event in the data phase of a clearing write wins")
+        for offset, expected, later in ((-1, 0, 0), (0, 1, 1), (1, 0, 1)):
+            registers = model.EventRegisters()
+            registers.cycle(write=0)
+            for cycle in range(-3, 4):
+                event = 1 << model.ALARM_EGRESS_ALIGNMENT if cycle == offset else 0
+                registers.cycle(event, write=self.ALL if cycle == 0 else None)
+
+                # A read in the data phase right after the write sees the bits as the write left them
+                if cycle == 0:
+                    self.assertEqual(registers.read(model.ALARMS_ADDRESS) >> 1, expected, "event at %d" % offset)
+            self.assertEqual(registers.read(model.ALARMS_ADDRESS) >> 1, later, "event at %d" % offset)
+
+    def test_resets(self):
+        print("checking ALARMS over each reset alone")
+        registers = model.EventRegisters()
+        registers.cycle(1 << model.ALARM_EGRESS_ALIGNMENT | 1 << model.ALARM_ERROR_BLOCK)
+        registers.tx_reset()
+        self.assertEqual(registers.read(model.ALARMS_ADDRESS), 0b1010)
+        registers.rx_reset(ingress_aligned=False)
+        self.assertEqual(registers.read(model.ALARMS_ADDRESS), 0b1010)
+        self.assertEqual(registers.read(model.INGRESS_EVENTS_ADDRESS), 0)
+        registers.rx_reset(ingress_aligned=True)
+        self.assertEqual(registers.read(model.ALARMS_ADDRESS), 0b1011)
+        self.assertEqual(registers.read(model.INGRESS_EVENTS_ADDRESS), 1)
+        registers.core_reset()
+        self.assertEqual(registers.read(model.ALARMS_ADDRESS), 0)
+        self.assertEqual(registers.read(model.INGRESS_EVENTS_ADDRESS), 0)
+        self.assertEqual(registers.read(model.EGRESS_EVENTS_ADDRESS), 0)
+
+    def test_bits_follow_counters(self):
+        print("checking that a bit is set exactly when its counter advanced since its last clear")
+        rng = random.Random(12)
+        registers = model.EventRegisters()
+        marks = [0] * model.ALARM_BITS
+        for _ in range(5000):
+            events = sum(1 << alarm for alarm in range(model.ALARM_BITS) if rng.random() < 0.05)
+            write = rng.getrandbits(4) if rng.random() < 0.2 else None
+            registers.cycle(events, write)
+
+            # A clear without its event leaves the count as the mark, one with it leaves the mark one behind
+            for alarm in range(model.ALARM_BITS):
+                if write is not None and (write >> alarm) & 1:
+                    marks[alarm] = registers.counts[alarm] - ((events >> alarm) & 1)
+            if rng.random() < 0.002:
+                registers.core_reset()
+                marks = [0] * model.ALARM_BITS
+            for alarm in range(model.ALARM_BITS):
+                self.assertEqual((registers.alarms >> alarm) & 1, int(registers.counts[alarm] != marks[alarm]))
+
+    def test_alarms_from_counts(self):
+        print("checking alarm bits against two reads of the counters, with the egress model's events")
+        rng = random.Random(13)
+        blocks = [model.encode_record([0, 1, 2, 3], 0)]
+        slots = [model.data_block(rng.getrandbits(64)) for _ in range(16)]
+        slots[5] = model.control_block(0x00)
+        blocks.append(model.encode_block(slots))
+        blocks.append(model.encode_record([0, 1, 2, 3], 0) | (1 << 600))
+        words = model.blocks_to_words(blocks + [model.encode_record([0, 1, 2, 3], 0)] * 2)
+        _, counts = model.egress(words, [True] + [False] * (len(words) - 1))
+        self.assertEqual((counts["error_blocks"], counts["losses"]), (1, 1))
+
+        registers = model.EventRegisters()
+        first = (registers.read(model.INGRESS_EVENTS_ADDRESS), registers.read(model.EGRESS_EVENTS_ADDRESS))
+        registers.cycle(1 << model.ALARM_ERROR_BLOCK)
+        registers.cycle(1 << model.ALARM_EGRESS_ALIGNMENT)
+        last = (registers.read(model.INGRESS_EVENTS_ADDRESS), registers.read(model.EGRESS_EVENTS_ADDRESS))
+        self.assertEqual(model.alarms_from_counts(first, last), registers.read(model.ALARMS_ADDRESS))
+        self.assertEqual(model.alarms_from_counts(last, last), 0)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)

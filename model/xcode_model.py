@@ -667,3 +667,81 @@ def descramble_transmit(lanes, history=0):
             continue
         stream += descramble_blocks(beat, descrambler)
     return stream
+
+
+# Registers
+
+ID_ADDRESS = 0x000
+INGRESS_EVENTS_ADDRESS = 0x040
+EGRESS_EVENTS_ADDRESS = 0x048
+ALARMS_ADDRESS = 0x054
+ID_VALUE = 0x7843_0101
+
+ALARM_INGRESS_ALIGNMENT = 0
+ALARM_EGRESS_ALIGNMENT = 1
+ALARM_DESKEW_PARITY = 2
+ALARM_ERROR_BLOCK = 3
+ALARM_BITS = 4
+
+
+class EventRegisters:
+    """ID, INGRESS_EVENTS, EGRESS_EVENTS and ALARMS, one core cycle at a time.
+
+    Alarm bit k and its counter advance on event k: 0 ingress alignment
+    lost, 1 egress alignment lost, 2 deskew parity error, 3 block of type
+    code 15 received. Every other address reads 0 here.
+    """
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.counts = [0] * ALARM_BITS
+        self.alarms = 0
+
+    def cycle(self, events=0, write=None):
+        """Advance one cycle with the mask of events in it.
+
+        write is the data of an ALARMS write whose data phase is this
+        cycle, or None. An event beats the write's clear of its bit.
+        """
+        cleared = 0 if write is None else write & ((1 << ALARM_BITS) - 1)
+        for alarm in range(ALARM_BITS):
+            if (events >> alarm) & 1:
+                self.counts[alarm] = (self.counts[alarm] + 1) & 0xFFFF
+        self.alarms = (events & ((1 << ALARM_BITS) - 1)) | (self.alarms & ~cleared)
+
+    def rx_reset(self, ingress_aligned):
+        """A receive reset alone counts a loss of alignment only if ingress was aligned."""
+        self.cycle(1 << ALARM_INGRESS_ALIGNMENT if ingress_aligned else 0)
+
+    def tx_reset(self):
+        """A transmit reset alone leaves these registers as they are."""
+
+    def read(self, address):
+        address &= ~3
+        if address == ID_ADDRESS:
+            return ID_VALUE
+        if address == INGRESS_EVENTS_ADDRESS:
+            return (self.counts[ALARM_DESKEW_PARITY] << 16) | self.counts[ALARM_INGRESS_ALIGNMENT]
+        if address == EGRESS_EVENTS_ADDRESS:
+            return (self.counts[ALARM_ERROR_BLOCK] << 16) | self.counts[ALARM_EGRESS_ALIGNMENT]
+        if address == ALARMS_ADDRESS:
+            return self.alarms
+        return 0
+
+
+def alarms_from_counts(first, last):
+    """Alarm bits whose counters differ between two reads of INGRESS_EVENTS and EGRESS_EVENTS."""
+    ingress_first, egress_first = first
+    ingress_last, egress_last = last
+    alarms = 0
+    if (ingress_first ^ ingress_last) & 0xFFFF:
+        alarms |= 1 << ALARM_INGRESS_ALIGNMENT
+    if (egress_first ^ egress_last) & 0xFFFF:
+        alarms |= 1 << ALARM_EGRESS_ALIGNMENT
+    if (ingress_first ^ ingress_last) >> 16:
+        alarms |= 1 << ALARM_DESKEW_PARITY
+    if (egress_first ^ egress_last) >> 16:
+        alarms |= 1 << ALARM_ERROR_BLOCK
+    return alarms

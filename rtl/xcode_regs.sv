@@ -57,7 +57,7 @@ module xcode_regs (
 );
 
   localparam logic [23:0] BLOCK_ID = 24'h78_4301;
-  localparam logic [7:0]  REVISION = 8'h00;
+  localparam logic [7:0]  REVISION = 8'h01;
 
   localparam logic [14:0] PERIOD_MIN = 15'd1024;
   localparam logic [14:0] PERIOD_MAX = 15'd16384;
@@ -80,7 +80,8 @@ module xcode_regs (
   localparam int SELECT_EGRESS_EVENTS   = 15;
   localparam int SELECT_EGRESS_RECORDS  = 16;
   localparam int SELECT_UNDERFLOWS      = 17;
-  localparam int SELECT_COUNT           = 18;
+  localparam int SELECT_ALARMS          = 18;
+  localparam int SELECT_COUNT           = 19;
 
   logic [SELECT_COUNT-1:0] select_next;
   logic [SELECT_COUNT-1:0] select_q;
@@ -108,6 +109,7 @@ module xcode_regs (
       10'h012: select_next[SELECT_EGRESS_EVENTS] = 1'b1;
       10'h013: select_next[SELECT_EGRESS_RECORDS] = 1'b1;
       10'h014: select_next[SELECT_UNDERFLOWS] = 1'b1;
+      10'h015: select_next[SELECT_ALARMS] = 1'b1;
       default: select_next = '0;
     endcase
   end
@@ -507,6 +509,23 @@ module xcode_regs (
 
   assign tx_update_enable = tx_update_enable_q;
 
+  // Latched alarms, set by their counters' events and cleared by writing 1
+  // An event in the cycle of a clearing write wins, so that no event goes unseen.
+  logic [3:0] alarms_q;
+  logic [3:0] alarm_events;
+  logic [3:0] alarms_cleared;
+
+  assign alarm_events = {egress_error_block, ingress_parity_error, egress_align_loss, ingress_align_loss};
+  assign alarms_cleared = (write_enable && select_q[SELECT_ALARMS]) ? write_data[3:0] : 4'd0;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      alarms_q <= '0;
+    end else begin
+      alarms_q <= alarm_events | (alarms_q & ~alarms_cleared);
+    end
+  end
+
   // Assemble the status word
   logic [31:0] status_value;
 
@@ -555,6 +574,7 @@ module xcode_regs (
     if (select_q[SELECT_EGRESS_EVENTS]) read_data |= {egress_error_blocks_q, egress_align_losses_q};
     if (select_q[SELECT_EGRESS_RECORDS]) read_data |= egress_records_q;
     if (select_q[SELECT_UNDERFLOWS]) read_data |= {16'd0, tx_underflows_view};
+    if (select_q[SELECT_ALARMS]) read_data |= {28'd0, alarms_q};
   end
 
 endmodule

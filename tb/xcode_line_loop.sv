@@ -32,6 +32,7 @@ module xcode_line_loop
   int  gap_percent = 0;
   int  inject_invalid = 0;
   int  inject_kind = 0;
+  int  inject_error_block = 0;
 
   // Expected egress events
   int  expected_records = 0;
@@ -39,6 +40,9 @@ module xcode_line_loop
   int  expected_align_losses = 0;
   int  resync_answers = 0;
   int  invalid_injected = 0;
+  int  error_blocks_injected = 0;
+  int  injected_taken = 0;
+  longint injected_taken_ps = 0;
   longint words_looped = 0;
   longint words_delivered = 0;
 
@@ -51,6 +55,8 @@ module xcode_line_loop
   bit             resync_answered = 0;
   longint         stream_bit = 0;
   longint         checked_until = 0;
+  longint         injected_end_bit = -1;
+  bit             word_holds_injected_end = 0;
 
   logic [2047:0]  expected_buffer = '0;
   int             expected_bits = 0;
@@ -81,6 +87,8 @@ module xcode_line_loop
     resync_answered = 0;
     stream_bit = 0;
     checked_until = 0;
+    injected_end_bit = -1;
+    word_holds_injected_end = 0;
     egress_reset();
   endfunction
 
@@ -180,9 +188,10 @@ module xcode_line_loop
     stream_bit += count;
   endfunction
 
-  // Make the next whole block invalid, of the kind asked for
+  // Make the next whole block invalid, of the kind asked for, or give it a control word of code 15
   function automatic void try_inject();
     int            offset;
+    int            kind;
     longint        boundary;
     logic [1026:0] bits;
     logic [512:0]  half;
@@ -194,8 +203,9 @@ module xcode_line_loop
     checked_until = boundary + 1;
     bits = bit_buffer[offset +: 1027];
     done = 0;
+    kind = inject_invalid > 0 ? inject_kind : 3;
 
-    case (inject_kind)
+    case (kind)
       0: if (bits[0]) begin
         bits[1026] = 1'b1;
         done = 1;
@@ -207,7 +217,7 @@ module xcode_line_loop
         bits[513:1] = half;
         done = 1;
       end
-      default: if (!bits[0]) begin
+      2: if (!bits[0]) begin
         for (int half_index = 0; half_index < 2 && !done; half_index++) begin
           half = bits[1 + 513*half_index +: 513];
           if (half[0] && !half[1 + 7]) begin
@@ -217,12 +227,28 @@ module xcode_line_loop
           end
         end
       end
+      default: if (!bits[0]) begin
+        for (int half_index = 0; half_index < 2 && !done; half_index++) begin
+          half = bits[1 + 513*half_index +: 513];
+          if (half[0] && half[1 +: 4] != 4'hF) begin
+            half[1 +: 4] = 4'hF;
+            bits[1 + 513*half_index +: 513] = half;
+            done = 1;
+          end
+        end
+      end
     endcase
 
     if (done) begin
       bit_buffer[offset +: 1027] = bits;
-      inject_invalid--;
-      invalid_injected++;
+      injected_end_bit = boundary + 1027;
+      if (kind == 3) begin
+        inject_error_block--;
+        error_blocks_injected++;
+      end else begin
+        inject_invalid--;
+        invalid_injected++;
+      end
     end
   endfunction
 
@@ -258,6 +284,13 @@ module xcode_line_loop
     line_in_taken = line_in_valid && line_in_ready;
     if (line_in_taken && !random_inputs) deliver(line_in_data, line_in_start);
 
+    // Note the edge at which egress takes the last bit of a changed block
+    if (line_in_taken && word_holds_injected_end) begin
+      word_holds_injected_end = 0;
+      injected_taken_ps = longint'($realtime * 1000.0);
+      injected_taken++;
+    end
+
     // Answer a resync at the next block boundary
     if (!line_in_resync) begin
       resync_answered = 0;
@@ -269,7 +302,7 @@ module xcode_line_loop
     end
 
     // Refill the bit buffer from the loop
-    while ((pending_drop > 0 || buffered_bits < (inject_invalid > 0 ? 1536 : 256)) && fifo.size() > 0) begin
+    while ((pending_drop > 0 || buffered_bits < (inject_invalid > 0 || inject_error_block > 0 ? 1536 : 256)) && fifo.size() > 0) begin
       word_t word;
       if (fifo[0].start && buffered_bits >= 256 && pending_drop == 0) break;
       word = fifo.pop_front();
@@ -281,6 +314,7 @@ module xcode_line_loop
         pending_start = 1;
         stream_bit = 0;
         checked_until = 0;
+        injected_end_bit = -1;
       end
       bit_buffer[buffered_bits +: 256] = word.data;
       buffered_bits += 256;
@@ -291,7 +325,7 @@ module xcode_line_loop
         pending_drop -= count;
       end
     end
-    if (inject_invalid > 0) try_inject();
+    if (inject_invalid > 0 || inject_error_block > 0) try_inject();
 
     // Offer the next word
     if (random_inputs) begin
@@ -307,6 +341,10 @@ module xcode_line_loop
           line_in_data  <= #1ns bit_buffer[255:0];
           line_in_start <= #1ns pending_start;
           pending_start = 0;
+          if (injected_end_bit > stream_bit && injected_end_bit <= stream_bit + 256) begin
+            word_holds_injected_end = 1;
+            injected_end_bit = -1;
+          end
           drop_bits(256);
         end else begin
           line_in_valid <= #1ns 1'b0;

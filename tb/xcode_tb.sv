@@ -21,6 +21,12 @@ module xcode_tb;
     logic [31:0]      bench_align_losses;
   } counters_t;
 
+  typedef struct packed {
+    logic [31:0] ingress_events;
+    logic [31:0] egress_events;
+    logic [3:0]  alarms;
+  } alarm_view_t;
+
   // Clocks
   real core_period_ns = 6.25;
   real rx_period_ns = 6.4;
@@ -503,19 +509,231 @@ module xcode_tb;
                  int'(current.bench_align_losses - baseline.bench_align_losses));
   endtask
 
+  // Alarms
+
+  // Read ALARMS between two reads of both event counters, again until no event falls between them
+  task automatic read_alarm_view(output alarm_view_t view);
+    logic [11:0] addresses [5] = '{REG_INGRESS_EVENTS, REG_EGRESS_EVENTS, REG_ALARMS, REG_INGRESS_EVENTS, REG_EGRESS_EVENTS};
+    logic [31:0] values [5];
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      for (int index = 0; index < 5; index++) read_register(addresses[index], values[index]);
+      view.ingress_events = values[0];
+      view.egress_events = values[1];
+      view.alarms = values[2][3:0];
+      if (values[2][31:4] != 0) fail($sformatf("ALARMS read %h, with bits above 3 set", values[2]));
+      if (values[3] == values[0] && values[4] == values[1]) return;
+    end
+    fail("the event counters moved around every read of ALARMS");
+  endtask
+
+  // Alarm bits whose counters advanced from one view to the next
+  function automatic logic [3:0] alarms_advanced(alarm_view_t first, alarm_view_t last);
+    logic [3:0] advanced;
+    advanced[ALARM_INGRESS_ALIGNMENT] = first.ingress_events[15:0] != last.ingress_events[15:0];
+    advanced[ALARM_EGRESS_ALIGNMENT] = first.egress_events[15:0] != last.egress_events[15:0];
+    advanced[ALARM_DESKEW_PARITY] = first.ingress_events[31:16] != last.ingress_events[31:16];
+    advanced[ALARM_ERROR_BLOCK] = first.egress_events[31:16] != last.egress_events[31:16];
+    return advanced;
+  endfunction
+
+  // With no clearing write between two views, a bit holds and is set exactly when its counter advanced
+  task automatic expect_alarms_follow(alarm_view_t first, output alarm_view_t last, input string what);
+    logic [3:0] expected;
+    read_alarm_view(last);
+    expected = first.alarms | alarms_advanced(first, last);
+    if (last.alarms != expected)
+      fail($sformatf("%s: ALARMS %b, expected %b from %b and the counters (INGRESS_EVENTS %h to %h, EGRESS_EVENTS %h to %h)",
+                     what, last.alarms, expected, first.alarms, first.ingress_events, last.ingress_events,
+                     first.egress_events, last.egress_events));
+    else
+      phase($sformatf("%s: ALARMS %b", what, last.alarms));
+  endtask
+
+  // Fail unless the given alarms were raised between two views
+  function automatic void expect_alarms_raised(alarm_view_t first, alarm_view_t last, logic [3:0] raised, string what);
+    if ((alarms_advanced(first, last) & last.alarms & raised) != raised)
+      fail($sformatf("%s: ALARMS %b and counters advanced %b, both must hold %b",
+                     what, last.alarms, alarms_advanced(first, last), raised));
+  endfunction
+
+  // Write ALARMS and read it in the data phase right after the write
+  // A bit whose counter advanced around the write may read either way there, but must be set later.
+  task automatic clear_alarms(logic [31:0] data, output alarm_view_t last, input string what);
+    alarm_view_t first;
+    logic [31:0] read_data;
+    logic [3:0]  advanced;
+    logic [3:0]  left;
+    int          waits;
+    read_alarm_view(first);
+    u_ahb.write_read(REG_ALARMS, data, read_data, waits);
+    read_alarm_view(last);
+    advanced = alarms_advanced(first, last);
+    left = first.alarms & ~data[3:0];
+    for (int alarm = 0; alarm < 4; alarm++) begin
+      if (advanced[alarm]) begin
+        if (!last.alarms[alarm]) fail($sformatf("%s: ALARMS[%0d] clear although its counter advanced", what, alarm));
+      end else begin
+        if (read_data[alarm] != left[alarm])
+          fail($sformatf("%s: ALARMS read %h in the data phase after writing %h over %b, expected %b in bit %0d",
+                         what, read_data, data, first.alarms, left[alarm], alarm));
+        if (last.alarms[alarm] != left[alarm])
+          fail($sformatf("%s: ALARMS %b later after writing %h over %b, expected %b in bit %0d",
+                         what, last.alarms, data, first.alarms, left[alarm], alarm));
+      end
+    end
+    if (read_data[31:4] != 0) fail($sformatf("%s: ALARMS read %h right after the write", what, read_data));
+    phase($sformatf("%s: wrote %h over ALARMS %b, read %b right after and %b later",
+                    what, data, first.alarms, read_data[3:0], last.alarms));
+  endtask
+
+  // Invalid block on line_in and invalid block types from the client
+  task automatic raise_egress_alarms(string what);
+    alarm_view_t first;
+    alarm_view_t last;
+    int          waited;
+    read_alarm_view(first);
+    u_loop.inject_kind = 0;
+    u_loop.inject_invalid = 1;
+    u_client.type_errors = 2;
+    waited = 0;
+    while ((u_loop.inject_invalid != 0 || u_client.type_errors != 0) && waited < 2 * period) begin
+      cycles(16);
+      waited += 16;
+    end
+    if (u_loop.inject_invalid != 0 || u_client.type_errors != 0) fail($sformatf("%s: errors not sent", what));
+    cycles(600);
+    wait_status(STATUS_EGRESS_ALIGNED, 1'b1, 2000, {what, ": egress realignment"});
+    expect_alarms_follow(first, last, what);
+    expect_alarms_raised(first, last, 4'b1010, what);
+  endtask
+
+  // Write 0 to ALARMS and read it back in the first cycle after a reset ends
+  task automatic alarms_after_reset(string what, alarm_view_t first, logic [3:0] raised, int wait_limit,
+                                    output alarm_view_t last);
+    logic [31:0] data;
+    logic [3:0]  expected;
+    int          waits;
+    u_ahb.write_read(REG_ALARMS, 32'h0, data, waits);
+    if (waits > wait_limit) fail($sformatf("%s: ALARMS write held for %0d wait states", what, waits));
+    read_alarm_view(last);
+    expected = first.alarms | raised | alarms_advanced(first, last);
+    if (data != {28'h0, expected})
+      fail($sformatf("%s: ALARMS read %h in the first cycles after release, expected %b", what, data, expected));
+    if (last.alarms != expected)
+      fail($sformatf("%s: ALARMS %b after release, expected %b", what, last.alarms, expected));
+    phase($sformatf("%s: ALARMS written with 0 in the first cycle after release, read %b after %0d wait states",
+                    what, data[3:0], waits));
+  endtask
+
+  // Send a changed block on line_in and wait until egress takes its last word
+  // Return the whole cycles since that edge, 0 or 1 as the loop and this process run in either order.
+  task automatic send_changed_block(int kind, output int since, output bit sent);
+    int taken;
+    int waited;
+    taken = u_loop.injected_taken;
+    if (kind == 3) begin
+      u_loop.inject_error_block = 1;
+    end else begin
+      u_loop.inject_kind = kind;
+      u_loop.inject_invalid = 1;
+    end
+    waited = 0;
+    while (u_loop.injected_taken == taken && waited < 2 * period) begin
+      cycles(1);
+      waited++;
+    end
+    sent = u_loop.injected_taken != taken;
+    since = int'(real'(longint'($realtime * 1000.0) - u_loop.injected_taken_ps) / (core_period_ns * 1000.0));
+    if (!sent) fail($sformatf("no block of kind %0d reached line_in", kind));
+  endtask
+
+  // Land a clearing write on the cycle of an event from line_in, an invalid block (kind 0) or a code 15 block (kind 3)
+  // Egress takes the same number of cycles from a block's last word to its event for every such block, so one block
+  // timed by reading the counter in every cycle places the writes for the three that follow.
+  task automatic race_clear(int alarm, int kind);
+    alarm_view_t first;
+    alarm_view_t last;
+    logic [31:0] old_events;
+    logic [31:0] data;
+    longint      seen_ps;
+    int          since;
+    int          event_cycle;
+    int          waited;
+    int          waits;
+    int          low;
+    bit          sent;
+    bit          right_after;
+    bit          later;
+    bit          expected_right_after;
+    bit          expected_later;
+
+    phase($sformatf("timing ALARMS[%0d] against a block of kind %0d on line_in", alarm, kind));
+    low = alarm == ALARM_ERROR_BLOCK ? 16 : 0;
+    clear_alarms(32'h1 << alarm, first, "ALARMS cleared ahead of the timing");
+    read_register(REG_EGRESS_EVENTS, old_events);
+    send_changed_block(kind, since, sent);
+    if (!sent) return;
+    u_ahb.watch(REG_EGRESS_EVENTS, old_events, 64, data, waited, seen_ps);
+    event_cycle = int'(real'(seen_ps - u_loop.injected_taken_ps) / (core_period_ns * 1000.0)) - 1;
+    if (field_delta(data, old_events, low, 16) != 1) begin
+      fail($sformatf("EGRESS_EVENTS %h, then %h after a block of kind %0d", old_events, data, kind));
+      return;
+    end
+    if (waited == 0 || event_cycle < 4) begin
+      fail($sformatf("the counter advanced %0d cycles after the last word was taken, too soon to land a write on it",
+                     event_cycle));
+      return;
+    end
+    phase($sformatf("the counter advanced on the edge %0d cycles after egress took the block's last word", event_cycle));
+
+    for (int offset = -1; offset <= 1; offset++) begin
+      if (kind != 3) begin
+        wait_status(STATUS_EGRESS_ALIGNED, 1'b1, 2000, "egress realignment");
+        cycles(200);
+      end else begin
+        cycles(100);
+      end
+      clear_alarms(32'h1 << alarm, first, "ALARMS cleared ahead of the shot");
+
+      // Put the write's data phase on the event's cycle, shifted by the offset
+      send_changed_block(kind, since, sent);
+      if (!sent) return;
+      cycles(event_cycle + offset - 2 - since);
+      u_ahb.write_read(REG_ALARMS, 32'h1 << alarm, data, waits);
+      cycles(40);
+      read_alarm_view(last);
+      right_after = data[alarm];
+      later = last.alarms[alarm];
+      expected_right_after = offset == 0;
+      expected_later = offset <= 0;
+      phase($sformatf("write of 1 to ALARMS[%0d] %0d cycles off the event: read %0b right after, %0b later",
+                      alarm, offset, right_after, later));
+      if (field_delta(last.egress_events, first.egress_events, low, 16) != 1)
+        fail($sformatf("the counter of ALARMS[%0d] advanced %0d times in one shot", alarm,
+                       field_delta(last.egress_events, first.egress_events, low, 16)));
+      else if (right_after != expected_right_after || later != expected_later)
+        fail($sformatf("a write of 1 to ALARMS[%0d] %0d cycles off its event left %0b right after and %0b later, expected %0b and %0b",
+                       alarm, offset, right_after, later, expected_right_after, expected_later));
+    end
+    clear_alarms(32'h1 << alarm, last, "ALARMS cleared after the shots");
+  endtask
+
   // Runs
 
   task automatic run_workload();
-    counters_t baseline;
-    counters_t current;
-    longint    ingress_rate;
-    longint    egress_rate;
+    counters_t   baseline;
+    counters_t   current;
+    alarm_view_t alarm_start;
+    alarm_view_t alarm_view;
+    longint      ingress_rate;
+    longint      egress_rate;
 
     watchdog_cycles = 60000;
     lane_of_physical = '{1, 3, 0, 2};
     skew_of_physical = '{3, 0, 11, 6};
     bring_up();
     read_counters(baseline);
+    clear_alarms(32'hF, alarm_start, "ALARMS cleared in traffic");
     cycles(1024);
 
     phase("measuring 32768 core cycles");
@@ -540,6 +758,7 @@ module xcode_tb;
     if (u_tx.restarts != 1) fail($sformatf("transmit lanes restarted %0d times", u_tx.restarts));
     if (u_ingress.streams != 1) fail($sformatf("line_out carried %0d streams", u_ingress.streams));
     check_ingress_map();
+    expect_alarms_follow(alarm_start, alarm_view, "after the measurement");
     freeze_and_count('0, current);
   endtask
 
@@ -646,6 +865,8 @@ module xcode_tb;
     counters_t   baseline;
     counters_t   stall_baseline;
     counters_t   current;
+    alarm_view_t alarm_start;
+    alarm_view_t alarm_view;
     logic [31:0] status;
     longint      marker;
     int          streams;
@@ -657,6 +878,7 @@ module xcode_tb;
     skew_of_physical = '{7, 1, 0, 12};
     bring_up();
     read_counters(baseline);
+    clear_alarms(32'hF, alarm_start, "ALARMS cleared in traffic");
 
     phase("random line_out_ready, half the cycles");
     for (int episode = 0; episode < 3; episode++) begin
@@ -691,6 +913,7 @@ module xcode_tb;
     expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), 0);
     phase($sformatf("%0d transmit underflows under back-pressure", current.tx_underflows[15:0]));
     if (u_ingress.streams != 1) fail($sformatf("line_out carried %0d streams", u_ingress.streams));
+    expect_alarms_follow(alarm_start, alarm_start, "after the random back-pressure");
 
     // Overflow the deskew buffers
     // An empty buffer of 256 blocks fills in 262 core cycles, so a stall of 400 cycles fills every
@@ -752,6 +975,13 @@ module xcode_tb;
                  field_delta(current.ingress_events, stall_baseline.ingress_events, 16, 16), 0);
     if (u_ingress.streams != streams + 1) fail($sformatf("line_out carried %0d streams", u_ingress.streams));
     check_ingress_map();
+
+    // The overflow sets ALARMS[0] with its count, and the bit holds until it is cleared alone
+    expect_alarms_follow(alarm_start, alarm_view, "after the overflow");
+    expect_alarms_raised(alarm_start, alarm_view, 4'b0001, "ingress alignment loss on the overflow");
+    cycles(300);
+    expect_alarms_follow(alarm_view, alarm_view, "300 cycles later");
+    clear_alarms(32'h1 << ALARM_INGRESS_ALIGNMENT, alarm_view, "ALARMS[0] written with 1");
     freeze_and_count(baseline, current);
   endtask
 
@@ -766,10 +996,12 @@ module xcode_tb;
   endtask
 
   task automatic run_resets();
-    counters_t baseline;
-    counters_t current;
-    int        restarts;
-    int        streams;
+    counters_t   baseline;
+    counters_t   current;
+    alarm_view_t alarm_start;
+    alarm_view_t alarm_view;
+    int          restarts;
+    int          streams;
 
     watchdog_cycles = 40000;
     lane_of_physical = '{0, 2, 1, 3};
@@ -777,6 +1009,7 @@ module xcode_tb;
     u_client.sync_errors = '{0, 3, 0, 0};
     bring_up();
     periods(1);
+    raise_egress_alarms("alarms raised ahead of the core reset");
     read_counters(baseline);
 
     // Core reset alone
@@ -786,6 +1019,7 @@ module xcode_tb;
     resync_seen = 0;
     core_reset(10);
     access_after_reset("core reset", 4);
+    expect_register(REG_ALARMS, 32'h0);
     if (!resync_seen) fail("line_in_resync not asserted after the core reset");
     cycles(200);
     expect_register(REG_MARKER_PERIOD, 32'h4000);
@@ -793,6 +1027,7 @@ module xcode_tb;
     expect_register(REG_RX_ACTIVE_CONFIG, 32'h8000 | period);
     expect_register(REG_INGRESS_EVENTS, 32'h0);
     expect_register(REG_EGRESS_EVENTS, 32'h0, 32'h0000_FFFF);
+    expect_alarms_follow('0, alarm_view, "200 cycles after the core reset");
     read_counters(current);
     for (int lane = 0; lane < 4; lane++)
       expect_delta($sformatf("receive errors of physical lane %0d kept over the core reset", lane),
@@ -803,8 +1038,10 @@ module xcode_tb;
     periods(1);
 
     // Receive reset alone
+    raise_egress_alarms("alarms raised ahead of the receive reset");
     phase("receive reset in traffic");
     streams = u_ingress.streams;
+    read_alarm_view(alarm_start);
     rx_reset(12);
     access_after_reset("receive reset", 0);
     cycles(200);
@@ -812,14 +1049,34 @@ module xcode_tb;
     for (int lane = 0; lane < 4; lane++) expect_register(REG_RX_ERRORS_LANE0 + 12'(4 * lane), 32'h0);
     expect_register(REG_RX_LOCK_LOSSES, 32'h0);
     expect_register(REG_INGRESS_EVENTS, 32'h1, 32'h0000_FFFF);
+    expect_alarms_follow(alarm_start, alarm_view, "after the receive reset");
+    expect_alarms_raised(alarm_start, alarm_view, 4'b0001, "ingress alignment loss on the receive reset");
+
+    // A receive reset while ingress is not aligned counts nothing and keeps every bit
+    phase("receive reset again before ingress aligns");
+    rx_reset(12);
+    cycles(200);
+    expect_alarms_follow(alarm_view, alarm_start, "after the second receive reset");
+    expect_delta("losses of ingress alignment on the second receive reset",
+                 field_delta(alarm_start.ingress_events, alarm_view.ingress_events, 0, 16), 0);
+
+    phase("each bit cleared alone");
+    clear_alarms(32'h0, alarm_view, "ALARMS written with 0");
+    clear_alarms(32'h1 << ALARM_DESKEW_PARITY, alarm_view, "ALARMS[2] written with 1");
+    clear_alarms(32'h1 << ALARM_ERROR_BLOCK, alarm_view, "ALARMS[3] written with 1");
+    clear_alarms(32'h1 << ALARM_EGRESS_ALIGNMENT, alarm_view, "ALARMS[1] written with 1");
+    clear_alarms(32'h1 << ALARM_INGRESS_ALIGNMENT, alarm_view, "ALARMS[0] written with 1");
+    if (alarm_view.alarms != 4'b0000) fail($sformatf("ALARMS %b after its bits were cleared one by one", alarm_view.alarms));
     reconfigure_receive();
     wait_up(4);
     if (u_ingress.streams != streams + 1) fail($sformatf("%0d streams after the receive reset", u_ingress.streams - streams));
     periods(1);
 
     // Transmit reset alone
+    raise_egress_alarms("alarms raised ahead of the transmit reset");
     phase("transmit reset in traffic");
     read_counters(baseline);
+    read_alarm_view(alarm_start);
     restarts = u_tx.restarts;
     streams = u_ingress.streams;
     tx_reset(12);
@@ -831,13 +1088,16 @@ module xcode_tb;
     read_counters(current);
     expect_delta("losses of egress alignment over the transmit reset",
                  field_delta(current.egress_events, baseline.egress_events, 0, 16), 0);
+    expect_alarms_follow(alarm_start, alarm_view, "after the transmit reset");
     if (u_ingress.streams != streams) fail("line_out restarted on a transmit reset");
     periods(1);
     if (line_in_stuck_worst > 400) fail($sformatf("line_in_ready held low for %0d cycles", line_in_stuck_worst));
   endtask
 
   task automatic run_min_resets();
-    int settle;
+    alarm_view_t alarm_start;
+    alarm_view_t alarm_view;
+    int          settle;
 
     watchdog_cycles = 60000;
     lane_of_physical = '{2, 3, 0, 1};
@@ -874,19 +1134,32 @@ module xcode_tb;
     u_client.running = 1;
     wait_up(6);
     periods(0.5);
+    expect_alarms_follow('0, alarm_view, "after all resets");
 
+    // Access ALARMS in the first cycle after each reset alone
+    raise_egress_alarms("alarms raised ahead of the core reset");
     phase("core reset alone at 8 cycles");
     core_reset(8);
+    alarms_after_reset("core reset", '0, 4'b0000, 4, alarm_view);
     wait_up(2.5);
     periods(0.3);
 
+    raise_egress_alarms("alarms raised ahead of the receive reset");
     phase("receive reset alone at 8 cycles");
+    read_alarm_view(alarm_start);
     rx_reset(8);
+    alarms_after_reset("receive reset", alarm_start, 4'b0001, 0, alarm_view);
+    expect_delta("losses of ingress alignment on the receive reset",
+                 field_delta(alarm_view.ingress_events, alarm_start.ingress_events, 0, 16), 1);
     reconfigure_receive();
     wait_up(4);
 
     phase("transmit reset alone at 8 cycles");
+    read_alarm_view(alarm_start);
     tx_reset(8);
+    alarms_after_reset("transmit reset", alarm_start, 4'b0000, 0, alarm_view);
+    if ((alarm_view.alarms & 4'b1011) != 4'b1011)
+      fail($sformatf("ALARMS %b after the transmit reset, bits 0, 1 and 3 were set before it", alarm_view.alarms));
     cycles(int'(1.3 * period * 1.024));
     wait_status(STATUS_TX_RUNNING, 1'b1, 2000, "transmit restart");
 
@@ -1006,14 +1279,16 @@ module xcode_tb;
   endtask
 
   task automatic run_lock_loss();
-    counters_t baseline;
-    counters_t moved_baseline;
-    counters_t current;
-    int        streams;
-    int        changed;
-    int        differing;
-    int        bip_lanes [4];
-    int        sync_lanes [4];
+    counters_t   baseline;
+    counters_t   moved_baseline;
+    counters_t   current;
+    alarm_view_t alarm_start;
+    alarm_view_t alarm_view;
+    int          streams;
+    int          changed;
+    int          differing;
+    int          bip_lanes [4];
+    int          sync_lanes [4];
 
     watchdog_cycles = 40000;
     lane_of_physical = '{1, 2, 3, 0};
@@ -1031,6 +1306,7 @@ module xcode_tb;
     u_client.bip_errors[3] = 1;
     u_client.sync_errors[2] = 5;
     u_client.type_errors = 4;
+    clear_alarms(32'hF, alarm_start, "ALARMS cleared in traffic");
     periods(2.3);
     wait_status(STATUS_INGRESS_ALIGNED, 1'b1, 0, "alignment after one corrupted marker");
     wait_locked(0);
@@ -1065,6 +1341,9 @@ module xcode_tb;
     end
     expect_delta("lock losses", field_delta(current.lock_losses, baseline.lock_losses, 0, 32), 0);
     expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), 0);
+    expect_alarms_follow(alarm_start, alarm_view, "after the corrupted markers and type errors");
+    expect_alarms_raised(alarm_start, alarm_view, 4'b1000, "code 15 blocks from the client");
+    clear_alarms(32'h1 << ALARM_ERROR_BLOCK, alarm_start, "ALARMS[3] written with 1");
 
     // A locked lane takes the block at the marker place as the marker and passes the moved marker on as data
     phase("one marker of logical lane 0 one block late, then one of logical lane 3 one block early");
@@ -1088,6 +1367,7 @@ module xcode_tb;
     expect_delta("deskew parity errors after the moved markers",
                  field_delta(current.ingress_events, moved_baseline.ingress_events, 16, 16), 0);
     if (u_ingress.streams != streams) fail("line_out restarted after a moved marker");
+    expect_alarms_follow(alarm_start, alarm_start, "after the moved markers");
 
     // Each moved marker changes its own slot and the start of the next slot in stream order
     expect_delta("line_out slots changed by the moved markers", u_ingress.changed_slots - changed, 4);
@@ -1109,7 +1389,11 @@ module xcode_tb;
                    lane == physical_of_lane(3) ? 1 : 0);
     expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), 1);
     if (u_ingress.streams != streams + 1) fail($sformatf("%0d new streams after the lock loss", u_ingress.streams - streams));
+    expect_alarms_follow(alarm_start, alarm_view, "after the lock loss");
+    expect_alarms_raised(alarm_start, alarm_view, 4'b0001, "ingress alignment loss on the lock loss");
     periods(0.5);
+    expect_alarms_follow(alarm_view, alarm_view, "half a period later");
+    clear_alarms(32'h1 << ALARM_INGRESS_ALIGNMENT, alarm_view, "ALARMS[0] written with 1");
     freeze_and_count(baseline, current);
   endtask
 
@@ -1117,12 +1401,14 @@ module xcode_tb;
     logic [31:0] data;
     int          waits;
     int          worst_waits;
-    logic [11:0] unmapped [9] = '{12'h034, 12'h038, 12'h03C, 12'h054, 12'h058, 12'h080, 12'h100, 12'h7FC, 12'hFFC};
+    logic [11:0] unmapped [9] = '{12'h034, 12'h038, 12'h03C, 12'h058, 12'h05C, 12'h080, 12'h100, 12'h7FC, 12'hFFC};
     logic [11:0] read_only [15] = '{REG_ID, REG_STATUS, REG_INGRESS_LANE_MAP, REG_EGRESS_LANE_MAP,
                                     REG_RX_ACTIVE_CONFIG, 12'h020, 12'h024, 12'h028, 12'h02C, REG_RX_LOCK_LOSSES,
                                     REG_INGRESS_EVENTS, REG_INGRESS_RECORDS, REG_EGRESS_EVENTS, REG_EGRESS_RECORDS,
                                     REG_TX_UNDERFLOWS};
     logic [31:0] read_only_values [15];
+    alarm_view_t alarm_start;
+    alarm_view_t alarm_view;
 
     watchdog_cycles = 30000;
     lane_of_physical = '{0, 3, 2, 1};
@@ -1131,7 +1417,8 @@ module xcode_tb;
     cycles(300);
 
     phase("reset values");
-    expect_register(REG_ID, 32'h7843_0100);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_ALARMS, 32'h0);
     expect_register(REG_CONTROL, 32'h3);
     expect_register(REG_MARKER_PERIOD, 32'h4000);
     expect_register(REG_DESKEW_MAX, 32'h40);
@@ -1180,12 +1467,19 @@ module xcode_tb;
       write_register(unmapped[index], 32'hFFFF_FFFF);
       expect_register(unmapped[index], 32'h0);
     end
-    expect_register(12'h001, 32'h7843_0100);
-    expect_register(12'h003, 32'h7843_0100);
+    expect_register(12'h001, ID_VALUE);
+    expect_register(12'h003, ID_VALUE);
     write_register(12'h00E, 32'd50);
     expect_register(REG_DESKEW_MAX, 32'd50);
     write_register(REG_DESKEW_MAX, 32'h40);
     expect_register(REG_MARKER_PERIOD, period);
+
+    phase("ALARMS written with ones while no bit is set");
+    write_register(REG_ALARMS, 32'hFFFF_FFFF);
+    expect_register(REG_ALARMS, 32'h0);
+    u_ahb.write_read(REG_ALARMS, 32'hFFFF_FFFF, data, waits);
+    if (data != 32'h0) fail($sformatf("ALARMS read %h in the data phase after a write of ones", data));
+    expect_register(12'h057, 32'h0);
 
     phase("traffic");
     enable_checks(1);
@@ -1202,6 +1496,7 @@ module xcode_tb;
     check_snapshot_timing(96);
 
     phase("receive reset held for 600 cycles");
+    read_alarm_view(alarm_start);
     rx_rst_n = 1'b0;
     cycles(20);
     worst_waits = 0;
@@ -1219,6 +1514,15 @@ module xcode_tb;
     cycles(200);
     expect_register(REG_RX_ERRORS_LANE0, 32'h0);
     expect_register(REG_STATUS, 32'h0, 32'h1 << STATUS_RX_IN_RESET);
+    expect_alarms_follow(alarm_start, alarm_view, "after the receive reset");
+    expect_alarms_raised(alarm_start, alarm_view, 4'b0001, "ingress alignment loss on the receive reset");
+
+    phase("writes of ones to the neighbours of ALARMS");
+    write_register(REG_TX_UNDERFLOWS, 32'hFFFF_FFFF);
+    write_register(12'h058, 32'hFFFF_FFFF);
+    write_register(12'h05C, 32'hFFFF_FFFF);
+    expect_register(12'h058, 32'h0);
+    expect_alarms_follow(alarm_view, alarm_view, "after the writes to 0x050, 0x058 and 0x05C");
     reconfigure_receive();
 
     phase("rx_clk stopped for 800 cycles");
@@ -1258,6 +1562,15 @@ module xcode_tb;
     cycles(200);
     expect_register(REG_TX_UNDERFLOWS, 32'h0, 32'h0000_FFFF);
     periods(0.5);
+    expect_alarms_follow(alarm_view, alarm_view, "after rx_clk stopped and the transmit reset");
+    if (!alarm_view.alarms[ALARM_INGRESS_ALIGNMENT]) fail("ALARMS[0] lost before any clear");
+
+    // Clear through an address whose bits 1:0 are set
+    u_ahb.write_read(12'h057, 32'hF, data, waits);
+    read_alarm_view(alarm_start);
+    if (data != {28'h0, alarms_advanced(alarm_view, alarm_start)})
+      fail($sformatf("ALARMS read %h at 0x057 right after a write of 0xF there, from %b", data, alarm_view.alarms));
+    phase($sformatf("ALARMS written with 0xF at 0x057: read %b right after and %b later", data[3:0], alarm_start.alarms));
 
     run_test_mode_resets();
   endtask
@@ -1327,6 +1640,7 @@ module xcode_tb;
   // In test mode every reset port reaches its registers without the synchronizers
   task automatic run_test_mode_resets();
     logic [31:0] kept_underflows;
+    alarm_view_t alarm_view;
 
     phase("header errors on every lane, then the client stops");
     u_client.sync_errors = '{1, 1, 1, 1};
@@ -1352,6 +1666,9 @@ module xcode_tb;
     expect_register(REG_CONTROL, 32'h1);
     expect_register(REG_RX_ACTIVE_CONFIG, 32'h0000_8800);
 
+    read_alarm_view(alarm_view);
+    if (alarm_view.alarms == 4'b0000) fail("no alarm set ahead of the core reset in test mode");
+
     phase("test mode, core reset pulse");
     core_reset(8);
     if (line_out_valid || line_in_ready)
@@ -1369,6 +1686,7 @@ module xcode_tb;
     expect_register(REG_INGRESS_RECORDS, 32'h0);
     expect_register(REG_EGRESS_EVENTS, 32'h0, 32'h0000_FFFF);
     expect_register(REG_EGRESS_RECORDS, 32'h0);
+    expect_register(REG_ALARMS, 32'h0);
     expect_register(REG_RX_ACTIVE_CONFIG, 32'h0000_8800);
     for (int physical = 0; physical < 4; physical++)
       expect_register(REG_RX_ERRORS_LANE0 + 12'(4 * physical), 32'h0001_0000);
@@ -1382,6 +1700,8 @@ module xcode_tb;
     expect_register(REG_RX_LOCK_LOSSES, 32'h0);
     expect_register(REG_RX_ACTIVE_CONFIG, 32'h0000_C000);
     expect_register(REG_TX_UNDERFLOWS, kept_underflows);
+    expect_register(REG_INGRESS_EVENTS, 32'h0);
+    expect_register(REG_ALARMS, 32'h0);
 
     phase("test mode, transmit reset pulse");
     #(random_range(0, 6399) * 1ps);
@@ -1392,6 +1712,7 @@ module xcode_tb;
     tx_rst_n = 1'b1;
     cycles(200);
     expect_register(REG_TX_UNDERFLOWS, 32'h0, 32'h0000_FFFF);
+    expect_register(REG_ALARMS, 32'h0);
 
     phase("functional mode, all resets");
     scan_mode = 1'b0;
@@ -1456,17 +1777,21 @@ module xcode_tb;
   endtask
 
   task automatic run_egress_errors();
-    counters_t baseline;
-    counters_t current;
-    int        answers;
+    counters_t   baseline;
+    counters_t   current;
+    alarm_view_t alarm_start;
+    alarm_view_t alarm_view;
+    int          answers;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     lane_of_physical = '{0, 1, 3, 2};
     skew_of_physical = '{2, 2, 0, 7};
     bring_up();
     periods(0.5);
     read_counters(baseline);
+    clear_alarms(32'hF, alarm_start, "ALARMS cleared in traffic");
 
+    // Each kind sets ALARMS[1] with its count, and a write of 0, of the other bits and of the bit alone follows
     for (int kind = 0; kind < 3; kind++) begin
       phase($sformatf("invalid block of kind %0d injected on line_in", kind));
       answers = u_loop.resync_answers;
@@ -1477,16 +1802,41 @@ module xcode_tb;
       if (u_loop.resync_answers != answers + 1)
         fail($sformatf("line_in_resync answered %0d times after one invalid block", u_loop.resync_answers - answers));
       wait_status(STATUS_EGRESS_ALIGNED, 1'b1, 400, "egress realignment");
+      expect_alarms_follow(alarm_start, alarm_view, $sformatf("after the invalid block of kind %0d", kind));
+      expect_alarms_raised(alarm_start, alarm_view, 4'b0010, "egress alignment loss");
+      expect_delta("losses of egress alignment counted", field_delta(alarm_view.egress_events, alarm_start.egress_events, 0, 16), 1);
       cycles(400);
+      expect_alarms_follow(alarm_view, alarm_view, "400 cycles later");
+      if (kind == 0) clear_alarms(32'h0, alarm_start, "ALARMS written with 0");
+      if (kind == 1) clear_alarms(~(32'h1 << ALARM_EGRESS_ALIGNMENT), alarm_start, "ALARMS written with 1 in every other bit");
+      clear_alarms(32'h1 << ALARM_EGRESS_ALIGNMENT, alarm_start, "ALARMS[1] written with 1");
     end
+    expect_delta("invalid blocks injected", u_loop.invalid_injected, 3);
 
-    phase("invalid block types and sync headers from the client");
+    // Clearing writes landed on egress events
+    race_clear(ALARM_EGRESS_ALIGNMENT, 0);
+    wait_status(STATUS_EGRESS_ALIGNED, 1'b1, 2000, "egress realignment");
+    race_clear(ALARM_ERROR_BLOCK, 3);
+    expect_delta("code 15 blocks injected", u_loop.error_blocks_injected, 4);
+
+    phase("invalid block types and sync headers from the client, with an invalid block on line_in");
+    clear_alarms(32'hF, alarm_start, "ALARMS cleared");
     u_client.type_errors = 6;
     u_client.sync_errors = '{0, 0, 2, 0};
+    u_loop.inject_kind = 0;
+    u_loop.inject_invalid = 1;
     periods(1.2);
     wait_status(STATUS_TX_RUNNING, 1'b1, 2000, "transmit lanes after the egress errors");
     if (u_loop.expected_error_slots < 8) fail($sformatf("only %0d code 15 blocks reached egress", u_loop.expected_error_slots));
-    expect_delta("invalid blocks injected", u_loop.invalid_injected, 3);
+    expect_delta("invalid blocks injected", u_loop.invalid_injected, 8);
+
+    // Clear each raised bit alone
+    expect_alarms_follow(alarm_start, alarm_view, "after the client's errors");
+    expect_alarms_raised(alarm_start, alarm_view, 4'b1010, "code 15 blocks and egress alignment loss");
+    clear_alarms(32'h1 << ALARM_DESKEW_PARITY, alarm_view, "ALARMS[2] written with 1");
+    clear_alarms(32'h1 << ALARM_ERROR_BLOCK, alarm_view, "ALARMS[3] written with 1");
+    clear_alarms(32'h1 << ALARM_EGRESS_ALIGNMENT, alarm_view, "ALARMS[1] written with 1");
+    if (alarm_view.alarms != 4'b0000) fail($sformatf("ALARMS %b after its bits were cleared one by one", alarm_view.alarms));
     freeze_and_count(baseline, current);
     expect_delta("losses of ingress alignment", field_delta(current.ingress_events, baseline.ingress_events, 0, 16), 0);
   endtask
@@ -1564,6 +1914,7 @@ module xcode_tb;
 
   task automatic run_model_case();
     logic [31:0] data;
+    alarm_view_t alarm_view;
 
     watchdog_cycles = 20000;
     phase({"reading ", CASE_DIRECTORY});
@@ -1613,6 +1964,7 @@ module xcode_tb;
                    int'(case_params[10 + lane]));
       expect_delta($sformatf("BIP errors of physical lane %0d", lane), int'(data[15:0]), int'(case_params[14 + lane]));
     end
+    expect_alarms_follow('0, alarm_view, "after the case");
   endtask
 
   initial begin

@@ -59,6 +59,14 @@ package xcode_tb_pkg;
   localparam logic [11:0] REG_EGRESS_EVENTS    = 12'h048;
   localparam logic [11:0] REG_EGRESS_RECORDS   = 12'h04C;
   localparam logic [11:0] REG_TX_UNDERFLOWS    = 12'h050;
+  localparam logic [11:0] REG_ALARMS           = 12'h054;
+
+  localparam logic [31:0] ID_VALUE = 32'h7843_0101;
+
+  localparam int ALARM_INGRESS_ALIGNMENT = 0;
+  localparam int ALARM_EGRESS_ALIGNMENT  = 1;
+  localparam int ALARM_DESKEW_PARITY     = 2;
+  localparam int ALARM_ERROR_BLOCK       = 3;
 
   localparam int STATUS_INGRESS_ALIGNED    = 4;
   localparam int STATUS_EGRESS_ALIGNED     = 5;
