@@ -248,6 +248,19 @@ power-sources: $(FINISH_DIR)/xcode.def
 	python3 scripts/power_sources.py --def $< --layer TopMetal1 --pitch 75.6 --offset 37.8 \
 	    --workload "$(POWER_WORKLOAD)" --out signoff/xcode.power.toml
 
+# Workload power of a sign-off run by group and by unit, from the run's own layout, parasitics and toggle rates
+POWER_RUN ?= $(SIGNOFF_DIR)
+POWER_NAME ?= $(notdir $(POWER_RUN))
+.PHONY: power-breakdown
+power-breakdown:
+	@test -f $(POWER_RUN)/report.json || { echo "power breakdown: no sign-off run in $(POWER_RUN)"; exit 1; }
+	@mkdir -p $(BUILD)/power
+	SIGNOFF_RUN=$(POWER_RUN) BREAKDOWN_TSV=$(BUILD)/power/$(POWER_NAME).tsv TYP_STD_LIB=$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    $(PIN) openroad -no_init -threads 1 -exit flow/power_breakdown.tcl > $(BUILD)/power/$(POWER_NAME).log 2>&1 \
+	    || { tail -5 $(BUILD)/power/$(POWER_NAME).log; exit 1; }
+	python3 scripts/power_breakdown.py $(BUILD)/power/$(POWER_NAME).tsv --report $(POWER_RUN)/report.json --run $(POWER_NAME) \
+	    | tee $(BUILD)/power/$(POWER_NAME).txt
+
 # Hand-off views: GDS, LEF, netlist, SPEF, pin order, plain SDC of each mode with the derates of each corner apart,
 # and Liberty models of both modes at the slow and fast corners, each in a session of its own
 views: $(VIEWS_DIR)/done
@@ -343,7 +356,6 @@ signoff: finish power-sources views
 	signoff run signoff/xcode.toml $(SIGNOFF_BARS) --out $(SIGNOFF_DIR)
 	$(MAKE) current-density current-density-selftest trunk-report-listed check-trunk-selftest checks checks-selftest latency \
 	    views-check views-check-selftest
-	$(MAKE) eco-signoff
 
 # The full sign-off without the bars, writing the record of figures that a release run compares with
 signoff-record: finish power-sources views
@@ -409,10 +421,11 @@ early: $(PLACE_DIR)/xcode.def
 	signoff run signoff/xcode.toml --early $<
 
 # Metal-only change on the finished layout of the base release, named by ECO_NAME: its sources are the committed ones
-# with eco/NAME/change.patch applied in a copy, its RTL is synthesized for the equivalence checks, its gates
-# (eco/NAME/gates.tcl) are put on spare cells, and only the changed nets are routed, with every other net held
-ECO_NAME ?= alarms
-ECO_SOURCE = eco/$(ECO_NAME)
+# with ECO_SOURCE/change.patch applied in a copy, its RTL is synthesized for the equivalence checks, its gates
+# (ECO_SOURCE/gates.tcl) are put on spare cells, and only the changed nets are routed, with every other net held.
+# The standing change is the test change of tests/cases/eco_revision, which keeps the stage in working order
+ECO_NAME ?= revision
+ECO_SOURCE ?= tests/cases/eco_$(ECO_NAME)
 ECO_BUILD = $(BUILD)/eco_$(ECO_NAME)
 ECO_SRC = $(ECO_BUILD)/src
 ECO_MAP_DIR = $(ECO_BUILD)/map
