@@ -513,3 +513,4 @@ clean-flow:
 
 include tests/ci.mk
 include tests/checks.mk
+include tests/faults.mk
