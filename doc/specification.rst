@@ -510,7 +510,82 @@ The drawing is the first step of the route stage, after the stacks. The drawn tr
 
 The plan is not complete: the tree cells still stand at the centre of their loads, not on planned spines. The registers in the SRAM channels are fed through the channel taps above. *Release 1.2: clock trunks drawn as fixed wiring* gives the state of the drawing in the flow, and *Release 1.3: channel taps for core_clk* the effect of the taps.
 
+Release 1.6 changes the trees in three steps, each judged at the clock tree stage by its reports before the next one is taken:
+
+#. The leaf drivers of every tree are ``sg13g2_inv_2``, the smallest inverter whose input takes a stack. A leaf net keeps at most 8 registers, and the tree builder sizes the levels above for the smaller load.
+#. ``core_clk`` gets a planned top. From the port buffer on the west edge a Metal5 spine of ``sg13g2_buf_16`` repeaters runs east to the centre of the logic above the SRAM block. From there an H of Metal4 ribs and Metal5 spines, two levels deep, reaches 16 taps (``sg13g2_buf_16``) on a 4 by 4 grid over that logic, every tap at the same length of wire and the same number of buffers from the root, so the taps start together and the local trees set the skew. Every clock gate, every register outside a gate's bank and every channel tap of ``core_clk`` hangs on the nearest tap, and the tree builder builds a tree below each tap and each gate. The root delay chain stays only if the SRAM taps cannot reach their lead of 1.00 ns ahead of the register mean without it, as the stage's SRAM tap report shows.
+#. The registers of ``u_line_in``, whose short paths from the line inputs needed most of the port hold buffers of release 1.3, hang on the tap nearest the root, at the early end of the tree. Every port budget stays as the timing section states it, so this removes hold buffers without easing a check.
+
+After the tree, a power recovery step of the timing repair resizes and removes buffers on paths that keep at least the setup margin of the stage, and hold repair follows it.
+
 The grid has Metal1 rails (0.44 um) on every row and TopMetal1 straps of 5 um at a 75.6 um pitch, which also carry the block's supply pins. Each via stack from a rail to a strap has four columns of cuts, which leaves most of the vertical tracks beside a strap free for signals (a full-width stack left 5 of 22 tracks in a gcell column). Metal5 straps of 2 um at a 10 um pitch cross the SRAMs' Metal4 supply pins. TopMetal2 stays with the chip, whose straps feed the block at the crossings with its TopMetal1 straps, and those crossings are the sources for the static IR drop. The limit is 3% of the supply on each rail, shared with the chip, whose drop down to the crossings adds to the block's. The block's part runs from those crossings to the cells, and the integration notes give the chip what the block leaves of the 3% (2.77% on VDD in release 1.3), and every grid segment and via may carry at most 70% of the technology LEF's DC current limit at 125 C. At the workload's power of 288 mW at the typical corner the static drop is 0.19% on VDD and 0.23% on VSS (release run S8), with 850 sources a rail at the crossings of TopMetal2 straps at a 75.6 um pitch, and the highest current density is 34.4% of the limit, on a Metal1 rail. Both leave a wide margin, and a sparser grid was not tried. The 5 um straps are kept, since the chip's own drop down to the crossings comes on top of the block's.
+
+Power
+-----
+
+The block's power is sign-off's figure at the typical corner with the toggle rates of the ``workload`` run (seed 1, the whole run, no window). ``make power-breakdown POWER_RUN=FOLDER`` divides a sign-off run's figure by group, by unit and by clock gate, from the same layout, parasitics and toggle rates, and fails unless its instances add up to the run's total within 0.1%. A register's clock pin share is its power computed again with only its clock moving. Release 1.5 (run W1) draws 287.2 mW:
+
+.. list-table:: Workload power of release 1.5 by group (run W1)
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Share
+   * - Clock tree buffers and inverters, with their wires (sign-off's clock figure, 32.4 mW, adds the clock gates)
+     - 31.7
+     - 11.0%
+   * - Clock gates
+     - 0.7
+     - 0.2%
+   * - Register clock pins
+     - 62.0
+     - 21.6%
+   * - Register data and outputs
+     - 53.9
+     - 18.8%
+   * - Logic, with the repair and hold buffers
+     - 49.1
+     - 17.1%
+   * - SRAMs
+     - 89.8
+     - 31.3%
+   * - Leakage
+     - 0.03
+     - 0.0%
+
+The SRAMs are read and written at line rate (94% and 97% of their clock edges), so their share follows from the function. Of the 20,522 registers, 19,200 (93.6%) stand behind one of 132 clock gates. The gates of the datapath registers pass 94% of the clock edges, since a word moves in 94% of the cycles at line rate, and the gates of the 16-slot stages of the compaction, expansion and assembly pass 24%. A register's clock pin draws 6.7 uW while its clock runs, whether its data moves or not, so the saving lies in gates whose enable is wider than the function needs. The report names three, all in the gearboxes:
+
+.. list-table:: Planned savings of release 1.6, against release 1.5
+   :header-rows: 1
+
+   * - Change
+     - Reason from the breakdown
+     - Estimate
+   * - Ingress buffer clocked by 256-bit slice
+     - ``u_store_gate`` passes 94.9% of the edges to 1,282 registers (8.1 mW at their clock pins), but the slices above the fill level hold zeros and keep them
+     - -3.5 mW
+   * - Ingress queue entries clocked on a write
+     - ``g_skid[0].u_skid_gate`` passes every emitted word (94.9%) to 256 registers, though a word enters the queue only when the output register is still full, which the workload almost never sees
+     - -2.5 mW
+   * - Egress accumulator clocked by 256-bit slice
+     - ``u_acc_gate`` passes 94.8% of the edges to 1,027 registers (6.5 mW), but a word changes only the slice of its slot and the next one, and every slice only at a restart or a completed block
+     - -2.5 mW
+   * - Leaf drivers of ``sg13g2_inv_2``
+     - the tree's 2,240 leaf drivers of ``core_clk`` are ``sg13g2_inv_4``, whose 11.2 fF input loads the level above with 25 pF, while a leaf net of at most 8 registers (24 fF of pins and about 17 fF of wire) needs no more than ``sg13g2_inv_2`` (5.7 fF) for a clock slew under 150 ps at the typical corner
+     - -2.5 mW
+   * - Planned ``core_clk`` structure
+     - the tree of ``core_clk`` draws 24.5 mW, 6.0 mW of it ahead of the gates, and 227 of its buffers drive a single tree cell
+     - -1 to -2 mW
+   * - Power recovery after the tree
+     - 20,907 buffers and inverters of the timing repair draw 24.2 mW, many of them on paths with slack
+     - -3 to -6 mW
+   * - Hold buffers
+     - 1,791 hold buffers draw 0.8 mW
+     - -0.2 mW
+
+The sum of the estimates is 15 to 20 mW, or 267 to 272 mW at the workload. The planned figure of 258 mW is not reached by these changes, because the SRAMs (89.8 mW) and the moving data (53.9 mW at the registers, most of the logic) are set by the line rate. The clock figure falls by about 1 mW from the gates' narrower enables and by the tree's own saving, so the planned clock figure of 24.3 mW is not reached either. The runs of release 1.6 measure each step (*Release 1.6: power recovery*).
+
+The enables keep every output of the block as it was. A slice that is not clocked keeps a value equal to the one that it would have loaded, and the queue entry that is not written is never read before its next write. Each change passes the held testbench, and the latency of both directions stays as it was, since no register is added on a path.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -567,7 +642,7 @@ A group's flops take the clock domain of the majority of the 16 registers neares
 Revision field
 ~~~~~~~~~~~~~~
 
-``ID[7:0]`` is the block's revision. Each of its eight bits comes from a tie cell of its own (``xcode_tie``, a wrapper of ``sg13g2_tiehi`` or ``sg13g2_tielo``), kept through synthesis and placement, whose output reaches only the read multiplexer's gate for that bit. The next revision connects that gate's input to the nearest tie net of the other value, which is a change of one wire and its vias for each bit, and leaves the read multiplexer's gates as they are. Release 1.4 has revision 0x00.
+``ID[7:0]`` is the block's revision. Each of its eight bits comes from a tie cell of its own (``xcode_tie``, a wrapper of ``sg13g2_tiehi`` or ``sg13g2_tielo``), kept through synthesis and placement, whose output reaches only the read multiplexer's gate for that bit. The next revision connects that gate's input to the nearest tie net of the other value, which is a change of one wire and its vias for each bit, and leaves the read multiplexer's gates as they are. The revision counts changes of the function and the register map: release 1.4 has revision 0x00, release 1.5 (``ALARMS``) 0x01, and release 1.6, a new base-layer revision with release 1.5's function, keeps 0x01.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
