@@ -9,6 +9,8 @@ proc split_tie_loads {tie_master opposite_master group_size} {
     set added 0
     set ties [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne $tie_master} continue; set inst }]
     foreach inst $ties {
+        # Leave the kept revision ties and their loads as synthesis wrote them
+        if {[$inst isDoNotTouch]} continue
         set output ""
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} {
