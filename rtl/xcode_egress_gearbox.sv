@@ -121,20 +121,33 @@ module xcode_egress_gearbox (
   assign merged = {255'd0, shift_restart_q ? 1027'd0 : acc_q} | placed;
 
   // Keep the unfinished block
-  logic acc_load;
-  logic acc_clk;
+  logic          acc_load;
+  logic [1026:0] acc_next;
 
   assign acc_load = advance && shift_valid_q;
+  assign acc_next = shift_emit_q ? {772'd0, merged[MERGE_BITS-1:BLOCK_BITS]} : merged[BLOCK_BITS-1:0];
 
-  xcode_clock_gate u_acc_gate (
-    .clk         (core_clk),
-    .enable      (acc_load),
-    .test_enable (scan_en),
-    .gated_clk   (acc_clk)
-  );
+  // Clock only the slices that the word changes
+  // A word lands in the slice of its slot and the next one. A restart or a completed block rewrites every slice.
+  for (genvar slice = 0; slice < 5; slice++) begin : g_acc_slice
+    localparam int LOW = 256 * slice;
+    localparam int HIGH = slice == 4 ? BLOCK_BITS - 1 : 256 * slice + 255;
 
-  always_ff @(posedge acc_clk) begin
-    acc_q <= shift_emit_q ? {772'd0, merged[MERGE_BITS-1:BLOCK_BITS]} : merged[BLOCK_BITS-1:0];
+    logic slice_load;
+    logic slice_clk;
+
+    assign slice_load = acc_load && (shift_restart_q || shift_emit_q || shift_slot_q == 3'(slice) || shift_slot_q == 3'(slice - 1));
+
+    xcode_clock_gate u_acc_gate (
+      .clk         (core_clk),
+      .enable      (slice_load),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      acc_q[HIGH:LOW] <= acc_next[HIGH:LOW];
+    end
   end
 
   // Hand over a completed block

@@ -32,7 +32,6 @@ module xcode_ingress_gearbox (
   logic [10:0]   fill_q;
   logic [7:0]    offset_q [8];
   logic [1281:0] shifted [8];
-  logic          store_clk;
   logic [1281:0] store_q;
   logic          start_pending_q;
   logic          room_q;
@@ -104,15 +103,28 @@ module xcode_ingress_gearbox (
   assign hold_next  = quiet_next == 2'd3 && !(emit ? (fill_q < 11'd512 || (fill_q < 11'd768 && room_next))
                                                   : (fill_q < 11'd256 || (fill_q < 11'd512 && room_next)));
 
-  xcode_clock_gate u_store_gate (
-    .clk         (core_clk),
-    .enable      (take || emit),
-    .test_enable (scan_en),
-    .gated_clk   (store_clk)
-  );
+  // Clock each slice of the buffer only while it holds data or takes some
+  // Bits above the fill level stay zero, so a slice above both the fill and a taken block keeps its value. After a
+  // reset or an abort the buffer holds stale bits under a fill of zero, so the first take loads every slice.
+  for (genvar slice = 0; slice < 6; slice++) begin : g_store_slice
+    localparam int LOW = 256 * slice;
+    localparam int HIGH = slice == 5 ? 1281 : 256 * slice + 255;
 
-  always_ff @(posedge store_clk) begin
-    store_q <= store_next;
+    logic slice_load;
+    logic slice_clk;
+
+    assign slice_load = (take || emit) && (fill_q == 11'd0 || fill_q > 11'(LOW) || (take && {1'b0, fill_q} + 12'd1027 > 12'(LOW)));
+
+    xcode_clock_gate u_store_gate (
+      .clk         (core_clk),
+      .enable      (slice_load),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      store_q[HIGH:LOW] <= store_next[HIGH:LOW];
+    end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -151,7 +163,7 @@ module xcode_ingress_gearbox (
 
     xcode_clock_gate u_skid_gate (
       .clk         (core_clk),
-      .enable      (emit && skid_write_q == 1'(e)),
+      .enable      (skid_in && skid_write_q == 1'(e)),
       .test_enable (scan_en),
       .gated_clk   (skid_clk)
     );
@@ -182,7 +194,8 @@ module xcode_ingress_gearbox (
   end
 
   // Load the output register from the port side
-  // Keep line_out_ready on this enable and the small counters only, because it arrives late in the cycle.
+  // Keep line_out_ready on this enable, the queue's write enables and the small counters only, because it arrives late
+  // in the cycle.
   assign out_load = (!out_valid_q || line_out_ready) && (!skid_empty || emit);
 
   xcode_clock_gate u_out_gate (
