@@ -1,7 +1,7 @@
 xcode design review
 ===================
 
-The plan was reviewed twice before the RTL was written, and again for each later change of the architecture (the clock trees, the clock plan of releases 1.2 and 1.3, and the spare cells with the metal-only change), each time from the requirements and the plan alone, by working concrete cases through it. Every finding that held is listed below with the change it caused and the test or run that covers it. Bench runs are named by their ``+test`` argument (see *xcode testbench*), and the latency test is ``tests/latency_tb.sv``.
+The plan was reviewed twice before the RTL was written, and again for each later change of the architecture (the clock trees, the clock plan of releases 1.2 and 1.3, the spare cells with the metal-only change, and the power plan of release 1.6), each time from the requirements and the plan alone, by working concrete cases through it. Every finding that held is listed below with the change it caused and the test or run that covers it. Bench runs are named by their ``+test`` argument (see *xcode testbench*), and the latency test is ``tests/latency_tb.sv``.
 
 First review
 ------------
@@ -258,6 +258,71 @@ The spare cells of release 1.4 and the plan for metal-only changes (*xcode speci
      - minor
      - counts and capacity corrected (one change of the size of ``ALARMS`` takes four to five groups); the cut is at nets that the base layout carries; ``equiv`` and ``rtl`` match registers by function; the ECO stage takes the wiring off every changed net before it is routed again
      - sign-off ``equiv``, ``rtl`` and ``routing`` of release 1.5
+
+Power plan of release 1.6
+-------------------------
+
+The power plan of release 1.6 (*xcode specification*, Power, and the three steps of the clock trees in Clock trees) was reviewed in the same way before it was built, from the requirements, the specification, the power breakdown of release 1.5 and the RTL change of the gearboxes. Layout figures in the findings come from the first layout of release 1.6 with release 1.5's RTL (run A0). The reviewer also compared the old and new gearboxes in a cycle simulation of 400,000 cycles for each of two seeds, with resets, aborts, back pressure and takes at high fill, and found no difference at their outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The 16 taps of the planned top cover only the logic north of the SRAM block, while 2,321 registers of ``core_clk`` (12%) stand below it, ``u_regs`` and the deskew read among them. The south-west tap would carry 2,919 registers up to 1,231 um away, about two stages more than the others, and nothing balances the 16 local trees against each other, so skew would reach 0.4 ns or the other taps would need the delay buffers that the structure meant to remove.
+     - serious
+     - the planned top is not built in release 1.6; a new plan places the taps by the centres of the gates and free registers over the whole core, with delay-matched branches, and builds every tap's tree in one run
+     - not built; listed as open in the README
+   * - R2
+     - All 9 channel taps of ``core_clk`` are driven from gated nets (transport, assembly, compaction and descrambler gates). Hung on a grid tap as the plan said, 371 channel registers would lose their gate, and the transport registers would load through every ``ingress_hold``.
+     - serious
+     - a channel tap stays on its gate's net; only gates and free registers hang on grid taps
+     - with R1
+   * - R3
+     - With every tap arriving together, no tap is early, and the tap nearest the root is 2,000 to 3,000 um from the ``u_line_in`` registers, which would then be 0.7 to 1.1 ns late at the slow corner and need more hold buffers on the line inputs.
+     - serious
+     - ``u_line_in`` and its two gates would hang on their own early branch; not built with R1
+     - with R1; fast-corner hold on ``line_in_data`` in every run
+   * - R4
+     - ``sg13g2_inv_2`` on every leaf net: leaf loads reach 54 fF at the 90th percentile and 70 fF at most, where its clock slew at the typical corner reaches about 160 ps against sign-off's 150 ps, and each register path loses 20 to 27 ps at the slow corner.
+     - moderate
+     - the smaller leaf driver is judged by the clock tree stage's slack, the hold buffers and sign-off's clock slew before it is kept
+     - run A2 (*Release 1.6: power recovery*)
+   * - R5
+     - ``sg13g2_inv_2`` has one input stack track, so the pin stacks move more cells and its Metal4 antenna reach is 108 um against 217 um for ``sg13g2_inv_4``.
+     - moderate
+     - the stage's prestack and drawing counts are compared with release 1.5's before the leaf driver is kept
+     - run A2
+   * - R6
+     - An SRAM tap may take a net of the planned top, which would load four grid taps with its trunk; one stage of 400 um takes 0.18 ns at the slow corner, not 0.12 ns.
+     - moderate
+     - with R1
+     - with R1
+   * - R7
+     - Power recovery at the clock tree stage with no margin leaves thousands of endpoints near 0 ns after the global route, and hold repair then puts delay back on the short paths. The hold buffers of the last row were counted again among the 20,907 repair buffers.
+     - moderate
+     - recovery is tried as the repairs' use of the slack beyond their target, from placement on, with every stage's margin kept; the estimate rows are restated from the breakdown
+     - run A3
+   * - R8
+     - The table's estimates did not add up: the queue entry row exceeded the 1.63 mW at the pins of its one active entry, the leaf row counted the re-gated banks' leaves again, and the sum was 268.0 to 272.0 mW, not 267 to 272 mW.
+     - minor
+     - estimates restated; the runs measure each step with the breakdown
+     - runs A1 to A3
+   * - R9
+     - ``line_out_ready`` now reaches the queue entries' clock gate enables through the write condition, against the comment at the output load, with 2 or 3 more gates on a path that had 0.86 ns of slack at its gate.
+     - minor
+     - comment corrected; the gating checks of the enables are watched in the flow and sign-off
+     - sign-off ``slack`` (gating checks)
+   * - R10
+     - The specification's count of 108 clock gates on ``core_clk`` becomes 117, and ``sg13g2_inv_1`` also takes an input stack, so ``sg13g2_inv_2`` is not the smallest.
+     - minor
+     - specification corrected
+     - this review
 
 Changes after the reviews
 -------------------------

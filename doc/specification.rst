@@ -401,7 +401,7 @@ Every tree has the same levels, from the port down:
      - trunk masters (below), sized by load, at most 8 loads each
      - at the centre of their loads, which follow the units' regions of the floorplan
    * - Clock gates
-     - ``sg13g2_slgcp_1``, 108 on ``core_clk``, 18 on ``rx_clk`` and 6 on ``tx_clk``
+     - ``sg13g2_slgcp_1``, 117 on ``core_clk`` (108 up to release 1.5), 18 on ``rx_clk`` and 6 on ``tx_clk``
      - with the register bank that each gate loads; the wide banks (gearboxes, compaction, assembly, expansion) get a tree level of their own behind the gate
    * - Leaf drivers
      - any master with a track over its input, at most 8 registers each (the libraries' fanout limit)
@@ -512,7 +512,7 @@ The plan is not complete: the tree cells still stand at the centre of their load
 
 Release 1.6 changes the trees in three steps, each judged at the clock tree stage by its reports before the next one is taken:
 
-#. The leaf drivers of every tree are ``sg13g2_inv_2``, the smallest inverter whose input takes a stack. A leaf net keeps at most 8 registers, and the tree builder sizes the levels above for the smaller load.
+#. The leaf drivers of every tree are ``sg13g2_inv_2``, a smaller inverter than the ``sg13g2_inv_4`` of the levels above, whose input takes a stack. A leaf net keeps at most 8 registers, and the tree builder sizes the levels above for the smaller load.
 #. ``core_clk`` gets a planned top. From the port buffer on the west edge a Metal5 spine of ``sg13g2_buf_16`` repeaters runs east to the centre of the logic above the SRAM block. From there an H of Metal4 ribs and Metal5 spines, two levels deep, reaches 16 taps (``sg13g2_buf_16``) on a 4 by 4 grid over that logic, every tap at the same length of wire and the same number of buffers from the root, so the taps start together and the local trees set the skew. Every clock gate, every register outside a gate's bank and every channel tap of ``core_clk`` hangs on the nearest tap, and the tree builder builds a tree below each tap and each gate. The root delay chain stays only if the SRAM taps cannot reach their lead of 1.00 ns ahead of the register mean without it, as the stage's SRAM tap report shows.
 #. The registers of ``u_line_in``, whose short paths from the line inputs needed most of the port hold buffers of release 1.3, hang on the tap nearest the root, at the early end of the tree. Every port budget stays as the timing section states it, so this removes hold buffers without easing a check.
 
