@@ -35,48 +35,9 @@ foreach master [list $sram_clock_buffer $sram_pad_buffer $root_delay_buffer $clo
     }
 }
 
-# The SRAM rows as the tree sees them: the block's west and east ends, and its rows' spans in y, joined where they abut
-set sram_west 1e9
-set sram_east -1e9
-set sram_rows {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set sram_west [expr {min($sram_west, [$box xMin] / double($dbu))}]
-    set sram_east [expr {max($sram_east, [$box xMax] / double($dbu))}]
-    lappend sram_rows [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-set joined {}
-foreach row [lsort -real -index 0 $sram_rows] {
-    lassign $row low high
-    if {[llength $joined] && $low <= [lindex $joined end 1] + 0.01} {
-        lset joined end 1 [expr {max([lindex $joined end 1], $high)}]
-    } else {
-        lappend joined [list $low $high]
-    }
-}
-# Channels below the lowest row and between rows; above the top row the core is open, and clock gates are no taps' loads
-set channels {}
-set below [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-foreach row $joined {
-    lappend channels [list $below [lindex $row 0]]
-    set below [lindex $row 1]
-}
-
-# The channel of a point, or -1 outside every channel (beside the block, above it or inside a row)
-proc channel_of {x y} {
-    if {$x <= $::sram_west || $x >= $::sram_east} {
-        return -1
-    }
-    set index 0
-    foreach channel $::channels {
-        if {$y >= [lindex $channel 0] && $y < [lindex $channel 1]} {
-            return $index
-        }
-        incr index
-    }
-    return -1
-}
+# SRAM rows and the channels below and between them
+source [file join [file dirname [info script]] cts_crossing.tcl]
+find_sram_channels
 
 # Channel taps: a straight wire from a driver above the block or in another channel to registers in a channel would
 # cross an SRAM row, which no trunk can, so the tree builder would time a wire that is drawn round the block's end.
@@ -123,7 +84,7 @@ foreach net [$block getNets] {
         set west [expr {$sram_west - 2 * $sram_halo}]
         set east [expr {$sram_east + 2 * $sram_halo}]
         set entry [expr {abs($dx - $west) + abs($cx - $west) <= abs($dx - $east) + abs($cx - $east) ? $west : $east}]
-        lassign [lindex $channels $channel] low high
+        lassign [lindex $sram_channels $channel] low high
         # Name the tap after its net with every character but letters, digits and underscores made an underscore, as the
         # tree builder names its cells: an escaped bracket in a new net's name comes out of extraction as a name that
         # no SPEF reader takes
@@ -455,41 +416,8 @@ foreach scene {func_slow shift_slow func_fast shift_fast} {
 }
 report_design_area
 
-# Stop on any tree net that reaches registers in a channel from above the block or from another channel
-# The channel taps cover nets with at least channel_tap_min registers there; a smaller group would be timed on a straight
-# wire across an SRAM row and drawn round the block's end.
-set crossing_nets 0
-foreach net [$block getNets] {
-    set driver ""
-    set sinks [dict create]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-            set driver $inst
-            continue
-        }
-        if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK" || ![$iterm isInputSignal]} continue
-        lassign [$inst getLocation] x y
-        set channel [channel_of [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        if {$channel >= 0} {
-            dict lappend sinks $channel $iterm
-        }
-    }
-    if {![dict size $sinks] || $driver eq ""} continue
-    lassign [$driver getLocation] dx dy
-    set dx [expr {$dx / double($dbu)}]
-    set dy [expr {$dy / double($dbu)}]
-    if {$dx <= $sram_west || $dx >= $sram_east} continue
-    dict for {channel iterms} $sinks {
-        if {$channel == [channel_of $dx $dy]} continue
-        puts [format "Clock tree: %s reaches %d registers in channel %d from (%.1f, %.1f)" [$net getName] [llength $iterms] $channel $dx $dy]
-        incr crossing_nets
-    }
-}
-puts "Clock tree: $crossing_nets tree nets reach a channel across an SRAM row"
-if {$crossing_nets} {
-    error "clock tree: $crossing_nets tree nets reach registers in a channel across an SRAM row"
-}
+# Stop on any tree net that reaches a channel across an SRAM row
+check_channel_crossings
 
 write_db $::env(STAGE_DIR)/xcode.odb
 write_def $::env(STAGE_DIR)/xcode.def

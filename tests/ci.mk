@@ -2,9 +2,9 @@
 
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 
-.PHONY: proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci ci-eco ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
+.PHONY: ci-cts-crossing proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci ci-eco ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
 
-ci: ci-model expand-abort expand-abort-selftest parity-fault parity-fault-selftest parity-fault-mutants proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest proof-marker-fault proof-marker-fault-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest ci-eco
+ci: ci-model expand-abort expand-abort-selftest parity-fault parity-fault-selftest parity-fault-mutants proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest proof-marker-fault proof-marker-fault-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early ci-cts-crossing check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest ci-eco
 	@echo "CI PASS"
 
 # Check the reference model
@@ -26,6 +26,10 @@ ci-eco: ci-flow
 	signoff run $(ECO_SIGNOFF) --only frozen --out $(BUILD)/signoff/ci_eco
 	python3 scripts/check_slack.py $(ECO_FINISH_DIR)/finish.log flow_eco_finish_slack signoff/pending
 	python3 scripts/check_route.py $(ECO_FINISH_DIR)/reports/drc.rpt $(ECO_FINISH_DIR)/reports/unrouted.txt signoff/pending
+
+# The clock tree stage's crossing check on the built tree and on a copy with one register moved across an SRAM row
+ci-cts-crossing: ci-flow
+	$(MAKE) cts-crossing-selftest
 
 # Hold the flow's slack to the pending list, stage by stage
 ci-slack: ci-flow
