@@ -48,17 +48,78 @@ proc time_modes_and_corners {} {
 }
 
 # Read each mode's SDC for each role
+# Output delays with a reference pin go through output_delay_at_reference while the files are read.
 proc read_mode_constraints {} {
-    foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
-        foreach role {slow fast} corner [list $::slow_corner $::fast_corner] {
-            set ::SIGNOFF_MODE $mode
-            set ::SIGNOFF_ROLE $role
-            set ::SIGNOFF_CORNER $corner
-            set ::env(SIGNOFF_MODE) $mode
-            set ::env(SIGNOFF_ROLE) $role
-            set ::env(SIGNOFF_CORNER) $corner
-            read_sdc -mode ${mode}_$role $sdc
+    set ::reference_arrivals [dict create]
+    rename ::set_output_delay ::flow_set_output_delay
+    interp alias {} ::set_output_delay {} ::output_delay_at_reference
+    try {
+        foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
+            foreach role {slow fast} corner [list $::slow_corner $::fast_corner] {
+                set ::SIGNOFF_MODE $mode
+                set ::SIGNOFF_ROLE $role
+                set ::SIGNOFF_CORNER $corner
+                set ::env(SIGNOFF_MODE) $mode
+                set ::env(SIGNOFF_ROLE) $role
+                set ::env(SIGNOFF_CORNER) $corner
+                read_sdc -mode ${mode}_$role $sdc
+            }
         }
+    } finally {
+        interp alias {} ::set_output_delay {}
+        rename ::flow_set_output_delay ::set_output_delay
+    }
+}
+
+# Time an output port from the clock's edge, its delay less the arrival at its reference pin in the scene being read
+# Sign-off's timer takes that pin's late arrival for setup and its early one for hold, with no reconvergence credit.
+# The router's timer times the pin as a capture clock, early for setup with the credit, which read output ports up to
+# 0.21 ns worse than sign-off; before the scenes stand, the pin is passed on as it is.
+proc output_delay_at_reference {args} {
+    set scene ${::SIGNOFF_MODE}_$::SIGNOFF_ROLE
+    if {"-reference_pin" ni $args || $scene ni [lmap item [sta::scenes] { $item name }]} {
+        return [flow_set_output_delay {*}$args]
+    }
+
+    # Split the options from the delay and the ports
+    set options {}
+    set sides {}
+    set values {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        switch -- $word {
+            -clock { set clock [lindex $args [incr index]] }
+            -reference_pin { set pin [lindex $args [incr index]] }
+            -max - -min { lappend sides $word }
+            default {
+                if {[string match -* $word] && ![string is double -strict $word]} {
+                    lappend options $word
+                } else {
+                    lappend values $word
+                }
+            }
+        }
+    }
+    lassign $values delay ports
+    set clock [lindex [get_clocks $clock] 0]
+    set name [get_name $clock]
+
+    # Take the pin's arrival after the clock's rising edge, once a scene
+    set key [list $scene $name [get_full_name $pin]]
+    if {![dict exists $::reference_arrivals $key]} {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+        if {![regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
+            error "output delay: no arrival of $name at [get_full_name $pin] in $scene"
+        }
+        set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
+        dict set ::reference_arrivals $key [list [expr {$late - $rise}] [expr {$early - $rise}]]
+    }
+    lassign [dict get $::reference_arrivals $key] late early
+
+    # Set each side that the call names, both where it names neither
+    foreach side {-max -min} arrival [list $late $early] {
+        if {[llength $sides] && $side ni $sides} continue
+        flow_set_output_delay -clock $clock {*}$options $side [expr {$delay - $arrival}] $ports
     }
 }
 
