@@ -45,6 +45,22 @@ if ! python3 "$project/tests/checks/netlist_edit.py" "$netlist" "$folder/in/netl
     exit 2
 fi
 
+# Spare flops of a metal-only change under their registers' names
+# Rename them in the copy, since eqcheck takes no list of pairs and finds no partner for a new register under its spare
+# name (release 1.5 ended undecided). With free registers a name only guides the search and proves nothing itself
+if [ -n "${EQUIV_REGISTER_MAP:-}" ]; then
+    if [ ! -s "$EQUIV_REGISTER_MAP" ]; then
+        echo "equiv: no register map $EQUIV_REGISTER_MAP"
+        exit 2
+    fi
+    echo "equiv: spare flops paired with RTL registers by $EQUIV_REGISTER_MAP"
+    if ! python3 "$project/scripts/eco_registers.py" rename "$folder/in/netlist.v" "$folder/in/netlist.v" \
+            --registers "$EQUIV_REGISTER_MAP"; then
+        echo "equiv: the spare flops could not be renamed"
+        exit 2
+    fi
+fi
+
 # Inner stages of the synthesis run, which pair the registers that it merged or renamed
 hints=""
 if [ -n "${EQUIV_STAGES:-}" ]; then
