@@ -90,10 +90,10 @@ $(FLOORPLAN_DIR)/xcode.odb: $(FLOORPLAN_DIR)/key
 PLACE_INPUTS = flow/place.tcl flow/read_design.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/tie_fanout.tcl flow/spares.tcl flow/region_density.tcl $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) \
                $(SDC_FILES) tools/tools.mk $(FLOORPLAN_DIR)/xcode.odb
 $(PLACE_DIR)/key: $(FLOORPLAN_DIR)/xcode.odb FORCE
-	$(call stage_key,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
+	$(call stage_key,$(PLACE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS) $(OPT_CONFIG_ARGS))
 
 $(PLACE_DIR)/xcode.def: $(PLACE_DIR)/key
-	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" \
+	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" OPT_CONFIG_ARGS="$(OPT_CONFIG_ARGS)" \
 	$(PNR_CMD) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@grep -E '^(Scan swap|Scan chain|Placement|Design area|worst region)' $(PLACE_DIR)/place.log
 
@@ -111,10 +111,10 @@ $(ROUTE_CHECK_DIR)/route_check.txt: $(ROUTE_CHECK_DIR)/xcode.def flow/route_chec
 CTS_INPUTS = flow/cts.tcl flow/read_design.tcl scripts/trunk_masters.py scripts/trunk_report.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(PLACE_DIR)/xcode.odb flow/cts_crossing.tcl
 cts: $(CTS_DIR)/xcode.def
 $(CTS_DIR)/key: $(PLACE_DIR)/xcode.def FORCE
-	$(call stage_key,$(CTS_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
+	$(call stage_key,$(CTS_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS) $(OPT_CONFIG_ARGS))
 
 $(CTS_DIR)/xcode.def: $(CTS_DIR)/key
-	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" \
+	STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/xcode.odb REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" OPT_CONFIG_ARGS="$(OPT_CONFIG_ARGS)" \
 	$(PNR_CMD) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	@grep -E '^Clock tree' $(CTS_DIR)/cts.log
 
@@ -152,7 +152,7 @@ ROUTE_INPUTS = flow/route.tcl flow/read_design.tcl flow/extract.tcl scripts/trun
                $(CTS_DIR)/xcode.def
 route: $(ROUTE_DIR)/xcode.def
 $(ROUTE_DIR)/key: $(CTS_DIR)/xcode.def FORCE
-	$(call stage_key,$(ROUTE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS) ROUTE_DIRTY=$(ROUTE_DIRTY))
+	$(call stage_key,$(ROUTE_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS) $(OPT_CONFIG_ARGS) ROUTE_DIRTY=$(ROUTE_DIRTY))
 
 $(ROUTE_DIR)/xcode.def: $(ROUTE_DIR)/key $(TRUNK_SEARCH)
 	@mkdir -p $(ROUTE_DIR)/reports
@@ -161,7 +161,7 @@ $(ROUTE_DIR)/xcode.def: $(ROUTE_DIR)/key $(TRUNK_SEARCH)
 	$(EXTRACT_CMD) flow/extract.tcl > $(ROUTE_DIR)/trunks_extract.log 2>&1 || { tail -5 $(ROUTE_DIR)/trunks_extract.log; exit 1; }
 	python3 scripts/trunk_hold.py hold $(TRUNK_LEFS) --def $(ROUTE_DIR)/drawn.def --held $(ROUTE_DIR)/held.json --out $(ROUTE_DIR)/held.def
 	STAGE_DIR=$(ROUTE_DIR) INPUT_DEF=$(ROUTE_DIR)/held.def TRUNK_HELD=$(ROUTE_DIR)/held.json TRUNK_SPEF=$(ROUTE_DIR)/trunks.spef \
-	REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" ROUTE_DIRTY=$(ROUTE_DIRTY) \
+	REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" OPT_CONFIG_ARGS="$(OPT_CONFIG_ARGS)" ROUTE_DIRTY=$(ROUTE_DIRTY) \
 	$(PNR_CMD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E '^(Global route|Route)' $(ROUTE_DIR)/route.log
 
@@ -199,10 +199,10 @@ ECO_INPUTS = flow/eco.tcl flow/read_design.tcl flow/extract.tcl scripts/trunk_ho
              $(ROUTE_DIR)/xcode.odb
 eco: $(ECO_DIR)/xcode.def
 $(ECO_DIR)/key: $(ROUTE_DIR)/xcode.def FORCE
-	$(call stage_key,$(ECO_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS))
+	$(call stage_key,$(ECO_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS) $(OPT_CONFIG_ARGS))
 
 $(ECO_DIR)/xcode.def: $(ECO_DIR)/key
-	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/xcode.odb TRUNK_HELD=$(ROUTE_DIR)/held.json REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" \
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/xcode.odb TRUNK_HELD=$(ROUTE_DIR)/held.json REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" OPT_CONFIG_ARGS="$(OPT_CONFIG_ARGS)" \
 	$(PNR_CMD) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E '^ECO' $(ECO_DIR)/eco.log
 	python3 scripts/trunk_hold.py release --def $(ECO_DIR)/xcode.def --held $(ROUTE_DIR)/held.json --out $(ECO_DIR)/released.def
@@ -486,6 +486,11 @@ $(ECO_FINISH_DIR)/xcode.gds: $(ECO_FINISH_DIR)/xcode.def
 # project's checks and hand-off views of the changed layout; the release bars apply once signoff/pending lists no sign-off item and
 # the record holds the change's figures. The project's equivalence check is left out: it leaves the changed netlist
 # undecided, since the new registers stand on spare flops with no partner by name, and sign-off's equiv proves it
+# Spare flops of the change and the RTL registers that they carry, from the map and the gate list
+ECO_REGISTERS = $(ECO_MAP_DIR)/registers.txt
+$(ECO_REGISTERS): $(ECO_ROUTE_DIR)/released.def $(ECO_SOURCE)/gates.tcl scripts/eco_registers.py
+	python3 scripts/eco_registers.py map $(ECO_MAP_DIR)/reports/eco_map.txt --gates $(ECO_SOURCE)/gates.tcl -o $@
+
 ECO_SIGNOFF = signoff/xcode_$(ECO_NAME).toml
 ECO_SIGNOFF_DIR = $(BUILD)/signoff/xcode-$(ECO_NAME)
 ECO_RECORDED = $(shell grep -q '^xcode-$(ECO_NAME),' runs/signoff.csv && echo recorded)
@@ -493,7 +498,8 @@ ECO_BARS = $(if $(and $(filter 0,$(PENDING_ROWS)),$(ECO_RECORDED)),--release,--r
 ECO_MAKE = $(MAKE) -o $(ECO_FINISH_DIR)/xcode.def -o $(ECO_FINISH_DIR)/xcode.gds -o $(ECO_ROUTE_DIR)/released.def -o $(ECO_MAP_DIR)/key \
     FINISH_DIR=$(ECO_FINISH_DIR) \
     CHECK_DIR=$(ECO_BUILD)/checks VIEWS_DIR=$(ECO_BUILD)/views VIEWS_WORK=$(ECO_BUILD)/views_work \
-    DESIGN_JSON=$(ECO_SRC)/design.json SYNTH_DIR=$(ECO_BUILD)/synth SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
+    DESIGN_JSON=$(ECO_SRC)/design.json SYNTH_DIR=$(ECO_BUILD)/synth SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+    EQUIV_REGISTERS=$(ECO_REGISTERS)
 eco-frozen: eco-finish eco-synth
 	signoff run $(ECO_SIGNOFF) --only frozen --out $(BUILD)/signoff/eco_$(ECO_NAME)_frozen
 
@@ -501,11 +507,11 @@ eco-frozen: eco-finish eco-synth
 eco-signoff-record: eco-finish eco-synth
 	signoff run $(ECO_SIGNOFF) --record --out $(ECO_SIGNOFF_DIR)
 
-eco-signoff: eco-finish eco-synth
+eco-signoff: eco-finish eco-synth $(ECO_REGISTERS)
 	$(ECO_MAKE) views
 	@echo "signoff: the change's sign-off runs with $(ECO_BARS)"
 	signoff run $(ECO_SIGNOFF) $(ECO_BARS) --out $(ECO_SIGNOFF_DIR)
-	$(ECO_MAKE) current-density current-density-selftest trunk-report check-trunk-selftest scan-sim scan-sim-selftest xprop \
+	$(ECO_MAKE) current-density current-density-selftest trunk-report check-trunk-selftest equiv equiv-selftest scan-sim scan-sim-selftest xprop \
 	    xprop-selftest latency-netlist latency views-check views-check-selftest
 
 clean-flow:

@@ -24,14 +24,23 @@ set eco_near ""
 proc eco_near {instance} {
     set ::eco_near $instance
 }
-proc eco_gate {name kind connections {clock ""}} {
+proc eco_gate {name kind connections {clock ""} args} {
+    set register ""
     if {$kind eq "flop"} {
         if {$clock eq ""} {
             error "eco: flop $name names no clock"
         }
         set kind flop:$clock
+        if {[llength $args] % 2 || [llength [dict remove $args register]]} {
+            error "eco: flop $name takes only {register NAME} after its clock"
+        }
+        if {[dict exists $args register]} {
+            set register [dict get $args register]
+        }
+    } elseif {[llength $args]} {
+        error "eco: gate $name is no flop and names no register"
     }
-    lappend ::eco_gates [list $name $kind $connections $::eco_near]
+    lappend ::eco_gates [list $name $kind $connections $::eco_near $register]
 }
 proc eco_output {port net} {
     lappend ::eco_outputs [list $port $net]
@@ -378,10 +387,12 @@ proc wire_cost {sx sy points anchors} {
 }
 set patch_places [dict create]
 set chosen [dict create]
-set map_report [open $reports/eco_map.txt w]
-puts $map_report "# gate kind spare x y farthest connection"
+# Write the map under a temporary name, so that a run that stops leaves no map rather than a short one
+file delete -force $reports/eco_map.txt
+set map_report [open $reports/eco_map.txt.partial w]
+puts $map_report "# gate kind spare x y farthest connection, and the RTL register that a flop carries"
 foreach gate $eco_gates {
-    lassign $gate name kind connections near
+    lassign $gate name kind connections near register
     if {![dict exists $kind_master $kind]} {
         error "eco: gate $name wants kind $kind, which no spare group holds"
     }
@@ -427,9 +438,14 @@ foreach gate $eco_gates {
             dict lappend patch_places $connection [list $sx $sy]
         }
     }
-    puts $map_report [format "%-16s %-6s %-20s %9.2f %9.2f %7.1f" $name $kind [$inst getName] $sx $sy $distance]
+    set line [format "%-16s %-6s %-20s %9.2f %9.2f %7.1f" $name $kind [$inst getName] $sx $sy $distance]
+    if {$register ne ""} {
+        append line " $register"
+    }
+    puts $map_report $line
 }
 close $map_report
+file rename -force $reports/eco_map.txt.partial $reports/eco_map.txt
 
 # Name the patch's nets: a flop's output keeps the net that stitches it into its chain
 set patch_nets [dict create]

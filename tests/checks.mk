@@ -30,8 +30,10 @@ $(ROUTED_NETLIST): $(FINISH_DIR)/xcode.odb tests/checks/write_netlist.tcl
 	    || { tail -5 $(@D)/write_netlist.log; rm -f $@; exit 1; }
 
 # Equivalence of the newest netlist with the RTL
-EQUIV_ENV = EQUIV_TOP=$(TOP) EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_PARAMETERS=COMPACT_BLOCKS=$(COMPACT_BLOCKS) EQUIV_STAGES=$(SYNTH_DIR)/stages
-equiv: $(filter $(ROUTED_NETLIST),$(NEWEST_NETLIST))
+# Spare flops of a metal-only change and the RTL registers they carry; empty outside a change
+EQUIV_REGISTERS ?=
+EQUIV_ENV = EQUIV_TOP=$(TOP) EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS)" EQUIV_PARAMETERS=COMPACT_BLOCKS=$(COMPACT_BLOCKS) EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_REGISTER_MAP=$(EQUIV_REGISTERS)
+equiv: $(filter $(ROUTED_NETLIST),$(NEWEST_NETLIST)) $(EQUIV_REGISTERS)
 	@test -n "$(NEWEST_NETLIST)" || { echo "equiv: no netlist in $(FINISH_DIR), $(PLACE_DIR) or $(SYNTH_DIR)"; echo "EQUIV FAIL"; exit 1; }
 	@echo "equiv: $(call stage_of,$(NEWEST_NETLIST)) netlist $(NEWEST_NETLIST) against the RTL of $(DESIGN_JSON)"
 	@$(EQUIV_ENV) $(EQUIV_CMD) $(NEWEST_NETLIST) $(CHECK_DIR)/equiv; status=$$?; \

@@ -18,12 +18,14 @@ ci-signoff:
 # Build the layout at full size to the merged GDS
 ci-flow: finish
 
-# The metal-only test change on the finished layout: its layout held to the base layout by the frozen check, and its
-# slack and routes to the pending list. The held testbench reads revision 0x01, so sign-off's source checks do not run
+# The metal-only test change on the finished layout: its layout held to the base layout by the frozen check, its netlist
+# proved equal to its RTL with the spare flops paired with the registers they carry, and its slack and routes to the
+# pending list. The held testbench reads revision 0x01, so sign-off's source checks do not run
 # on the change
 ci-eco: ci-flow
-	$(MAKE) eco-finish eco-synth
+	$(MAKE) eco-finish eco-synth $(ECO_REGISTERS)
 	signoff run $(ECO_SIGNOFF) --only frozen --out $(BUILD)/signoff/ci_eco
+	$(ECO_MAKE) equiv
 	python3 scripts/check_slack.py $(ECO_FINISH_DIR)/finish.log flow_eco_finish_slack signoff/pending
 	python3 scripts/check_route.py $(ECO_FINISH_DIR)/reports/drc.rpt $(ECO_FINISH_DIR)/reports/unrouted.txt signoff/pending
 

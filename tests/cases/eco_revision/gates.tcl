@@ -11,7 +11,7 @@ eco_near u_regs.alarms_q[0]
 eco_gate none_low nor2 {A {q u_regs.alarms_q[0]} B {q u_regs.alarms_q[1]} Y none_low}
 eco_gate none_high nor2 {A {q u_regs.alarms_q[2]} B {q u_regs.alarms_q[3]} Y none_high}
 eco_gate any_next nand2 {A none_low B none_high Y any_next}
-eco_gate alarms_any flop {D any_next RESET_B {pin u_regs.alarms_q[0] RESET_B} Q alarms_any} core_clk
+eco_gate alarms_any flop {D any_next RESET_B {pin u_regs.alarms_q[0] RESET_B} Q alarms_any} core_clk register u_regs.alarms_any_q
 
 # Revision 0x02
 eco_revision 0 0
