@@ -229,6 +229,11 @@ proc add_clock_buffer {master name input x y} {
     return $buffer
 }
 
+# Hang the registers that a leaf net reaches across an SRAM row on a tap at their channel's nearer end
+# The tree builder clusters a few registers of a channel, which the taps above leave to it, with registers beyond a row.
+puts "Clock tree: [tap_channel_crossings $channel_tap_buffer $sram_halo] taps for registers across an SRAM row"
+detailed_placement
+
 # Keep the trees as built through timing repair
 foreach clock $clock_ports {
     foreach candidate [tree_nets $clock 0] {

@@ -81,6 +81,45 @@ proc driver_location {net} {
     return {}
 }
 
+# Hang the clock pins that a net reaches in a channel across an SRAM row on a buffer at the channel's nearer end
+proc tap_channel_crossings {master halo} {
+    set block [ord::get_db_block]
+    set taps 0
+    foreach net [$block getNets] {
+        set sinks [channel_sinks $net]
+        if {![dict size $sinks]} continue
+        set driver [driver_location $net]
+        if {![llength $driver]} continue
+        lassign $driver dx dy
+        if {$dx <= $::sram_west + $halo || $dx >= $::sram_east - $halo} continue
+        dict for {channel iterms} $sinks {
+            if {$channel == [channel_of $dx $dy]} continue
+            lassign [lindex $::sram_channels $channel] low high
+            set west [expr {$::sram_west - 2 * $halo}]
+            set east [expr {$::sram_east + 2 * $halo}]
+            set entry [expr {abs($dx - $west) <= abs($dx - $east) ? $west : $east}]
+            set name "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]_crossing${channel}_tap"
+            set pins [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+
+            # Let the kept clock gates among the loads take the new net, then keep them again
+            set kept [lmap iterm $iterms { if {![[$iterm getInst] isDoNotTouch]} continue; $iterm getInst }]
+            foreach inst $kept {
+                $inst setDoNotTouch 0
+            }
+            set tap [insert_buffer -buffer_cell $master -load_pins $pins -location [list $entry [expr {($low + $high) / 2.0}]] \
+                -buffer_name $name -net_name ${name}_net]
+            foreach inst $kept {
+                $inst setDoNotTouch 1
+            }
+            set_dont_touch $tap
+            incr taps
+            puts [format "Clock tree: crossing tap %s for %d clock pins of %s in channel %d, from (%.1f, %.1f)" \
+                [get_full_name $tap] [llength $iterms] [$net getName] $channel $dx $dy]
+        }
+    }
+    return $taps
+}
+
 # Stop on any tree net that reaches registers in a channel from above the block or from another channel
 # The channel taps cover nets with at least channel_tap_min registers there; a smaller group would be timed on a straight
 # wire across an SRAM row and drawn round the block's end.
@@ -92,7 +131,8 @@ proc check_channel_crossings {} {
         set driver [driver_location $net]
         if {![llength $driver]} continue
         lassign $driver dx dy
-        if {$dx <= $::sram_west || $dx >= $::sram_east} continue
+        # A driver beside the block, or within the halo at its end, reaches the channels there round the rows' ends
+        if {$dx <= $::sram_west + $::sram_halo || $dx >= $::sram_east - $::sram_halo} continue
         dict for {channel iterms} $sinks {
             if {$channel == [channel_of $dx $dy]} continue
             puts [format "Clock tree: %s reaches %d registers in channel %d from (%.1f, %.1f)" [$net getName] [llength $iterms] $channel $dx $dy]
@@ -137,6 +177,7 @@ proc move_register_across_row {} {
 # Check a saved layout when run alone
 # CROSSING_DEF names the clock tree layout; with CROSSING_MOVED_DEF the run writes the moved copy there instead.
 if {[ord::get_db_block] eq "NULL"} {
+    source $::env(FLOW_SETTINGS)
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {
         read_lef $lef

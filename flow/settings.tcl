@@ -125,7 +125,7 @@ set sram_pad_buffer sg13g2_buf_4
 set sram_pad_delay 0.12
 set root_delay_buffer sg13g2_buf_4
 # Registers that a clock net reaches in an SRAM channel from a driver above the block or in another channel hang on a
-# tap at the channel's nearer end, where there are at least this many
+# tap at the channel's nearer end, where there are at least this many; fewer get theirs once the trees stand
 set channel_tap_buffer sg13g2_buf_8
 set channel_tap_min 8
 set clock_port_buffer sg13g2_buf_16
