@@ -227,6 +227,15 @@ $(FINISH_DIR)/xcode.def: $(FINISH_DIR)/key
 	    grep -E '^Clock report' $(FINISH_DIR)/clock_report_$$role.log; \
 	done
 
+# The clock tree reports of a finished layout alone, by clock and by floorplan region, at both corners
+.PHONY: clock-report
+clock-report:
+	@for role in slow fast; do \
+	    STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(FINISH_DIR)/xcode.odb CLOCK_ROLE=$$role \
+	    $(PNR_CMD) flow/clock_report.tcl > $(FINISH_DIR)/clock_report_$$role.log 2>&1 || { tail -20 $(FINISH_DIR)/clock_report_$$role.log; exit 1; }; \
+	    grep -E '^Clock report' $(FINISH_DIR)/clock_report_$$role.log; \
+	done
+
 $(FINISH_DIR)/xcode.gds: $(FINISH_DIR)/xcode.def
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd tech=$(KLAYOUT_TECH) -rd in_def=$< -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
 	    -rd gds="$(CELL_GDS)" -rd top=$(TOP) -rd out=$@ -r scripts/gds_merge.py > $(FINISH_DIR)/gds.log 2>&1 \

@@ -46,10 +46,40 @@ foreach clock $clock_ports {
     }
 }
 
-# Utilization of the rows that the macros leave, with and without fill
+# Skew of each clock's registers by floorplan region, a register counted in the first region whose box holds it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+puts $out [format "%-6s %-8s %-16s %7s %9s %9s %9s" corner clock region count earliest latest skew]
+foreach clock $clock_ports {
+    set by_region [dict create]
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_property $pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        set fx [expr {double($x - [$core xMin]) / [$core dx]}]
+        set fy [expr {double($y - [$core yMin]) / [$core dy]}]
+        set found other
+        foreach {name shares members} $regions {
+            foreach share $shares {
+                lassign $share x0 y0 x1 y1
+                if {$fx >= $x0 && $fx < $x1 && $fy >= $y0 && $fy < $y1 && $found eq "other"} {
+                    set found $name
+                }
+            }
+        }
+        dict lappend by_region $found [get_property $pin arrival_max_rise]
+    }
+    foreach name [lsort [dict keys $by_region]] {
+        set arrivals [lsort -real [dict get $by_region $name]]
+        set line [format "%-6s %-8s %-16s %7d %9.3f %9.3f %9.3f" $role $clock $name [llength $arrivals] [lindex $arrivals 0] \
+            [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+        puts $out $line
+        puts "Clock report: $line"
+    }
+}
+
+# Utilization of the rows that the macros leave, with and without fill
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set macro_area 0.0
 set cell_area 0.0
