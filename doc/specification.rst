@@ -410,7 +410,7 @@ Every tree has the same levels, from the port down:
      - per SRAM clock pin: ``sg13g2_buf_8`` repeaters every 400 um, ``sg13g2_buf_4`` delay buffers, and a ``sg13g2_buf_8`` in the channel
      - from the tree net that gives the offset, into the channel from its nearer end, then along it to the pin
    * - Channel taps
-     - ``sg13g2_buf_8``, one for each clock net and SRAM channel where the net's driver stands above the block or in another channel and reaches at least 8 registers in the channel (9 on ``core_clk``, none on ``rx_clk`` and ``tx_clk``, whose channel registers are driven from beside the block)
+     - ``sg13g2_buf_8``, one for each clock net and SRAM channel where the net's driver stands above the block or in another channel and reaches at least 8 registers in the channel (9 on ``core_clk``, none on ``rx_clk`` and ``tx_clk``, whose channel registers are driven from beside the block). Once the trees stand, any clock pin that a leaf net still reaches in a channel across an SRAM row gets a crossing tap of the same kind at the channel's nearer end (from release 1.6)
      - on the channel's centre line, 30 um outside the block's nearer end (the end that gives the shorter way from the driver to the registers' centre); the tree builder builds the channel's tree below it
 
 A net that reaches a register's clock pin or an SRAM's clock pin is a leaf net, and its driver is a leaf driver (for an SRAM, the last buffer of its tap). Every net above the leaf nets is a trunk net, and every pin on a trunk net needs a pin stack within the rule. The SRAM clock pins could take no stack, since the macros block Metal3 and Metal4 over them, and as leaf nets they need none. A cell with both pins on trunk nets needs two stacks, whose Metal4 wires must lie two tracks apart (0.96 um) for the rule's 0.40 um width and 0.42 um spacing. ``scripts/trunk_masters.py`` derives the masters that allow this from the cell LEF: for each clock buffer, inverter and clock gate it lists the Metal4 tracks over the input and the output pin on which a single-cut Via1 pad fits inside the Metal1 pin shape. A master may stand at a tree level if an input track and an output track lie at least three tracks apart, the rule's two and one to spare, so that a taken track does not force a jog. The clock tree stage runs the script and builds the trees and the SRAM taps from these masters alone.
@@ -647,21 +647,21 @@ Revision field
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-A change after tape-out leaves ``rtl/`` as the base revision, so that the build still makes the start layout from the committed files. Everything that the change adds is kept under ``eco/NAME/``:
+A change after tape-out leaves ``rtl/`` as the base revision, so that the build still makes the start layout from the committed files. Everything that the change adds is kept in one folder of its own (``ECO_SOURCE``, named by ``ECO_NAME``). The standing change is the test change ``tests/cases/eco_revision`` (revision 0x02 and a registered summary of the four alarms at ``ALARMS[4]``), which keeps the ECO stage in working order on each new base: CI maps it onto the base's spares, checks it with sign-off's ``frozen`` check and proves its netlist equal to its RTL. Release 1.5's change (``eco/alarms``) is built from release 1.5's commit.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``eco/NAME/change.patch``
+   * - ``change.patch``
      - the change of the RTL, the reference model and the testbench, applied by the build to a copy of the sources in ``build/eco_NAME/src``
-   * - ``eco/NAME/gates.tcl``
-     - the changed logic in spare masters: each gate with its kind and the connection of each pin
+   * - ``gates.tcl``
+     - the changed logic in spare masters: each gate with its kind and the connection of each pin, and for each flop the RTL register that it carries
    * - ``signoff/xcode_NAME.toml``
      - the change's sign-off, with the same limits and a ``[frozen]`` table whose start is the base layout
 
-The gate list holds the logic of every register and output that the new RTL changes, cut at nets that the base layout already carries: a register's output (by the register's RTL name), the net after an input port's buffer, the net on a named pin of a base cell, and the net into the buffers and inverter pairs that repeat an output port's value. An output that gains a term keeps its old logic, and one spare gate joins the old value with the new term ahead of those repeaters, which still drive the wire to the port. Every register that the change adds is a spare flop of the named clock, and a register that the RTL loads with an enable is a spare flop behind a spare multiplexer. Where the base layout already decodes part of what the change needs, the list takes that net by the pin of the base cell that carries it, since the base layout is frozen and rebuilt exactly from the same commit. The change's netlist is proved equal to the resynthesized new RTL and checked against the new RTL in the change's sign-off (``equiv`` and ``rtl``), which match registers by function rather than by name, so the gate list is checked together with the change.
+The gate list holds the logic of every register and output that the new RTL changes, cut at nets that the base layout already carries: a register's output (by the register's RTL name), the net after an input port's buffer, the net on a named pin of a base cell, and the net into the buffers and inverter pairs that repeat an output port's value. An output that gains a term keeps its old logic, and one spare gate joins the old value with the new term ahead of those repeaters, which still drive the wire to the port. Every register that the change adds is a spare flop of the named clock, and a register that the RTL loads with an enable is a spare flop behind a spare multiplexer. Where the base layout already decodes part of what the change needs, the list takes that net by the pin of the base cell that carries it, since the base layout is frozen and rebuilt exactly from the same commit. The change's netlist is proved equal to the resynthesized new RTL and checked against the new RTL in the change's sign-off (``equiv`` and ``rtl``), which match registers by function rather than by name, so the gate list is checked together with the change. The project's equivalence check takes the pairs of spare flops and RTL registers from the ECO stage's map (``scripts/eco_registers.py``), since a new register on a spare flop has no partner by name.
 
 The ECO stage (``flow/eco_spares.tcl``, with its settings in ``flow/eco_settings.tcl``) starts from the base release's finished layout and takes the gates in the order of the list. A term ahead of an output port's buffers takes the free spare of its kind nearest to the first of them. A gate that the list places near a named base cell takes a spare within 250 um of that cell. Among the spares allowed, a gate takes the one with the least wire to its placed neighbours in the list, weighted three times, and to the nearest pin of its connections in the base layout, where a register's output, which has the whole period, counts 0.3 times and any other connection once. A connection to the base layout takes the copy of that net, through the buffers and inverter pairs that repeat it, whose nearest pin is nearest to the spare and which has fewer than 8 loads, so no net goes over the libraries' fanout limit; where every nearer copy is full, a free spare buffer takes over one of its loads and gives a new copy. A connection longer than 200 um, to the base layout or between the change's own gates, gets a spare buffer beside its driver, since the spare gates are of the smallest drive. Each revision bit that changes is moved to the nearest tie of the new value. The stage disconnects each used spare's ties, connects its pins, and takes the wiring off every net whose connections changed. It stops, and names the gate, when no free spare of its kind lies within reach, and it adds, removes, moves and resizes no cell.
 
