@@ -46,8 +46,9 @@ module xcode_assembly (
       .gated_clk   (beat_clk)
     );
 
+    // Hold the inputs of the beats that are not loaded at 0, since the blocks move in nearly every cycle
     always_ff @(posedge beat_clk) begin
-      beat_q <= beat_blocks;
+      beat_q <= beat_blocks & {264{beat_load}};
     end
 
     assign slots[264*k +: 264] = beat_q;

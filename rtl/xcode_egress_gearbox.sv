@@ -27,7 +27,10 @@ module xcode_egress_gearbox (
   logic          shift_restart_q;
   logic          shift_emit_q;
   logic [2:0]    shift_slot_q;
-  logic [510:0]  shift_data_q;
+  logic [255:0]  shift_word_q;
+  logic [7:0]    shift_offset_q [4];
+  logic [510:0]  shifted [4];
+  logic [510:0]  shift_data;
   logic [1026:0] acc_q;
   logic          block_valid_q;
   logic [1026:0] block_q;
@@ -86,7 +89,7 @@ module xcode_egress_gearbox (
     end
   end
 
-  // Shift the word to its bit offset
+  // Keep the word with its bit offset
   logic shift_clk;
 
   xcode_clock_gate u_shift_gate (
@@ -97,7 +100,20 @@ module xcode_egress_gearbox (
   );
 
   always_ff @(posedge shift_clk) begin
-    shift_data_q <= {255'd0, egress_word_data} << fill_start[7:0];
+    shift_word_q   <= egress_word_data;
+    shift_offset_q <= '{default: fill_start[7:0]};
+  end
+
+  // Shift the word to its bit offset
+  // Each quarter of the shift takes its own copy of the offset, since one register cannot drive 511 muxes in time.
+  // The word is kept unshifted, so that 256 registers rather than 511 take each word.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      shifted[k] = {255'd0, shift_word_q} << shift_offset_q[k];
+    end
+    for (int i = 0; i < 511; i++) begin
+      shift_data[i] = shifted[i / 128][i];
+    end
   end
 
   // Merge the shifted word at its word slot
@@ -110,7 +126,7 @@ module xcode_egress_gearbox (
       for (int bit_index = 0; bit_index < 511; bit_index++) begin
         if (256 * slot + bit_index < MERGE_BITS) begin
           placed[256 * slot + bit_index] = placed[256 * slot + bit_index]
-            | ((shift_slot_q == 3'(slot)) & shift_data_q[bit_index]);
+            | ((shift_slot_q == 3'(slot)) & shift_data[bit_index]);
         end
       end
     end
@@ -163,8 +179,9 @@ module xcode_egress_gearbox (
     .gated_clk   (block_clk)
   );
 
+  // Hold the inputs at 0 between blocks, since the merge moves with every word
   always_ff @(posedge block_clk) begin
-    block_q <= merged[BLOCK_BITS-1:0];
+    block_q <= merged[BLOCK_BITS-1:0] & {BLOCK_BITS{block_load}};
   end
 
   assign egress_word_take = take;

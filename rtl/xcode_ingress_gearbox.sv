@@ -158,18 +158,22 @@ module xcode_ingress_gearbox (
   assign skid_out   = out_load && !skid_empty;
 
   for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic         skid_write;
     logic         skid_clk;
     logic [255:0] skid_data_q;
 
+    assign skid_write = skid_in && skid_write_q == 1'(e);
+
     xcode_clock_gate u_skid_gate (
       .clk         (core_clk),
-      .enable      (skid_in && skid_write_q == 1'(e)),
+      .enable      (skid_write),
       .test_enable (scan_en),
       .gated_clk   (skid_clk)
     );
 
+    // Hold the inputs of an entry that is not written at 0, since the word moves in nearly every cycle
     always_ff @(posedge skid_clk) begin
-      skid_data_q <= word;
+      skid_data_q <= word & {256{skid_write}};
     end
 
     assign skid_data[e] = skid_data_q;

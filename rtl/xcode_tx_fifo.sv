@@ -22,18 +22,23 @@ module xcode_tx_fifo (
   // Write one entry per beat
   generate
     for (genvar index = 0; index < 16; index++) begin : g_entry
+      logic        entry_write;
       logic        entry_clk;
       logic [66:0] entry_q;
 
+      assign entry_write = lane_write && fifo_write_ptr == 4'(index);
+
       xcode_clock_gate u_entry_gate (
         .clk         (core_clk),
-        .enable      (lane_write && fifo_write_ptr == 4'(index)),
+        .enable      (entry_write),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
+      // Hold the inputs of the entries that are not written at 0
+      // The block moves every cycle, and each of its edges would otherwise reach the master latch of all 16 entries.
       always_ff @(posedge entry_clk) begin
-        entry_q <= {lane_marker, lane_block};
+        entry_q <= {lane_marker, lane_block} & {67{entry_write}};
       end
 
       assign entries[index] = entry_q;
