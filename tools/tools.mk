@@ -12,6 +12,8 @@ SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13
 # Placement and routing
 PNR_CMD = $(PIN) laypnr -exit
 REPAIR_DESIGN_ARGS = -case_ports
+# Repairs give the slack beyond their target to area and power
+OPT_CONFIG_ARGS = -spend_slack 1
 
 # Versions, which key every stage
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | tail -1; laypnr -version 2>/dev/null | tail -1)
