@@ -21,6 +21,11 @@ if {[info exists ::env(INPUT_DB)]} {
     link_design $::env(TOP)
 }
 
+# Steer sizing and buffering by the tool's own settings
+if {[info exists ::env(OPT_CONFIG_ARGS)] && $::env(OPT_CONFIG_ARGS) ne ""} {
+    set_opt_config {*}$::env(OPT_CONFIG_ARGS)
+}
+
 # Time the functional mode at the slow corner, as sign-off does, but with scan_en switching so that its tree gets repaired
 set ::flow_scan_enable_free 1
 set ::SIGNOFF_MODE func
