@@ -506,6 +506,86 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - as W1; trunk report 0 pieces off the rule
      - :doc:`r18_release_1_5`
+   * - A0
+     - 476883a
+     - finish: release 1.5's change folded into ``rtl/``; 288.2 mW at the workload
+     - +0.059
+     - 0.00
+     - +0.067
+     - none
+     - 0
+     - 2,223,721
+     - :doc:`r19_release_1_6`
+   * - A1
+     - 476883a with the gearbox enables (2f38836)
+     - finish: 281.5 mW, register clock pins 55.6 mW
+     - -0.038 (input port ahb_hwdata)
+     - -0.09
+     - +0.093
+     - none
+     - 0
+     - 2,225,899
+     - :doc:`r19_release_1_6`
+   * - A2
+     - A1 with ``sg13g2_inv_2`` leaf drivers (not committed)
+     - finish: 279.7 mW, 2,757 hold buffers, 6,256 tree cells
+     - +0.033
+     - 0.00
+     - +0.095
+     - none
+     - 0
+     - 2,234,192
+     - :doc:`r19_release_1_6`
+   * - A3
+     - A1 with the repairs' spare slack (6c297cf)
+     - finish: 281.1 mW, 1,283 hold buffers
+     - +0.037
+     - 0.00
+     - +0.076
+     - none
+     - 0
+     - 2,208,372
+     - :doc:`r19_release_1_6`
+   * - A4, A5
+     - ring buffer, held FIFO inputs, egress shift, channel taps down to one register; A5 with ``sg13g2_inv_2`` leaves (not committed)
+     - A4 stopped at global route (42 gcells over), A5 at the trunk drawing (one net without a clear path)
+     - -0.108 (clock tree)
+     - -0.45
+     - n/a
+     - 42
+     - n/a
+     - n/a
+     - :doc:`r19_release_1_6`
+   * - A6, A8
+     - held inputs of four banks; A8 with the ring (not committed)
+     - stopped in the clock tree stage: A6 at the crossing check, A8 on a kept gate in a crossing tap
+     - +0.021 (clock tree)
+     - 0.00
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r19_release_1_6`
+   * - A7
+     - 92f4e7b and a91183d
+     - finish: 273.8 mW, register data 40.6 mW, 2,142 hold buffers, core skew 0.480 ns
+     - +0.033
+     - 0.00
+     - +0.097
+     - none
+     - 0
+     - 2,295,140
+     - :doc:`r19_release_1_6`
+   * - A9, A10
+     - A7 without the egress shift change and block hold; A10 also without the spare slack (not committed)
+     - A9 stopped at the trunk drawing (one net), A10 at global route (33 gcells over at the block's north-west corner)
+     - +0.098 (clock tree)
+     - 0.00
+     - n/a
+     - 33
+     - n/a
+     - n/a
+     - :doc:`r19_release_1_6`
 
 RTL freeze
 ----------
