@@ -3,7 +3,7 @@ xcode integration notes
 
 xcode is the 40GBASE-R to OPU3 1024b/1027b transcoder of the 40G muxponder, placed once on the chip. It comes to you as a hard block on IHP SG13G2, routed flat on Metal1 to Metal5 with its own power grid up to TopMetal1, together with the views that ``make views`` writes. What is seen at its ports and registers is given in *xcode interface*.
 
-Every measured figure on this page names the run that made it. Run S11 is the release run of release 1.4 (``make signoff`` from a clean checkout of commit 627096a), run S10 that of release 1.3 (commit c6ebc83), run S8 that of release 1.1 (commit 8163f70), and run S6 that of release 1.0 (commit e031267). Their sign-off figures stand in *xcode runs*, and figures from the flow's own reports and views come from the same builds. The outline and the pins are the same in all of them. Release 1.4 adds spare cells, whose flops lengthen the scan chains slightly (see Test), and its timing, power and clock figures are given in *Release 1.4: spare cells in the base layers*; the tables below that name S10 were not renewed for it.
+Every measured figure on this page names the run that made it. Run S13 is the sign-off run of release 1.6 (``make signoff`` from a clean clone of its commit), whose power and clock figures are given in *Release 1.6: power recovery*. Run S11 is the release run of release 1.4 (``make signoff`` from a clean checkout of commit 627096a), run S10 that of release 1.3 (commit c6ebc83), run S8 that of release 1.1 (commit 8163f70), and run S6 that of release 1.0 (commit e031267). Their sign-off figures stand in *xcode runs*, and figures from the flow's own reports and views come from the same builds. The outline and the pins are the same in all of them. Release 1.4 adds spare cells, whose flops lengthen the scan chains slightly (see Test), and its timing, power and clock figures are given in *Release 1.4: spare cells in the base layers*; the tables below that name S10 were not renewed for it.
 
 Views
 -----
@@ -406,7 +406,7 @@ Spare cells and metal-only changes
 
 From release 1.4 on the block carries 60 groups of spare cells in its base layers (1,200 cells, named ``spare_*``), spread over the core outside the SRAM block and the band under the north pins, and beside the register file and the control units. Each group holds twelve gates, an antenna diode, two scan flops with reset on the clock and scan chain of their neighbourhood, and the ties that hold their inputs. ``ID[7:0]`` is the block's revision, held by a tie cell for each bit.
 
-A change after tape-out is made in the metal and via layers alone: the block's base layers, cell placement, pins and outline stay as they are, so your floorplan and the base masks of the chip stand. The block's own metal-only change of release 1.5 (``ALARMS``, revision 0x01) rewires Metal1 to Metal5 and Via1 to Via4 over the block; the masks from Metal1 up to Metal5 with their vias are made again, and TopVia1, TopMetal1 and everything below Metal1 are not. The change is signed off as release 1.5 (run S12), and its views, from ``make eco-signoff``, are the hand-off; ``ID`` reads 0x78430101.
+A change after tape-out is made in the metal and via layers alone: the block's base layers, cell placement, pins and outline stay as they are, so your floorplan and the base masks of the chip stand. The block's own metal-only change of release 1.5 (``ALARMS``, revision 0x01) rewires Metal1 to Metal5 and Via1 to Via4 over the block; the masks from Metal1 up to Metal5 with their vias are made again, and TopVia1, TopMetal1 and everything below Metal1 are not. The change is signed off as release 1.5 (run S12), and its views, from ``make eco-signoff``, are the hand-off; ``ID`` reads 0x78430101. Release 1.6 is a new base-layer revision with release 1.5's function, so it needs every mask again; its ``ID`` also reads 0x78430101, since the revision counts changes of the function and the register map, and its views come from ``make signoff``.
 
 Checks that stay with the chip
 ------------------------------

@@ -586,6 +586,16 @@ Every run that decided something has a record in this folder. Figures are at the
      - n/a
      - n/a
      - :doc:`r19_release_1_6`
+   * - S13
+     - 10ad0e6
+     - release 1.6: ``make signoff`` on a clean clone, SIGNOFF OPEN without the bars (28 checks passed, ``lock`` among them; ``goals`` open on the power goal, 273.8 mW against 258 mW), every project check and the views check passed
+     - +0.034 (sign-off and flow)
+     - 0.00
+     - +0.097 (sign-off and flow, fast)
+     - none
+     - 0
+     - 2,295,140; trunk report 0 pieces off the rule
+     - :doc:`r19_release_1_6`
 
 RTL freeze
 ----------
@@ -628,6 +638,11 @@ Releases
      - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` listed the trunk rule (2,597 pieces off it)
 
 Each release rebuilds from its own commit with ``make signoff``.
+
+Release 1.6
+-----------
+
+Release 1.6 is the layout that ``make signoff`` rebuilds from commit 10ad0e6, run S13: a new base-layer revision with release 1.5's function, the gearboxes' narrower clock enables and the held inputs of idle register banks. The full sign-off passed every check in both modes at all three corners but the power goal of 258 mW, which it misses at 273.8 mW; since that goal stands in ``signoff/pending``, the run went without the release bars (SIGNOFF OPEN), and release 1.6 is not signed off for release. The project's checks and the views check passed, and the trunk report is clean.
 
 Release 1.5
 -----------

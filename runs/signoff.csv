@@ -1,19 +1,19 @@
 name,figure,value
 xcode,bench_egress_blocks_per_kcycle,3906
 xcode,bench_ingress_blocks_per_kcycle,3906
-xcode,cell_area_um2,2.21638e+06
+xcode,cell_area_um2,2.29514e+06
 xcode,core_area_um2,4.91319e+06
 xcode,die_area_um2,5.01043e+06
-xcode,excepted_endpoints,7229
+xcode,excepted_endpoints,7223
 xcode,exceptions,15
-xcode,hold_slack_ns,0.092877
+xcode,hold_slack_ns,0.096983
 xcode,max_delays_ns,52.65
 xcode,period_ns,6.25
-xcode,power_mw,287.158
-xcode,setup_slack_ns,0.035492
-xcode,synth_cells,92687
-xcode,timed_endpoints,106657
-xcode,wire_length_um,9.23582e+06
+xcode,power_mw,273.788
+xcode,setup_slack_ns,0.033509
+xcode,synth_cells,103105
+xcode,timed_endpoints,105598
+xcode,wire_length_um,9.83242e+06
 xcode-alarms,bench_egress_blocks_per_kcycle,3906
 xcode-alarms,bench_ingress_blocks_per_kcycle,3906
 xcode-alarms,cell_area_um2,2.21638e+06
