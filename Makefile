@@ -418,7 +418,7 @@ $(PLACE_DIR)/xcode.png: $(PLACE_DIR)/xcode.def flow/image.tcl
 
 # Floorplan and scan targets of the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --pin-order $(FLOORPLAN_DIR)/pin_order.txt \
-    --synth-area $(SYNTH_DIR)/reports/area.txt --limits signoff/xcode.limits.toml $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
+    --synth-area $(SYNTH_DIR)/reports/area.txt --limits signoff/xcode.limits.toml --pending signoff/pending $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
 check-floorplan: $(PLACE_DIR)/xcode.def
 	$(CHECK_FLOORPLAN) --def $<
 	@echo "check-floorplan: the same check on a copy with the SRAMs turned upright must fail"

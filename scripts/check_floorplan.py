@@ -27,10 +27,17 @@ LAYER_ORDER = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1', 'T
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = 0
+        self.listed = set(listed)
 
+    # A miss listed in the pending list as floorplan_NAME is reported and not counted; a listed item that passes fails
     def result(self, name, ok, detail):
+        key = 'floorplan_' + name.replace(' ', '_')
+        if key in self.listed:
+            print(f'{"FAIL" if ok else "LISTED"}  {name:24s} {detail}' + (f' (remove {key} from the pending list)' if ok else ''))
+            self.failures += ok
+            return
         print(f'{"PASS" if ok else "FAIL"}  {name:24s} {detail}')
         if not ok:
             self.failures += 1
@@ -166,9 +173,13 @@ def main():
     parser.add_argument('--synth-area', required=True, help="synthesis's area report")
     parser.add_argument('--lef', action='append', required=True, help='cell and macro LEF files')
     parser.add_argument('--limits', required=True, help='the locked limits file, for the routing layers')
+    parser.add_argument('--pending', help='the pending list, whose floorplan_NAME rows list known misses')
     args = parser.parse_args()
 
-    check = Check()
+    listed = []
+    if args.pending:
+        listed = [line.split()[0] for line in open(args.pending) if line.strip() and not line.startswith('#')]
+    check = Check(listed)
     settings = read_settings(args.settings)
     design = read_def(args.def_file)
     sizes = read_macro_sizes(args.lef)
