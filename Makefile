@@ -108,7 +108,7 @@ $(ROUTE_CHECK_DIR)/route_check.txt: $(ROUTE_CHECK_DIR)/xcode.def flow/route_chec
 	grep '^Route check' $(ROUTE_CHECK_DIR)/route_check.log | tee $@
 
 # Clock trees, SRAM clock taps, repair in both modes at both corners
-CTS_INPUTS = flow/cts.tcl flow/read_design.tcl scripts/trunk_masters.py scripts/trunk_report.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(PLACE_DIR)/xcode.odb flow/cts_crossing.tcl
+CTS_INPUTS = flow/cts.tcl flow/read_design.tcl scripts/trunk_masters.py scripts/trunk_report.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) tools/tools.mk $(PLACE_DIR)/xcode.odb flow/cts_crossing.tcl flow/gate_place.tcl
 cts: $(CTS_DIR)/xcode.def
 $(CTS_DIR)/key: $(PLACE_DIR)/xcode.def FORCE
 	$(call stage_key,$(CTS_INPUTS),$(TOOL_VERSIONS) $(REPAIR_DESIGN_ARGS) $(OPT_CONFIG_ARGS))

@@ -398,11 +398,11 @@ Every tree has the same levels, from the port down:
      - ``sg13g2_buf_4``, as many as the SRAM taps need (4 on ``core_clk`` and 8 on ``rx_clk`` in release run S10, none on ``tx_clk``)
      - near the port, so that the taps can start ahead of the register tree
    * - Tree levels
-     - trunk masters (below), sized by load, at most 8 loads each
+     - trunk masters (below), sized by load, at most 8 loads each; ``sg13g2_buf_8`` at the root of each tree, behind the port and behind each gate (``sg13g2_buf_16`` up to run S13)
      - at the centre of their loads, which follow the units' regions of the floorplan
    * - Clock gates
      - ``sg13g2_slgcp_1``, 117 on ``core_clk`` (108 up to release 1.5), 18 on ``rx_clk`` and 6 on ``tx_clk``
-     - with the register bank that each gate loads; the wide banks (gearboxes, compaction, assembly, expansion) get a tree level of their own behind the gate
+     - at the centre of the registers that each gate loads, leaving out those in the SRAM channels, to which the clock tree stage moves the gate before it builds the trees (from release 1.6); the wide banks (gearboxes, compaction, assembly, expansion) get a tree level of their own behind the gate
    * - Leaf drivers
      - any master with a track over its input, at most 8 registers each (the libraries' fanout limit)
      - at the centre of their register cluster
@@ -410,7 +410,7 @@ Every tree has the same levels, from the port down:
      - per SRAM clock pin: ``sg13g2_buf_8`` repeaters every 400 um, ``sg13g2_buf_4`` delay buffers, and a ``sg13g2_buf_8`` in the channel
      - from the tree net that gives the offset, into the channel from its nearer end, then along it to the pin
    * - Channel taps
-     - ``sg13g2_buf_8``, one for each clock net and SRAM channel where the net's driver stands above the block or in another channel and reaches at least 8 registers in the channel (9 on ``core_clk``, none on ``rx_clk`` and ``tx_clk``, whose channel registers are driven from beside the block). Once the trees stand, any clock pin that a leaf net still reaches in a channel across an SRAM row gets a crossing tap of the same kind at the channel's nearer end (from release 1.6)
+     - ``sg13g2_buf_8``, one for each clock net and SRAM channel where the net's driver stands above the block or in another channel and reaches at least 8 registers in the channel (7 on ``core_clk`` in release 1.6, none on ``rx_clk`` and ``tx_clk``, whose channel registers are driven from beside the block). Once the trees stand, any clock pin that a leaf net still reaches in a channel across an SRAM row gets a crossing tap of the same kind at the channel's nearer end (from release 1.6)
      - on the channel's centre line, 30 um outside the block's nearer end (the end that gives the shorter way from the driver to the registers' centre); the tree builder builds the channel's tree below it
 
 A net that reaches a register's clock pin or an SRAM's clock pin is a leaf net, and its driver is a leaf driver (for an SRAM, the last buffer of its tap). Every net above the leaf nets is a trunk net, and every pin on a trunk net needs a pin stack within the rule. The SRAM clock pins could take no stack, since the macros block Metal3 and Metal4 over them, and as leaf nets they need none. A cell with both pins on trunk nets needs two stacks, whose Metal4 wires must lie two tracks apart (0.96 um) for the rule's 0.40 um width and 0.42 um spacing. ``scripts/trunk_masters.py`` derives the masters that allow this from the cell LEF: for each clock buffer, inverter and clock gate it lists the Metal4 tracks over the input and the output pin on which a single-cut Via1 pad fits inside the Metal1 pin shape. A master may stand at a tree level if an input track and an output track lie at least three tracks apart, the rule's two and one to spare, so that a taken track does not force a jog. The clock tree stage runs the script and builds the trees and the SRAM taps from these masters alone.
@@ -470,6 +470,14 @@ A net that reaches a register's clock pin or an SRAM's clock pin is a leaf net, 
      - leaf only
 
 The channel taps are inserted before the trees are built. The tree builder times a tree wire as a straight connection between its pins, but no trunk can cross an SRAM row: Metal4 is taken by the macros and Metal5 runs only east and west. A tree net from a driver north of the block to registers in a channel is therefore drawn round the block's end, up to 1,900 um where it was timed at 550 (release 1.2, the registers of ``u_crossbar`` behind ``u_transport_gate``), and those registers came 0.3 ns late. With a tap at the channel's nearer end, the driver's net runs to a point beside the block and the channel's tree stays inside the channel, so every wire that the builder times is drawn the way it was timed, and the builder balances the channels' trees against the rest. The registers are not moved to their gates instead, because they follow the data: the transport registers of each lane capture that lane's SRAM read data at the macros' pin edge (lane 0 in the south channel, lanes 1 and 2 in the middle channel, lane 3 north of the block), and moving them to the gate would carry each lane's 264 read bits round the block instead of one clock wire.
+
+Placement leaves each clock gate by its enable logic, since it does not count the gate's clock output in the wire length: in release 1.6's run S13 the gates stood a median of 446 um from the centre of their registers, and the tree builder ran a stem of ``sg13g2_buf_16`` buffers from each gate across to its bank. The clock tree stage therefore moves each gate to the centre of its registers outside the channels before it builds the trees, and lifts a centre that falls inside the SRAM block to 30 um above its north edge, so that the stem becomes a branch of the shared tree above the gate, which passes there anyway. A gate stays where placement left it in three cases:
+
+* Its enable has less than 1.8 ns of setup slack at placement. Once the tree stands, a gate's clock leads its registers' by about 1 ns, and the enables of run S13 lost up to 1.56 ns from placement to the clock tree stage, before any move lengthened them.
+* Its enable drives gates of other units. Entry *k* of each of the four transmit FIFOs shares one enable, and moving the four gates to their FIFOs would stretch it across the block's north-west corner, where the routes are tightest.
+* Most of its registers stand in the SRAM channels (the transport registers of ``u_crossbar`` and the write registers of lane 2), whose channel taps then keep short feeds.
+
+In release 1.6, 61 of the 141 gates move, by 346 um on average, and the roots behind the gates drive one to five cells within a few hundred microns, so a ``sg13g2_buf_8`` serves as root.
 
 The tree builder places the cells, balances the branches to a skew aim of 0.15 ns at the slow corner, and the trunk nets get the rule. Every cell with a pin on a trunk net keeps two free sites on each side while the clock tree stage legalizes it, so that the stacks of neighbouring cells in a row can stand apart. The SRAM pins hang on the trees as the Memories section describes, each lead tuned to 1.0 ns by delay buffers.
 

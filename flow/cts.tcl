@@ -29,7 +29,7 @@ exec python3 [file join [file dirname [info script]] .. scripts trunk_masters.py
 source $::env(STAGE_DIR)/trunk_masters.tcl
 set tree_masters [lsearch -all -inline -regexp $clock_trunk_masters {^sg13g2_(buf|inv)_}]
 puts "Clock tree: trunk masters $tree_masters"
-foreach master [list $sram_clock_buffer $sram_pad_buffer $root_delay_buffer $clock_port_buffer $channel_tap_buffer] {
+foreach master [list $sram_clock_buffer $sram_pad_buffer $root_delay_buffer $clock_port_buffer $channel_tap_buffer $clock_root_buffer] {
     if {$master ni $clock_trunk_masters} {
         error "cts: $master is not a trunk master"
     }
@@ -38,6 +38,10 @@ foreach master [list $sram_clock_buffer $sram_pad_buffer $root_delay_buffer $clo
 # SRAM rows and the channels below and between them
 source [file join [file dirname [info script]] cts_crossing.tcl]
 find_sram_channels
+
+# Move the clock gates to their registers, from where placement left them by their enable logic
+source [file join [file dirname [info script]] gate_place.tcl]
+place_clock_gates $clock_gate_move_slack
 
 # Channel taps: a straight wire from a driver above the block or in another channel to registers in a channel would
 # cross an SRAM row, which no trunk can, so the tree builder would time a wire that is drawn round the block's end.
@@ -110,7 +114,7 @@ create_ndr -name clock_trunk \
     -width [list $trunk_range *$clock_trunk_width_factor] \
     -spacing [list $trunk_range *$clock_trunk_spacing_factor]
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr none \
-    -buf_list $tree_masters -tree_buf $tree_masters -root_buf [lindex [lsort -dictionary [lsearch -all -inline $tree_masters sg13g2_buf_*]] end]
+    -buf_list $tree_masters -tree_buf $tree_masters -root_buf $clock_root_buffer
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

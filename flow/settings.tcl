@@ -111,6 +111,13 @@ set scan_band_height 30.0
 set clock_ports {core_clk rx_clk tx_clk}
 set clock_cluster_size 8
 set clock_max_skew 0.15
+# Root cell of each tree: the roots behind the clock gates drive one to five cells within a few hundred microns, and the
+# clock ports have a buffer of their own
+set clock_root_buffer sg13g2_buf_8
+# Least setup slack of a clock gate's enable at placement, ns, for the gate to move to its registers: the enables lost up
+# to 1.56 ns from placement to the clock tree stage in release 1.6, since a gate's clock leads its registers' by about
+# 1 ns, and the moved gate lengthens its enable net
+set clock_gate_move_slack 1.8
 set clock_trunk_width_factor 2
 set clock_trunk_spacing_factor 2
 set sram_clock_pins {core_clk B_CLK rx_clk A_CLK}
