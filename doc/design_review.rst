@@ -324,6 +324,43 @@ The power plan of release 1.6 (*xcode specification*, Power, and the three steps
      - specification corrected
      - this review
 
+Clock gates by their registers
+------------------------------
+
+Moving each clock gate to the centre of its registers before the trees are built (*xcode specification*, Clock trees) was reviewed in the same way, from the requirements, the specification and the clock tree stage's script, with the layouts of run S13 and of the first layout with every gate moved (run A14). The reviewer timed the gates' enables on the placement and clock tree databases at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - In run A14 global routing left 23 gcells over capacity against the route stage's limit of 20, all at the SRAM block's north-west corner. The move brought 17 gates and 19 root buffers there, among them the 16 entry gates of ``u_tx_fifo3``. Entry *k* of the four transmit FIFOs shares one enable, whose span grew from 75 to 1,142 um. The transport gate's tree also came down the block's west side on a Metal4 trunk.
+     - serious
+     - a gate whose enable drives gates of other units stays, and so does a gate with most of its registers in the channels; 61 of 141 gates move
+     - global route of run A19 (14 gcells over) and of every layout
+   * - R12
+     - An enable slack of 0.8 ns at placement does not guard the move. ``u_line_in.u_head_gate`` had 1.086 ns at placement and -0.023 ns at the clock tree stage, against +0.464 ns in run S13, because a gate's clock leads its registers' by about 1 ns. Run S13's enables lost up to 1.56 ns from placement to the clock tree stage without any move.
+     - moderate
+     - the guard is 1.8 ns, and the flow's and sign-off's gating checks time every moved gate
+     - sign-off ``slack`` (gating checks); the clock tree stage's report
+   * - R13
+     - ``u_crossbar.u_transport_gate`` has 264 of its 304 registers in the channels. The centre of the other 40 falls inside the block, so the gate was lifted from channel 1 to above the block, and its channel taps' feeds grew from 718 to 1,373 um and 969 um.
+     - moderate
+     - with R11
+     - the channel taps in the clock tree stage's log
+   * - R14
+     - The specification gave the gates' place as "with the register bank" and 9 channel taps on ``core_clk``, while run S13 had 6.
+     - minor
+     - specification corrected with the rule and the counts
+     - this review
+
+The worked cases that showed no fault: hold at a gate's enable only gains, since the gate's clock leads the registers that launch it; a move costs power only where the new feed, which toggles on every edge, is longer than the removed stem times the gate's enabled share (105 um at 24% for the median move); a ``sg13g2_buf_8`` root drives ``core_clk``'s root net of 0.29 pF with about 0.29 ns of slew at its far end, under the 0.4 ns clock limit, and the SRAM taps are tuned after the tree, so their 1.0 ns lead holds; every gate keeps its test enable, and no spare or crossing changes.
+
 Changes after the reviews
 -------------------------
 
