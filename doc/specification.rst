@@ -595,7 +595,7 @@ The sum of the estimates is 15 to 20 mW, or 267 to 272 mW at the workload. The p
 
 The enables keep every output of the block as it was. A slice that is not clocked keeps a value equal to the one that it would have loaded, and the queue entry that is not written is never read before its next write. Each change passes the held testbench, and the latency of both directions stays as it was, since no register is added on a path.
 
-Release 1.6 measured the steps one by one (*Release 1.6: power recovery*). The gearboxes' enables saved 6.7 mW against the base with release 1.5's function, close to the estimate. The smaller leaf drivers saved 1.8 mW but added 948 hold buffers and, with the other changes, a trunk net that the drawing could not place, so they were not kept. The planned top of ``core_clk`` was not built, because its review found that the taps left 12% of the registers far from any tap, would have taken the channel taps off their gates and would have made ``u_line_in`` late (R1 to R3). The repairs' use of spare slack saved 0.4 mW. The breakdown of the first layout with the enables then showed a saving that the plan had not named: the banks whose loads are rare (the transmit FIFO entries, the assembly beats, the ingress queue) drew 13.8 mW of register data power, since their data moves in nearly every cycle and reaches the master latch of every entry. Their inputs are now held at 0 while they are not loaded, which took the register data power from 54.3 to 40.6 mW for 6.3 mW more in the logic. A ring buffer for the ingress gearbox, written once at the write position instead of moving a word at every emit, passed the gearbox comparison but raised its region's assigned density to 79% and was not kept. Release 1.6 draws 273.8 mW at the workload (run A7), 4.7% below release 1.5, and misses the goal of 258 mW; the SRAMs (89.9 mW) and the data that moves at line rate through the registers and the logic account for most of the rest.
+Release 1.6 measured the steps one by one (*Release 1.6: power recovery*). The gearboxes' enables saved 6.7 mW against the base with release 1.5's function, close to the estimate. The smaller leaf drivers saved 1.8 mW but added 948 hold buffers and, with the other changes, a trunk net that the drawing could not place, so they were not kept. The planned top of ``core_clk`` was not built, because its review found that the taps left 12% of the registers far from any tap, would have taken the channel taps off their gates and would have made ``u_line_in`` late (R1 to R3). The repairs' use of spare slack saved 0.4 mW. The breakdown of the first layout with the enables then showed a saving that the plan had not named: the banks whose loads are rare (the transmit FIFO entries, the assembly beats, the ingress queue) drew 13.8 mW of register data power, since their data moves in nearly every cycle and reaches the master latch of every entry. Their inputs are now held at 0 while they are not loaded, which took the register data power from 54.3 to 40.6 mW for 6.3 mW more in the logic. A ring buffer for the ingress gearbox, written once at the write position instead of moving a word at every emit, passed the gearbox comparison but raised its region's assigned density to 79%; built later (run A12), it saved 4.7 mW at the registers and cost as much in its selects, so it was not kept. The breakdown of the tree then showed that the clock gates stood a median of 446 um from their registers, with a stem of strong buffers from each gate to its bank. Moving the gates to their registers before the trees are built (Clock trees) took the tree from 32.0 to 30.0 mW, the ``core_clk`` skew from 0.480 to 0.299 ns and the hold buffers from 2,142 to 1,158, while copies of the gates by place (run A11) cost 4.1 mW more than they saved. Release 1.6 draws 271.4 mW at the workload (run S14), 5.5% below release 1.5, and misses the goal of 258 mW; the SRAMs (89.9 mW) and the data that moves at line rate through the registers and the logic account for most of the rest.
 
 Spare cells and metal-only changes
 ----------------------------------
