@@ -596,6 +596,76 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,295,140; trunk report 0 pieces off the rule
      - :doc:`r19_release_1_6`
+   * - A11
+     - 10ad0e6 with copies of the clock gates by place (not committed)
+     - finish: 277.9 mW, 4,344 tree buffers, 2,949 hold buffers
+     - +0.030
+     - 0.00
+     - +0.091
+     - 15
+     - 0
+     - 2,311,110
+     - :doc:`r19_release_1_6`
+   * - A12
+     - 10ad0e6 with the ring buffer of the ingress gearbox (not committed)
+     - finish: 272.9 mW, logic +4.7 mW against A7
+     - +0.032
+     - 0.00
+     - +0.092
+     - 8
+     - 0
+     - 2,404,456
+     - :doc:`r19_release_1_6`
+   * - A13, A16, A17
+     - A13 placement pricing the registers' clock pins; A16 A15 with a lower-density box at the SRAM block's north-west corner; A17 A15 with A13's placement (not committed)
+     - stopped at global route
+     - -0.021, +0.010, +0.008 (clock tree)
+     - -0.05, 0.00, 0.00
+     - n/a
+     - 30, 25, 53
+     - n/a
+     - n/a
+     - :doc:`r19_release_1_6`
+   * - A14
+     - 10ad0e6 with every clock gate moved to its registers (not committed)
+     - finish past the overflow (``ROUTE_DIRTY=1``, for the power figure): 271.1 mW, core skew 0.335 ns
+     - +0.032
+     - 0.00
+     - +0.094
+     - 23
+     - 0
+     - 2,284,433
+     - :doc:`r19_release_1_6`
+   * - A15, A18
+     - A14 with ``sg13g2_buf_8`` roots (A15) or with the review's limits on the move (A18) (not committed)
+     - finish: 271.7 and 271.6 mW
+     - +0.032, +0.055
+     - 0.00
+     - +0.086, +0.094
+     - 15, 19
+     - 0
+     - 2,276,114 and 2,288,659
+     - :doc:`r19_release_1_6`
+   * - A19
+     - 8f41d8c
+     - finish: 271.4 mW, core skew 0.299 ns, 1,158 hold buffers
+     - +0.042
+     - 0.00
+     - +0.095
+     - 14
+     - 0
+     - 2,280,231
+     - :doc:`r19_release_1_6`
+   * - S14
+     - 8f41d8c
+     - release 1.6: ``make signoff`` on a clean clone, SIGNOFF OPEN without the bars (28 checks passed, ``lock`` among them; ``goals`` open on the power goal, 271.4 mW against 258 mW), every project check and the views check passed; its first sign-off stopped when the build disk filled
+     - +0.042 (sign-off and flow)
+     - 0.00
+     - +0.095 (sign-off and flow, fast)
+     - 14
+     - 0
+     - 2,280,231; trunk report 0 pieces off the rule
+     - :doc:`r19_release_1_6`
 
 RTL freeze
 ----------
@@ -642,7 +712,7 @@ Each release rebuilds from its own commit with ``make signoff``.
 Release 1.6
 -----------
 
-Release 1.6 is the layout that ``make signoff`` rebuilds from commit 10ad0e6, run S13: a new base-layer revision with release 1.5's function, the gearboxes' narrower clock enables and the held inputs of idle register banks. The full sign-off passed every check in both modes at all three corners but the power goal of 258 mW, which it misses at 273.8 mW; since that goal stands in ``signoff/pending``, the run went without the release bars (SIGNOFF OPEN), and release 1.6 is not signed off for release. The project's checks and the views check passed, and the trunk report is clean.
+Release 1.6 is the layout that ``make signoff`` rebuilds from commit 8f41d8c, run S14: a new base-layer revision with release 1.5's function, the gearboxes' narrower clock enables, the held inputs of idle register banks and the clock gates moved to their registers. The full sign-off passed every check in both modes at all three corners but the power goal of 258 mW, which it misses at 271.4 mW; since that goal stands in ``signoff/pending``, the run went without the release bars (SIGNOFF OPEN), and release 1.6 is not signed off for release. The project's checks and the views check passed, and the trunk report is clean. Its first build, from commit 10ad0e6 without the moved gates (run S13), drew 273.8 mW with the same verdict.
 
 Release 1.5
 -----------
