@@ -292,4 +292,4 @@ Not done or not checked
 - A14 was finished past 23 gcells over capacity at global route, against the route stage's limit of 20, to measure its power; it is not a release layout.
 - The planned top of ``core_clk`` and a credit for the shared clock path on input ports were not built.
 - The gearbox changes were compared with release 1.5's gearboxes only in cycle simulations of 400,000 cycles for each of a few seeds, and by the held testbench; no formal proof of the change was run.
-- CI's own run of this landing was not timed beforehand on a clean clone; ``make ci`` ran on S14's clone, reusing its layout.
+- CI's own run of this landing is its own; beforehand ``.ci/run`` passed on a clean clone of commit a1ac9a0 with an empty ``HOME`` in 38 minutes on 8 threads, with the finished DEF equal to S14's.
