@@ -75,11 +75,11 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
 # Transmit FIFO read pointers and underflow status return to the core through synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks core_clk]
-# Synchronized crossings have no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
-# Synchronized crossings have no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
-# Synchronized crossings have no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
-# Synchronized crossings have no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
+# Synchronized crossings have no hold relation between asynchronous clocks. In scan shift the tester runs the three
+# clocks in step, so every path between them is timed for hold there
+if {$mode eq "func"} {
+    set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+    set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
+}

@@ -326,7 +326,7 @@ Every crossing is a listed scheme.
    * - ``rx_rst_n``, ``tx_rst_n``
      - reset synchronizer
 
-Every bound is ``set_max_delay -ignore_clock_latency`` of 6.25 ns, the shorter of the two periods, with ``set_false_path -hold``.
+Every bound is ``set_max_delay -ignore_clock_latency`` of 6.25 ns, the shorter of the two periods. In the functional mode the clocks are asynchronous, so the crossings carry ``set_false_path -hold``. In scan shift the tester runs the three clocks in step, so every path between them, ``scan_en`` into the lane domains included, is timed for hold there.
 
 A reset of one domain alone clears that domain and is seen by the others through synchronized in-reset flags. Each buffer between two domains returns to empty as follows: the domain in reset clears its own pointer, and the other domain holds its pointer at 0 while it sees the in-reset flag. Both pointers are then 0 when the flag falls, and neither side moves before the synchronized view of the other side is 0 again. A request and acknowledge handshake returns to idle in the same way: a side in reset drops its level, and the other side waits for it to read low before it starts again.
 
