@@ -293,21 +293,21 @@ BIP3 bit *b* is the even parity of a set of bits of every block of the lane from
 Lane lock
 ---------
 
-Each receive lane looks for a marker of any logical lane. Any marker of any logical lane can start the search. A lane locks when a second marker of the same logical lane follows it exactly ``MARKER_PERIOD`` blocks later, and otherwise the search starts again at the next marker. Once locked, the block at every ``MARKER_PERIOD`` position is taken as the marker, whatever its contents. A marker that arrives one block early or late on a locked lane is therefore a mismatch: the block at the marker position is removed in its place, and the marker itself passes on as a data block. A marker whose fixed fields (M0 to M2 and M4 to M6) do not match the locked logical lane is a mismatch, and the lane loses its lock after four mismatches in a row, which is counted. A matching marker whose BIP3 differs from the one computed over the received lane counts a BIP error. The marker at which a lane locks is not checked against BIP3, since no whole period lies behind it; every later matching marker is. A block with an invalid sync header counts a sync header error on the lane in every state.
+Each receive lane looks for a marker of any logical lane. Any marker of any logical lane can start the search. A lane locks when a second marker of the same logical lane follows it exactly ``MARKER_PERIOD`` blocks later, and otherwise the search starts again at the next marker. Markers between the two are not looked at. A marker at the checked position starts the new search. Once locked, the block at every ``MARKER_PERIOD`` position is taken as the marker, whatever its contents. A marker that arrives one block early or late on a locked lane is therefore a mismatch: the block at the marker position is removed in its place, and the marker itself passes on as a data block. A block matches only if its sync header is 01 and its fixed fields (M0 to M2 and M4 to M6) match those of the locked logical lane. Any other block at the marker position is a mismatch, and the lane loses its lock after four mismatches in a row, which is counted. A matching marker whose BIP3 differs from the one computed over the received lane counts a BIP error. The marker at which a lane locks is not checked against BIP3, since no whole period lies behind it; every later matching marker is. A block with an invalid sync header counts a sync header error on the lane in every state.
 
 Ingress alignment
 -----------------
 
 Ingress aligns on the first marker that all four locked lanes hold within ``DESKEW_MAX`` blocks of each other, and the four lanes must carry four different logical lanes. Lanes whose markers lie up to ``DESKEW_MAX`` blocks apart always align, and lanes whose markers lie more than ``DESKEW_MAX + 2`` blocks apart never do. The two blocks between cover the pointer synchronizers, through which the core sees each lane's fill level. A lane whose marker has waited too long by that rule without the other lanes drops that marker and every block up to its own next marker, and keeps its lock. Lanes that lock one or more marker periods apart therefore align on the first marker that all four hold.
 
-Once aligned, ingress sends a record block with beat position 0, the data blocks of the period and, ahead of the data block that holds the next marker beat, the next record. Ingress loses its alignment when a lane loses its lock, when the blocks that a lane writes into its deskew buffer have no marker at the predicted place or have one elsewhere, and on a receive reset. A loss of alignment is counted, the unsent part of the stream is discarded and ingress aligns again.
+Once aligned, ingress sends a record block with beat position 0, the data blocks of the period and, ahead of the data block that holds the next marker beat, the next record. Ingress loses its alignment when a lane loses its lock, when the blocks that a lane writes into its deskew buffer have no marker at the predicted place or have one elsewhere, and on a receive reset. A loss of alignment is counted, the unsent part of the stream is discarded and ingress aligns again. The word on ``line_out`` and the two words buffered behind it still leave. A new ``MARKER_PERIOD`` while ingress is aligned can cost the lane lock and the alignment, and ingress then aligns with the new period.
 
 Each lane's deskew buffer holds 256 blocks. While ``line_out_ready`` is low, ingress holds and the lanes keep writing, so a stall longer than the time that the free part of a buffer takes to fill (about 260 core cycles from an empty buffer) fills it. A block that finds its buffer full is dropped, and the lane writes nothing more until its next marker. The read side then meets that marker where a data beat was predicted, and ingress loses its alignment. It aligns again on a later marker, since the read side has already passed the one that caused the loss.
 
 Transmit lanes
 --------------
 
-Egress writes each beat into four 16-entry lane FIFOs on ``core_clk``, and inserts the marker beat of every record at the recorded beat position of the next data block. A data block with no record ahead of it gets no marker, a second record before a data block replaces the first, and a loss of alignment drops a waiting record. A control word of code 15 carries the received payload bits 63:8, which egress does not use. The transmit side starts after its reset, after a restart or once ``TX_ENABLE`` is set: it discards entries from all four FIFOs in step until a marker stands at their heads, waits until 8 entries are visible, and then sends one block per lane in every ``tx_clk`` cycle. A FIFO that is empty when the transmit side must read is an underflow, which is counted, and the transmit side restarts at the next marker. Egress stalls while the core sees 12 or more entries in a FIFO, and ``line_in_ready`` falls as its input buffer fills.
+Egress writes each beat into four 16-entry lane FIFOs on ``core_clk``, and inserts the marker beat of every record at the recorded beat position of the next data block. A data block with no record ahead of it gets no marker, a second record before a data block replaces the first, and a loss of alignment drops a waiting record. A control word of code 15 carries the received payload bits 63:8, which egress does not use. The transmit side starts after its reset, after a restart or once ``TX_ENABLE`` is set: it discards entries from all four FIFOs in step until a marker stands at their heads, waits until 8 entries are visible, and then sends one block per lane in every ``tx_clk`` cycle. While ``TX_ENABLE`` is 0 the lanes are idle and the transmit side discards the FIFO entries. A FIFO that is empty when the transmit side must read is an underflow, which is counted, and the transmit side restarts at the next marker. Egress stalls while the core sees 12 or more entries in a FIFO, and ``line_in_ready`` falls as its input buffer fills.
 
 Registers
 ---------
@@ -403,7 +403,7 @@ Every register is 32 bits wide at a word address. Fields not listed read 0.
      - 0
      - [0] ingress alignment lost, [1] egress alignment lost, [2] deskew parity error, [3] block of type code 15 received
 
-Counters count up and wrap, and software takes differences. ``ALARMS`` latches the events between two reads of the counters. Each of its bits is set by the event that advances its counter (``ALARMS[0]`` and ``ALARMS[1]`` with bits 15:0 of ``INGRESS_EVENTS`` and ``EGRESS_EVENTS``, ``ALARMS[2]`` and ``ALARMS[3]`` with their bits 31:16), in the same cycle, so a read that shows the counter advanced also shows the bit set. A bit holds until software writes 1 to it. Writing 0 leaves a bit as it is, and a read does not clear it. An event in the data phase of a write that clears its bit wins, and the bit stays set. A read in the data phase that directly follows a clearing write returns the bits as the write left them: 0 for each bit that the write cleared, unless an event set it again in the write's data phase. The revision in ``ID[7:0]`` counts changes of the function and the register map, not layouts: it is 0x01 from release 1.5 on, the first revision with ``ALARMS``, and release 1.6, a new layout with release 1.5's function, keeps 0x01. Releases 1.4 and earlier read 0x00 there and 0 at 0x054. A deskew parity error is a word read from a lane's deskew buffer whose stored parity bits disagree with its data. It is counted and latched like the other events, and the word leaves as it was read: ingress keeps its alignment and its stream, so the error reaches ``line_out`` in the slot that carries the word and, through the descrambler, in the next slot of the stream. A write to ``MARKER_PERIOD`` or ``DESKEW_MAX`` outside its range stores the nearest end of the range. ``DESKEW_MAX`` is used by the core directly. ``RX_ENABLE``, ``MARKER_PERIOD`` and ``TX_ENABLE`` reach the receive and transmit sides only through their shadow registers, which every write to ``CONTROL`` loads through a handshake. The shadows are reset only by their own domain's reset, to an enabled path with the standard period, so a core reset alone leaves the receive and transmit sides as they were, and the core registers then read their reset values until software writes them again.
+Counters count up and wrap, and software takes differences. ``ALARMS`` latches the events between two reads of the counters. Each of its bits is set by the event that advances its counter (``ALARMS[0]`` and ``ALARMS[1]`` with bits 15:0 of ``INGRESS_EVENTS`` and ``EGRESS_EVENTS``, ``ALARMS[2]`` and ``ALARMS[3]`` with their bits 31:16), in the same cycle, so a read that shows the counter advanced also shows the bit set. A bit holds until software writes 1 to it. Writing 0 leaves a bit as it is, and a read does not clear it. An event in the data phase of a write that clears its bit wins, and the bit stays set. A read in the data phase that directly follows a clearing write returns the bits as the write left them: 0 for each bit that the write cleared, unless an event set it again in the write's data phase. The revision in ``ID[7:0]`` counts changes of the function and the register map, not layouts: it is 0x01 from release 1.5 on, the first revision with ``ALARMS``, and release 1.6, a new layout with release 1.5's function, keeps 0x01. Releases 1.4 and earlier read 0x00 there and 0 at 0x054. A deskew parity error is a word read from a lane's deskew buffer whose stored parity bits disagree with its data. It is counted and latched like the other events, and the word leaves as it was read: ingress keeps its alignment and its stream, so the error reaches ``line_out`` in the slot that carries the word and, through the descrambler, in the next slot of the stream. A write to ``MARKER_PERIOD`` or ``DESKEW_MAX`` outside its range stores the nearest end of the range, and the range applies to the whole 32-bit write data (a write of 0x8000 to ``MARKER_PERIOD`` stores 16,384). ``DESKEW_MAX`` is used by the core directly, and a new value applies at once, also to a marker that is already waiting. ``RX_ENABLE``, ``MARKER_PERIOD`` and ``TX_ENABLE`` reach the receive and transmit sides only through their shadow registers, which every write to ``CONTROL`` loads through a handshake. A load takes the values that stand when its handshake starts, right after the write unless an earlier load is still on its way. A core reset loses a load that has not arrived, and a load on its way at a reset of its own side arrives after that reset. The shadows are reset only by their own domain's reset, to an enabled path with the standard period, so a core reset alone leaves the receive and transmit sides as they were, and the core registers then read their reset values until software writes them again.
 
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
