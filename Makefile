@@ -530,3 +530,4 @@ include tests/ci.mk
 include tests/checks.mk
 include tests/faults.mk
 include tests/cts_selftest.mk
+include tests/probes.mk
