@@ -5,7 +5,7 @@
 # DESIGN_JSON at a design JSON that lists its files, by absolute paths or paths from here. The bench files always
 # come from this tree's tb/.
 
-.PHONY: probes probe-status-reset
+.PHONY: probes probe-status-reset probe-tx-reset
 
 PROBE_DIR = $(BUILD)/probes
 PROBE_CPUS ?= 11
@@ -14,7 +14,7 @@ PROBE_THREADS ?= 1
 PROBE_TIMEOUT ?= 600
 # Plusargs for every probe, such as +tx_phase_ns=4.1
 PROBE_ARGS ?=
-PROBE_TARGETS = probe-status-reset
+PROBE_TARGETS = probe-status-reset probe-tx-reset
 PROBE_BENCH = tb/xcode_tb_pkg.sv tb/xcode_client.sv tb/xcode_line_loop.sv tb/xcode_ingress_check.sv
 
 # Pin the simulator, whichever tool file defined its command last
@@ -40,3 +40,7 @@ endef
 # STATUS bits 7 and 8 after the release of core_rst_n
 probe-status-reset:
 	$(call run_probe,status-reset,status_reset_probe,STATUS-RESET-PROBE)
+
+# Beats written before a core reset that the transmit lanes still send after it
+probe-tx-reset:
+	$(call run_probe,tx-reset,tx_reset_probe,TX-RESET-PROBE)
