@@ -5,7 +5,7 @@
 # DESIGN_JSON at a design JSON that lists its files, by absolute paths or paths from here. The bench files always
 # come from this tree's tb/.
 
-.PHONY: probes probe-status-reset probe-tx-reset probe-egress-latency
+.PHONY: probes probe-status-reset probe-tx-reset probe-egress-latency probe-ingress-latency
 
 PROBE_DIR = $(BUILD)/probes
 PROBE_CPUS ?= 11
@@ -14,7 +14,7 @@ PROBE_THREADS ?= 1
 PROBE_TIMEOUT ?= 600
 # Plusargs for every probe, such as +tx_phase_ns=4.1
 PROBE_ARGS ?=
-PROBE_TARGETS = probe-status-reset probe-tx-reset probe-egress-latency
+PROBE_TARGETS = probe-status-reset probe-tx-reset probe-egress-latency probe-ingress-latency
 PROBE_BENCH = tb/xcode_tb_pkg.sv tb/xcode_client.sv tb/xcode_line_loop.sv tb/xcode_ingress_check.sv
 
 # Pin the simulator, whichever tool file defined its command last
@@ -48,3 +48,7 @@ probe-tx-reset:
 # From a bit on line_in_data to its beat on pcs_tx
 probe-egress-latency:
 	$(call run_probe,egress-latency,egress_latency_probe,EGRESS-LATENCY-PROBE)
+
+# From the last 66b block of a 1027-bit block on pcs_rx to its last bit on line_out_data
+probe-ingress-latency:
+	$(call run_probe,ingress-latency,ingress_latency_probe,INGRESS-LATENCY-PROBE)
