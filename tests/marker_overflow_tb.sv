@@ -9,12 +9,12 @@ module xcode_marker_overflow_tb #(
 
   import xcode_tb_pkg::*;
 
-  // Cycles without a read that count as stopped, reads left to the target when line_out stops, stalls per episode
-  // and markers tried per episode
+  // Cycles without a read that count as stopped, reads left to the target when line_out stops (less one for each
+  // marker tried), stalls per episode and markers tried per episode
   localparam int FROZEN_CYCLES = 12;
   localparam int APPROACH_READS = 30;
   localparam int ATTEMPTS = 3;
-  localparam int MARKERS = 12;
+  localparam int MARKERS = 16;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -294,12 +294,12 @@ module xcode_marker_overflow_tb #(
   endfunction
 
   // Stall line_out so that the lane's next marker is the first block that finds its buffer full
-  // The read pointer stops at few places of the grid of data blocks, four beats apart, and the marker beat shifts
-  // that grid by MARKER_PERIOD - 1 beats from one period to the next, so a marker that the grid misses is let pass.
-  // Odd periods repeat two of the four places and may never fit, which is why the periods below are even.
+  // Once stopped, the read pointer moves by whole data blocks of four beats, so the place where line_out first stops
+  // sets the grid. A marker that the grid misses is let pass, and the next is approached from a read sooner, which
+  // moves the grid. Odd periods repeat two of the four marker positions and fit fewer places, so the periods are even.
   // Returns with line_out_ready high again, once the lane (or every lane) has dropped a block.
-  task automatic marker_stall(int early, bit every_lane, output bit placed, output bit hit, output longint marker_beat,
-                              output int stall_cycles);
+  task automatic marker_stall(int early, bit every_lane, int hold_on, int approach, output bit placed, output bit hit,
+                              output longint marker_beat, output int stall_cycles);
     int     gap;
     int     pulses;
     int     marker_distance;
@@ -312,11 +312,11 @@ module xcode_marker_overflow_tb #(
 
     // Wait until the marker comes within reach, then stop line_out a few reads short of the target
     gap = -1;
-    for (int waited = 0; waited < 2 * period && !(gap > APPROACH_READS - 8 && gap <= APPROACH_READS); waited++) begin
+    for (int waited = 0; waited < 2 * period && !(gap > approach - 8 && gap <= approach); waited++) begin
       @(negedge core_clk);
       gap = to_marker(early) < 300 ? reads_to_target(early) : -1;
     end
-    if (!(gap > APPROACH_READS - 8 && gap <= APPROACH_READS)) begin
+    if (!(gap > approach - 8 && gap <= approach)) begin
       progress($sformatf("the next marker of physical lane %0d never came within reach", early));
       return;
     end
@@ -357,6 +357,7 @@ module xcode_marker_overflow_tb #(
       if (dropped[early] && !every_lane) break;
       if (dropped[0] && dropped[1] && dropped[2] && dropped[3]) break;
     end
+    cycles(hold_on);
     set_ready(1'b1);
     stall_cycles = int'(($time - start_time) / 6.25ns);
     cycles(8);
@@ -434,7 +435,8 @@ module xcode_marker_overflow_tb #(
   endtask
 
   // One stall whose first dropped block is the marker, on the earliest lane alone or on every lane
-  task automatic episode(int early, bit every_lane);
+  // A stall held on past the drop for more than a period makes every lane drop its next marker as well.
+  task automatic episode(int early, bit every_lane, int hold_on = 0);
     string  what;
     bit     placed;
     bit     hit;
@@ -448,13 +450,14 @@ module xcode_marker_overflow_tb #(
     int     waited;
 
     what = every_lane ? "marker dropped on every lane" : $sformatf("marker dropped on physical lane %0d alone", early);
+    if (hold_on > 0) what = $sformatf("%s and the stall held %0d cycles longer", what, hold_on);
     attempts = 0;
     for (int marker = 0; marker < MARKERS && attempts < ATTEMPTS; marker++) begin
       read_losses(losses_before);
       streams_before = u_ingress.streams;
       mismatches_before = u_ingress.mismatches;
       findings_before = u_origin.findings.size();
-      marker_stall(early, every_lane, placed, hit, marker_beat, stall_cycles);
+      marker_stall(early, every_lane, hold_on, APPROACH_READS - marker % 8, placed, hit, marker_beat, stall_cycles);
       if (!placed) continue;
       attempts++;
       if (marker_beat >= 0) begin
@@ -491,6 +494,7 @@ module xcode_marker_overflow_tb #(
 
     bring_up(1042, '{3, 2, 1, 0}, '{40, 37, 33, 0}, 48);
     episode(3, 0);
+    episode(3, 1, 1200);
 
     bring_up(1062, '{1, 3, 0, 2}, '{50, 0, 44, 47}, 58);
     episode(1, 0);
