@@ -235,8 +235,10 @@ module xcode_overflow_realign_tb #(
 
   // Stall line_out twice ahead of the last lane's marker, with sparse single low cycles between
   // The first stall overflows the leading lanes, and the second meets the lanes while they wait at their markers.
+  // Where the read side meets the first gap only after the second stall, the loss leaves it past the leading lanes'
+  // marker, so one loss and one stream from a later marker are due.
   task automatic episode(int last, int first_before, int first_length, int sparse_per_10000, int second_before,
-                         int second_length);
+                         int second_length, bit one_loss = 0);
     string  what;
     longint marker_beat;
     int     sparse;
@@ -285,6 +287,11 @@ module xcode_overflow_realign_tb #(
                        u_ingress.streams - streams_before, u_ingress.streams - streams_before == 1 ? "" : "s"));
     if (u_origin.findings.size() > findings_before)
       fault($sformatf("%s: %s", what, u_origin.findings[findings_before]));
+    if (one_loss && (16'(losses - losses_before) != 1 || u_ingress.streams != streams_before + 1))
+      fault($sformatf("%s: %0d losses of ingress alignment and %0d new streams, where one of each was due",
+                      what, 16'(losses - losses_before), u_ingress.streams - streams_before));
+    else if (one_loss && u_ingress.stream_marker <= marker_beat)
+      fault($sformatf("%s: the new stream follows the marker of beat %0d, not a later one", what, u_ingress.stream_marker));
     if (16'(losses - losses_before) == 0 || u_ingress.streams == streams_before)
       fault($sformatf("%s: %0d losses of ingress alignment and %0d new streams, where the overflows must cost at least one of each",
                       what, 16'(losses - losses_before), u_ingress.streams - streams_before));
@@ -307,9 +314,9 @@ module xcode_overflow_realign_tb #(
 
     // Two leading lanes 155 blocks ahead of the last, which is 3 blocks inside DESKEW_MAX
     bring_up(1412, '{0, 1, 2, 3}, '{2, 0, 119, 155}, 158);
-    episode(3, 330, 94, 37, 25, 400);
-    episode(3, 330, 94, 37, 25, 415);
-    episode(3, 330, 94, 37, 25, 430);
+    episode(3, 330, 94, 37, 25, 400, 1);
+    episode(3, 330, 94, 37, 25, 415, 1);
+    episode(3, 330, 94, 37, 25, 430, 1);
 
     // The same shape with random periods, lane orders, skews and stalls
     // The first stall is long enough to overflow the two leading lanes, and the last lane is the one that the stalls
