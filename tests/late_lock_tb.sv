@@ -204,10 +204,9 @@ module xcode_late_lock_tb #(
   localparam int START_LIMIT = 40;
 
   // Bring the lanes up and check the stream that follows
-  // A lane that comes up in mid-period locks at its second marker, and one whose markers are replaced locks at the
-  // first marker after its own, so the stream must start from that lane's lock marker. The start word must follow
-  // the latest lane's marker as closely as when every lane comes up at once, and the stream must hold, since the
-  // buffers fill only while line_out_ready is low.
+  // The late lane comes up in mid-period and locks at its second marker, so the stream must start from that marker.
+  // The start word must follow the latest lane's marker as closely as when every lane comes up at once, and the
+  // stream must hold, since the buffers fill only while line_out_ready is low.
   task automatic scenario(int new_period, int lanes [4], int skews [4], int deskew_max, int late, int late_periods,
                           int kind, int observe_periods);
     string  what;
