@@ -676,6 +676,7 @@ module xcode #(
   logic          egress_slots_valid;
   logic [1055:0] egress_slots;
   logic          egress_slots_record;
+  logic          egress_slots_loss;
   logic [1:0]    egress_slots_position;
   logic          egress_slots_take;
   logic          egress_slots_low_take;
@@ -736,6 +737,7 @@ module xcode #(
     .egress_slots_valid    (egress_slots_valid),
     .egress_slots          (egress_slots),
     .egress_slots_record   (egress_slots_record),
+    .egress_slots_loss     (egress_slots_loss),
     .egress_slots_position (egress_slots_position),
     .egress_slots_take     (egress_slots_take),
     .egress_slots_low_take (egress_slots_low_take),
@@ -753,10 +755,10 @@ module xcode #(
     .core_rst_sync_n       (reset_n_scrambler),
     .scan_en               (scan_en),
     .egress_stall          (egress_stall),
-    .egress_abort          (egress_abort),
     .egress_slots_valid    (egress_slots_valid),
     .egress_slots          (egress_slots),
     .egress_slots_record   (egress_slots_record),
+    .egress_slots_loss     (egress_slots_loss),
     .egress_slots_position (egress_slots_position),
     .egress_slots_take     (egress_slots_take),
     .egress_slots_low_take (egress_slots_low_take),
@@ -771,7 +773,6 @@ module xcode #(
     .core_rst_sync_n    (reset_n_marker_insert),
     .scan_en            (scan_en),
     .egress_stall       (egress_stall),
-    .egress_abort       (egress_abort),
     .egress_beat_valid  (egress_beat_valid),
     .egress_beat_blocks (egress_beat_blocks),
     .egress_beat_marker (egress_beat_marker),

@@ -15,6 +15,7 @@ module xcode_expand #(
   output logic          egress_slots_valid,
   output logic [1055:0] egress_slots,
   output logic          egress_slots_record,
+  output logic          egress_slots_loss,
   output logic [1:0]    egress_slots_position,
   input  logic          egress_slots_take,
   input  logic          egress_slots_low_take,
@@ -34,15 +35,18 @@ module xcode_expand #(
   logic         phase_q;
   logic         stage1_valid_q;
   logic         stage1_record_q;
+  logic         stage1_loss_q;
   logic         stage1_half_q;
   logic [1:0]   stage1_position_q;
   logic         stage2_valid_q;
   logic         stage2_record_q;
+  logic         stage2_loss_q;
   logic         stage2_half_q;
   logic [1:0]   stage2_position_q;
   logic         low_valid_q;
   logic         high_valid_q;
   logic         slots_record_q;
+  logic         slots_loss_q;
   logic [1:0]   slots_position_q;
 
   logic         low_free;
@@ -56,6 +60,8 @@ module xcode_expand #(
   logic         entry_invalid;
   logic         entry_take;
   logic         last_entry;
+  logic         block_lost;
+  logic         half_lost;
   logic [4:0]   stage1_errors;
   logic [527:0] low_slots;
   logic [527:0] high_slots;
@@ -81,9 +87,14 @@ module xcode_expand #(
   end
 
   // Move the stages together
-  assign move = !egress_stall && !abort_q && (!stage2_valid_q || stage2_drain);
-  assign entry_take = move && egress_block_valid;
+  assign move = !egress_stall && (!stage2_valid_q || stage2_drain);
+  assign entry_take = move && egress_block_valid && !block_lost;
   assign last_entry = ONE_PASS || block_record || phase_q;
+
+  // Drop the other half of an invalid block that is expanded in two passes, in the cycle after the invalid half
+  // An invalid first half leaves its block in the gearbox, and an invalid second half leaves the first in stage 2.
+  assign block_lost = !ONE_PASS && abort_q && phase_q;
+  assign half_lost = !ONE_PASS && abort_q && stage2_valid_q && !stage2_record_q && !stage2_half_q;
 
   // Expand one or two halves per pass
   logic half_load;
@@ -144,30 +155,28 @@ module xcode_expand #(
     end
   endgenerate
 
-  // Step the pipeline and drop it on an invalid block
+  // Step the pipeline
+  // An invalid block goes on as a loss entry behind the blocks ahead of it, so that the scrambler drops a record that
+  // waits for a data block only when the loss reaches it.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       abort_q <= 1'b0;
       phase_q <= 1'b0;
       stage1_valid_q <= 1'b0;
       stage1_record_q <= 1'b0;
+      stage1_loss_q <= 1'b0;
       stage1_half_q <= 1'b0;
       stage1_position_q <= '0;
       stage2_valid_q <= 1'b0;
       stage2_record_q <= 1'b0;
+      stage2_loss_q <= 1'b0;
       stage2_half_q <= 1'b0;
       stage2_position_q <= '0;
       low_valid_q <= 1'b0;
       high_valid_q <= 1'b0;
       slots_record_q <= 1'b0;
+      slots_loss_q <= 1'b0;
       slots_position_q <= '0;
-    end else if (abort_q) begin
-      abort_q <= 1'b0;
-      phase_q <= 1'b0;
-      stage1_valid_q <= 1'b0;
-      stage2_valid_q <= 1'b0;
-      low_valid_q <= 1'b0;
-      high_valid_q <= 1'b0;
     end else begin
       abort_q <= entry_take && entry_invalid;
 
@@ -182,24 +191,32 @@ module xcode_expand #(
         if (entry_take && !block_record) begin
           phase_q <= !last_entry;
         end
-        stage1_valid_q <= entry_take && !entry_invalid;
-        stage1_record_q <= block_record;
+        stage1_valid_q <= entry_take;
+        stage1_record_q <= block_record || entry_invalid;
+        stage1_loss_q <= entry_invalid;
         stage1_half_q <= phase_q && !block_record;
         stage1_position_q <= egress_block_bits[10:9];
 
         stage2_valid_q <= stage1_valid_q;
         stage2_record_q <= stage1_record_q;
+        stage2_loss_q <= stage1_loss_q;
         stage2_half_q <= stage1_half_q;
         stage2_position_q <= stage1_position_q;
 
-        if (stage2_valid_q && stage2_to_low) begin
+        if (stage2_valid_q && stage2_to_low && !half_lost) begin
           low_valid_q <= 1'b1;
         end
         if (stage2_valid_q && stage2_to_high) begin
           high_valid_q <= 1'b1;
           slots_record_q <= stage2_record_q;
+          slots_loss_q <= stage2_loss_q;
           slots_position_q <= stage2_position_q;
         end
+      end else if (half_lost) begin
+        stage2_valid_q <= 1'b0;
+      end
+      if (block_lost) begin
+        phase_q <= 1'b0;
       end
     end
   end
@@ -292,10 +309,11 @@ module xcode_expand #(
     end
   end
 
-  assign egress_block_take = entry_take && last_entry;
+  assign egress_block_take = entry_take && last_entry || block_lost;
   assign egress_slots_valid = high_valid_q;
   assign egress_slots = {high_bank_q, low_bank_q};
   assign egress_slots_record = slots_record_q;
+  assign egress_slots_loss = slots_loss_q;
   assign egress_slots_position = slots_position_q;
   assign egress_abort = abort_q;
   assign egress_align_loss = abort_q;

@@ -5,7 +5,6 @@ module xcode_marker_insert (
   input  logic         core_rst_sync_n,
   input  logic         scan_en,
   input  logic         egress_stall,
-  input  logic         egress_abort,
 
   input  logic         egress_beat_valid,
   input  logic [263:0] egress_beat_blocks,
@@ -45,7 +44,7 @@ module xcode_marker_insert (
   // Put the marker beat ahead of its data beat
   // The data beat waits one cycle in the scrambler while the marker beat is written.
   assign marker_now = egress_beat_valid && egress_beat_marker && !marker_sent_q;
-  assign write = egress_beat_valid && !egress_stall && !egress_abort;
+  assign write = egress_beat_valid && !egress_stall;
   assign egress_beat_hold = marker_now;
 
   // Build the markers from the running BIP3
@@ -70,9 +69,7 @@ module xcode_marker_insert (
       lane_marker_q <= 1'b0;
     end else begin
       lane_write_q <= write;
-      if (egress_abort) begin
-        marker_sent_q <= 1'b0;
-      end else if (write) begin
+      if (write) begin
         marker_sent_q <= marker_now;
         lane_marker_q <= marker_now;
       end

@@ -5,11 +5,11 @@ module xcode_scrambler (
   input  logic          core_rst_sync_n,
   input  logic          scan_en,
   input  logic          egress_stall,
-  input  logic          egress_abort,
 
   input  logic          egress_slots_valid,
   input  logic [1055:0] egress_slots,
   input  logic          egress_slots_record,
+  input  logic          egress_slots_loss,
   input  logic [1:0]    egress_slots_position,
   output logic          egress_slots_take,
   output logic          egress_slots_low_take,
@@ -33,7 +33,7 @@ module xcode_scrambler (
   logic         beat_load;
 
   // Serialize a data block, take a record at once
-  assign advance = !egress_stall && !egress_abort && !(beat_valid_q && egress_beat_hold);
+  assign advance = !egress_stall && !(beat_valid_q && egress_beat_hold);
   assign record_take = advance && egress_slots_valid && egress_slots_record;
   assign beat_load = advance && egress_slots_valid && !egress_slots_record;
 
@@ -59,6 +59,7 @@ module xcode_scrambler (
   end
 
   // Follow the beat count and the marker of the next data block
+  // A loss entry in place of a record drops the record that waits for its data block.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       beat_valid_q <= 1'b0;
@@ -66,14 +67,10 @@ module xcode_scrambler (
       beat_index_q <= '0;
       marker_due_q <= 1'b0;
       marker_position_q <= '0;
-    end else if (egress_abort) begin
-      beat_valid_q <= 1'b0;
-      beat_index_q <= '0;
-      marker_due_q <= 1'b0;
     end else if (advance) begin
       beat_valid_q <= beat_load;
       if (record_take) begin
-        marker_due_q <= 1'b1;
+        marker_due_q <= !egress_slots_loss;
         marker_position_q <= egress_slots_position;
       end
       if (beat_load) begin
