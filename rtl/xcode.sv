@@ -669,6 +669,7 @@ module xcode #(
   logic          egress_word_valid;
   logic [255:0]  egress_word_data;
   logic          egress_word_start;
+  logic          egress_start_pending;
   logic          egress_word_take;
   logic          egress_block_valid;
   logic [1026:0] egress_block_bits;
@@ -695,33 +696,35 @@ module xcode #(
   logic          lane_marker;
 
   xcode_line_in u_line_in (
-    .core_clk          (core_clk),
-    .core_rst_sync_n   (reset_n_line_in),
-    .scan_en           (scan_en),
-    .line_in_data      (line_in_data),
-    .line_in_valid     (line_in_valid),
-    .line_in_start     (line_in_start),
-    .line_in_ready     (line_in_ready),
-    .egress_word_valid (egress_word_valid),
-    .egress_word_data  (egress_word_data),
-    .egress_word_start (egress_word_start),
-    .egress_word_take  (egress_word_take)
+    .core_clk             (core_clk),
+    .core_rst_sync_n      (reset_n_line_in),
+    .scan_en              (scan_en),
+    .line_in_data         (line_in_data),
+    .line_in_valid        (line_in_valid),
+    .line_in_start        (line_in_start),
+    .line_in_ready        (line_in_ready),
+    .egress_word_valid    (egress_word_valid),
+    .egress_word_data     (egress_word_data),
+    .egress_word_start    (egress_word_start),
+    .egress_start_pending (egress_start_pending),
+    .egress_word_take     (egress_word_take)
   );
 
   xcode_egress_gearbox u_egress_gearbox (
-    .core_clk           (core_clk),
-    .core_rst_sync_n    (reset_n_egress_gearbox),
-    .scan_en            (scan_en),
-    .egress_stall       (egress_stall),
-    .egress_abort       (egress_abort),
-    .egress_word_valid  (egress_word_valid),
-    .egress_word_data   (egress_word_data),
-    .egress_word_start  (egress_word_start),
-    .egress_word_take   (egress_word_take),
-    .line_in_resync     (line_in_resync),
-    .egress_block_valid (egress_block_valid),
-    .egress_block_bits  (egress_block_bits),
-    .egress_block_take  (egress_block_take)
+    .core_clk             (core_clk),
+    .core_rst_sync_n      (reset_n_egress_gearbox),
+    .scan_en              (scan_en),
+    .egress_stall         (egress_stall),
+    .egress_abort         (egress_abort),
+    .egress_word_valid    (egress_word_valid),
+    .egress_word_data     (egress_word_data),
+    .egress_word_start    (egress_word_start),
+    .egress_start_pending (egress_start_pending),
+    .egress_word_take     (egress_word_take),
+    .line_in_resync       (line_in_resync),
+    .egress_block_valid   (egress_block_valid),
+    .egress_block_bits    (egress_block_bits),
+    .egress_block_take    (egress_block_take)
   );
 
   xcode_expand #(

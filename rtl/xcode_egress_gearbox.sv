@@ -10,6 +10,7 @@ module xcode_egress_gearbox (
   input  logic          egress_word_valid,
   input  logic [255:0]  egress_word_data,
   input  logic          egress_word_start,
+  input  logic          egress_start_pending,
   output logic          egress_word_take,
   output logic          line_in_resync,
 
@@ -22,6 +23,8 @@ module xcode_egress_gearbox (
   localparam int MERGE_BITS = BLOCK_BITS + 255;
 
   logic          resync_q;
+  logic          request_q;
+  logic          restart_kept_q;
   logic [10:0]   fill_q;
   logic          shift_valid_q;
   logic          shift_restart_q;
@@ -35,6 +38,8 @@ module xcode_egress_gearbox (
   logic          block_valid_q;
   logic [1026:0] block_q;
 
+  logic          drop;
+  logic          discard;
   logic          advance;
   logic          take;
   logic          keep;
@@ -42,11 +47,16 @@ module xcode_egress_gearbox (
   logic          emit;
   logic [10:0]   fill_next;
 
+  // Drop the stream on an abort, unless a start word has been kept since the invalid block was handed over
+  // The abort comes a cycle after the expansion takes the block, and the gearbox may hold the new stream by then.
+  assign drop = egress_abort && !restart_kept_q;
+  assign discard = resync_q || drop;
+
   // Hold only when a completed block finds the block register full
   // The take of the expansion is left out here to keep it off the long path into the line input.
   assign advance = !egress_stall && !(shift_valid_q && shift_emit_q && block_valid_q);
-  assign take = advance && egress_word_valid && !egress_abort;
-  assign keep = take && (!resync_q || egress_word_start);
+  assign take = advance && egress_word_valid;
+  assign keep = take && (!discard || egress_word_start);
 
   // Place the word in the block count
   assign fill_start = egress_word_start ? 11'd0 : fill_q;
@@ -54,26 +64,30 @@ module xcode_egress_gearbox (
   assign fill_next = emit ? fill_start - 11'(BLOCK_BITS - 256) : fill_start + 11'd256;
 
   // Follow alignment and the word position
+  // A drop discards up to the next start word, but asks the demapper for one only if none has arrived yet.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       resync_q <= 1'b1;
+      request_q <= 1'b1;
       fill_q <= '0;
       shift_valid_q <= 1'b0;
       shift_restart_q <= 1'b0;
       shift_emit_q <= 1'b0;
       shift_slot_q <= '0;
       block_valid_q <= 1'b0;
-    end else if (egress_abort) begin
-      resync_q <= 1'b1;
-      shift_valid_q <= 1'b0;
-      block_valid_q <= 1'b0;
     end else begin
       if (egress_block_take) begin
         block_valid_q <= 1'b0;
       end
+      if (drop) begin
+        resync_q <= 1'b1;
+        request_q <= !egress_start_pending;
+        shift_valid_q <= 1'b0;
+      end
       if (advance) begin
         if (take && egress_word_start) begin
           resync_q <= 1'b0;
+          request_q <= 1'b0;
         end
         if (keep) begin
           fill_q <= fill_next;
@@ -82,7 +96,7 @@ module xcode_egress_gearbox (
           shift_slot_q <= fill_start[10:8];
         end
         shift_valid_q <= keep;
-        if (shift_valid_q && shift_emit_q) begin
+        if (shift_valid_q && shift_emit_q && !drop) begin
           block_valid_q <= 1'b1;
         end
       end
@@ -184,8 +198,19 @@ module xcode_egress_gearbox (
     block_q <= merged[BLOCK_BITS-1:0] & {BLOCK_BITS{block_load}};
   end
 
+  // Note a start word kept after the last word of the handed-over block
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      restart_kept_q <= 1'b0;
+    end else if (block_load) begin
+      restart_kept_q <= keep && egress_word_start;
+    end else if (keep && egress_word_start) begin
+      restart_kept_q <= 1'b1;
+    end
+  end
+
   assign egress_word_take = take;
-  assign line_in_resync = resync_q;
+  assign line_in_resync = request_q;
   assign egress_block_valid = block_valid_q;
   assign egress_block_bits = block_q;
 

@@ -13,6 +13,7 @@ module xcode_line_in (
   output logic         egress_word_valid,
   output logic [255:0] egress_word_data,
   output logic         egress_word_start,
+  output logic         egress_start_pending,
   input  logic         egress_word_take
 );
 
@@ -93,5 +94,8 @@ module xcode_line_in (
   assign egress_word_valid = head_valid_q;
   assign egress_word_data = head_data_q;
   assign egress_word_start = head_start_q;
+
+  // Tell the gearbox of a start word that has arrived but is not yet taken
+  assign egress_start_pending = (head_valid_q && head_start_q) || (skid_valid_q && skid_start_q) || (arrive && line_in_start);
 
 endmodule
