@@ -682,7 +682,7 @@ module xcode #(
   logic          egress_slots_take;
   logic          egress_slots_low_take;
   logic          egress_align_loss;
-  logic          egress_error_block;
+  logic [4:0]    egress_error_count;
   logic          egress_record;
   logic [7:0]    egress_lane_map;
   logic [1:0]    egress_position;
@@ -746,7 +746,7 @@ module xcode #(
     .egress_slots_low_take (egress_slots_low_take),
     .egress_abort          (egress_abort),
     .egress_align_loss     (egress_align_loss),
-    .egress_error_block    (egress_error_block),
+    .egress_error_count    (egress_error_count),
     .egress_record         (egress_record),
     .egress_lane_map       (egress_lane_map),
     .egress_position       (egress_position),
@@ -965,7 +965,7 @@ module xcode #(
     .egress_lane_map         (egress_lane_map),
     .egress_position         (egress_position),
     .egress_align_loss       (egress_align_loss),
-    .egress_error_block      (egress_error_block),
+    .egress_error_count      (egress_error_count),
     .egress_record           (egress_record),
 
     .rx_in_reset_core        (rx_in_reset_core),

@@ -22,7 +22,7 @@ module xcode_expand #(
 
   output logic          egress_abort,
   output logic          egress_align_loss,
-  output logic          egress_error_block,
+  output logic [4:0]    egress_error_count,
   output logic          egress_record,
   output logic [7:0]    egress_lane_map,
   output logic [1:0]    egress_position,
@@ -254,28 +254,19 @@ module xcode_expand #(
     high_bank_q <= high_slots;
   end
 
-  // Report records, error blocks and alignment
+  // Report records and alignment
   logic       record_q;
-  logic       error_q;
   logic       aligned_q;
-  logic [7:0] error_backlog_q;
   logic [7:0] lane_map_q;
   logic [1:0] position_q;
-  logic [8:0] error_total;
   logic       record_seen_q;
   logic       reserved_q;
   logic [9:0] record_fields_q;
 
-  // Hand the error blocks out one pulse a cycle, because a 1027-bit block can hold sixteen.
-  // The backlog saturates, so a long run of error blocks is undercounted.
-  assign error_total = 9'(error_backlog_q) + (half_move ? 9'(stage1_errors) : 9'd0);
-
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       record_q <= 1'b0;
-      error_q <= 1'b0;
       aligned_q <= 1'b0;
-      error_backlog_q <= '0;
       lane_map_q <= '0;
       position_q <= '0;
       record_seen_q <= 1'b0;
@@ -289,14 +280,6 @@ module xcode_expand #(
         record_fields_q <= egress_block_bits[10:1];
       end
       record_q <= record_seen_q && !reserved_q;
-      error_q <= error_total != 9'd0;
-      if (error_total == 9'd0) begin
-        error_backlog_q <= '0;
-      end else if (error_total > 9'd256) begin
-        error_backlog_q <= 8'd255;
-      end else begin
-        error_backlog_q <= 8'(error_total - 9'd1);
-      end
       if (abort_q) begin
         aligned_q <= 1'b0;
       end else if (entry_take && !entry_invalid) begin
@@ -309,6 +292,34 @@ module xcode_expand #(
     end
   end
 
+  // Count the code-15 slots of each pass
+  logic [4:0] error_count_q;
+
+  generate
+    if (ONE_PASS) begin : g_count_now
+      always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+          error_count_q <= '0;
+        end else begin
+          error_count_q <= half_move ? stage1_errors : 5'd0;
+        end
+      end
+    end else begin : g_count_late
+      // Count a cycle late, so that the first half of an invalid block is left out
+      logic [4:0] pass_errors_q;
+
+      always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+          pass_errors_q <= '0;
+          error_count_q <= '0;
+        end else begin
+          pass_errors_q <= half_move ? stage1_errors : 5'd0;
+          error_count_q <= half_lost ? 5'd0 : pass_errors_q;
+        end
+      end
+    end
+  endgenerate
+
   assign egress_block_take = entry_take && last_entry || block_lost;
   assign egress_slots_valid = high_valid_q;
   assign egress_slots = {high_bank_q, low_bank_q};
@@ -317,7 +328,7 @@ module xcode_expand #(
   assign egress_slots_position = slots_position_q;
   assign egress_abort = abort_q;
   assign egress_align_loss = abort_q;
-  assign egress_error_block = error_q;
+  assign egress_error_count = error_count_q;
   assign egress_record = record_q;
   assign egress_lane_map = lane_map_q;
   assign egress_position = position_q;

@@ -25,7 +25,7 @@ module xcode_regs (
   input  logic [7:0]   egress_lane_map,
   input  logic [1:0]   egress_position,
   input  logic         egress_align_loss,
-  input  logic         egress_error_block,
+  input  logic [4:0]   egress_error_count,
   input  logic         egress_record,
 
   input  logic         rx_in_reset_core,
@@ -201,6 +201,7 @@ module xcode_regs (
   logic        egress_align_loss_clk;
   logic        egress_error_block_clk;
   logic        egress_record_clk;
+  logic        egress_error_block;
 
   xcode_clock_gate u_ingress_align_loss_gate (
     .clk         (core_clk),
@@ -262,6 +263,9 @@ module xcode_regs (
     end
   end
 
+  // Add the code-15 slots of each expansion pass, up to 16 in a cycle
+  assign egress_error_block = egress_error_count != 5'd0;
+
   xcode_clock_gate u_egress_error_block_gate (
     .clk         (core_clk),
     .enable      (egress_error_block || in_reset),
@@ -273,7 +277,7 @@ module xcode_regs (
     if (!core_rst_sync_n) begin
       egress_error_blocks_q <= '0;
     end else begin
-      egress_error_blocks_q <= egress_error_blocks_q + 16'd1;
+      egress_error_blocks_q <= egress_error_blocks_q + 16'(egress_error_count);
     end
   end
 
