@@ -386,17 +386,40 @@ class RegisterTest(unittest.TestCase):
         for _ in range(5000):
             events = sum(1 << alarm for alarm in range(model.ALARM_BITS) if rng.random() < 0.05)
             write = rng.getrandbits(4) if rng.random() < 0.2 else None
-            registers.cycle(events, write)
+            error_blocks = rng.randint(1, 16)
+            registers.cycle(events, write, error_blocks)
 
-            # A clear without its event leaves the count as the mark, one with it leaves the mark one behind
+            # A clear without its event leaves the count as the mark, one with it leaves the mark one step behind
             for alarm in range(model.ALARM_BITS):
+                step = error_blocks if alarm == model.ALARM_ERROR_BLOCK else 1
                 if write is not None and (write >> alarm) & 1:
-                    marks[alarm] = registers.counts[alarm] - ((events >> alarm) & 1)
+                    marks[alarm] = (registers.counts[alarm] - step * ((events >> alarm) & 1)) & 0xFFFF
             if rng.random() < 0.002:
                 registers.core_reset()
                 marks = [0] * model.ALARM_BITS
             for alarm in range(model.ALARM_BITS):
                 self.assertEqual((registers.alarms >> alarm) & 1, int(registers.counts[alarm] != marks[alarm]))
+
+    def test_error_block_bursts(self):
+        print("checking that the code-15 counter adds every block of a burst in its cycle, and wraps")
+        rng = random.Random(14)
+        slots = [model.control_block(0x00, rng.getrandbits(56)) for _ in range(16)]
+        words = model.blocks_to_words([model.encode_record([0, 1, 2, 3], 0)] + [model.encode_block(slots)] * 100
+                                      + [model.encode_record([0, 1, 2, 3], 0)])
+        _, counts = model.egress(words, [True] + [False] * (len(words) - 1))
+        self.assertEqual(counts["error_blocks"], 1600)
+
+        registers = model.EventRegisters()
+        for _ in range(100):
+            registers.cycle(1 << model.ALARM_ERROR_BLOCK, error_blocks=16)
+            self.assertEqual(registers.read(model.ALARMS_ADDRESS), 1 << model.ALARM_ERROR_BLOCK)
+            registers.cycle(write=1 << model.ALARM_ERROR_BLOCK)
+            registers.cycle()
+        self.assertEqual(registers.read(model.EGRESS_EVENTS_ADDRESS), 1600 << 16)
+
+        registers.counts[model.ALARM_ERROR_BLOCK] = 0xFFF8
+        registers.cycle(1 << model.ALARM_ERROR_BLOCK, error_blocks=16)
+        self.assertEqual(registers.read(model.EGRESS_EVENTS_ADDRESS), 8 << 16)
 
     def test_alarms_from_counts(self):
         print("checking alarm bits against two reads of the counters, with the egress model's events")

@@ -699,16 +699,19 @@ class EventRegisters:
         self.counts = [0] * ALARM_BITS
         self.alarms = 0
 
-    def cycle(self, events=0, write=None):
+    def cycle(self, events=0, write=None, error_blocks=1):
         """Advance one cycle with the mask of events in it.
 
         write is the data of an ALARMS write whose data phase is this
         cycle, or None. An event beats the write's clear of its bit.
+        error_blocks is the number of code-15 blocks that event 3 adds in
+        the cycle, up to the 16 slots of a 1027-bit block.
         """
         cleared = 0 if write is None else write & ((1 << ALARM_BITS) - 1)
         for alarm in range(ALARM_BITS):
             if (events >> alarm) & 1:
-                self.counts[alarm] = (self.counts[alarm] + 1) & 0xFFFF
+                step = error_blocks if alarm == ALARM_ERROR_BLOCK else 1
+                self.counts[alarm] = (self.counts[alarm] + step) & 0xFFFF
         self.alarms = (events & ((1 << ALARM_BITS) - 1)) | (self.alarms & ~cleared)
 
     def rx_reset(self, ingress_aligned):
