@@ -183,9 +183,12 @@ Core side of egress (``core_clk``):
    * - ``egress_stall``
      - ``u_tx_control`` to every egress unit from ``u_egress_gearbox`` to ``u_marker_insert``
      - every egress stage keeps its state in this cycle; a register output
+   * - ``egress_start_pending``
+     - ``u_line_in`` to ``u_egress_gearbox``
+     - a word with ``line_in_start`` is in the input register or the skid buffer, or is taken in this cycle; not a register output, since it includes the word at the port
    * - ``egress_abort``
-     - ``u_expand`` to ``u_egress_gearbox``, ``u_scrambler``, ``u_marker_insert``
-     - an invalid block: drop the stream up to the next start word
+     - ``u_expand`` to ``u_egress_gearbox``
+     - the expansion decoded an invalid block in the previous cycle: drop the stream up to the next start word, unless one has been kept since that block
    * - ``lane_write``, ``lane_blocks[263:0]``, ``lane_marker``
      - ``u_marker_insert`` to ``u_tx_fifo0`` to ``u_tx_fifo3`` and ``u_tx_control``
      - one beat into the four FIFOs, logical lane *k* at bits ``66k+65:66k``
@@ -207,9 +210,12 @@ Status and configuration (``core_clk`` unless stated):
    * - ``ingress_aligned``, ``ingress_lane_map[7:0]``, ``ingress_align_loss``, ``ingress_parity_error``, ``ingress_record``
      - ingress units to ``u_regs``
      - status and event pulses
-   * - ``egress_aligned``, ``egress_lane_map[7:0]``, ``egress_position[1:0]``, ``egress_align_loss``, ``egress_error_block``, ``egress_record``
+   * - ``egress_aligned``, ``egress_lane_map[7:0]``, ``egress_position[1:0]``, ``egress_align_loss``, ``egress_record``
      - egress units to ``u_regs``
      - status and event pulses
+   * - ``egress_error_count[4:0]``
+     - ``u_expand`` to ``u_regs``
+     - code-15 slots of one expansion pass, 0 to 16, added to ``EGRESS_EVENTS[31:16]`` in one step
    * - ``tx_cfg_enable`` (``tx_clk``), ``tx_running`` (``tx_clk``), ``tx_underflow`` (``tx_clk``)
      - ``u_tx_status`` and ``u_tx_control``
      - transmit shadow and status
@@ -280,6 +286,8 @@ The bound is 20 cycles from a bit's arrival on ``line_in_data`` to the write of 
    * - Lane FIFO write
      - ``u_tx_fifo``
      - 1
+
+An invalid block is dropped where it enters the expansion, and the blocks ahead of it leave the pipeline as usual. A loss entry follows them in its place. It gives no beat, and at the scrambler it drops a record that still waits for its data block, so the scrambler and BIP3 cover exactly the beats that are written. With ``COMPACT_BLOCKS`` = 8, the other half of an invalid block is dropped in the next cycle, from the gearbox or from the expansion's second stage, and its code-15 slots are not counted. The gearbox sees ``egress_abort`` one cycle after the expansion decoded the block. If it has kept a start word since that block, it goes on with the new stream and ``line_in_resync`` stays low. Otherwise it drops what it holds, discards words up to the next start word and raises ``line_in_resync``, unless a start word has already reached ``u_line_in``. The loss is counted once in either case. ``EGRESS_EVENTS[31:16]`` adds the code-15 slots of each pass in one step, one cycle after the pass leaves stage 1, or two cycles with ``COMPACT_BLOCKS`` = 8.
 
 The egress pipeline stalls as a whole when the core sees 12 or more entries in the lane FIFOs. The stall is registered and reaches the pipeline through the clock-gate enables, and the skid buffer at ``line_in`` covers its delay. A record block gives no beat while it takes four cycles of the line bus, so each lane must drain about four entries with no write. The FIFO therefore stalls the writer at 12 entries as seen by the core, and the transmit side starts reading only once 8 entries are visible. The core sees the read pointer about three cycles late, so 12 seen entries are at most 12 real ones and at least about 9.
 
