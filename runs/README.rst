@@ -666,6 +666,26 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,280,231; trunk report 0 pieces off the rule
      - :doc:`r19_release_1_6`
+   * - F1
+     - 1fffb62
+     - synthesis, ideal clocks before repair
+     - -1.400
+     - -556.87
+     - n/a
+     - n/a
+     - n/a
+     - 1,776,412 synthesized
+     - :doc:`r20_egress_faults`
+   * - F2
+     - de70845
+     - synthesis with the three egress fixes, ideal clocks before repair
+     - -1.586 (``u_ingress_gearbox``, unchanged)
+     - -580.80
+     - n/a
+     - n/a
+     - n/a
+     - 1,772,874 synthesized
+     - :doc:`r20_egress_faults`
 
 RTL freeze
 ----------
