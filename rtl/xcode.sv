@@ -669,6 +669,7 @@ module xcode #(
   logic          egress_word_valid;
   logic [255:0]  egress_word_data;
   logic          egress_word_start;
+  logic          egress_start_pending;
   logic          egress_word_take;
   logic          egress_block_valid;
   logic [1026:0] egress_block_bits;
@@ -676,11 +677,12 @@ module xcode #(
   logic          egress_slots_valid;
   logic [1055:0] egress_slots;
   logic          egress_slots_record;
+  logic          egress_slots_loss;
   logic [1:0]    egress_slots_position;
   logic          egress_slots_take;
   logic          egress_slots_low_take;
   logic          egress_align_loss;
-  logic          egress_error_block;
+  logic [4:0]    egress_error_count;
   logic          egress_record;
   logic [7:0]    egress_lane_map;
   logic [1:0]    egress_position;
@@ -694,33 +696,35 @@ module xcode #(
   logic          lane_marker;
 
   xcode_line_in u_line_in (
-    .core_clk          (core_clk),
-    .core_rst_sync_n   (reset_n_line_in),
-    .scan_en           (scan_en),
-    .line_in_data      (line_in_data),
-    .line_in_valid     (line_in_valid),
-    .line_in_start     (line_in_start),
-    .line_in_ready     (line_in_ready),
-    .egress_word_valid (egress_word_valid),
-    .egress_word_data  (egress_word_data),
-    .egress_word_start (egress_word_start),
-    .egress_word_take  (egress_word_take)
+    .core_clk             (core_clk),
+    .core_rst_sync_n      (reset_n_line_in),
+    .scan_en              (scan_en),
+    .line_in_data         (line_in_data),
+    .line_in_valid        (line_in_valid),
+    .line_in_start        (line_in_start),
+    .line_in_ready        (line_in_ready),
+    .egress_word_valid    (egress_word_valid),
+    .egress_word_data     (egress_word_data),
+    .egress_word_start    (egress_word_start),
+    .egress_start_pending (egress_start_pending),
+    .egress_word_take     (egress_word_take)
   );
 
   xcode_egress_gearbox u_egress_gearbox (
-    .core_clk           (core_clk),
-    .core_rst_sync_n    (reset_n_egress_gearbox),
-    .scan_en            (scan_en),
-    .egress_stall       (egress_stall),
-    .egress_abort       (egress_abort),
-    .egress_word_valid  (egress_word_valid),
-    .egress_word_data   (egress_word_data),
-    .egress_word_start  (egress_word_start),
-    .egress_word_take   (egress_word_take),
-    .line_in_resync     (line_in_resync),
-    .egress_block_valid (egress_block_valid),
-    .egress_block_bits  (egress_block_bits),
-    .egress_block_take  (egress_block_take)
+    .core_clk             (core_clk),
+    .core_rst_sync_n      (reset_n_egress_gearbox),
+    .scan_en              (scan_en),
+    .egress_stall         (egress_stall),
+    .egress_abort         (egress_abort),
+    .egress_word_valid    (egress_word_valid),
+    .egress_word_data     (egress_word_data),
+    .egress_word_start    (egress_word_start),
+    .egress_start_pending (egress_start_pending),
+    .egress_word_take     (egress_word_take),
+    .line_in_resync       (line_in_resync),
+    .egress_block_valid   (egress_block_valid),
+    .egress_block_bits    (egress_block_bits),
+    .egress_block_take    (egress_block_take)
   );
 
   xcode_expand #(
@@ -736,12 +740,13 @@ module xcode #(
     .egress_slots_valid    (egress_slots_valid),
     .egress_slots          (egress_slots),
     .egress_slots_record   (egress_slots_record),
+    .egress_slots_loss     (egress_slots_loss),
     .egress_slots_position (egress_slots_position),
     .egress_slots_take     (egress_slots_take),
     .egress_slots_low_take (egress_slots_low_take),
     .egress_abort          (egress_abort),
     .egress_align_loss     (egress_align_loss),
-    .egress_error_block    (egress_error_block),
+    .egress_error_count    (egress_error_count),
     .egress_record         (egress_record),
     .egress_lane_map       (egress_lane_map),
     .egress_position       (egress_position),
@@ -753,10 +758,10 @@ module xcode #(
     .core_rst_sync_n       (reset_n_scrambler),
     .scan_en               (scan_en),
     .egress_stall          (egress_stall),
-    .egress_abort          (egress_abort),
     .egress_slots_valid    (egress_slots_valid),
     .egress_slots          (egress_slots),
     .egress_slots_record   (egress_slots_record),
+    .egress_slots_loss     (egress_slots_loss),
     .egress_slots_position (egress_slots_position),
     .egress_slots_take     (egress_slots_take),
     .egress_slots_low_take (egress_slots_low_take),
@@ -771,7 +776,6 @@ module xcode #(
     .core_rst_sync_n    (reset_n_marker_insert),
     .scan_en            (scan_en),
     .egress_stall       (egress_stall),
-    .egress_abort       (egress_abort),
     .egress_beat_valid  (egress_beat_valid),
     .egress_beat_blocks (egress_beat_blocks),
     .egress_beat_marker (egress_beat_marker),
@@ -961,7 +965,7 @@ module xcode #(
     .egress_lane_map         (egress_lane_map),
     .egress_position         (egress_position),
     .egress_align_loss       (egress_align_loss),
-    .egress_error_block      (egress_error_block),
+    .egress_error_count      (egress_error_count),
     .egress_record           (egress_record),
 
     .rx_in_reset_core        (rx_in_reset_core),
