@@ -394,6 +394,7 @@ module xcode #(
   logic [3:0][8:0]  read_entries;
   logic [3:0][65:0] capture_blocks;
   logic [3:0]       capture_markers;
+  logic [3:0]       capture_gaps;
   logic [3:0][8:0]  capture_parity;
 
   xcode_deskew_lane u_deskew_lane0 (
@@ -407,12 +408,14 @@ module xcode #(
     .rx_write_valid   (rx_write_valid[0]),
     .rx_write_block   (rx_write_block[0]),
     .rx_write_marker  (rx_write_marker[0]),
+    .rx_locked        (rx_locked[0]),
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[0]),
     .read_rewind      (read_rewind[0]),
     .read_entries     (read_entries[0]),
     .capture_block    (capture_blocks[0]),
     .capture_marker   (capture_markers[0]),
+    .capture_gap      (capture_gaps[0]),
     .capture_parity   (capture_parity[0])
   );
 
@@ -427,12 +430,14 @@ module xcode #(
     .rx_write_valid   (rx_write_valid[1]),
     .rx_write_block   (rx_write_block[1]),
     .rx_write_marker  (rx_write_marker[1]),
+    .rx_locked        (rx_locked[1]),
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[1]),
     .read_rewind      (read_rewind[1]),
     .read_entries     (read_entries[1]),
     .capture_block    (capture_blocks[1]),
     .capture_marker   (capture_markers[1]),
+    .capture_gap      (capture_gaps[1]),
     .capture_parity   (capture_parity[1])
   );
 
@@ -447,12 +452,14 @@ module xcode #(
     .rx_write_valid   (rx_write_valid[2]),
     .rx_write_block   (rx_write_block[2]),
     .rx_write_marker  (rx_write_marker[2]),
+    .rx_locked        (rx_locked[2]),
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[2]),
     .read_rewind      (read_rewind[2]),
     .read_entries     (read_entries[2]),
     .capture_block    (capture_blocks[2]),
     .capture_marker   (capture_markers[2]),
+    .capture_gap      (capture_gaps[2]),
     .capture_parity   (capture_parity[2])
   );
 
@@ -467,12 +474,14 @@ module xcode #(
     .rx_write_valid   (rx_write_valid[3]),
     .rx_write_block   (rx_write_block[3]),
     .rx_write_marker  (rx_write_marker[3]),
+    .rx_locked        (rx_locked[3]),
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[3]),
     .read_rewind      (read_rewind[3]),
     .read_entries     (read_entries[3]),
     .capture_block    (capture_blocks[3]),
     .capture_marker   (capture_markers[3]),
+    .capture_gap      (capture_gaps[3]),
     .capture_parity   (capture_parity[3])
   );
 
@@ -530,6 +539,7 @@ module xcode #(
     .rx_lane_id_core          (rx_lane_id_core),
     .read_entries             (read_entries),
     .capture_markers          (capture_markers),
+    .capture_gaps             (capture_gaps),
     .read_request             (read_request),
     .read_rewind              (read_rewind),
     .capture_beat             (capture_beat),

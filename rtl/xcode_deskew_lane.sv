@@ -11,12 +11,14 @@ module xcode_deskew_lane (
   input  logic        rx_write_valid,
   input  logic [65:0] rx_write_block,
   input  logic        rx_write_marker,
+  input  logic        rx_locked,
   input  logic        ingress_hold,
   input  logic        read_request,
   input  logic        read_rewind,
   output logic [8:0]  read_entries,
   output logic [65:0] capture_block,
   output logic        capture_marker,
+  output logic        capture_gap,
   output logic [8:0]  capture_parity
 );
 
@@ -39,6 +41,8 @@ module xcode_deskew_lane (
   logic        write_enable;
   logic        armed_q;
   logic        full_q;
+  logic        stop_q;
+  logic        stop_next;
   logic [8:0]  release_gray_rx;
   logic [8:0]  release_ptr_rx_q;
   logic [8:0]  write_parity;
@@ -65,30 +69,36 @@ module xcode_deskew_lane (
   logic [15:0] side_data;
   logic [31:0] low_q;
   logic [31:0] high_q;
-  logic [11:0] side_q;
+  logic [12:0] side_q;
 
   // Write only from a marker on, and never into a full buffer
   assign write_enable   = rx_write_valid & ~full_q & ~core_in_reset_rx & (armed_q | rx_write_marker);
   assign write_ptr_next = write_ptr_q + {8'd0, write_enable};
 
+  // Stop writing at a block that an armed lane loses
+  // A block that finds the buffer full, or a lost lock, stops the writes until the lane's next marker, so the lane returns with whole periods. That marker is stored with a gap flag, so the read side learns of every gap. A cycle without a block is no stop.
+  assign stop_next = (stop_q | (armed_q & (rx_write_valid | ~rx_locked))) & ~write_enable;
+
   // Step the write pointer
-  // A block that finds the buffer full is an overflow: writing stops until the next marker, so the lane returns with whole periods and the read side sees the gap.
   always_ff @(posedge rx_clk or negedge rx_rst_sync_n) begin
     if (!rx_rst_sync_n) begin
       write_ptr_q  <= '0;
       write_gray_q <= '0;
       armed_q      <= 1'b0;
       full_q       <= 1'b0;
+      stop_q       <= 1'b0;
     end else if (core_in_reset_rx) begin
       write_ptr_q  <= '0;
       write_gray_q <= '0;
       armed_q      <= 1'b0;
       full_q       <= 1'b0;
+      stop_q       <= 1'b0;
     end else begin
       write_ptr_q  <= write_ptr_next;
       write_gray_q <= to_gray(write_ptr_next);
-      armed_q      <= (write_enable & rx_write_marker) | (armed_q & ~(rx_write_valid & full_q));
+      armed_q      <= write_enable | (armed_q & ~stop_next);
       full_q       <= (write_ptr_next[7:0] == release_ptr_rx_q[7:0]) & (write_ptr_next[8] != release_ptr_rx_q[8]);
+      stop_q       <= stop_next;
     end
   end
 
@@ -115,10 +125,10 @@ module xcode_deskew_lane (
     for (int j = 0; j < 8; j++) begin
       write_parity[j] = ^rx_write_block[2+8*j +: 8];
     end
-    write_parity[8] = ^{rx_write_marker, rx_write_block[1:0]};
+    write_parity[8] = ^{stop_q, rx_write_marker, rx_write_block[1:0]};
   end
 
-  assign write_side = {4'd0, write_parity, rx_write_marker, rx_write_block[1:0]};
+  assign write_side = {3'd0, stop_q, write_parity, rx_write_marker, rx_write_block[1:0]};
 
   // Deskew memories
   xcode_sram_2p_256x32 u_sram_low (
@@ -236,12 +246,15 @@ module xcode_deskew_lane (
   always_ff @(posedge capture_clk) begin
     low_q  <= low_data;
     high_q <= high_data;
-    side_q <= side_data[11:0];
+    side_q <= side_data[12:0];
   end
 
   assign read_entries   = entries_q;
   assign capture_block  = {high_q, low_q, side_q[1:0]};
   assign capture_marker = side_q[2];
-  assign capture_parity = side_q[11:3];
+  assign capture_gap    = side_q[12];
+
+  // Take the gap flag back out of the side parity, which covers it in the memory
+  assign capture_parity = {side_q[11] ^ side_q[12], side_q[10:3]};
 
 endmodule

@@ -12,6 +12,7 @@ module xcode_deskew_read (
   input  logic [7:0]  rx_lane_id_core,
   input  logic [35:0] read_entries,
   input  logic [3:0]  capture_markers,
+  input  logic [3:0]  capture_gaps,
   output logic [3:0]  read_request,
   output logic [3:0]  read_rewind,
   output logic        capture_beat,
@@ -50,6 +51,7 @@ module xcode_deskew_read (
   logic [1:0]  block_beat_q;
   logic        record_sent_q;
   logic        first_record_q;
+  logic        first_marker_q;
   logic [1:0]  pause_q;
   logic        expect_marker;
   logic        record_due;
@@ -59,9 +61,12 @@ module xcode_deskew_read (
 
   logic        stage_beat_q;
   logic        stage_predicted_q;
+  logic        stage_gap_check_q;
   logic        stage_record_q;
   logic        stage_start_q;
   logic [1:0]  stage_position_q;
+  logic        capture_predicted_q;
+  logic        capture_gap_check_q;
 
   // Freeze on hold, but let an abort act at once
   assign advance = ~ingress_hold & ~ingress_abort;
@@ -174,6 +179,7 @@ module xcode_deskew_read (
       block_beat_q   <= '0;
       record_sent_q  <= 1'b0;
       first_record_q <= 1'b0;
+      first_marker_q <= 1'b0;
       pause_q        <= '0;
     end else if (ingress_abort) begin
       aligned_q <= 1'b0;
@@ -185,12 +191,14 @@ module xcode_deskew_read (
       block_beat_q   <= '0;
       record_sent_q  <= 1'b0;
       first_record_q <= 1'b1;
+      first_marker_q <= 1'b1;
       pause_q        <= '0;
     end else if (record_issue) begin
       record_sent_q  <= 1'b1;
       first_record_q <= 1'b0;
       pause_q        <= 2'd3;
     end else if (read_beat) begin
+      first_marker_q <= 1'b0;
       if (expect_marker) begin
         remaining_q <= active_period - 15'd1;
       end else begin
@@ -206,34 +214,42 @@ module xcode_deskew_read (
   // Carry tags beside the data to the capture registers
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      stage_beat_q             <= 1'b0;
-      stage_predicted_q        <= 1'b0;
-      stage_record_q           <= 1'b0;
-      stage_start_q            <= 1'b0;
-      stage_position_q         <= '0;
-      capture_beat             <= 1'b0;
-      capture_marker_predicted <= 1'b0;
-      capture_record           <= 1'b0;
-      capture_record_start     <= 1'b0;
-      capture_record_position  <= '0;
+      stage_beat_q            <= 1'b0;
+      stage_predicted_q       <= 1'b0;
+      stage_gap_check_q       <= 1'b0;
+      stage_record_q          <= 1'b0;
+      stage_start_q           <= 1'b0;
+      stage_position_q        <= '0;
+      capture_beat            <= 1'b0;
+      capture_predicted_q     <= 1'b0;
+      capture_gap_check_q     <= 1'b0;
+      capture_record          <= 1'b0;
+      capture_record_start    <= 1'b0;
+      capture_record_position <= '0;
     end else if (ingress_abort) begin
       stage_beat_q   <= 1'b0;
       stage_record_q <= 1'b0;
       capture_beat   <= 1'b0;
       capture_record <= 1'b0;
     end else if (!ingress_hold) begin
-      stage_beat_q             <= read_beat;
-      stage_predicted_q        <= expect_marker;
-      stage_record_q           <= record_issue;
-      stage_start_q            <= first_record_q;
-      stage_position_q         <= remaining_q[1:0];
-      capture_beat             <= stage_beat_q;
-      capture_marker_predicted <= stage_predicted_q;
-      capture_record           <= stage_record_q;
-      capture_record_start     <= stage_start_q;
-      capture_record_position  <= stage_position_q;
+      stage_beat_q            <= read_beat;
+      stage_predicted_q       <= expect_marker;
+      stage_gap_check_q       <= expect_marker & ~first_marker_q;
+      stage_record_q          <= record_issue;
+      stage_start_q           <= first_record_q;
+      stage_position_q        <= remaining_q[1:0];
+      capture_beat            <= stage_beat_q;
+      capture_predicted_q     <= stage_predicted_q;
+      capture_gap_check_q     <= stage_gap_check_q;
+      capture_record          <= stage_record_q;
+      capture_record_start    <= stage_start_q;
+      capture_record_position <= stage_position_q;
     end
   end
+
+  // Take a marker after a gap in a lane's writes as a marker out of place
+  // Only the marker that ingress aligned on may follow a gap, since the gap lies behind it. At any later predicted marker the lane lost blocks of its stream, and the marker beat then counts as a data beat, whose markers raise the abort.
+  assign capture_marker_predicted = capture_predicted_q & ~(capture_gap_check_q & |capture_gaps);
 
   assign ingress_aligned  = aligned_q;
   assign ingress_lane_map = lane_map_q;
