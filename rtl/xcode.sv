@@ -392,6 +392,7 @@ module xcode #(
   logic [3:0]       read_request;
   logic [3:0]       read_rewind;
   logic [3:0][8:0]  read_entries;
+  logic [3:0]       read_gaps;
   logic [3:0][65:0] capture_blocks;
   logic [3:0]       capture_markers;
   logic [3:0]       capture_gaps;
@@ -413,6 +414,7 @@ module xcode #(
     .read_request     (read_request[0]),
     .read_rewind      (read_rewind[0]),
     .read_entries     (read_entries[0]),
+    .read_gap         (read_gaps[0]),
     .capture_block    (capture_blocks[0]),
     .capture_marker   (capture_markers[0]),
     .capture_gap      (capture_gaps[0]),
@@ -435,6 +437,7 @@ module xcode #(
     .read_request     (read_request[1]),
     .read_rewind      (read_rewind[1]),
     .read_entries     (read_entries[1]),
+    .read_gap         (read_gaps[1]),
     .capture_block    (capture_blocks[1]),
     .capture_marker   (capture_markers[1]),
     .capture_gap      (capture_gaps[1]),
@@ -457,6 +460,7 @@ module xcode #(
     .read_request     (read_request[2]),
     .read_rewind      (read_rewind[2]),
     .read_entries     (read_entries[2]),
+    .read_gap         (read_gaps[2]),
     .capture_block    (capture_blocks[2]),
     .capture_marker   (capture_markers[2]),
     .capture_gap      (capture_gaps[2]),
@@ -479,6 +483,7 @@ module xcode #(
     .read_request     (read_request[3]),
     .read_rewind      (read_rewind[3]),
     .read_entries     (read_entries[3]),
+    .read_gap         (read_gaps[3]),
     .capture_block    (capture_blocks[3]),
     .capture_marker   (capture_markers[3]),
     .capture_gap      (capture_gaps[3]),
@@ -538,6 +543,7 @@ module xcode #(
     .rx_locked_core           (rx_locked_core),
     .rx_lane_id_core          (rx_lane_id_core),
     .read_entries             (read_entries),
+    .read_gaps                (read_gaps),
     .capture_markers          (capture_markers),
     .capture_gaps             (capture_gaps),
     .read_request             (read_request),

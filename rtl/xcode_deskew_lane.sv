@@ -16,6 +16,7 @@ module xcode_deskew_lane (
   input  logic        read_request,
   input  logic        read_rewind,
   output logic [8:0]  read_entries,
+  output logic        read_gap,
   output logic [65:0] capture_block,
   output logic        capture_marker,
   output logic        capture_gap,
@@ -43,6 +44,9 @@ module xcode_deskew_lane (
   logic        full_q;
   logic        stop_q;
   logic        stop_next;
+  logic        gap_step;
+  logic [1:0]  gap_gray_q;
+  logic [8:0]  gap_addr_rx_q;
   logic [8:0]  release_gray_rx;
   logic [8:0]  release_ptr_rx_q;
   logic [8:0]  write_parity;
@@ -50,6 +54,13 @@ module xcode_deskew_lane (
 
   logic [8:0]  write_gray_core;
   logic [8:0]  write_ptr_core_q;
+  logic [1:0]  gap_gray_core;
+  logic [1:0]  gap_seen_q;
+  logic        gap_close;
+  logic        gap_open;
+  logic        gap_pending_q;
+  logic [8:0]  gap_addr_q;
+  logic        gap_ahead;
   logic [8:0]  read_ptr_q;
   logic [8:0]  read_ptr_next;
   logic [8:0]  release_ptr_q;
@@ -78,6 +89,7 @@ module xcode_deskew_lane (
   // Stop writing at a block that an armed lane loses
   // A block that finds the buffer full, or a lost lock, stops the writes until the lane's next marker, so the lane returns with whole periods. That marker is stored with a gap flag, so the read side learns of every gap. A cycle without a block is no stop.
   assign stop_next = (stop_q | (armed_q & (rx_write_valid | ~rx_locked))) & ~write_enable;
+  assign gap_step  = stop_next ^ stop_q;
 
   // Step the write pointer
   always_ff @(posedge rx_clk or negedge rx_rst_sync_n) begin
@@ -87,18 +99,33 @@ module xcode_deskew_lane (
       armed_q      <= 1'b0;
       full_q       <= 1'b0;
       stop_q       <= 1'b0;
+      gap_gray_q   <= '0;
     end else if (core_in_reset_rx) begin
       write_ptr_q  <= '0;
       write_gray_q <= '0;
       armed_q      <= 1'b0;
       full_q       <= 1'b0;
       stop_q       <= 1'b0;
+      gap_gray_q   <= '0;
     end else begin
       write_ptr_q  <= write_ptr_next;
       write_gray_q <= to_gray(write_ptr_next);
       armed_q      <= write_enable | (armed_q & ~stop_next);
       full_q       <= (write_ptr_next[7:0] == release_ptr_rx_q[7:0]) & (write_ptr_next[8] != release_ptr_rx_q[8]);
       stop_q       <= stop_next;
+
+      // Count each opening and closing of a stop, in Gray code
+      if (gap_step) begin
+        gap_gray_q <= {gap_gray_q[0], ~gap_gray_q[1]};
+      end
+    end
+  end
+
+  // Hold the address of the newest entry after a gap
+  // The core samples it once the synchronized gap count shows the stop closed, and it stays for at least a marker period.
+  always_ff @(posedge rx_clk) begin
+    if (stop_q && write_enable) begin
+      gap_addr_rx_q <= write_ptr_q;
     end
   end
 
@@ -174,6 +201,29 @@ module xcode_deskew_lane (
     .sync_out (write_gray_core)
   );
 
+  // Bring the gap count into core_clk
+  xcode_sync #(
+    .WIDTH (2)
+  ) u_gap_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_sync_n),
+    .async_in (gap_gray_q),
+    .sync_out (gap_gray_core)
+  );
+
+  // Find a gap entry ahead of the read pointer, or a stop still open
+  // Only the newest gap entry is held, until the release pointer reaches it, since an older one lies ahead of the read pointer only together with the newest.
+  assign gap_close = (gap_gray_core != gap_seen_q) & ~^gap_gray_core;
+  assign gap_open  = ^gap_seen_q;
+  assign gap_ahead = gap_pending_q & (gap_addr_q != read_ptr_q);
+  assign read_gap  = gap_open | gap_ahead;
+
+  always_ff @(posedge core_clk) begin
+    if (gap_close) begin
+      gap_addr_q <= gap_addr_rx_q;
+    end
+  end
+
   // Step the read pointer, or return it to a marker
   assign read_ptr_next = read_rewind ? capture_addr_q : read_ptr_q + {8'd0, read_request};
 
@@ -193,6 +243,7 @@ module xcode_deskew_lane (
   assign release_lead = read_ptr_q - release_ptr_q;
   assign release_next = release_ptr_q + {8'd0, ~release_lead[8] & (release_lead[7:0] > 8'd2)};
 
+  // Register the pointers and the gap state
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       write_ptr_core_q <= '0;
@@ -200,18 +251,24 @@ module xcode_deskew_lane (
       release_ptr_q    <= '0;
       release_gray_q   <= '0;
       entries_q        <= '0;
+      gap_seen_q       <= '0;
+      gap_pending_q    <= 1'b0;
     end else if (rx_in_reset_core) begin
       write_ptr_core_q <= from_gray(write_gray_core);
       read_ptr_q       <= '0;
       release_ptr_q    <= '0;
       release_gray_q   <= '0;
       entries_q        <= '0;
+      gap_seen_q       <= gap_gray_core;
+      gap_pending_q    <= 1'b0;
     end else begin
       write_ptr_core_q <= from_gray(write_gray_core);
       read_ptr_q       <= read_ptr_next;
       release_ptr_q    <= release_next;
       release_gray_q   <= to_gray(release_next);
       entries_q        <= entries_next;
+      gap_seen_q       <= gap_gray_core;
+      gap_pending_q    <= gap_close | (gap_pending_q & (gap_addr_q != release_ptr_q));
     end
   end
 

@@ -11,6 +11,7 @@ module xcode_deskew_read (
   input  logic [3:0]  rx_locked_core,
   input  logic [7:0]  rx_lane_id_core,
   input  logic [35:0] read_entries,
+  input  logic [3:0]  read_gaps,
   input  logic [3:0]  capture_markers,
   input  logic [3:0]  capture_gaps,
   output logic [3:0]  read_request,
@@ -81,11 +82,16 @@ module xcode_deskew_read (
   // Compare the age of each head with the other lanes
   // A head marker is dropped once another locked lane's oldest unread block, or its marker, arrived more than DESKEW_MAX blocks later. A plain entry count would include the backlog of a lane that is still reading through its buffer, and would drop markers that can still align.
   // Against a lane that holds its marker the ages are known to a block, since the pointer synchronizers run alike. Against a lane that still searches, up to three of its entries can be in flight, so four blocks of margin keep a skew of exactly DESKEW_MAX aligned.
+  // The entry count gives a head's age only while the lane wrote every block behind it, so a head with a gap after it, or a stop still open, is dropped and never aligned on.
   always_comb begin
     spread_ok = 1'b1;
     for (int p = 0; p < 4; p++) begin
       // Drop a nearly full head as well, because lanes skewed beyond DESKEW_MAX would otherwise gain backlog every period until a buffer overflows
       overdue[p] = entries[p] >= 9'd250;
+      if (found_q[p] && read_gaps[p]) begin
+        overdue[p] = 1'b1;
+        spread_ok  = 1'b0;
+      end
       for (int q = 0; q < 4; q++) begin
         lead = {1'b0, entries[p]} - {1'b0, entries[q]};
         if (q != p && !lead[9] && found_q[p] && found_q[q] && lead[8:0] > {1'b0, deskew_max} + 9'd1) begin
