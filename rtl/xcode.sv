@@ -391,6 +391,7 @@ module xcode #(
   logic             ingress_abort;
   logic [3:0]       read_request;
   logic [3:0]       read_rewind;
+  logic [3:0]       read_drop;
   logic [3:0][8:0]  read_entries;
   logic [3:0]       read_gaps;
   logic [3:0][65:0] capture_blocks;
@@ -413,6 +414,7 @@ module xcode #(
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[0]),
     .read_rewind      (read_rewind[0]),
+    .read_drop        (read_drop[0]),
     .read_entries     (read_entries[0]),
     .read_gap         (read_gaps[0]),
     .capture_block    (capture_blocks[0]),
@@ -436,6 +438,7 @@ module xcode #(
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[1]),
     .read_rewind      (read_rewind[1]),
+    .read_drop        (read_drop[1]),
     .read_entries     (read_entries[1]),
     .read_gap         (read_gaps[1]),
     .capture_block    (capture_blocks[1]),
@@ -459,6 +462,7 @@ module xcode #(
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[2]),
     .read_rewind      (read_rewind[2]),
+    .read_drop        (read_drop[2]),
     .read_entries     (read_entries[2]),
     .read_gap         (read_gaps[2]),
     .capture_block    (capture_blocks[2]),
@@ -482,6 +486,7 @@ module xcode #(
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[3]),
     .read_rewind      (read_rewind[3]),
+    .read_drop        (read_drop[3]),
     .read_entries     (read_entries[3]),
     .read_gap         (read_gaps[3]),
     .capture_block    (capture_blocks[3]),
@@ -548,6 +553,7 @@ module xcode #(
     .capture_gaps             (capture_gaps),
     .read_request             (read_request),
     .read_rewind              (read_rewind),
+    .read_drop                (read_drop),
     .capture_beat             (capture_beat),
     .capture_marker_predicted (capture_marker_predicted),
     .capture_record           (capture_record),

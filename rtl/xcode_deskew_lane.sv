@@ -15,6 +15,7 @@ module xcode_deskew_lane (
   input  logic        ingress_hold,
   input  logic        read_request,
   input  logic        read_rewind,
+  input  logic        read_drop,
   output logic [8:0]  read_entries,
   output logic        read_gap,
   output logic [65:0] capture_block,
@@ -54,6 +55,7 @@ module xcode_deskew_lane (
 
   logic [8:0]  write_gray_core;
   logic [8:0]  write_ptr_core_q;
+  logic [8:0]  write_ptr_old_q;
   logic [1:0]  gap_gray_core;
   logic [1:0]  gap_seen_q;
   logic        gap_close;
@@ -61,6 +63,7 @@ module xcode_deskew_lane (
   logic        gap_pending_q;
   logic [8:0]  gap_addr_q;
   logic        gap_ahead;
+  logic [8:0]  drop_target_q;
   logic [8:0]  read_ptr_q;
   logic [8:0]  read_ptr_next;
   logic [8:0]  release_ptr_q;
@@ -224,13 +227,23 @@ module xcode_deskew_lane (
     end
   end
 
-  // Step the read pointer, or return it to a marker
-  assign read_ptr_next = read_rewind ? capture_addr_q : read_ptr_q + {8'd0, read_request};
+  // Step the read pointer, return it to a marker, or drop the blocks up to the next marker
+  always_comb begin
+    if (read_rewind) begin
+      read_ptr_next = capture_addr_q;
+    end else if (read_drop) begin
+      read_ptr_next = drop_target_q;
+    end else begin
+      read_ptr_next = read_ptr_q + {8'd0, read_request};
+    end
+  end
 
   // Count the entries left after this cycle's read
   always_comb begin
     if (read_rewind) begin
       entries_next = write_ptr_core_q - capture_addr_q;
+    end else if (read_drop) begin
+      entries_next = write_ptr_core_q - drop_target_q;
     end else if (read_request) begin
       entries_next = write_ptr_core_q + ~read_ptr_q;
     end else begin
@@ -240,13 +253,17 @@ module xcode_deskew_lane (
 
   // Advance the release pointer one step at a time
   // A rewind returns the read pointer up to two entries, so the pointer that crosses to rx_clk stays two entries behind it and moves one step a cycle. The writer then never overwrites a marker that the read side may return to, and the Gray code changes one bit at a time.
+  // A drop moves the read pointer up to a whole buffer ahead, which the release pointer follows at the same pace.
   assign release_lead = read_ptr_q - release_ptr_q;
-  assign release_next = release_ptr_q + {8'd0, ~release_lead[8] & (release_lead[7:0] > 8'd2)};
+  assign release_next = release_ptr_q + {8'd0, release_lead[8] | (release_lead[7:0] > 8'd2)};
 
-  // Register the pointers and the gap state
+  // Register the pointers, the drop target and the gap state
+  // A drop aims at the newest gap entry ahead of the read pointer, or else at the write pointer, taken two cycles older than the gap state so that a gap entry that it already counts is known, whichever synchronizer resolves first.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       write_ptr_core_q <= '0;
+      write_ptr_old_q  <= '0;
+      drop_target_q    <= '0;
       read_ptr_q       <= '0;
       release_ptr_q    <= '0;
       release_gray_q   <= '0;
@@ -255,6 +272,8 @@ module xcode_deskew_lane (
       gap_pending_q    <= 1'b0;
     end else if (rx_in_reset_core) begin
       write_ptr_core_q <= from_gray(write_gray_core);
+      write_ptr_old_q  <= '0;
+      drop_target_q    <= '0;
       read_ptr_q       <= '0;
       release_ptr_q    <= '0;
       release_gray_q   <= '0;
@@ -263,6 +282,8 @@ module xcode_deskew_lane (
       gap_pending_q    <= 1'b0;
     end else begin
       write_ptr_core_q <= from_gray(write_gray_core);
+      write_ptr_old_q  <= write_ptr_core_q;
+      drop_target_q    <= gap_ahead ? gap_addr_q : write_ptr_old_q;
       read_ptr_q       <= read_ptr_next;
       release_ptr_q    <= release_next;
       release_gray_q   <= to_gray(release_next);

@@ -16,6 +16,7 @@ module xcode_deskew_read (
   input  logic [3:0]  capture_gaps,
   output logic [3:0]  read_request,
   output logic [3:0]  read_rewind,
+  output logic [3:0]  read_drop,
   output logic        capture_beat,
   output logic        capture_marker_predicted,
   output logic        capture_record,
@@ -106,7 +107,7 @@ module xcode_deskew_read (
   end
 
   // Register the lane states that start a read
-  // The read enables reach the SRAMs a clock-tree offset early, so they come from registers. A lane counts as ready with two entries, which leaves one to read in the next cycle whatever this one reads.
+  // The read enables reach the SRAMs a clock-tree offset early, so they come from registers. A lane counts as ready with two entries, which leaves one to read in the next cycle whatever this one reads. A drop can leave fewer, so a lane that drops waits a cycle for its new count.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       overdue_q   <= '0;
@@ -118,17 +119,19 @@ module xcode_deskew_read (
       spread_ok_q <= spread_ok;
       all_found_q <= &found_q;
       for (int p = 0; p < 4; p++) begin
-        available_q[p] <= read_entries[9*p +: 9] >= 9'd2;
+        available_q[p] <= (read_entries[9*p +: 9] >= 9'd2) & ~drop[p];
       end
     end
   end
 
   // Search each lane for a marker at its head
   // Reads run ahead of the returning flags, so a marker is seen two reads late and the read pointer is rewound to it.
+  // A dropped head takes every block up to the lane's next marker with it at once, because reading them one a cycle leaves a backlog that drains only at the core clock's headroom.
   assign marker_back = search_captured_q & capture_markers;
   assign read_rewind = {4{advance & ~aligned_q}} & rx_locked_core & ~found_q & marker_back;
   assign drop        = {4{advance & ~aligned_q & ~align_now}} & rx_locked_core & found_q & overdue_q;
-  assign search_read = ({4{advance & ~aligned_q}} & rx_locked_core & available_q & ~found_q & ~marker_back) | drop;
+  assign search_read = {4{advance & ~aligned_q}} & rx_locked_core & available_q & ~found_q & ~marker_back;
+  assign read_drop   = drop;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
