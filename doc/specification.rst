@@ -43,7 +43,7 @@ Units
    * - ``u_deskew_lane0`` to ``u_deskew_lane3``
      - ``xcode_deskew_lane``
      - ``rx_clk``, ``core_clk``
-     - three SRAMs, write pointer, parity, read port and capture registers
+     - three SRAMs, write pointer, gaps in the writes, parity, read port and capture registers
    * - ``u_deskew_read``
      - ``xcode_deskew_read``
      - ``core_clk``
@@ -136,7 +136,7 @@ Receive side, per physical lane *p* (``rx_clk``):
      - ``u_rx_lane{p}`` to ``u_deskew_lane{p}``
      - a block to write, with its marker flag; written only while locked, starting with the marker at which the lane locked
    * - ``rx_locked[p]``, ``rx_lane_id[p][1:0]``
-     - ``u_rx_lane{p}`` to ``u_deskew_read`` (through synchronizers) and ``u_rx_status``
+     - ``u_rx_lane{p}`` to ``u_deskew_read`` (through synchronizers) and ``u_rx_status``, and ``rx_locked[p]`` to ``u_deskew_lane{p}``
      - lock and the logical lane found
    * - ``rx_bip_error[p]``, ``rx_sync_error[p]``, ``rx_lock_loss[p]``
      - ``u_rx_lane{p}`` to ``u_rx_status``
@@ -288,6 +288,8 @@ Markers and the record
 
 After deskew the four markers of one period arrive in the same core cycle, as one beat. ``u_deskew_read`` counts the data beats of the period, so it knows before every data block whether the next marker beat falls inside it. Before the first beat of the block that will hold the markers, the read pauses for four cycles and a record is sent down the pipeline, built from that prediction. The record's 1027 bits are out before the block arrives, so its latency stays that of a plain block, and the deskew buffer absorbs the four beats. The record then carries beat position *p*, the number of data beats of the next data block that come before the marker beat. A marker that is missing at its predicted place, or a marker flag elsewhere, is a loss of alignment. No beat that carries a marker flag reaches the descrambler: the marker beat is removed where it is predicted, and a beat with a marker flag anywhere else is dropped as it raises the abort.
 
+A lane writes every block from the marker at which it starts. A block that it loses while it writes, through a full buffer or a lost lock, stops its writes up to its next marker, and that marker is stored with a gap flag. The read side takes a marker with the gap flag at a predicted marker beat as a marker out of place, except at the first marker beat of a stream, which is the marker it aligned on. While it searches, the read side measures the age of a lane's head marker by the entries written after it. This holds only while the lane wrote every block it received since, so a head with a gap entry after it, or in a lane whose stop is still open, is dropped and never aligned on. A dropped head takes every block up to the lane's next marker with it in one cycle: the read pointer moves to the lane's newest gap entry if one follows the head, and otherwise to the write pointer as the core saw it two cycles earlier. The release pointer, which the writer sees, then follows it one entry a cycle.
+
 Egress inserts the marker beat at the recorded position, in logical lane order 0 to 3, with the fixed marker fields and BIP3 computed over the scrambled transmit lane. BIP7 is the complement of BIP3. Received BIP errors are counted per lane at ingress and are not carried.
 
 Probe points for the latency test are ``u_deskew_read.read_beat`` (a beat is read from all four lanes), ``u_deskew_read.read_first_beat`` (that beat is the first data beat of a 1027-bit block) and the top-level ``lane_write``.
@@ -297,7 +299,7 @@ The test period can be shortened to no less than 1,024 blocks, so that the testb
 Memories
 --------
 
-Each lane's deskew buffer is one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for payload bits 31:0 (``u_sram_low``), one for payload bits 63:32 (``u_sram_high``) and one ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (``u_sram_side``) for the sync header in bits 1:0, the marker flag in bit 2, nine parity bits in bits 11:3 (even parity of payload byte 0 to 7, then of the sync header and marker flag) and four spare bits tied to 0. Port A writes on ``rx_clk`` and port B reads on ``core_clk``. The BIST inputs are tied inactive, ``*_DLY`` is tied to 1, and every macro sits behind a wrapper. The kit's LEF gives 702.83 x 136.97 um and 419.95 x 136.97 um, so the twelve macros take 1.00 mm2.
+Each lane's deskew buffer is one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for payload bits 31:0 (``u_sram_low``), one for payload bits 63:32 (``u_sram_high``) and one ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (``u_sram_side``) for the sync header in bits 1:0, the marker flag in bit 2, nine parity bits in bits 11:3 (even parity of payload byte 0 to 7, then of the sync header, marker flag and gap flag), the gap flag in bit 12 and three spare bits tied to 0. Port A writes on ``rx_clk`` and port B reads on ``core_clk``. The BIST inputs are tied inactive, ``*_DLY`` is tied to 1, and every macro sits behind a wrapper. The kit's LEF gives 702.83 x 136.97 um and 419.95 x 136.97 um, so the twelve macros take 1.00 mm2.
 
 The B port's clock-to-output at the slow corner is 5.25 to 5.57 ns over the Liberty table, and 5.34 to 5.39 ns at a realistic clock slew (0.1 to 0.2 ns) and load (0.005 to 0.03 pF). With the 5% OCV and 6% aging derates on cell delays it becomes about 5.95 ns, against 6.25 ns less 0.19 ns of uncertainty and about 0.1 ns of capture setup, which leaves nothing. Each SRAM clock pin is therefore fed 1.0 ns ahead of the register leaves of its clock, through its own last-level buffer on an upper level of the tree, and the read data is captured in registers placed at the pins. The address and write data inputs have a setup time below zero (-0.38 to -0.81 ns at realistic slews), so the early clock costs them 0.4 ns or less of their ample budget, and it also absorbs the 1.03 ns input hold of the A port at the slow corner. The enables are different: they need up to 0.97 ns of setup over the Liberty table, so the early clock takes its full lead from their paths. With the late derates on the tap and the early ones on the register branch, that lead costs a setup check 1.22 to 1.28 ns rather than 1.0 ns, which leaves about 3.4 ns to the enable paths, and these paths are timed like any other at the slow corner.
 
@@ -313,6 +315,10 @@ Every crossing is a listed scheme.
      - Scheme
    * - Deskew write pointer to the core, read pointer to ``rx_clk``
      - Gray code through ``xcode_sync``
+   * - Deskew gap count to the core
+     - Gray code through ``xcode_sync``
+   * - Address of a lane's newest gap entry to the core
+     - held on ``rx_clk`` for at least a marker period, and taken once the synchronized gap count shows the stop closed
    * - Transmit FIFO write pointer to ``tx_clk``, read pointer to the core
      - Gray code through ``xcode_sync``
    * - Transmit FIFO entries to the ``tx_clk`` output registers
