@@ -391,9 +391,12 @@ module xcode #(
   logic             ingress_abort;
   logic [3:0]       read_request;
   logic [3:0]       read_rewind;
+  logic [3:0]       read_drop;
   logic [3:0][8:0]  read_entries;
+  logic [3:0]       read_gaps;
   logic [3:0][65:0] capture_blocks;
   logic [3:0]       capture_markers;
+  logic [3:0]       capture_gaps;
   logic [3:0][8:0]  capture_parity;
 
   xcode_deskew_lane u_deskew_lane0 (
@@ -407,12 +410,16 @@ module xcode #(
     .rx_write_valid   (rx_write_valid[0]),
     .rx_write_block   (rx_write_block[0]),
     .rx_write_marker  (rx_write_marker[0]),
+    .rx_locked        (rx_locked[0]),
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[0]),
     .read_rewind      (read_rewind[0]),
+    .read_drop        (read_drop[0]),
     .read_entries     (read_entries[0]),
+    .read_gap         (read_gaps[0]),
     .capture_block    (capture_blocks[0]),
     .capture_marker   (capture_markers[0]),
+    .capture_gap      (capture_gaps[0]),
     .capture_parity   (capture_parity[0])
   );
 
@@ -427,12 +434,16 @@ module xcode #(
     .rx_write_valid   (rx_write_valid[1]),
     .rx_write_block   (rx_write_block[1]),
     .rx_write_marker  (rx_write_marker[1]),
+    .rx_locked        (rx_locked[1]),
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[1]),
     .read_rewind      (read_rewind[1]),
+    .read_drop        (read_drop[1]),
     .read_entries     (read_entries[1]),
+    .read_gap         (read_gaps[1]),
     .capture_block    (capture_blocks[1]),
     .capture_marker   (capture_markers[1]),
+    .capture_gap      (capture_gaps[1]),
     .capture_parity   (capture_parity[1])
   );
 
@@ -447,12 +458,16 @@ module xcode #(
     .rx_write_valid   (rx_write_valid[2]),
     .rx_write_block   (rx_write_block[2]),
     .rx_write_marker  (rx_write_marker[2]),
+    .rx_locked        (rx_locked[2]),
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[2]),
     .read_rewind      (read_rewind[2]),
+    .read_drop        (read_drop[2]),
     .read_entries     (read_entries[2]),
+    .read_gap         (read_gaps[2]),
     .capture_block    (capture_blocks[2]),
     .capture_marker   (capture_markers[2]),
+    .capture_gap      (capture_gaps[2]),
     .capture_parity   (capture_parity[2])
   );
 
@@ -467,12 +482,16 @@ module xcode #(
     .rx_write_valid   (rx_write_valid[3]),
     .rx_write_block   (rx_write_block[3]),
     .rx_write_marker  (rx_write_marker[3]),
+    .rx_locked        (rx_locked[3]),
     .ingress_hold     (ingress_hold),
     .read_request     (read_request[3]),
     .read_rewind      (read_rewind[3]),
+    .read_drop        (read_drop[3]),
     .read_entries     (read_entries[3]),
+    .read_gap         (read_gaps[3]),
     .capture_block    (capture_blocks[3]),
     .capture_marker   (capture_markers[3]),
+    .capture_gap      (capture_gaps[3]),
     .capture_parity   (capture_parity[3])
   );
 
@@ -529,9 +548,12 @@ module xcode #(
     .rx_locked_core           (rx_locked_core),
     .rx_lane_id_core          (rx_lane_id_core),
     .read_entries             (read_entries),
+    .read_gaps                (read_gaps),
     .capture_markers          (capture_markers),
+    .capture_gaps             (capture_gaps),
     .read_request             (read_request),
     .read_rewind              (read_rewind),
+    .read_drop                (read_drop),
     .capture_beat             (capture_beat),
     .capture_marker_predicted (capture_marker_predicted),
     .capture_record           (capture_record),
