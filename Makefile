@@ -531,3 +531,6 @@ include tests/checks.mk
 include tests/faults.mk
 include tests/cts_selftest.mk
 include tests/probes.mk
+include tests/egress_faults.mk
+include tests/ingress_faults.mk
+include tests/release_1_6.mk

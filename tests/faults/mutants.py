@@ -102,11 +102,25 @@ MUTANTS = {
 }
 
 
+# Units of release 1.6 that the mends of its faults changed, as that release had them
+RELEASE_1_6 = "tests/faults/release_1_6"
+
+
 # Write the changed file and a design JSON that names it into a folder of their own
 def make(name, design_path, folder):
     design = json.load(open(design_path))
     os.makedirs(folder, exist_ok=True)
-    if name != "none":
+    if name == "release_1_6":
+        # Put each unit of release 1.6 in place of the file of the same name
+        units = sorted(entry for entry in os.listdir(RELEASE_1_6) if entry.endswith(".sv"))
+        if not units:
+            sys.exit(f"mutants: no units in {RELEASE_1_6}")
+        for unit in units:
+            paths = [path for path in design["files"] if os.path.basename(path) == unit]
+            if len(paths) != 1:
+                sys.exit(f"mutants: {design_path} lists {len(paths)} files named {unit}")
+            design["files"] = [os.path.join(RELEASE_1_6, unit) if path == paths[0] else path for path in design["files"]]
+    elif name != "none":
         if name not in MUTANTS:
             sys.exit(f"mutants: no mutant {name}")
         _, file_name, text, replacement, _ = MUTANTS[name]
@@ -130,6 +144,8 @@ def main():
         for name, (group, *_rest) in MUTANTS.items():
             if group == sys.argv[2]:
                 print(name)
+    elif len(sys.argv) == 3 and sys.argv[1] == "describe" and sys.argv[2] == "release_1_6":
+        print("the units of release 1.6 that its fault mends changed, from " + RELEASE_1_6)
     elif len(sys.argv) == 3 and sys.argv[1] == "describe":
         if sys.argv[2] not in MUTANTS:
             sys.exit(f"mutants: no mutant {sys.argv[2]}")
