@@ -39,6 +39,16 @@ reason = "Gray-coded pointers of the deskew buffers and the transmit lane FIFOs"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_deskew_lane*.gap_gray_q"]
+reason = "Gray-coded count of the stops in each deskew lane's writes, stepped when a stop opens and when it closes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_deskew_lane*.gap_addr_rx_q"]
+reason = "address of the newest entry after a stop, written when the stop closes and read behind the synchronized stop count, which it precedes by at least two core cycles and outlasts by a marker period"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_regs.u_rx_snapshot.request_q", "u_regs.u_rx_update.request_q", "u_regs.u_tx_snapshot.request_q", "u_regs.u_tx_update.request_q", "u_rx_status.u_snapshot.acknowledge_q", "u_rx_status.u_update.acknowledge_q", "u_tx_status.u_snapshot.acknowledge_q", "u_tx_status.u_update.acknowledge_q"]
 reason = "four-phase request and acknowledge levels of the configuration updates and status snapshots"
 
