@@ -5,7 +5,7 @@
 # DESIGN_JSON at a design JSON that lists its files, by absolute paths or paths from here. The bench files always
 # come from this tree's tb/.
 
-.PHONY: probes probe-status-reset probe-tx-reset probe-egress-latency probe-ingress-latency
+.PHONY: probes probe-status-reset probe-tx-reset probe-egress-latency probe-ingress-latency probe-rx-enable
 
 PROBE_DIR = $(BUILD)/probes
 PROBE_CPUS ?= 11
@@ -14,7 +14,7 @@ PROBE_THREADS ?= 1
 PROBE_TIMEOUT ?= 600
 # Plusargs for every probe, such as +tx_phase_ns=4.1
 PROBE_ARGS ?=
-PROBE_TARGETS = probe-status-reset probe-tx-reset probe-egress-latency probe-ingress-latency
+PROBE_TARGETS = probe-status-reset probe-tx-reset probe-egress-latency probe-ingress-latency probe-rx-enable
 PROBE_BENCH = tb/xcode_tb_pkg.sv tb/xcode_client.sv tb/xcode_line_loop.sv tb/xcode_ingress_check.sv
 
 # Pin the simulator, whichever tool file defined its command last
@@ -52,3 +52,7 @@ probe-egress-latency:
 # From the last 66b block of a 1027-bit block on pcs_rx to its last bit on line_out_data
 probe-ingress-latency:
 	$(call run_probe,ingress-latency,ingress_latency_probe,INGRESS-LATENCY-PROBE)
+
+# Lock and alignment losses and the next stream when RX_ENABLE is cleared and set again under traffic
+probe-rx-enable:
+	$(call run_probe,rx-enable,rx_enable_probe,RX-ENABLE-PROBE)
