@@ -298,11 +298,11 @@ Each receive lane looks for a marker of any logical lane. Any marker of any logi
 Ingress alignment
 -----------------
 
-Ingress aligns on the first marker that all four locked lanes hold within ``DESKEW_MAX`` blocks of each other, and the four lanes must carry four different logical lanes. Lanes whose markers lie up to ``DESKEW_MAX`` blocks apart always align, and lanes whose markers lie more than ``DESKEW_MAX + 2`` blocks apart never do. The two blocks between cover the pointer synchronizers, through which the core sees each lane's fill level. A lane whose marker has waited too long by that rule without the other lanes drops that marker and every block up to its own next marker, and keeps its lock. Lanes that lock one or more marker periods apart therefore align on the first marker that all four hold.
+Ingress aligns on the first marker that all four locked lanes hold within ``DESKEW_MAX`` blocks of each other, and the four lanes must carry four different logical lanes. Lanes whose markers lie up to ``DESKEW_MAX`` blocks apart always align, and lanes whose markers lie more than ``DESKEW_MAX + 2`` blocks apart never do. The two blocks between cover the pointer synchronizers, through which the core sees each lane's fill level. A lane whose marker has waited too long by that rule without the other lanes drops that marker and every block up to its own next marker at once, and keeps its lock. A stream then starts as it does after a plain lock: its start word leaves within 30 core cycles of the arrival of its marker on the latest lane. Lanes that lock one or more marker periods apart therefore align on the first marker that all four hold.
 
-Once aligned, ingress sends a record block with beat position 0, the data blocks of the period and, ahead of the data block that holds the next marker beat, the next record. Ingress loses its alignment when a lane loses its lock, when the blocks that a lane writes into its deskew buffer have no marker at the predicted place or have one elsewhere, and on a receive reset. A loss of alignment is counted, the unsent part of the stream is discarded and ingress aligns again. The word on ``line_out`` and the two words buffered behind it still leave. A new ``MARKER_PERIOD`` while ingress is aligned can cost the lane lock and the alignment, and ingress then aligns with the new period.
+Once aligned, ingress sends a record block with beat position 0, the data blocks of the period and, ahead of the data block that holds the next marker beat, the next record. Ingress loses its alignment when a lane loses its lock, when the blocks that a lane writes into its deskew buffer have no marker at the predicted place or have one elsewhere, and on a receive reset. A loss of alignment is counted, the unsent part of the stream is discarded and ingress aligns again. The word on ``line_out`` and the two words buffered behind it still leave. A new ``MARKER_PERIOD`` while ingress is aligned can cost the lane lock and the alignment, and ingress then aligns with the new period. Clearing ``RX_ENABLE`` unlocks every lane without counting a lock loss, so ingress loses its alignment, which is counted. The deskew buffers are not flushed, but the lanes write nothing while they are unlocked, so the first stream after the bit is set again holds only blocks received after that.
 
-Each lane's deskew buffer holds 256 blocks. While ``line_out_ready`` is low, ingress holds and the lanes keep writing, so a stall longer than the time that the free part of a buffer takes to fill (about 260 core cycles from an empty buffer) fills it. A block that finds its buffer full is dropped, and the lane writes nothing more until its next marker. The read side then meets that marker where a data beat was predicted, and ingress loses its alignment. It aligns again on a later marker, since the read side has already passed the one that caused the loss.
+Each lane's deskew buffer holds 256 blocks. While ``line_out_ready`` is low, ingress holds and the lanes keep writing, so a stall longer than the time that the free part of a buffer takes to fill (about 260 core cycles from an empty buffer) fills it. A block that finds its buffer full is dropped, and the lane writes nothing more until its next marker. The read side sees that gap when it reaches that marker, wherever the marker falls, and ingress loses its alignment. A lane also writes nothing while it is unlocked, and a marker with a gap behind it in its own lane is never aligned on. It aligns again on a later marker, since the read side has already passed the one that caused the loss.
 
 Transmit lanes
 --------------
@@ -442,7 +442,7 @@ Counters count up and wrap, and software takes differences. ``ALARMS`` latches t
      - ``TX_CONFIG_PENDING``
      - a ``CONTROL`` write has not reached the transmit shadow yet
 
-The receive counters, ``RX_LOCKED``, ``TX_RUNNING``, ``TX_UNDERFLOWS`` and ``RX_ACTIVE_CONFIG`` are copies that the core takes from the other side continuously, one snapshot every few tens of core cycles. A read returns the last copy at once, and the stale flags say whether it is recent. Reset values of ``STATUS`` are 0 but for bits 7 to 10, which follow the state of the other domains.
+The receive counters, ``RX_LOCKED``, ``TX_RUNNING``, ``TX_UNDERFLOWS`` and ``RX_ACTIVE_CONFIG`` are copies that the core takes from the other side continuously, one snapshot every few tens of core cycles. A read returns the last copy at once, and the stale flags say whether it is recent. Reset values of ``STATUS`` are 0 but for bits 7 to 10, which follow the state of the other domains. After a core reset alone, bits 7 and 8 still read 1 in a read whose data phase ends at the third or fourth rising edge of ``core_clk`` after the release of ``core_rst_n``, and 0 from the fifth edge on.
 
 Resets
 ------
@@ -455,7 +455,7 @@ Resets
      - What it does alone
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - clears all core registers, counters (``ALARMS`` too) and the ingress and egress pipelines, flushes the deskew buffers and the transmit FIFOs, holds ``line_out_valid`` and ``line_in_ready`` low and then asserts ``line_in_resync``. The receive and transmit sides see it, flush their side of the buffers and start again at a marker. Their shadow configuration and counters are kept.
+     - clears all core registers, counters (``ALARMS`` too) and the ingress and egress pipelines, flushes the deskew buffers and the transmit FIFOs, holds ``line_out_valid`` and ``line_in_ready`` low and then asserts ``line_in_resync``. The receive and transmit sides see it, flush their side of the buffers and start again at a marker. The transmit lanes can still send up to three beats written before the core reset, at the ``tx_clk`` edges right after its assertion, and then stop. Their shadow configuration and counters are kept.
    * - ``rx_rst_n``
      - 8 ``rx_clk`` cycles, with ``rx_clk`` running
      - clears the lane front ends, the receive shadow and the receive counters. Ingress sees it within four core cycles, loses its alignment, flushes the deskew buffers and aligns again once the lanes lock. If ingress was aligned, the loss is counted and sets ``ALARMS[0]``, and ``ALARMS`` is otherwise kept.
@@ -468,4 +468,4 @@ The minimum lengths cover the two-stage reset synchronizers and the two-stage in
 Latency and rate
 ----------------
 
-Ingress takes at most 20 core cycles from the deskew read of a block's first beat to the last bit of that 1027-bit block on ``line_out_data``, with ``line_out_ready`` high. Egress takes at most 20 core cycles from a bit's arrival on ``line_in_data`` to the write of its 66b block into the lane FIFO, with ``line_in_ready`` high. Both directions carry the client rate of 3,906 blocks per 1,000 core cycles with no loss.
+Ingress takes at most 20 core cycles from the deskew read of a block's first beat to the last bit of that 1027-bit block on ``line_out_data``, with ``line_out_ready`` high. At the ports, from the ``rx_clk`` edge that samples the latest lane's last 66b block of a 1027-bit block to the edge that transfers the block's last bit on ``line_out_data``, this is 20.1 to 23.0 core cycles, and 24.0 to 25.9 cycles for the data block right behind a record. Egress takes at most 20 core cycles from a bit's arrival on ``line_in_data`` to the write of its 66b block into the lane FIFO, with ``line_in_ready`` high. At the ports, while the transmit side runs, a payload bit taken on ``line_in_data`` reaches ``pcs_tx`` 84 to 161 ns later (13.5 to 25.7 core cycles). The port figures were measured in simulation over lane skews, clock phases and positions in the stream. Both directions carry the client rate of 3,906 blocks per 1,000 core cycles with no loss.
