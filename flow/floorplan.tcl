@@ -110,6 +110,14 @@ if {$sram_block_east_gap > $sram_halo} {
     create_blockage -region [list [expr {$block_east + $sram_halo}] $core_bottom $core_right [expr {$block_top + $sram_corridor_north}]] -soft
     puts [format "SRAM block: buffers only east of the block, from x %.2f and up to y %.2f" [expr {$block_east + $sram_halo}] [expr {$block_top + $sram_corridor_north}]]
 }
+if {$sram_west_corridor_width > 0} {
+    set west [expr {$block_west - $sram_halo - $sram_west_corridor_width}]
+    set bottom [expr {max($core_bottom, $block_top - $sram_west_corridor_south)}]
+    create_blockage -region [list $west $bottom [expr {$block_west - $sram_halo}] [expr {$block_top + $sram_west_corridor_north}]] \
+        -max_density [expr {round(100 * $sram_west_corridor_density)}]
+    puts [format "SRAM block: west of the block from x %.2f, from y %.2f up to y %.2f, at most %.0f%% full" $west $bottom \
+        [expr {$block_top + $sram_west_corridor_north}] [expr {100 * $sram_west_corridor_density}]]
+}
 if {$sram_channel_density != 0} {
     set row_y $core_bottom
     foreach gap $sram_row_gaps {

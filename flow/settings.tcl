@@ -23,6 +23,14 @@ set sram_halo 15.0
 # Placement blockages beside the block, which keep logic off the routes out of it
 # The east corridor carries the nets of the eastern macros north: buffers only (a soft blockage), from the core's south edge to this far above the block.
 set sram_corridor_north 0.0
+# The strip west of the block carries the nets of the lanes from the north down to the channels' west ends: cells up to
+# this share of its area, from this far below the block's top edge (0 for the whole edge) to this far above it, 0 width
+# for no limit. Global route overflowed by a gcell or two in up to 54 gcells at the block's north-west corner without
+# it, and a strip down the whole edge left a trunk net of core_clk without a clear path further west.
+set sram_west_corridor_width 150.0
+set sram_west_corridor_north 100.0
+set sram_west_corridor_south 400.0
+set sram_west_corridor_density 0.4
 # The channels carry the nets of their lanes to the ends of the block: cells up to this share of their area, 0 for no limit,
 # or -1 for buffers only, except a band of the given width along each row of pins
 set sram_channel_density -1
