@@ -20,6 +20,33 @@ MUTANTS = {
         "      if (abort_q) begin\n        aligned_q <= 1'b1;",
         "u_expand.aligned_q set to 1, not 0, in the cycle of an abort"),
 
+    # Survivors 100 and 109 of the mutant draw
+    "survivor100": (
+        "survivors", "xcode_deskew_read.sv",
+        "if (q != p && !lead[9] && found_q[p] && found_q[q] && lead[8:0] > {1'b0, deskew_max} + 9'd1) begin",
+        "if (1'b0 && lead[8:0] > {1'b0, deskew_max} + 9'd1) begin",
+        "u_deskew_read: the spread check between two lanes that both hold their head markers never drops a marker"),
+    "survivor109": (
+        "survivors", "xcode_rx_lane.sv",
+        "      remaining_q <= '0;\n"
+        "      mismatch_q  <= '0;\n"
+        "      bip_armed_q <= 1'b0;\n"
+        "    end else begin\n"
+        "      candidate_q <= candidate_d;\n"
+        "      locked_q    <= locked_d;\n"
+        "      lane_id_q   <= lane_id_d;\n"
+        "      remaining_q <= remaining_d;",
+        "      remaining_q <= 15'h100;\n"
+        "      mismatch_q  <= '0;\n"
+        "      bip_armed_q <= 1'b0;\n"
+        "    end else begin\n"
+        "      candidate_q <= candidate_d;\n"
+        "      locked_q    <= locked_d;\n"
+        "      lane_id_q   <= lane_id_d;\n"
+        "      remaining_q <= remaining_d ^ 15'h100;",
+        "remaining_q[8] of every receive lane read inverted, kept as its complement from reset on, where survivor 109 "
+        "inverts it on physical lane 2 alone"),
+
     # ALARMS[2] and the deskew parity error count
     "never_set": (
         "alarm", "xcode_regs.sv", ALARM_EVENTS,
