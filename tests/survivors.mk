@@ -1,4 +1,4 @@
-# Tests of the mutant draw's survivor 109
+# Tests of the mutant draw's survivors 100 and 109
 #
 # Read this file after the Makefile (make -f Makefile -f tests/survivors.mk TARGET) or include it from the Makefile.
 # A run that gives no verdict, through a simulator error, a missing file or the time limit, fails its target, and
@@ -10,7 +10,7 @@ SURVIVORS_CPUS ?= 12-13
 SURVIVORS_THREADS ?= 2
 # Time limit of one simulation in seconds
 SURVIVORS_TIMEOUT ?= 240
-SURVIVORS_TARGETS = lock-period lock-period-selftest
+SURVIVORS_TARGETS = realign-spread realign-spread-selftest lock-period lock-period-selftest
 
 .PHONY: survivors $(SURVIVORS_TARGETS)
 
@@ -43,6 +43,18 @@ define survivor_selftest
 endef
 
 survivors: $(SURVIVORS_TARGETS)
+
+# Survivor 100 of the mutant draw never drops a head marker for its spread against a lane that holds its own marker.
+# Since a dropped head discards its backlog at once, the check against a lane that still searches refuses the held
+# testbench's skew placements by itself. The test aligns the lanes within DESKEW_MAX, lowers DESKEW_MAX 3 or more
+# blocks below their spread and overflows every deskew buffer, so that after the loss the lanes search through their
+# backlogs and reach the next marker in the same cycle. Ingress must not align again until DESKEW_MAX is raised.
+realign-spread:
+	@echo "realign-spread: lanes too far apart after a loss of ingress alignment"
+	$(call survivor_test,realign_spread,xcode_realign_spread_tb,REALIGN-SPREAD,tests/realign_spread_tb.sv,lanes more than DESKEW_MAX + 2 blocks apart stayed unaligned for four periods after each loss and aligned once DESKEW_MAX covered them)
+
+realign-spread-selftest: realign-spread
+	$(call survivor_selftest,realign_spread_survivor100,survivor100,xcode_realign_spread_tb,REALIGN-SPREAD,tests/realign_spread_tb.sv)
 
 # Survivor 109 of the mutant draw inverts bit 8 of the period count of physical lane 2. The count then still closes
 # after exactly one period for an even MARKER_PERIOD, such as the held testbench's 1,024, but 256 blocks early or late
