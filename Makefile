@@ -534,3 +534,4 @@ include tests/probes.mk
 include tests/egress_faults.mk
 include tests/ingress_faults.mk
 include tests/release_1_6.mk
+include tests/survivors.mk

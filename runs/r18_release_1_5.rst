@@ -154,4 +154,4 @@ Sign-off's figures are W1's: setup +0.035 ns, hold +0.089 ns, 287.2 mW, 0.22% IR
 What was not run or did not pass
 --------------------------------
 
-The project's equivalence check (eqcheck, through ``tools/equiv.sh``) ended undecided on the changed netlist, exit 2 after 18 minutes on one thread: the new registers stand on spare flops under their spare names, and it found no relation to the RTL's registers. A run that named the three resets was still going when this record was written. Sign-off's ``equiv`` and ``rtl`` prove and check the same netlist, so the project's check is left out of the change's checks and of CI, and the README lists it as open. ``ALARMS[2]`` is tested only to stay 0. CI ran on this work only as the landing's own CI.
+The project's equivalence check (through ``tools/equiv.sh``) ended undecided on the changed netlist, exit 2 after 18 minutes on one thread: the new registers stand on spare flops under their spare names, and it found no relation to the RTL's registers. A run that named the three resets was still going when this record was written. Sign-off's ``equiv`` and ``rtl`` prove and check the same netlist, so the project's check is left out of the change's checks and of CI, and the README lists it as open. ``ALARMS[2]`` is tested only to stay 0. CI ran on this work only as the landing's own CI.
