@@ -3,7 +3,7 @@ xcode integration notes
 
 xcode is the 40GBASE-R to OPU3 1024b/1027b transcoder of the 40G muxponder, placed once on the chip. It comes to you as a hard block on IHP SG13G2, routed flat on Metal1 to Metal5 with its own power grid up to TopMetal1, together with the views that ``make views`` writes. What is seen at its ports and registers is given in *xcode interface*.
 
-Every measured figure on this page names the run that made it. Run S14 is the sign-off run of release 1.6 (``make signoff`` from a clean clone of commit 8f41d8c), whose power and clock figures are given in *Release 1.6: power recovery*. Run S11 is the release run of release 1.4 (``make signoff`` from a clean checkout of commit 627096a), run S10 that of release 1.3 (commit c6ebc83), run S8 that of release 1.1 (commit 8163f70), and run S6 that of release 1.0 (commit e031267). Their sign-off figures stand in *xcode runs*, and figures from the flow's own reports and views come from the same builds. The outline and the pins are the same in all of them. Release 1.4 adds spare cells, whose flops lengthen the scan chains slightly (see Test), and its timing, power and clock figures are given in *Release 1.4: spare cells in the base layers*; the tables below that name S10 were not renewed for it.
+Every measured figure on this page names the run that made it. Run S15 is the sign-off run of release 1.7 (``make signoff`` from a clean clone of commit 8c0d084), whose figures are given in *Release 1.7: the mends of release 1.6's faults in one new layout*. Run S14 is the sign-off run of release 1.6 (``make signoff`` from a clean clone of commit 8f41d8c), whose power and clock figures are given in *Release 1.6: power recovery*. Run S11 is the release run of release 1.4 (``make signoff`` from a clean checkout of commit 627096a), run S10 that of release 1.3 (commit c6ebc83), run S8 that of release 1.1 (commit 8163f70), and run S6 that of release 1.0 (commit e031267). Their sign-off figures stand in *xcode runs*, and figures from the flow's own reports and views come from the same builds. The outline and the pins are the same in all of them. Release 1.4 adds spare cells, whose flops lengthen the scan chains slightly (see Test), and its timing, power and clock figures are given in *Release 1.4: spare cells in the base layers*; the tables below that name S10 were not renewed for it.
 
 Views
 -----
@@ -196,23 +196,23 @@ The IR figures assume chip straps on TopMetal2 at a 75.6 um pitch, running east 
      - Value
      - Run
    * - Power at the workload, typical corner (1.2 V)
-     - 271.4 mW
-     - S14
+     - 274.3 mW
+     - S15
    * - Current at the 1.2 V nominal supply
-     - 226 mA on each rail
-     - derived from S14
+     - 229 mA on each rail
+     - derived from S15
    * - Mean current per source, and per chip strap of each net
-     - 0.27 mA and 9.0 mA
-     - derived from S14
+     - 0.27 mA and 9.1 mA
+     - derived from S15
    * - Static drop in the block, from the sources to the cells
-     - 0.25% on VDD (3.0 mV), 0.18% on VSS (2.2 mV)
-     - S14
+     - 0.26% on VDD (3.1 mV), 0.23% on VSS (2.8 mV)
+     - S15
    * - Left for the chip above the sources, of 3% on each rail
-     - 2.75% on VDD (33.0 mV), 2.82% on VSS (33.8 mV)
-     - derived from S14
+     - 2.74% on VDD (32.9 mV), 2.77% on VSS (33.2 mV)
+     - derived from S15
    * - Worst grid current density in the block
-     - 29.8% of the LEF's DC limit at 125 C, on a Metal1 rail
-     - S14
+     - 27.3% of the LEF's DC limit at 125 C, on a Metal1 rail
+     - S15
 
 The drops add, so your grid from the supply pads down to the crossings over the block must stay within the share that the table leaves.
 
@@ -239,7 +239,7 @@ Each clock port drives the input of one ``sg13g2_buf_16``, 2 um inside the block
 
 ``tx_clk`` must be frequency-locked to the client rate that the OPU3 demapper delivers. The lane FIFOs hold only 16 entries, so any lasting offset fills or empties them. A slow ``tx_clk`` stalls egress and holds ``line_in_ready`` low, and a fast one makes the FIFOs underflow, which is counted in ``TX_UNDERFLOWS`` and restarts the transmit lanes at the next marker. ``core_clk`` must not run below 160 MHz, because the core has only 2.4% of headroom over the receive rate (*xcode specification*, Rates).
 
-The insertion delays below run from the clock port to the register clock pins, at each corner in a session of its own with that corner's parasitics (``flow/clock_report.tcl``, release run S14). Skew is the spread between the earliest and the latest register.
+The insertion delays below run from the clock port to the register clock pins, at each corner in a session of its own with that corner's parasitics (``flow/clock_report.tcl``, run S15). Skew is the spread between the earliest and the latest register.
 
 .. list-table:: Insertion delay and skew at the registers (ns)
    :header-rows: 1
@@ -250,22 +250,22 @@ The insertion delays below run from the clock port to the register clock pins, a
      - Fast, mean
      - Fast, skew
    * - ``core_clk``
-     - 2.89
-     - 0.30
-     - 1.16
-     - 0.21
+     - 3.41
+     - 0.35
+     - 1.30
+     - 0.17
    * - ``rx_clk``
-     - 3.49
-     - 0.18
-     - 1.28
-     - 0.09
+     - 3.57
+     - 0.25
+     - 1.33
+     - 0.11
    * - ``tx_clk``
-     - 1.50
+     - 1.69
      - 0.05
-     - 0.63
+     - 0.69
      - 0.05
 
-The SRAM clock pins are fed about 1.0 ns ahead of the register clock pins of their clock, because the SRAM read takes most of a core period (*xcode specification*, Memories). In run S14 their mean arrival leads the registers' by 1.19 ns on ``core_clk`` and 1.20 ns on ``rx_clk`` at the slow corner. This offset is built into the block's own trees, and the chip needs nothing for it.
+The SRAM clock pins are fed about 1.0 ns ahead of the register clock pins of their clock, because the SRAM read takes most of a core period (*xcode specification*, Memories). In run S15 their mean arrival leads the registers' by 1.27 ns on ``core_clk`` and 1.14 ns on ``rx_clk`` at the slow corner. This offset is built into the block's own trees, and the chip needs nothing for it.
 
 Resets
 ------
@@ -397,7 +397,7 @@ Every flop of the block is a scan flop on one of 16 chains. Chain *k* runs from 
 
 ``scan_mode`` bypasses the reset synchronizers, so that the reset ports control every register in test. The longest chain shifts in 54.2 us at 25 MHz. In runs S8, S10 and S11 a pattern was shifted through all 16 chains of the routed netlist (``make scan-sim``).
 
-Time scan shift at the chip with the shift models (``xcode_shift_slow_1p08V_125C.lib`` and ``xcode_shift_fast_1p32V_m40C.lib``) and ``xcode_shift.sdc``. In that mode the models time ``scan_in`` and ``scan_out`` of every chain on the clock of its chain, and the functional ports on their own clocks, as the tester drives them. The tester switches ``scan_en`` between shift and capture, so the shift models time it too: as an input on ``core_clk`` with the same budget as the other tester-driven inputs (half the 40 ns period, from the mean clock arrival at the registers). Its paths to the scan flops and clock gates of ``rx_clk`` and ``tx_clk``, which the tester runs in step with ``core_clk`` in shift, are bounded by one shift period from the same reference. A Liberty model can't hold that bound, which ignores clock latency: the shift models give ``scan_en`` setup and hold arcs to each of the three clocks, and only those to ``core_clk`` are checked against the flat block (``make views-check``), so time the lane clocks' arcs with margin or on the flat block. The three resets are held released in scan shift, and ``scan_mode`` stays high for the whole test, so the shift models have no arcs for them. The functional models hold ``scan_en`` and ``scan_mode`` low and have no arcs for them.
+Time scan shift at the chip with the shift models (``xcode_shift_slow_1p08V_125C.lib`` and ``xcode_shift_fast_1p32V_m40C.lib``) and ``xcode_shift.sdc``. In that mode the models time ``scan_in`` and ``scan_out`` of every chain on the clock of its chain, and the functional ports on their own clocks, as the tester drives them. The tester switches ``scan_en`` between shift and capture, so the shift models time it too: as an input on ``core_clk`` with the same budget as the other tester-driven inputs (half the 40 ns period, from the mean clock arrival at the registers). Its paths to the scan flops and clock gates of ``rx_clk`` and ``tx_clk``, which the tester runs in step with ``core_clk`` in shift, are bounded by one shift period from the same reference, and their hold is timed, since the crossings' hold exceptions stand in the functional mode alone. A Liberty model can't hold that bound, which ignores clock latency: the shift models give ``scan_en`` setup and hold arcs to each of the three clocks, and only those to ``core_clk`` are checked against the flat block (``make views-check``), so time the lane clocks' arcs with margin or on the flat block. The three resets are held released in scan shift, and ``scan_mode`` stays high for the whole test, so the shift models have no arcs for them. The functional models hold ``scan_en`` and ``scan_mode`` low and have no arcs for them.
 
 The twelve SRAMs have no BIST access from outside. Their BIST inputs are tied inactive inside their wrappers, and their ``A_DLY`` and ``B_DLY`` pins are tied to 1.
 

@@ -349,7 +349,7 @@ Scan
 
 Every flop is a scan flop on a chain, and each chain stays within one clock domain, so no chain needs a lockup latch between domains. Chains are stitched by location after the first global placement, and no chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers so that the reset ports control every register in test. A project simulation shifts a pattern through every chain at 25 MHz.
 
-There are 16 chains (``K`` = 16). The core domain has 18,833 flops of the RTL and 110 spare flops and gets 14 chains of about 1,353 flops, and the receive (1,234 and 6 spares) and transmit (335 and 4 spares) domains get one chain each, so that the longest chain shifts in about 54 us at 25 MHz. The end of each chain passes an AND gate with ``scan_mode`` before its ``scan_out`` buffer, so every ``scan_out`` is low in the functional mode, whatever its last flop holds.
+There are 16 chains (``K`` = 16). The core domain has 18,761 flops of the RTL and 110 spare flops and gets 14 chains of about 1,348 flops, and the receive (1,280 and 6 spares) and transmit (335 and 4 spares) domains get one chain each, so that the longest chain shifts in about 54 us at 25 MHz. The end of each chain passes an AND gate with ``scan_mode`` before its ``scan_out`` buffer, so every ``scan_out`` is low in the functional mode, whatever its last flop holds.
 
 Most data registers have no reset. Their scan flops take a constant on the reset pin, and each group of eight neighbouring flops has a tie cell of its own, since one tie cell with a buffer tree behind it broke the 1.0 ns slew limit on hundreds of pins.
 
@@ -365,7 +365,7 @@ The outline is a 4:3 rectangle with its long edge north, and the core lies about
 
 The SRAMs do not go under the north pins, since they block Metal1 to Metal4 and the pin fan-in needs those layers. They form one block on the south core edge, 1,825.61 um wide, with each lane as one row of its three macros (payload low, payload high, side). The block stands 200 um off the east core edge, so that every channel between the rows opens at both ends. From south to north the rows are lane 0 (R0), lane 1 (MX), lane 2 (R0) and lane 3 (MX). The macros' pins lie on their bottom edge, so lane 0 faces a 100 um channel along the south core edge, lanes 1 and 2 face each other across a 160 um channel, and lane 3 faces the logic north of the block. A block flush with the east edge, with channels that open only to the west, failed global routing, because 781 nets had to cross 373 tracks in one channel mouth.
 
-Placement blockages keep logic off the routes out of the block. The corridor east of the block holds buffers only, up to the block's top edge, and so does each channel, apart from a 25 um band along each row of pins, which holds the lanes' write and capture registers. The macros keep a 15 um halo. Without the corridor blockage the placer filled the corridor and the channels with the compaction unit, and global routing overflowed by 2,862 gcells.
+Placement blockages keep logic off the routes out of the block. The corridor east of the block holds buffers only, up to the block's top edge, and so does each channel, apart from a 25 um band along each row of pins, which holds the lanes' write and capture registers. The macros keep a 15 um halo. Without the corridor blockage the placer filled the corridor and the channels with the compaction unit, and global routing overflowed by 2,862 gcells. A strip 150 um wide west of the block, from 400 um below its top edge to 100 um above it, holds at most 40% cells, because the lanes' nets run down the block's west edge to the channels' west ends and round its north-west corner to lane 3's pins. Without it, release 1.7's placement left up to 54 gcells over capacity at that corner, and a strip down the whole edge pushed enough cells west to leave a trunk net of ``core_clk`` without a clear path (*Release 1.7: the mends of release 1.6's faults in one new layout*).
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +609,7 @@ The sum of the estimates is 15 to 20 mW, or 267 to 272 mW at the workload. The p
 
 The enables keep every output of the block as it was. A slice that is not clocked keeps a value equal to the one that it would have loaded, and the queue entry that is not written is never read before its next write. Each change passes the held testbench, and the latency of both directions stays as it was, since no register is added on a path.
 
-Release 1.6 measured the steps one by one (*Release 1.6: power recovery*). The gearboxes' enables saved 6.7 mW against the base with release 1.5's function, close to the estimate. The smaller leaf drivers saved 1.8 mW but added 948 hold buffers and, with the other changes, a trunk net that the drawing could not place, so they were not kept. The planned top of ``core_clk`` was not built, because its review found that the taps left 12% of the registers far from any tap, would have taken the channel taps off their gates and would have made ``u_line_in`` late (R1 to R3). The repairs' use of spare slack saved 0.4 mW. The breakdown of the first layout with the enables then showed a saving that the plan had not named: the banks whose loads are rare (the transmit FIFO entries, the assembly beats, the ingress queue) drew 13.8 mW of register data power, since their data moves in nearly every cycle and reaches the master latch of every entry. Their inputs are now held at 0 while they are not loaded, which took the register data power from 54.3 to 40.6 mW for 6.3 mW more in the logic. A ring buffer for the ingress gearbox, written once at the write position instead of moving a word at every emit, passed the gearbox comparison but raised its region's assigned density to 79%; built later (run A12), it saved 4.7 mW at the registers and cost as much in its selects, so it was not kept. The breakdown of the tree then showed that the clock gates stood a median of 446 um from their registers, with a stem of strong buffers from each gate to its bank. Moving the gates to their registers before the trees are built (Clock trees) took the tree from 32.0 to 30.0 mW, the ``core_clk`` skew from 0.480 to 0.299 ns and the hold buffers from 2,142 to 1,158, while copies of the gates by place (run A11) cost 4.1 mW more than they saved. Release 1.6 draws 271.4 mW at the workload (run S14), 5.5% below release 1.5, and misses the goal of 258 mW; the SRAMs (89.9 mW) and the data that moves at line rate through the registers and the logic account for most of the rest.
+Release 1.6 measured the steps one by one (*Release 1.6: power recovery*). The gearboxes' enables saved 6.7 mW against the base with release 1.5's function, close to the estimate. The smaller leaf drivers saved 1.8 mW but added 948 hold buffers and, with the other changes, a trunk net that the drawing could not place, so they were not kept. The planned top of ``core_clk`` was not built, because its review found that the taps left 12% of the registers far from any tap, would have taken the channel taps off their gates and would have made ``u_line_in`` late (R1 to R3). The repairs' use of spare slack saved 0.4 mW. The breakdown of the first layout with the enables then showed a saving that the plan had not named: the banks whose loads are rare (the transmit FIFO entries, the assembly beats, the ingress queue) drew 13.8 mW of register data power, since their data moves in nearly every cycle and reaches the master latch of every entry. Their inputs are now held at 0 while they are not loaded, which took the register data power from 54.3 to 40.6 mW for 6.3 mW more in the logic. A ring buffer for the ingress gearbox, written once at the write position instead of moving a word at every emit, passed the gearbox comparison but raised its region's assigned density to 79%; built later (run A12), it saved 4.7 mW at the registers and cost as much in its selects, so it was not kept. The breakdown of the tree then showed that the clock gates stood a median of 446 um from their registers, with a stem of strong buffers from each gate to its bank. Moving the gates to their registers before the trees are built (Clock trees) took the tree from 32.0 to 30.0 mW, the ``core_clk`` skew from 0.480 to 0.299 ns and the hold buffers from 2,142 to 1,158, while copies of the gates by place (run A11) cost 4.1 mW more than they saved. Release 1.6 draws 271.4 mW at the workload (run S14), 5.5% below release 1.5, and misses the goal of 258 mW; the SRAMs (89.9 mW) and the data that moves at line rate through the registers and the logic account for most of the rest. Release 1.7, with the mends of release 1.6's faults, draws 274.3 mW (run S15), and its clock figure rose from 30.7 to 32.1 mW with a wider ``core_clk`` tree.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -686,6 +686,106 @@ Every run that decided something has a record in this folder. Figures are at the
      - n/a
      - 1,772,874 synthesized
      - :doc:`r20_egress_faults`
+   * - M0
+     - 1fffb62
+     - release 1.6 rebuilt to global route
+     - -0.116 (clock tree)
+     - n/a
+     - n/a
+     - 14
+     - n/a
+     - n/a
+     - :doc:`r21_release_1_7`
+   * - M1
+     - 1fffb62 with the crossings' hold exceptions in the functional mode alone
+     - global route
+     - -0.107 (clock tree)
+     - n/a
+     - n/a
+     - 23 (stopped)
+     - n/a
+     - n/a
+     - :doc:`r21_release_1_7`
+   * - M2
+     - 0fdaacf (egress mends and the constraint)
+     - global route
+     - -0.100 (clock tree)
+     - n/a
+     - n/a
+     - 47 (stopped)
+     - n/a
+     - n/a
+     - :doc:`r21_release_1_7`
+   * - M3
+     - 0fdaacf with release 1.6's constraints
+     - global route
+     - -0.073 (clock tree)
+     - n/a
+     - n/a
+     - 54 (stopped)
+     - n/a
+     - n/a
+     - :doc:`r21_release_1_7`
+   * - M4
+     - 302c081 (every mend)
+     - global route
+     - -0.312 (clock tree)
+     - -0.56
+     - n/a
+     - 27 (stopped)
+     - n/a
+     - n/a
+     - :doc:`r21_release_1_7`
+   * - M5
+     - M4 with a strip of 100 um at 50% along the SRAM block's whole west edge
+     - trunk drawing
+     - -0.003 (clock tree)
+     - 0.00
+     - n/a
+     - 3, measured past one trunk net without a clear path
+     - n/a
+     - n/a
+     - :doc:`r21_release_1_7`
+   * - M6
+     - M4 with a strip of 150 um at 40% along the whole west edge
+     - trunk drawing
+     - -0.072 (clock tree)
+     - -0.22
+     - n/a
+     - 2, measured past one trunk net without a clear path
+     - n/a
+     - n/a
+     - :doc:`r21_release_1_7`
+   * - M7
+     - M4 with a strip of 100 um at 50% from 400 um below the block's top edge
+     - clock tree, stopped by its crossing check
+     - -0.528 (clock tree)
+     - -11.71
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r21_release_1_7`
+   * - M8
+     - M4 with a strip of 150 um at 40% from 400 um below the block's top edge (8c0d084)
+     - global route
+     - +0.057 (clock tree), +0.060 (global route)
+     - 0.00
+     - +0.102 (global route)
+     - 3
+     - n/a
+     - n/a
+     - :doc:`r21_release_1_7`
+   * - S15
+     - 8c0d084
+     - release 1.7: ``make signoff`` on a clean clone, SIGNOFF OPEN without the bars (28 checks passed, ``lock`` among them; ``goals`` open on the power goal, 274.3 mW against 258 mW), every project check and the views check passed, the trunk report's two narrow pieces listed in ``signoff/pending``
+     - +0.047 (sign-off and flow)
+     - 0.00
+     - +0.094 (sign-off and flow, fast)
+     - 3
+     - 0
+     - 2,322,378; trunk report 2 pieces off the rule
+     - :doc:`r21_release_1_7`
 
 RTL freeze
 ----------
@@ -702,6 +802,14 @@ Releases
      - Commit
      - Run
      - Verdict
+   * - 1.7
+     - 8c0d084
+     - S15
+     - SIGNOFF OPEN of the full sign-off without the release bars, with ``goals`` open on the power goal (274.3 mW against 258 mW); not signed off for release
+   * - 1.6
+     - 8f41d8c
+     - S14
+     - SIGNOFF OPEN of the full sign-off without the release bars, with ``goals`` open on the power goal (271.4 mW against 258 mW); not signed off for release
    * - 1.5
      - 97e5fd4
      - S12
@@ -728,6 +836,11 @@ Releases
      - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` listed the trunk rule (2,597 pieces off it)
 
 Each release rebuilds from its own commit with ``make signoff``.
+
+Release 1.7
+-----------
+
+Release 1.7 is the layout that ``make signoff`` rebuilds from commit 8c0d084, run S15: release 1.6 with the mends of its seven RTL faults and with the crossings' hold exceptions in the functional mode alone, laid out again with a strip of lower cell density west of the SRAM block. The full sign-off passed every check in both modes at all three corners but the power goal of 258 mW, which it misses at 274.3 mW, so the run went without the release bars (SIGNOFF OPEN), and release 1.7 is not signed off for release. The project's checks and the views check passed; the trunk report lists two narrow Metal5 patches at clock ports, which ``signoff/pending`` names.
 
 Release 1.6
 -----------
