@@ -7,6 +7,10 @@ module xcode_egress_bench #(
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef FAULTS_NETLIST
+`include "faults_probes.svh"
+`endif
+
   import xcode_tb_pkg::*;
 
   localparam int KIND_NO_LAST = 0;
@@ -46,9 +50,13 @@ module xcode_egress_bench #(
   logic [31:0]      ahb_hrdata;
   logic [15:0]      scan_out;
 
+`ifdef FAULTS_NETLIST
+  xcode dut (
+`else
   xcode #(
     .COMPACT_BLOCKS (COMPACT_BLOCKS)
   ) dut (
+`endif
     .core_clk           (core_clk),
     .rx_clk             (rx_clk),
     .tx_clk             (tx_clk),
@@ -443,10 +451,32 @@ module xcode_egress_bench #(
     void'(expected.pop_front());
   endfunction
 
+`ifdef FAULTS_NETLIST
+  // Sample the netlist's lane FIFO write at the falling edge
+  // There the flops hold what the next rising edge takes, whatever the order of the clock tree's events at that edge.
+  logic         lane_write_seen = 1'b0;
+  logic         lane_marker_seen = 1'b0;
+  logic [263:0] lane_blocks_seen = '0;
+
+  always @(negedge core_clk) begin
+    lane_write_seen = `FN_LANE_WRITE;
+    lane_marker_seen = `FN_LANE_MARKER;
+    lane_blocks_seen = `FN_LANE_BLOCKS;
+  end
+
+  initial if (COMPACT_BLOCKS != 16) $fatal(1, "egress bench: the routed netlist is built at COMPACT_BLOCKS 16, not %0d", COMPACT_BLOCKS);
+`endif
+
   always @(posedge core_clk) begin
+`ifdef FAULTS_NETLIST
+    if (lane_write_seen === 1'b1) begin
+      written_t record;
+      record = '{marker: lane_marker_seen === 1'b1, blocks: beat_t'(lane_blocks_seen), must_send: 1'b0, sent: 1'b0, tag: ""};
+`else
     if (dut.lane_write === 1'b1) begin
       written_t record;
       record = '{marker: dut.lane_marker === 1'b1, blocks: beat_t'(dut.lane_blocks), must_send: 1'b0, sent: 1'b0, tag: ""};
+`endif
       if (record.marker) take_marker(record.blocks, record);
       else take_beat(record.blocks, record);
       written.push_back(record);

@@ -46,9 +46,13 @@ module xcode_late_lock_tb #(
   logic [31:0]      ahb_hrdata;
   logic [15:0]      scan_out;
 
+`ifdef FAULTS_NETLIST
+  xcode dut (
+`else
   xcode #(
     .COMPACT_BLOCKS (COMPACT_BLOCKS)
   ) dut (
+`endif
     .core_clk           (core_clk),
     .rx_clk             (rx_clk),
     .tx_clk             (tx_clk),

@@ -7,6 +7,10 @@ module xcode_marker_overflow_tb #(
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef FAULTS_NETLIST
+`include "faults_probes.svh"
+`endif
+
   import xcode_tb_pkg::*;
 
   // Cycles without a read that count as stopped, reads left to the target when line_out stops (less one for each
@@ -49,9 +53,13 @@ module xcode_marker_overflow_tb #(
   logic [31:0]      ahb_hrdata;
   logic [15:0]      scan_out;
 
+`ifdef FAULTS_NETLIST
+  xcode dut (
+`else
   xcode #(
     .COMPACT_BLOCKS (COMPACT_BLOCKS)
   ) dut (
+`endif
     .core_clk           (core_clk),
     .rx_clk             (rx_clk),
     .tx_clk             (tx_clk),
@@ -154,6 +162,52 @@ module xcode_marker_overflow_tb #(
   endfunction
 
   // Probes of the deskew buffers, which only steer the stall
+`ifdef FAULTS_NETLIST
+  function automatic logic [8:0] read_pointer(int physical);
+    case (physical)
+      0: return `FN_READ_POINTER_0;
+      1: return `FN_READ_POINTER_1;
+      2: return `FN_READ_POINTER_2;
+      default: return `FN_READ_POINTER_3;
+    endcase
+  endfunction
+
+  function automatic logic [8:0] write_pointer(int physical);
+    case (physical)
+      0: return `FN_WRITE_POINTER_0;
+      1: return `FN_WRITE_POINTER_1;
+      2: return `FN_WRITE_POINTER_2;
+      default: return `FN_WRITE_POINTER_3;
+    endcase
+  endfunction
+
+  function automatic logic [14:0] remaining_blocks(int physical);
+    case (physical)
+      0: return `FN_REMAINING_0;
+      1: return `FN_REMAINING_1;
+      2: return `FN_REMAINING_2;
+      default: return `FN_REMAINING_3;
+    endcase
+  endfunction
+
+  function automatic logic write_valid(int physical);
+    case (physical)
+      0: return `FN_WRITE_VALID_0;
+      1: return `FN_WRITE_VALID_1;
+      2: return `FN_WRITE_VALID_2;
+      default: return `FN_WRITE_VALID_3;
+    endcase
+  endfunction
+
+  function automatic logic write_marker(int physical);
+    case (physical)
+      0: return `FN_WRITE_MARKER_0;
+      1: return `FN_WRITE_MARKER_1;
+      2: return `FN_WRITE_MARKER_2;
+      default: return `FN_WRITE_MARKER_3;
+    endcase
+  endfunction
+`else
   function automatic logic [8:0] read_pointer(int physical);
     case (physical)
       0: return dut.u_deskew_lane0.read_ptr_q;
@@ -172,16 +226,27 @@ module xcode_marker_overflow_tb #(
     endcase
   endfunction
 
+  function automatic logic [14:0] remaining_blocks(int physical);
+    case (physical)
+      0: return dut.u_rx_lane0.remaining_q;
+      1: return dut.u_rx_lane1.remaining_q;
+      2: return dut.u_rx_lane2.remaining_q;
+      default: return dut.u_rx_lane3.remaining_q;
+    endcase
+  endfunction
+
+  function automatic logic write_valid(int physical);
+    return dut.rx_write_valid[physical];
+  endfunction
+
+  function automatic logic write_marker(int physical);
+    return dut.rx_write_marker[physical];
+  endfunction
+`endif
+
   // Blocks up to and including the lane's next marker, counted from the block at the buffer's write port
   function automatic int to_marker(int physical);
-    logic [14:0] remaining;
-    case (physical)
-      0: remaining = dut.u_rx_lane0.remaining_q;
-      1: remaining = dut.u_rx_lane1.remaining_q;
-      2: remaining = dut.u_rx_lane2.remaining_q;
-      default: remaining = dut.u_rx_lane3.remaining_q;
-    endcase
-    return dut.rx_write_marker[physical] ? 1 : int'(remaining) + 2;
+    return write_marker(physical) ? 1 : int'(remaining_blocks(physical)) + 2;
   endfunction
 
   function automatic int fill(int physical);
@@ -208,8 +273,8 @@ module xcode_marker_overflow_tb #(
         dropped_fill[physical] = int'(9'(offered_pointer[physical] - read_pointer(physical)));
         dropped_beat[physical] = u_client.beat - 4 - skew_of_physical[physical];
       end
-      offered_valid[physical] = dut.rx_write_valid[physical];
-      offered_marker[physical] = dut.rx_write_marker[physical];
+      offered_valid[physical] = write_valid(physical);
+      offered_marker[physical] = write_marker(physical);
       offered_pointer[physical] = write_pointer(physical);
     end
   end
