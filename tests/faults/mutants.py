@@ -137,7 +137,20 @@ RELEASE_1_6 = "tests/faults/release_1_6"
 def make(name, design_path, folder):
     design = json.load(open(design_path))
     os.makedirs(folder, exist_ok=True)
-    if name == "release_1_6":
+    if name == "netlist":
+        # Put the flat netlist of FAULTS_NETLIST in place of the RTL, on the kit's models of FAULTS_MODELS
+        netlist = os.environ.get("FAULTS_NETLIST", "")
+        models = os.environ.get("FAULTS_MODELS", "").split()
+        if not netlist or not os.path.isfile(netlist):
+            sys.exit(f"mutants: no netlist at FAULTS_NETLIST '{netlist}'")
+        if not models:
+            sys.exit("mutants: FAULTS_MODELS names no simulation models")
+        missing = [model for model in models if not os.path.isfile(model)]
+        if missing:
+            sys.exit(f"mutants: no model {' '.join(missing)}")
+        design["files"] = [netlist]
+        design["models"] = models
+    elif name == "release_1_6":
         # Put each unit of release 1.6 in place of the file of the same name
         units = sorted(entry for entry in os.listdir(RELEASE_1_6) if entry.endswith(".sv"))
         if not units:
@@ -173,6 +186,8 @@ def main():
                 print(name)
     elif len(sys.argv) == 3 and sys.argv[1] == "describe" and sys.argv[2] == "release_1_6":
         print("the units of release 1.6 that its fault mends changed, from " + RELEASE_1_6)
+    elif len(sys.argv) == 3 and sys.argv[1] == "describe" and sys.argv[2] == "netlist":
+        print("the netlist " + os.environ.get("FAULTS_NETLIST", "(FAULTS_NETLIST unset)") + " on the kit's models")
     elif len(sys.argv) == 3 and sys.argv[1] == "describe":
         if sys.argv[2] not in MUTANTS:
             sys.exit(f"mutants: no mutant {sys.argv[2]}")
