@@ -535,3 +535,4 @@ include tests/egress_faults.mk
 include tests/ingress_faults.mk
 include tests/release_1_6.mk
 include tests/survivors.mk
+include tests/faults_netlist.mk

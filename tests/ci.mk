@@ -2,9 +2,9 @@
 
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 
-.PHONY: ci-cts-crossing proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci ci-eco ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
+.PHONY: ci-faults-netlist ci-cts-crossing proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci ci-eco ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-faults-netlist ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
 
-ci: ci-model expand-abort expand-abort-selftest egress-faults ingress-faults release-1-6-selftests survivors parity-fault parity-fault-selftest parity-fault-mutants proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest proof-marker-fault proof-marker-fault-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-views ci-early ci-cts-crossing check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest ci-eco
+ci: ci-model expand-abort expand-abort-selftest egress-faults ingress-faults release-1-6-selftests survivors parity-fault parity-fault-selftest parity-fault-mutants proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest proof-marker-fault proof-marker-fault-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-faults-netlist ci-views ci-early ci-cts-crossing check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest ci-eco
 	@echo "CI PASS"
 
 # Check the reference model
@@ -58,6 +58,10 @@ ci-current-selftest: ci-flow
 # Equivalence, scan shift and four-state reset on the routed netlist, in a second make that sees the new files
 ci-checks: ci-flow
 	$(MAKE) checks checks-selftest
+
+# The fault and survivor tests on the routed netlist, after the equivalence self-test that writes the copy they fail on
+ci-faults-netlist: ci-checks
+	$(MAKE) faults-netlist faults-netlist-selftest
 
 # Write the hand-off views and read them in a chip top in both modes at both corners, with the check's self-test
 ci-views: ci-flow
