@@ -302,7 +302,7 @@ Ingress aligns on the first marker that all four locked lanes hold within ``DESK
 
 Once aligned, ingress sends a record block with beat position 0, the data blocks of the period and, ahead of the data block that holds the next marker beat, the next record. Ingress loses its alignment when a lane loses its lock, when the blocks that a lane writes into its deskew buffer have no marker at the predicted place or have one elsewhere, and on a receive reset. A loss of alignment is counted, the unsent part of the stream is discarded and ingress aligns again. The word on ``line_out`` and the two words buffered behind it still leave. A new ``MARKER_PERIOD`` while ingress is aligned can cost the lane lock and the alignment, and ingress then aligns with the new period. Clearing ``RX_ENABLE`` unlocks every lane without counting a lock loss, so ingress loses its alignment, which is counted. The deskew buffers are not flushed, but the lanes write nothing while they are unlocked, so the first stream after the bit is set again holds only blocks received after that.
 
-Each lane's deskew buffer holds 256 blocks. While ``line_out_ready`` is low, ingress holds and the lanes keep writing, so a stall longer than the time that the free part of a buffer takes to fill (about 260 core cycles from an empty buffer) fills it. A block that finds its buffer full is dropped, and the lane writes nothing more until its next marker. The read side sees that gap when it reaches that marker, wherever the marker falls, and ingress loses its alignment. A lane also writes nothing while it is unlocked, and a marker with a gap behind it in its own lane is never aligned on. It aligns again on a later marker, since the read side has already passed the one that caused the loss.
+Each lane's deskew buffer holds 256 blocks. While ``line_out_ready`` is low, ingress holds and the lanes keep writing, so a stall longer than the time that the free part of a buffer takes to fill (about 260 core cycles from an empty buffer) fills it. A block that finds its buffer full is dropped, and the lane writes nothing more until its next marker. The read side sees that gap when it reaches that marker, wherever the marker falls, and ingress loses its alignment. A lane also writes nothing while it is unlocked, and a marker that such a gap follows in its own lane is never aligned on. Ingress aligns again on a later marker, since the read side has already passed the one that caused the loss.
 
 Transmit lanes
 --------------
