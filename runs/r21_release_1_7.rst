@@ -116,7 +116,7 @@ Run S15 was ``make signoff`` on a clean clone of commit 8c0d084, with every stag
            fail power_mw: 274.3 (at most 258)
    SIGNOFF OPEN xcode (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 
-The fault and survivor tests then ran on S15's routed netlist with the kit's cell and SRAM models (``make faults-netlist``): all eight that run at ``COMPACT_BLOCKS`` = 16 passed, from 2 s to 173 s each, and the late-lock test failed on the copy of the netlist with one gate complemented, as its self-test requires. The project's checks then ran: current density, equivalence, scan shift (16 chains), four-state reset, both latency bounds on the RTL and on the routed netlist (19 and 15 cycles) and the views check passed, each with its self-test. The trunk report found two narrow pieces, Metal5 patches of 0.50 x 0.20 um that the router added where the ports of ``core_clk`` and ``rx_clk`` meet their trunks, and the router warned that no wire ends half the layer's width inside those pins. They are listed in ``signoff/pending`` and the rest of the checks were run with that row in place.
+The fault and survivor tests then ran on S15's routed netlist with the kit's cell and SRAM models (``make faults-netlist``): all eight that run at ``COMPACT_BLOCKS`` = 16 passed, from 2 s to 173 s each, and the late-lock test failed on the copy of the netlist with one gate complemented, as its self-test requires. The project's checks then ran: current density, equivalence, scan shift (16 chains), four-state reset, both latency bounds on the RTL and on the routed netlist (19 and 15 cycles) and the views check passed, each with its self-test. The trunk report found two narrow pieces, Metal5 patches of 0.50 x 0.20 um that the router added where the ports of ``core_clk`` and ``rx_clk`` meet their trunks, and the router warned that no wire ends half the layer's width inside those pins. They are listed in ``signoff/pending`` and the rest of the checks were run with that row in place. The trunk drawing had put both ports' nets two tracks off their pins, with a Metal4 jog at the pin, and the patches came with the signal route; CI's ``make trunk-kept``, which holds the finished trunks to the drawn ones, failed on them on a clean clone of 22e03a2, and now passes narrow patches only while ``signoff/pending`` lists them.
 
 .. list-table::
    :header-rows: 1
