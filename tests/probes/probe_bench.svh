@@ -5,6 +5,8 @@
 
   import xcode_tb_pkg::*;
 
+  parameter int COMPACT_BLOCKS = 16;
+
   // Clocks
   // rx_clk and tx_clk run at 6.4 ns against 6.25 ns, so their phase to core_clk slips by 0.15 ns in every cycle.
   real core_period_ns = 6.25;
@@ -73,7 +75,9 @@
   logic [31:0]      ahb_hrdata;
   logic [15:0]      scan_out;
 
-  xcode dut (
+  xcode #(
+    .COMPACT_BLOCKS (COMPACT_BLOCKS)
+  ) dut (
     .core_clk           (core_clk),
     .rx_clk             (rx_clk),
     .tx_clk             (tx_clk),
