@@ -397,6 +397,7 @@ module xcode #(
   logic [3:0][65:0] capture_blocks;
   logic [3:0]       capture_markers;
   logic [3:0]       capture_gaps;
+  logic [3:0]       capture_side_ok;
   logic [3:0][8:0]  capture_parity;
 
   xcode_deskew_lane u_deskew_lane0 (
@@ -420,6 +421,7 @@ module xcode #(
     .capture_block    (capture_blocks[0]),
     .capture_marker   (capture_markers[0]),
     .capture_gap      (capture_gaps[0]),
+    .capture_side_ok  (capture_side_ok[0]),
     .capture_parity   (capture_parity[0])
   );
 
@@ -444,6 +446,7 @@ module xcode #(
     .capture_block    (capture_blocks[1]),
     .capture_marker   (capture_markers[1]),
     .capture_gap      (capture_gaps[1]),
+    .capture_side_ok  (capture_side_ok[1]),
     .capture_parity   (capture_parity[1])
   );
 
@@ -468,6 +471,7 @@ module xcode #(
     .capture_block    (capture_blocks[2]),
     .capture_marker   (capture_markers[2]),
     .capture_gap      (capture_gaps[2]),
+    .capture_side_ok  (capture_side_ok[2]),
     .capture_parity   (capture_parity[2])
   );
 
@@ -492,6 +496,7 @@ module xcode #(
     .capture_block    (capture_blocks[3]),
     .capture_marker   (capture_markers[3]),
     .capture_gap      (capture_gaps[3]),
+    .capture_side_ok  (capture_side_ok[3]),
     .capture_parity   (capture_parity[3])
   );
 
@@ -551,6 +556,7 @@ module xcode #(
     .read_gaps                (read_gaps),
     .capture_markers          (capture_markers),
     .capture_gaps             (capture_gaps),
+    .capture_side_ok          (capture_side_ok),
     .read_request             (read_request),
     .read_rewind              (read_rewind),
     .read_drop                (read_drop),

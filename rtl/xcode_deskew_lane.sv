@@ -21,6 +21,7 @@ module xcode_deskew_lane (
   output logic [65:0] capture_block,
   output logic        capture_marker,
   output logic        capture_gap,
+  output logic        capture_side_ok,
   output logic [8:0]  capture_parity
 );
 
@@ -334,5 +335,8 @@ module xcode_deskew_lane (
 
   // Take the gap flag back out of the side parity, which covers it in the memory
   assign capture_parity = {side_q[11] ^ side_q[12], side_q[10:3]};
+
+  // Check the sync header and flags against their parity bit
+  assign capture_side_ok = ~^{side_q[12:11], side_q[2:0]};
 
 endmodule

@@ -14,6 +14,7 @@ module xcode_deskew_read (
   input  logic [3:0]  read_gaps,
   input  logic [3:0]  capture_markers,
   input  logic [3:0]  capture_gaps,
+  input  logic [3:0]  capture_side_ok,
   output logic [3:0]  read_request,
   output logic [3:0]  read_rewind,
   output logic [3:0]  read_drop,
@@ -125,9 +126,9 @@ module xcode_deskew_read (
   end
 
   // Search each lane for a marker at its head
-  // Reads run ahead of the returning flags, so a marker is seen two reads late and the read pointer is rewound to it.
+  // Reads run ahead of the returning flags, so a marker is seen two reads late and the read pointer is rewound to it. A marker flag whose side parity disagrees is passed over, and the search goes on to the lane's next marker.
   // A dropped head takes every block up to the lane's next marker with it at once, because reading them one a cycle leaves a backlog that drains only at the core clock's headroom.
-  assign marker_back = search_captured_q & capture_markers;
+  assign marker_back = search_captured_q & capture_markers & capture_side_ok;
   assign read_rewind = {4{advance & ~aligned_q}} & rx_locked_core & ~found_q & marker_back;
   assign drop        = {4{advance & ~aligned_q & ~align_now}} & rx_locked_core & found_q & overdue_q;
   assign search_read = {4{advance & ~aligned_q}} & rx_locked_core & available_q & ~found_q & ~marker_back;
@@ -257,8 +258,8 @@ module xcode_deskew_read (
   end
 
   // Take a marker after a gap in a lane's writes as a marker out of place
-  // Only the marker that ingress aligned on may follow a gap, since the gap lies behind it. At any later predicted marker the lane lost blocks of its stream, and the marker beat then counts as a data beat, whose markers raise the abort.
-  assign capture_marker_predicted = capture_predicted_q & ~(capture_gap_check_q & |capture_gaps);
+  // Only the marker that ingress aligned on may follow a gap, since the gap lies behind it. At any later predicted marker the lane lost blocks of its stream, and the marker beat then counts as a data beat, whose markers raise the abort. A gap flag whose side parity disagrees is ignored.
+  assign capture_marker_predicted = capture_predicted_q & ~(capture_gap_check_q & |(capture_gaps & capture_side_ok));
 
   assign ingress_aligned  = aligned_q;
   assign ingress_lane_map = lane_map_q;

@@ -37,6 +37,7 @@ module xcode_lane_crossbar (
   logic         transport_clk;
 
   logic [35:0]  parity_check;
+  logic [3:0]   trusted_markers;
   logic [3:0]   lane_mismatch_q;
   logic         parity_checked_q;
 
@@ -90,6 +91,14 @@ module xcode_lane_crossbar (
     end
   end
 
+  // Trust no marker flag whose side parity disagrees
+  // Such a lane takes the predicted flag, so its word leaves as it was read, as a marker at a predicted marker beat and as data elsewhere.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      trusted_markers[p] = parity_check[9*p+8] == transport_parity_q[9*p+8] ? transport_markers_q[p] : transport_predicted_q;
+    end
+  end
+
   // Compare each lane, then count a cycle later
   // The compare sits beside the SRAM block and the count beside the registers, so the flag is taken apart in two steps.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -110,7 +119,7 @@ module xcode_lane_crossbar (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       crossed_blocks[66*k +: 66] = transport_blocks_q[66*ingress_lane_map[2*k +: 2] +: 66];
-      crossed_markers[k]         = transport_markers_q[ingress_lane_map[2*k +: 2]];
+      crossed_markers[k]         = trusted_markers[ingress_lane_map[2*k +: 2]];
     end
   end
 
