@@ -129,8 +129,11 @@ MUTANTS = {
 }
 
 
-# Units of release 1.6 that the mends of its faults changed, as that release had them
-RELEASE_1_6 = "tests/faults/release_1_6"
+# Units of a release that the mends of its faults changed, as that release had them, and what they are
+RELEASES = {
+    "release_1_6": ("tests/faults/release_1_6", "the units of release 1.6 that its fault mends changed"),
+    "release_1_7": ("tests/faults/release_1_7", "the units of release 1.7 that the flag parity mend changed"),
+}
 
 
 # Write the changed file and a design JSON that names it into a folder of their own
@@ -150,16 +153,17 @@ def make(name, design_path, folder):
             sys.exit(f"mutants: no model {' '.join(missing)}")
         design["files"] = [netlist]
         design["models"] = models
-    elif name == "release_1_6":
-        # Put each unit of release 1.6 in place of the file of the same name
-        units = sorted(entry for entry in os.listdir(RELEASE_1_6) if entry.endswith(".sv"))
+    elif name in RELEASES:
+        # Put each unit of the release in place of the file of the same name
+        release = RELEASES[name][0]
+        units = sorted(entry for entry in os.listdir(release) if entry.endswith(".sv"))
         if not units:
-            sys.exit(f"mutants: no units in {RELEASE_1_6}")
+            sys.exit(f"mutants: no units in {release}")
         for unit in units:
             paths = [path for path in design["files"] if os.path.basename(path) == unit]
             if len(paths) != 1:
                 sys.exit(f"mutants: {design_path} lists {len(paths)} files named {unit}")
-            design["files"] = [os.path.join(RELEASE_1_6, unit) if path == paths[0] else path for path in design["files"]]
+            design["files"] = [os.path.join(release, unit) if path == paths[0] else path for path in design["files"]]
     elif name != "none":
         if name not in MUTANTS:
             sys.exit(f"mutants: no mutant {name}")
@@ -184,8 +188,9 @@ def main():
         for name, (group, *_rest) in MUTANTS.items():
             if group == sys.argv[2]:
                 print(name)
-    elif len(sys.argv) == 3 and sys.argv[1] == "describe" and sys.argv[2] == "release_1_6":
-        print("the units of release 1.6 that its fault mends changed, from " + RELEASE_1_6)
+    elif len(sys.argv) == 3 and sys.argv[1] == "describe" and sys.argv[2] in RELEASES:
+        release, description = RELEASES[sys.argv[2]]
+        print(description + ", from " + release)
     elif len(sys.argv) == 3 and sys.argv[1] == "describe" and sys.argv[2] == "netlist":
         print("the netlist " + os.environ.get("FAULTS_NETLIST", "(FAULTS_NETLIST unset)") + " on the kit's models")
     elif len(sys.argv) == 3 and sys.argv[1] == "describe":
