@@ -542,5 +542,6 @@ include tests/probes.mk
 include tests/egress_faults.mk
 include tests/ingress_faults.mk
 include tests/release_1_6.mk
+include tests/flag_parity.mk
 include tests/survivors.mk
 include tests/faults_netlist.mk
