@@ -4,7 +4,7 @@ BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 
 .PHONY: ci-faults-netlist ci-cts-crossing proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci ci-eco ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-faults-netlist ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
 
-ci: ci-model expand-abort expand-abort-selftest egress-faults ingress-faults release-1-6-selftests survivors parity-fault parity-fault-selftest parity-fault-mutants proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest proof-marker-fault proof-marker-fault-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-faults-netlist ci-views ci-early ci-cts-crossing check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest ci-eco
+ci: ci-model expand-abort expand-abort-selftest egress-faults ingress-faults release-1-6-selftests survivors parity-fault parity-fault-selftest parity-fault-mutants flag-parity flag-parity-selftest proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest proof-marker-fault proof-marker-fault-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-faults-netlist ci-views ci-early ci-cts-crossing check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest ci-eco
 	@echo "CI PASS"
 
 # Check the reference model
