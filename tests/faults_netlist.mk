@@ -15,7 +15,8 @@ FAULTS_NETLIST_THREADS ?= 4
 # Time limit of one simulation in seconds
 FAULTS_NETLIST_TIMEOUT ?= 600
 FAULTS_NETLIST_TESTS = egress-invalid-netlist egress-restart-netlist error-count-netlist marker-overflow-netlist \
-                       overflow-realign-netlist late-lock-netlist realign-spread-netlist lock-period-netlist
+                       overflow-realign-netlist late-lock-netlist flag-parity-netlist realign-spread-netlist \
+                       lock-period-netlist
 FAULTS_NETLIST_TARGETS = faults-netlist faults-netlist-probes faults-netlist-selftest $(FAULTS_NETLIST_TESTS)
 
 .PHONY: $(FAULTS_NETLIST_TARGETS)
@@ -81,6 +82,10 @@ overflow-realign-netlist: faults-netlist-probes
 
 late-lock-netlist: faults-netlist-probes
 	$(call faults_netlist_test,late_lock,xcode_late_lock_tb,LATE-LOCK,$(INGRESS_FAULTS_FILES) tests/late_lock_tb.sv,each stream started on time from the first marker that all four lanes hold and held)
+
+# The flips go onto the read data pins of the side SRAM macros, which the probe include names
+flag-parity-netlist: faults-netlist-probes
+	$(call faults_netlist_test,flag_parity,xcode_flag_parity_tb,FLAG-PARITY,$(FLAG_PARITY_FILES),$(FLAG_PARITY_PASS))
 
 # Survivor tests
 realign-spread-netlist: faults-netlist-probes
