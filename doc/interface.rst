@@ -403,7 +403,7 @@ Every register is 32 bits wide at a word address. Fields not listed read 0.
      - 0
      - [0] ingress alignment lost, [1] egress alignment lost, [2] deskew parity error, [3] block of type code 15 received
 
-Counters count up and wrap, and software takes differences. ``ALARMS`` latches the events between two reads of the counters. Each of its bits is set by the event that advances its counter (``ALARMS[0]`` and ``ALARMS[1]`` with bits 15:0 of ``INGRESS_EVENTS`` and ``EGRESS_EVENTS``, ``ALARMS[2]`` and ``ALARMS[3]`` with their bits 31:16), in the same cycle, so a read that shows the counter advanced also shows the bit set. A bit holds until software writes 1 to it. Writing 0 leaves a bit as it is, and a read does not clear it. An event in the data phase of a write that clears its bit wins, and the bit stays set. A read in the data phase that directly follows a clearing write returns the bits as the write left them: 0 for each bit that the write cleared, unless an event set it again in the write's data phase. The revision in ``ID[7:0]`` counts changes of the function and the register map, not layouts: it is 0x01 from release 1.5 on, the first revision with ``ALARMS``, and release 1.6, a new layout with release 1.5's function, keeps 0x01. Releases 1.4 and earlier read 0x00 there and 0 at 0x054. A deskew parity error is a word read from a lane's deskew buffer whose stored parity bits disagree with its data. It is counted and latched like the other events, and the word leaves as it was read: ingress keeps its alignment and its stream, so the error reaches ``line_out`` in the slot that carries the word and, through the descrambler, in the next slot of the stream. A write to ``MARKER_PERIOD`` or ``DESKEW_MAX`` outside its range stores the nearest end of the range, and the range applies to the whole 32-bit write data (a write of 0x8000 to ``MARKER_PERIOD`` stores 16,384). ``DESKEW_MAX`` is used by the core directly, and a new value applies at once, also to a marker that is already waiting. ``RX_ENABLE``, ``MARKER_PERIOD`` and ``TX_ENABLE`` reach the receive and transmit sides only through their shadow registers, which every write to ``CONTROL`` loads through a handshake. A load takes the values that stand when its handshake starts, right after the write unless an earlier load is still on its way. A core reset loses a load that has not arrived, and a load on its way at a reset of its own side arrives after that reset. The shadows are reset only by their own domain's reset, to an enabled path with the standard period, so a core reset alone leaves the receive and transmit sides as they were, and the core registers then read their reset values until software writes them again.
+Counters count up and wrap, and software takes differences. ``ALARMS`` latches the events between two reads of the counters. Each of its bits is set by the event that advances its counter (``ALARMS[0]`` and ``ALARMS[1]`` with bits 15:0 of ``INGRESS_EVENTS`` and ``EGRESS_EVENTS``, ``ALARMS[2]`` and ``ALARMS[3]`` with their bits 31:16), in the same cycle, so a read that shows the counter advanced also shows the bit set. A bit holds until software writes 1 to it. Writing 0 leaves a bit as it is, and a read does not clear it. An event in the data phase of a write that clears its bit wins, and the bit stays set. A read in the data phase that directly follows a clearing write returns the bits as the write left them: 0 for each bit that the write cleared, unless an event set it again in the write's data phase. The revision in ``ID[7:0]`` counts changes of the function and the register map, not layouts: it is 0x01 from release 1.5 on, the first revision with ``ALARMS``, and release 1.6, a new layout with release 1.5's function, keeps 0x01. Releases 1.4 and earlier read 0x00 there and 0 at 0x054. A deskew parity error is a word read from a lane's deskew buffer whose stored parity bits disagree with its data. Ingress checks the beats of its aligned stream, not the words that it reads while it searches, and it counts and latches one error for a beat however many of the beat's four words disagree. The word leaves as it was read: ingress keeps its alignment and its stream, so the error reaches ``line_out`` in the slot that carries the word and, through the descrambler, in the next slot of the stream. A write to ``MARKER_PERIOD`` or ``DESKEW_MAX`` outside its range stores the nearest end of the range, and the range applies to the whole 32-bit write data (a write of 0x8000 to ``MARKER_PERIOD`` stores 16,384). ``DESKEW_MAX`` is used by the core directly, and a new value applies at once, also to a marker that is already waiting. ``RX_ENABLE``, ``MARKER_PERIOD`` and ``TX_ENABLE`` reach the receive and transmit sides only through their shadow registers, which every write to ``CONTROL`` loads through a handshake. A load takes the values that stand when its handshake starts, right after the write unless an earlier load is still on its way. A core reset loses a load that has not arrived, and a load on its way at a reset of its own side arrives after that reset. The shadows are reset only by their own domain's reset, to an enabled path with the standard period, so a core reset alone leaves the receive and transmit sides as they were, and the core registers then read their reset values until software writes them again.
 
 .. list-table:: ``STATUS`` fields
    :header-rows: 1
