@@ -18,6 +18,9 @@ module xcode_flag_parity_tb;
   localparam int SIDE_GAP = 12;
   // Client beats kept between a flipped data beat and the nearest marker beat
   localparam int MARKER_MARGIN = 128;
+  // Client beats from a data word flipped in the search to its lane's next marker, and marker periods watched after
+  localparam int SEARCH_LEAD = 4;
+  localparam int SEARCH_WATCH = 3;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -395,6 +398,60 @@ module xcode_flag_parity_tb;
                        marker ? $sformatf(", marker beat %0d of the stream", stream_marker_beats) : ""));
   endtask
 
+  // Set the marker flag of the data word of one client beat as a searching lane reads it
+  task automatic flip_search(string what, int physical, longint target, output bit flipped);
+    int          waited;
+    int          lane;
+    longint      beat;
+    logic [15:0] side;
+
+    flipped = 0;
+    waited = 0;
+    lane = lane_of_physical[physical];
+    forever begin
+      @(negedge core_clk);
+      #0.1ns;
+      waited++;
+      if (read_aligned() === 1'b1) begin
+        fault($sformatf("%s: ingress aligned before physical lane %0d read client beat %0d", what, physical, target));
+        return;
+      end
+      if (waited > 5 * period) begin
+        fault($sformatf("%s: physical lane %0d read no client beat %0d in %0d cycles", what, physical, target, waited));
+        return;
+      end
+
+      // Wait for the word of the target beat at the read pins of the lane
+      if (capture_pending(physical) !== 1'b1 || ingress_hold() !== 1'b0 || ingress_abort() !== 1'b0) continue;
+      beat = client_beat(lane, pins_block(physical), 0);
+      if (beat < target) continue;
+      if (beat > target) begin
+        fault($sformatf("%s: physical lane %0d read client beat %0d in the search, past beat %0d", what, physical, beat,
+                        target));
+        return;
+      end
+      side = pins_side(physical);
+      if (side[SIDE_MARKER] !== 1'b0) begin
+        fault($sformatf("%s: side word %h of physical lane %0d has marker flag %b", what, side, physical, side[SIDE_MARKER]));
+        return;
+      end
+      break;
+    end
+
+    // Hold the flipped side word through the capture edge
+    forced_side_0 = pins_side(0) ^ (16'd1 << SIDE_MARKER);
+    forced_side_1 = pins_side(1) ^ (16'd1 << SIDE_MARKER);
+    forced_side_2 = pins_side(2) ^ (16'd1 << SIDE_MARKER);
+    forced_side_3 = pins_side(3) ^ (16'd1 << SIDE_MARKER);
+    force_sides(4'b0001 << physical);
+    @(posedge core_clk);
+    #1ns;
+    release_sides(4'b0001 << physical);
+    flipped = 1;
+    progress($sformatf("%s: side bit %0d flipped on physical lane %0d in the search, client beat %0d, %0d beats ahead of its marker",
+                       what, SIDE_MARKER, physical, target, SEARCH_LEAD));
+  endtask
+
   // Registers
   task automatic wait_aligned(int limit, string what);
     logic [31:0] status;
@@ -412,10 +469,12 @@ module xcode_flag_parity_tb;
     end
   endtask
 
-  // Restart every side with a lane order and skews, and wait for the first stream
-  task automatic bring_up(int lanes [4], int skews [4]);
-    logic [31:0] alarms;
-    int          waits;
+  // Restart every side with a lane order and skews, and start the client
+  // A late lane sees no marker of its own before the second marker beat of the client, so it locks a period after the
+  // others. The others then drop their first markers and search through a period of data for the next.
+  longint first_marker_beat;
+
+  task automatic restart(int lanes [4], int skews [4], int late = -1);
     u_client.running = 0;
     u_ingress.check_enable = 0;
     @(posedge core_clk);
@@ -437,8 +496,19 @@ module xcode_flag_parity_tb;
     u_ahb.write(REG_MARKER_PERIOD, period);
     u_ahb.write(REG_CONTROL, 32'h3);
     cycles(200);
+
+    first_marker_beat = period * ((u_client.beat + period - 1) / period);
+    for (int physical = 0; physical < 4; physical++) u_client.lane_start[physical] = 0;
+    if (late >= 0) u_client.lane_start[late] = int'(first_marker_beat + period / 2);
     u_ingress.check_enable = 1;
     u_client.running = 1;
+  endtask
+
+  // Restart, then wait for the first stream
+  task automatic bring_up(int lanes [4], int skews [4]);
+    logic [31:0] alarms;
+    int          waits;
+    restart(lanes, skews);
     wait_aligned(6 * period, "bring-up");
     cycles(200);
 
@@ -547,6 +617,78 @@ module xcode_flag_parity_tb;
     if (error_count == errors_before) cases_passed++;
   endtask
 
+  // One case in the search: restart with a late lane, flip a marker flag ahead of a searching lane's marker, then judge
+  // the alignment, the first stream and the loss count
+  task automatic search_case(string what, int lanes [4], int skews [4], int late, int searching);
+    logic [31:0] events_before;
+    logic [31:0] events;
+    logic [31:0] status;
+    logic [31:0] alarms;
+    int          errors_before;
+    int          streams_before;
+    int          mismatches_before;
+    int          parity_errors;
+    int          losses;
+    int          waited;
+    longint      target;
+    bit          flipped;
+
+    cases_run++;
+    errors_before = error_count;
+    streams_before = u_ingress.streams;
+    mismatches_before = u_ingress.mismatches;
+    restart(lanes, skews, late);
+    u_ahb.read(REG_INGRESS_EVENTS, events_before);
+
+    // Flip the word SEARCH_LEAD beats ahead of the first marker that the late lane holds
+    target = first_marker_beat + 2 * period;
+    progress($sformatf("%s: physical lane %0d locks a period late, ingress is due to align on the marker of client beat %0d",
+                       what, late, target));
+    flip_search(what, searching, target - SEARCH_LEAD, flipped);
+    if (!flipped) begin
+      progress($sformatf("%s: no flip, failed", what));
+      return;
+    end
+
+    // Wait for the stream and watch the alignment for a few marker periods
+    wait_aligned(4 * period, what);
+    waited = 0;
+    while ((u_ingress.streams == streams_before || u_ingress.next_beat <= target + 16) && waited < 2 * period) begin
+      cycles(16);
+      waited += 16;
+    end
+    for (int check = 0; check < 4 * SEARCH_WATCH; check++) begin
+      cycles(period / 4);
+      u_ahb.read(REG_STATUS, status);
+      if (status[STATUS_INGRESS_ALIGNED] !== 1'b1) begin
+        fault($sformatf("%s: STATUS %h, ingress not aligned", what, status));
+        break;
+      end
+    end
+    u_ahb.read(REG_INGRESS_EVENTS, events);
+    u_ahb.read(REG_ALARMS, alarms);
+    parity_errors = int'(16'(events[31:16] - events_before[31:16]));
+    losses = int'(16'(events[15:0] - events_before[15:0]));
+
+    // Judge the stream and the loss count
+    if (u_ingress.streams != streams_before + 1)
+      fault($sformatf("%s: %0d streams on line_out, one was due", what, u_ingress.streams - streams_before));
+    else if (u_ingress.stream_marker != target)
+      fault($sformatf("%s: the stream starts from the marker of client beat %0d, not from %0d", what,
+                      u_ingress.stream_marker, target));
+    if (u_ingress.mismatches != mismatches_before)
+      fault($sformatf("%s: %0d blocks on line_out differ from the client's", what, u_ingress.mismatches - mismatches_before));
+    if (losses != 0)
+      fault($sformatf("%s: INGRESS_EVENTS[15:0] stepped by %0d, no loss of ingress alignment was due", what, losses));
+
+    progress($sformatf("%s: %s, %0d loss%s of alignment and %0d deskew parity error%s counted, ALARMS %h, %s", what,
+                       u_ingress.streams == streams_before ? "no stream on line_out"
+                                                           : $sformatf("stream from the marker of client beat %0d", u_ingress.stream_marker),
+                       losses, losses == 1 ? "" : "es", parity_errors, parity_errors == 1 ? "" : "s", alarms,
+                       error_count == errors_before ? "passed" : "failed"));
+    if (error_count == errors_before) cases_passed++;
+  endtask
+
   initial begin
     random_seed(57);
     period = 1024;
@@ -564,10 +706,13 @@ module xcode_flag_parity_tb;
     flag_case("marker flag on a data beat, every physical lane", 4'b1111, SIDE_MARKER, 0);
     flag_case("sync header bit 1 on a marker beat, physical lane 1", 4'b0010, SIDE_SYNC_1, 1);
 
+    // Marker flag on a data word in the search, on the latest lane while the late lane waits for its marker
+    search_case("marker flag on a data word in the search, physical lane 1", '{3, 2, 1, 0}, '{2, 10, 0, 6}, 2, 1);
+
     progress($sformatf("%0d of %0d cases passed, %0d streams, %0d data blocks and %0d records checked on line_out",
                        cases_passed, cases_run, u_ingress.streams, u_ingress.data_blocks, u_ingress.records));
-    if (u_ingress.streams != 2)
-      fault($sformatf("%0d streams on line_out, one was due after each of the two bring-ups", u_ingress.streams));
+    if (u_ingress.streams != 3)
+      fault($sformatf("%0d streams on line_out, one was due after each of the three restarts", u_ingress.streams));
     if (error_count == 0) $display("FLAG-PARITY PASS");
     else $display("FLAG-PARITY FAIL");
     if (error_count != 0) $error("flag parity: %0d checks failed", error_count);
