@@ -10,7 +10,8 @@
 FLAG_PARITY_TARGETS = flag-parity flag-parity-selftest
 FLAG_PARITY_FILES = tb/xcode_tb_pkg.sv tb/xcode_client.sv tb/xcode_ingress_check.sv tb/xcode_ahb_master.sv \
                     tests/flag_parity_tb.sv
-FLAG_PARITY_PASS = each flipped flag or sync header bit was counted once and latched, and ingress kept its alignment and its stream
+FLAG_PARITY_PASS = each flipped flag or sync header bit was counted once and latched, and ingress kept its alignment and its stream, \
+                   and a searching lane passed over a flipped marker flag
 
 # Pin the simulator, whichever tool file defined its command last
 $(FLAG_PARITY_TARGETS): CPUS = $(INGRESS_FAULTS_CPUS)
@@ -23,7 +24,9 @@ flag_parity_cases = grep -E '^\[[0-9]+\] flag parity: .*, (passed|failed)$$' $(I
 
 # The gap flag of a marker at its predicted beat on one and on two lanes, the marker flag of a data beat on one and
 # on every lane, and a sync header bit of a data beat and of a marker beat, each flipped at the read pins of the side
-# SRAMs. The test judges the count, ALARMS, the alignment and the stream on line_out.
+# SRAMs. The test judges the count, ALARMS, the alignment and the stream on line_out. A last case sets the marker flag
+# of a data word that a lane reads in the search a few blocks ahead of its marker, and judges the marker that ingress
+# aligns on, the first stream and the loss count.
 flag-parity:
 	@echo "flag-parity: flipped flags and sync header bits at the side SRAM read data in traffic"
 	@$(INGRESS_FAULTS_RUN) $(INGRESS_FAULTS_DIR)/flag_parity none xcode_flag_parity_tb FLAG-PARITY $(FLAG_PARITY_FILES); \
