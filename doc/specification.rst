@@ -298,7 +298,7 @@ After deskew the four markers of one period arrive in the same core cycle, as on
 
 A lane writes every block from the marker at which it starts. A block that it loses while it writes, through a full buffer or a lost lock, stops its writes up to its next marker, and that marker is stored with a gap flag. The read side takes a marker with the gap flag at a predicted marker beat as a marker out of place, except at the first marker beat of a stream, which is the marker it aligned on. While it searches, the read side measures the age of a lane's head marker by the entries written after it. This holds only while the lane wrote every block it received since, so a head with a gap entry after it, or in a lane whose stop is still open, is dropped and never aligned on. A dropped head takes every block up to the lane's next marker with it in one cycle: the read pointer moves to the lane's newest gap entry if one follows the head, and otherwise to the write pointer as the core saw it two cycles earlier. The release pointer, which the writer sees, then follows it one entry a cycle.
 
-The read side acts on a word's marker flag and gap flag only while the side parity bit agrees with them and the sync header. A word whose side parity disagrees is a deskew parity error, and it leaves as it was read: at a predicted marker beat its lane's marker is removed with the others, and at any other beat the word leaves as data. Its gap flag is ignored, and a lane that searches passes over its marker flag and goes on to its next marker. The crossbar takes the predicted flag in place of such a lane's marker flag in the transport stage, and ``u_deskew_read`` masks the gap and search flags in the capture stage.
+The read side acts on a word's marker flag and gap flag only while the side parity bit agrees with them and the sync header. In the aligned stream a word whose side parity disagrees is a deskew parity error, and it leaves as it was read: at a predicted marker beat its lane's marker is removed with the others, and at any other beat the word leaves as data. Its gap flag is ignored. A lane that searches passes over the marker flag of such a word, without a count, and goes on to its next marker. The crossbar takes the predicted flag in place of such a lane's marker flag in the transport stage, and ``u_deskew_read`` masks the gap and search flags in the capture stage.
 
 Egress inserts the marker beat at the recorded position, in logical lane order 0 to 3, with the fixed marker fields and BIP3 computed over the scrambled transmit lane. BIP7 is the complement of BIP3. Received BIP errors are counted per lane at ingress and are not carried.
 
