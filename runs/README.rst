@@ -786,6 +786,26 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,322,378; trunk report 2 pieces off the rule
      - :doc:`r21_release_1_7`
+   * - M9
+     - 2d3d88e (the flag parity mend, release 1.7's flow)
+     - finished layout
+     - +0.007 (clock tree), -0.013 (global route), +0.031 (finished)
+     - 0.00
+     - +0.091 (finished, fast)
+     - 6
+     - 0
+     - 2,332,876
+     - :doc:`r22_release_1_8`
+   * - S16
+     - 691e835
+     - release 1.8: ``make signoff`` on a clean clone, SIGNOFF OPEN without the bars (27 checks passed, ``lock`` passed in the project's folder; ``goals`` open on the power goal, 274.0 mW against 258 mW), every project check and the views check passed, the trunk report's narrow piece listed in ``signoff/pending``
+     - +0.033 (sign-off), +0.031 (flow)
+     - 0.00
+     - +0.091 (sign-off and flow, fast)
+     - 6
+     - 0
+     - 2,332,876; trunk report 1 piece off the rule
+     - :doc:`r22_release_1_8`
 
 RTL freeze
 ----------
@@ -802,6 +822,10 @@ Releases
      - Commit
      - Run
      - Verdict
+   * - 1.8
+     - 691e835
+     - S16
+     - SIGNOFF OPEN of the full sign-off without the release bars, with ``goals`` open on the power goal (274.0 mW against 258 mW); not signed off for release
    * - 1.7
      - 8c0d084
      - S15
@@ -836,6 +860,11 @@ Releases
      - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` listed the trunk rule (2,597 pieces off it)
 
 Each release rebuilds from its own commit with ``make signoff``.
+
+Release 1.8
+-----------
+
+Release 1.8 is the layout that ``make signoff`` rebuilds from commit 691e835, run S16: release 1.7 with the mend of its deskew flags, whose parity errors cost the alignment, laid out again with release 1.7's flow and floorplan. The full sign-off passed every check in both modes at all three corners but the power goal of 258 mW, which it misses at 274.0 mW, so the run went without the release bars (SIGNOFF OPEN), and release 1.8 is not signed off for release. The project's checks and the views check passed; the trunk report lists one narrow Metal5 patch at the ``rx_clk`` port, which ``signoff/pending`` names.
 
 Release 1.7
 -----------
