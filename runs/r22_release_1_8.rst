@@ -83,6 +83,6 @@ The project's checks then ran in the same ``make signoff``: current density, equ
      - 2
      - 1
 
-The mend adds a handful of gates, but the layout moved: the synthesized count fell by 61 cells, and the placement, the tree and the repairs came out differently. The hold buffers rose to 3,799: 703 from the clock tree stage's repair (196 in M8), 2,309 from the route stage's (1,226) and 787 from the ECO stage's (869). The buffers that drive a register directly stand mostly at the scan inputs of the transmit FIFOs, ``u_expand`` and ``u_crossbar``, where neighbours in a chain hang on clock gates at different depths of the tree, and at data inputs in ``u_regs``, ``u_crossbar`` and ``u_expand``. The ``core_clk`` skew widened to 0.457 ns. Its latest register at the slow corner is ``u_crossbar.transport_blocks_q[207]`` (3.759 ns), behind the crossing tap across the SRAM rows and the transport stage's clock gate, whose subtree runs five buffer levels below the gate. The cause of either change was not analysed, and each stands as a project row in ``signoff/pending`` with its new figure. The mutant draw is that of release 1.7, with the same six survivors, each with its test or proof.
+The mend adds a handful of gates, but the layout moved: the synthesized count fell by 61 cells, and the placement, the tree and the repairs came out differently. The hold buffers rose to 3,799: 703 from the clock tree stage's repair (196 in M8), 2,309 from the route stage's (1,226) and 787 from the ECO stage's (869). The buffers that drive a register directly stand mostly at the scan inputs of the transmit FIFOs, ``u_expand`` and ``u_crossbar``, where neighbours in a chain hang on clock gates at different depths of the tree, and at data inputs in ``u_regs``, ``u_crossbar`` and ``u_expand``. The ``core_clk`` skew widened to 0.457 ns. Its latest register at the slow corner is ``u_crossbar.transport_blocks_q[207]`` (3.759 ns), behind the crossing tap across the SRAM rows and the transport stage's clock gate, whose subtree runs five buffer levels below the gate. Counted by the register pins that a hold buffer drives in the ECO stage's DEF, the rise lies mostly at the scan inputs of the four transmit FIFOs (752 pins against 180 in S15), at data inputs of ``u_expand`` (181 against 0) and of ``u_crossbar`` (207 against 61), and at scan inputs of ``u_expand`` and ``u_crossbar`` (286 and 122 against 186 and 69). The crossbar's data inputs are those of its transport registers, whose gated subtree holds the latest register, so a deeper subtree there asks for more hold delay from the deskew capture registers. Why the tree came out deeper, and why the FIFO chains need more, was not analysed, and each figure stands as a project row in ``signoff/pending``. The mutant draw is that of release 1.7, with the same six survivors, each with its test or proof.
 
 Not run or not checked: the held testbench at ``COMPACT_BLOCKS`` = 8 (its ``ALARMS[3]`` timing test fails there, as on releases 1.6 and 1.7); a layout at ``COMPACT_BLOCKS`` = 8; the flag parity test at ``COMPACT_BLOCKS`` = 8, since the deskew units do not depend on it. ``.ci/run`` on a clean clone is recorded in the README.
