@@ -21,6 +21,47 @@ The two sync header cases pass on release 1.7 too, since the read side never act
 
 The test showed that the crossbar counts one error for a beat however many of its lanes disagree, and that words read while a lane searches are not checked. *xcode interface*, Registers, now says so, and the design is unchanged there.
 
+Ingress latency after a stream's start and after a record
+-----------------------------------------------------------
+
+*xcode interface*, Latency and rate, had said that a record delays the data blocks behind it by up to 3 cycles more and a stream's start its first blocks by up to 8, falling by about 0.1 cycle a block. The peaks and the fall hold, but the sentence was false where the fall ends: once the read side has caught up with the latest lane, the latency steps up once by up to 0.9 cycle and then falls again. The sentence now bounds the n-th data block behind a record by the lesser of 3 and 4 − 0.09 (n − 1) cycles more, and behind a stream's start by the lesser of 8 and 9 − 0.09 (n − 1). This is a documentation change only; the RTL is unchanged.
+
+The ingress latency probes were run again on the RTL of this release (``make probe-ingress-latency`` and ``make probe-ingress-latency-8``, eight lane orders and skews at ``MARKER_PERIOD`` 1,024) and both passed with the figures of the sentence's first part. Their per-distance lines show the step. The longest latency of the n-th data block of a stream's first period, at ``COMPACT_BLOCKS`` = 16, in core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - 1
+     - 41
+     - 84
+     - 85
+     - 91
+     - 92
+   * - Longest
+     - 30.65
+     - 26.81
+     - 22.68
+     - 23.59
+     - 23.01
+     - 22.92
+   * - Old sentence
+     - 31.0
+     - 27.0
+     - 23.0
+     - 23.0
+     - 23.0
+     - 23.0
+   * - New sentence
+     - 31.0
+     - 28.4
+     - 24.5
+     - 24.4
+     - 23.9
+     - 23.8
+
+Blocks 85 to 90 lie above the old sentence and within the new one. All 258 distance bins of each probe, behind a stream's first record and behind later records, lie within the new sentence to the 0.05 cycle by which the range's upper end of 23.0 (24.0 at ``COMPACT_BLOCKS`` = 8) is rounded: the longest block away from the records takes 23.04 cycles (24.04). At 8 every figure is one cycle more. This comparison was read from the probe logs and is not a test of the project; the probes bin a stream's blocks by their distance from the last record, so a block behind a second record in a stream's first 1,024 blocks was held to the looser bound of a stream's start. The probes cover eight setups at one period; the sweep of 40 seeds of lane skew, lane order, clock phase and period (16,384, or 1,024 to 1,087) that gave the new wording was not run here.
+
 Layout run
 ----------
 
