@@ -16,3 +16,6 @@ SIM_INCLUDE = +incdir+
 
 # Sessions of the views check: the hand-off views in a chip top, and the flat block
 VIEWS_CHECK_CMD = $(CHECK_PIN) laypnr -threads $(CHECK_THREADS) -exit
+
+# Sessions that read the finished layout again, as the design rule check's self-test does
+LAYOUT_CHECK_CMD = $(CHECK_PIN) laypnr -threads $(CHECK_THREADS) -exit
