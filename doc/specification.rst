@@ -365,7 +365,7 @@ Floorplan
 
 The outline is a 4:3 rectangle with its long edge north, and the core lies about 10 um inside it (10.08 um and 11.34 um after snapping to the site and row grid). It was sized at RTL freeze from the frozen netlist: the core area is the synthesized cell area with every flop counted at the size of its scan twin, plus the macro area, at 61% utilization. At ``COMPACT_BLOCKS`` = 16 that is 1.995 mm2 of cells and 1.000 mm2 of SRAM, a core of 2,563.68 x 1,916.46 um (4.913 mm2) and a die of 2,583.84 x 1,939.14 um (5,010,427 um2). From then on the outline is an input of the floorplan, held in the flow settings, and the die area stands in the limits as a goal of at most 5,011,000 um2. The floorplan reports the starting utilization that the netlist gives in the frozen core, and the floorplan check fails if it moves more than one point from 61%, so a change of the synthesis tool or its settings shows there and does not move the die.
 
-The SRAMs do not go under the north pins, since they block Metal1 to Metal4 and the pin fan-in needs those layers. They form one block on the south core edge, 1,825.61 um wide, with each lane as one row of its three macros (payload low, payload high, side). The block stands 200 um off the east core edge, so that every channel between the rows opens at both ends. From south to north the rows are lane 0 (R0), lane 1 (MX), lane 2 (R0) and lane 3 (MX). The macros' pins lie on their bottom edge, so lane 0 faces a 100 um channel along the south core edge, lanes 1 and 2 face each other across a 160 um channel, and lane 3 faces the logic north of the block. A block flush with the east edge, with channels that open only to the west, failed global routing, because 781 nets had to cross 373 tracks in one channel mouth.
+The SRAMs do not go under the north pins, since they block Metal1 to Metal4 and the pin fan-in needs those layers. They form one block on the south core edge, 1,825.61 um wide, with each lane as one row of its three macros (payload low, payload high, side). The block stands 200 um off the east core edge, so that every channel between the rows opens at both ends. From south to north the rows are lane 0 (R0), lane 1 (MX), lane 2 (R0) and lane 3 (MX). The macros' pins lie on their bottom edge, so lane 0 faces a 100 um channel along the south core edge, lanes 1 and 2 face each other across a 160 um channel, and lane 3 faces the logic north of the block. Lanes 0 and 1, and lanes 2 and 3, stand top edge to top edge 2 um apart: the macros' NWell reaches their top edge and their Metal2 comes within 0.03 um of it, so two macros abutted there break the kit's rules NW.b (0.62 um between wells of one net), NW.b1 (1.8 um between wells of different nets) and M2.b (0.21 um between Metal2 shapes) along the whole seam. The kit's decks on cuts along every macro edge (``make drc-cuts``) find no marker at 2 um. A block flush with the east edge, with channels that open only to the west, failed global routing, because 781 nets had to cross 373 tracks in one channel mouth.
 
 Placement blockages keep logic off the routes out of the block. The corridor east of the block holds buffers only, up to the block's top edge, and so does each channel, apart from a 25 um band along each row of pins, which holds the lanes' write and capture registers. The macros keep a 15 um halo. Without the corridor blockage the placer filled the corridor and the channels with the compaction unit, and global routing overflowed by 2,862 gcells. A strip 150 um wide west of the block, from 400 um below its top edge to 100 um above it, holds at most 40% cells, because the lanes' nets run down the block's west edge to the channels' west ends and round its north-west corner to lane 3's pins. Without it, release 1.7's placement left up to 54 gcells over capacity at that corner, and a strip down the whole edge pushed enough cells west to leave a trunk net of ``core_clk`` without a clear path (*Release 1.7: the mends of release 1.6's faults in one new layout*).
 

@@ -17,11 +17,11 @@ proc find_sram_channels {} {
         lappend rows [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
 
-    # Join rows that abut
+    # Join rows that stand back to back: their gap, narrower than the halo on both sides, holds no cell row
     set joined {}
     foreach row [lsort -real -index 0 $rows] {
         lassign $row low high
-        if {[llength $joined] && $low <= [lindex $joined end 1] + 0.01} {
+        if {[llength $joined] && $low < [lindex $joined end 1] + 2 * $::sram_halo} {
             lset joined end 1 [expr {max([lindex $joined end 1], $high)}]
         } else {
             lappend joined [list $low $high]

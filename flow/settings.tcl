@@ -13,11 +13,14 @@ set core_utilization 0.61
 set die_aspect_ratio 1.3333
 
 # SRAM block, south to north: lane rows 0 to 3 with their orientations and the channel below each
+# Lanes 1 and 3 stand 2 um off the rows below them: the macros' NWell reaches their top edge and their Metal2 comes within
+# 0.03 um of it, so macros abutted top to top break the kit's NW.b and M2.b along the seam. 2 um clears NW.b1's 1.8 um
+# between wells of different nets as well.
 # The pins of lane 0 face a channel along the core's south edge, lanes 1 and 2 share the middle channel and lane 3 faces the logic.
 # The block stands off the east edge, so that every channel opens at both ends.
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set sram_row_orientations {R0 MX R0 MX}
-set sram_row_gaps {100.0 0.0 160.0 0.0}
+set sram_row_gaps {100.0 2.0 160.0 2.0}
 set sram_block_east_gap 200.0
 set sram_halo 15.0
 # Placement blockages beside the block, which keep logic off the routes out of it
