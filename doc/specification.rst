@@ -411,7 +411,7 @@ Every tree has the same levels, from the port down:
      - ``sg13g2_buf_16``
      - 2 um inside the core's west edge at the port, so that the port net, which drives no diffusion, needs no antenna diode
    * - Root delay chain
-     - ``sg13g2_buf_4``, as many as the SRAM taps need (4 on ``core_clk`` and 8 on ``rx_clk`` in release run S10, none on ``tx_clk``)
+     - ``sg13g2_buf_4``, as many as the SRAM taps need (4 on ``core_clk`` and 8 on ``rx_clk`` in release run S10, none on ``tx_clk``), except the one next to the tree, which drives the tree's root and the SRAM taps that hang beside it across the block: that one is a ``sg13g2_buf_8`` (from release 1.9), since a ``sg13g2_buf_4`` there gave 0.42 ns at the root buffer's input on release 1.8's routed layout, over the constraints' clock path limit of 0.4 ns
      - near the port, so that the taps can start ahead of the register tree
    * - Tree levels
      - trunk masters (below), sized by load, at most 8 loads each; ``sg13g2_buf_8`` at the root of each tree, behind the port and behind each gate (``sg13g2_buf_16`` up to run S13)
@@ -426,7 +426,7 @@ Every tree has the same levels, from the port down:
      - per SRAM clock pin: ``sg13g2_buf_8`` repeaters every 400 um, ``sg13g2_buf_4`` delay buffers, and a ``sg13g2_buf_8`` in the channel
      - from the tree net that gives the offset, into the channel from its nearer end, then along it to the pin
    * - Channel taps
-     - ``sg13g2_buf_8``, one for each clock net and SRAM channel where the net's driver stands above the block or in another channel and reaches at least 8 registers in the channel (7 on ``core_clk`` in release 1.6, none on ``rx_clk`` and ``tx_clk``, whose channel registers are driven from beside the block). Once the trees stand, any clock pin that a leaf net still reaches in a channel across an SRAM row gets a crossing tap of the same kind at the channel's nearer end (from release 1.6)
+     - ``sg13g2_buf_8``, one for each clock net and SRAM channel where the net's driver stands above the block or in another channel and reaches at least 8 registers in the channel (7 on ``core_clk`` in release 1.6, none on ``rx_clk`` and ``tx_clk``, whose channel registers are driven from beside the block). Once the trees stand, any clock pin that a leaf net still reaches in a channel across an SRAM row gets a crossing tap of the same kind at the channel's nearer end (from release 1.6), and so does any tree cell that a tree net reaches there (from release 1.9: in the first layout of release 1.9 a ``sg13g2_buf_16`` in the south channel fed a buffer in the middle channel round the block's end, which saw 0.51 ns of slew)
      - on the channel's centre line, 30 um outside the block's nearer end (the end that gives the shorter way from the driver to the registers' centre); the tree builder builds the channel's tree below it
 
 A net that reaches a register's clock pin or an SRAM's clock pin is a leaf net, and its driver is a leaf driver (for an SRAM, the last buffer of its tap). Every net above the leaf nets is a trunk net, and every pin on a trunk net needs a pin stack within the rule. The SRAM clock pins could take no stack, since the macros block Metal3 and Metal4 over them, and as leaf nets they need none. A cell with both pins on trunk nets needs two stacks, whose Metal4 wires must lie two tracks apart (0.96 um) for the rule's 0.40 um width and 0.42 um spacing. ``scripts/trunk_masters.py`` derives the masters that allow this from the cell LEF: for each clock buffer, inverter and clock gate it lists the Metal4 tracks over the input and the output pin on which a single-cut Via1 pad fits inside the Metal1 pin shape. A master may stand at a tree level if an input track and an output track lie at least three tracks apart, the rule's two and one to spare, so that a taken track does not force a jog. The clock tree stage runs the script and builds the trees and the SRAM taps from these masters alone.

@@ -29,7 +29,7 @@ exec python3 [file join [file dirname [info script]] .. scripts trunk_masters.py
 source $::env(STAGE_DIR)/trunk_masters.tcl
 set tree_masters [lsearch -all -inline -regexp $clock_trunk_masters {^sg13g2_(buf|inv)_}]
 puts "Clock tree: trunk masters $tree_masters"
-foreach master [list $sram_clock_buffer $sram_pad_buffer $root_delay_buffer $clock_port_buffer $channel_tap_buffer $clock_root_buffer] {
+foreach master [list $sram_clock_buffer $sram_pad_buffer $root_delay_buffer $root_drive_buffer $clock_port_buffer $channel_tap_buffer $clock_root_buffer] {
     if {$master ni $clock_trunk_masters} {
         error "cts: $master is not a trunk master"
     }
@@ -209,12 +209,15 @@ proc pick_tap_net {candidates entries channel_y x y aim step stage} {
     lrange $best 1 end
 }
 
-# Delay a tree behind its port by buffers, so that its SRAM taps can run ahead of the registers
-proc delay_tree_root {clock count cell} {
+# Delay a tree behind its port by buffers, so that its SRAM taps can run ahead of the registers. Each buffer goes in at
+# the port, so the first one drives the tree's root and, later, the SRAM taps across the block: that one is of the
+# stronger master.
+proc delay_tree_root {clock count cell drive_cell} {
     set block [ord::get_db_block]
     set root [[$block findBTerm $clock] getNet]
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [insert_buffer -net [$root getName] -buffer_cell $cell -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay_net]
+        set master [expr {$index == 0 ? $drive_cell : $cell}]
+        set buffer [insert_buffer -net [$root getName] -buffer_cell $master -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay_net]
         set_dont_touch $buffer
     }
 }
@@ -233,9 +236,10 @@ proc add_clock_buffer {master name input x y} {
     return $buffer
 }
 
-# Hang the registers that a leaf net reaches across an SRAM row on a tap at their channel's nearer end
-# The tree builder clusters a few registers of a channel, which the taps above leave to it, with registers beyond a row.
-puts "Clock tree: [tap_channel_crossings $channel_tap_buffer $sram_halo] taps for registers across an SRAM row"
+# Hang the registers and tree cells that a tree net reaches across an SRAM row on a tap at their channel's nearer end
+# The tree builder clusters a few registers of a channel, which the taps above leave to it, with registers beyond a row,
+# and puts some tree cells in another channel than their drivers.
+puts "Clock tree: [tap_channel_crossings $channel_tap_buffer $sram_halo] taps for registers and tree cells across an SRAM row"
 detailed_placement
 
 # Keep the trees as built through timing repair
@@ -279,7 +283,7 @@ foreach {clock pin} $sram_clock_pins {
     }
     if {$latest > $aim} {
         set count [expr {int(ceil(($latest - $aim) / $sram_stage_delay))}]
-        delay_tree_root $clock $count $root_delay_buffer
+        delay_tree_root $clock $count $root_delay_buffer $root_drive_buffer
         estimate_parasitics -placement
         set mean [mean_register_arrival $clock]
         set aim [expr {$mean - $sram_clock_offset - $sram_clock_early}]

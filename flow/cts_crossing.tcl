@@ -53,13 +53,15 @@ proc channel_of {x y} {
     return -1
 }
 
-# Register clock pins of a net by channel
-proc channel_sinks {net} {
+# Register clock pins of a net by channel; with tree 1, on a clock net, the inputs of its tree cells as well
+proc channel_sinks {net {tree 0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set sinks [dict create]
+    set clock_net [expr {$tree && [$net getSigType] eq "CLOCK"}]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[$inst getMaster] isBlock]} continue
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+        if {[[$iterm getMTerm] getName] ne "CLK" && !$clock_net} continue
         lassign [$inst getLocation] x y
         set channel [channel_of [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         if {$channel >= 0} {
@@ -81,12 +83,15 @@ proc driver_location {net} {
     return {}
 }
 
-# Hang the clock pins that a net reaches in a channel across an SRAM row on a buffer at the channel's nearer end
+# Hang the clock pins and tree cells that a net reaches in a channel across an SRAM row on a buffer at the channel's
+# nearer end. The tree builder also puts a tree cell in one channel and its driver in another, or above the block, and
+# the wire between them runs round the block's end: in the first layout of release 1.9 a sg13g2_buf_16 in the south
+# channel fed a buffer in the middle channel 340 um north of it that way, which saw 0.51 ns of slew.
 proc tap_channel_crossings {master halo} {
     set block [ord::get_db_block]
     set taps 0
     foreach net [$block getNets] {
-        set sinks [channel_sinks $net]
+        set sinks [channel_sinks $net 1]
         if {![dict size $sinks]} continue
         set driver [driver_location $net]
         if {![llength $driver]} continue

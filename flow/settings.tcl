@@ -142,6 +142,10 @@ set sram_stage_delay 0.12
 set sram_pad_buffer sg13g2_buf_4
 set sram_pad_delay 0.12
 set root_delay_buffer sg13g2_buf_4
+# The root delay chain's last buffer drives the tree's root and the SRAM taps that hang beside it, a net of about 1.4 mm
+# on core_clk: a sg13g2_buf_4 there gave 0.42 ns at the root buffer's input on the routed layout of release 1.8, over
+# the clock path slew limit of 0.4 ns, and a sg13g2_buf_8 0.26 ns
+set root_drive_buffer sg13g2_buf_8
 # Registers that a clock net reaches in an SRAM channel from a driver above the block or in another channel hang on a
 # tap at the channel's nearer end, where there are at least this many; fewer get theirs once the trees stand
 set channel_tap_buffer sg13g2_buf_8
