@@ -159,8 +159,22 @@ def main():
                                         open(args.def_file).read(), re.M):
         row_spans[int(y)].append((int(x), int(x) + int(count) * int(step)))
 
+    # A cell may not stand across the edge of a placement blockage: the detailed placer's check counts such a cell as
+    # outside the rows, and a clock repeater moved one site across the edge of the strip west of the SRAM block failed
+    # the route stage's placement check that way
+    blockages = [tuple(int(v) for v in box) for box in
+                 re.findall(r'^\s*- PLACEMENT\b[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)',
+                            open(args.def_file).read(), re.M)]
+
     def segment(row, start, end):
-        return next((span for span in row_spans.get(row, ()) if span[0] <= start and end <= span[1]), None)
+        span = next((span for span in row_spans.get(row, ()) if span[0] <= start and end <= span[1]), None)
+        top = row + setting['row height']
+        for x0, y0, x1, y1 in blockages:
+            overlaps = start < x1 and end > x0 and row < y1 and top > y0
+            inside = x0 <= start and end <= x1 and y0 <= row and top <= y1
+            if overlaps and not inside:
+                return None
+        return span
     fixed_cells = set(re.findall(r'^\s*- (\S+) \S+ \+ (?:FIXED|FIRM|COVER)', open(args.def_file).read(), re.M))
     movable = {name for name, (master, placement) in components.items()
                if placement and name not in pins and name not in fixed_cells
