@@ -209,7 +209,7 @@ $(ECO_DIR)/xcode.def: $(ECO_DIR)/key
 
 # Finish, from the ECO's layout with the trunks released: the router's check, final layout, netlist, parasitics, timing
 # reports and the merged GDS
-FINISH_INPUTS = flow/finish.tcl flow/clock_report.tcl flow/read_design.tcl scripts/gds_merge.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) \
+FINISH_INPUTS = flow/finish.tcl flow/design_rules.tcl flow/clock_report.tcl flow/read_design.tcl scripts/gds_merge.py $(FLOW_SETTINGS) flow/cells.tcl $(FLOW_TRIAL) $(SDC_FILES) \
                 tools/tools.mk flow/extract.tcl $(ECO_DIR)/released.def
 KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds)
@@ -364,7 +364,7 @@ signoff: finish power-sources views
 	@$(if $(filter --release,$(SIGNOFF_BARS)),echo "signoff: release bars applied",echo "signoff: $(PENDING_ROWS) rows stand in signoff/pending, so the release bars are not applied")
 	signoff run signoff/xcode.toml $(SIGNOFF_BARS) --out $(SIGNOFF_DIR)
 	$(MAKE) current-density current-density-selftest trunk-report-listed check-trunk-selftest checks checks-selftest latency \
-	    views-check views-check-selftest
+	    views-check views-check-selftest design-rules design-rules-selftest drc-cuts drc-cuts-selftest
 
 # The full sign-off without the bars, writing the record of figures that a release run compares with
 signoff-record: finish power-sources views
@@ -545,3 +545,4 @@ include tests/release_1_6.mk
 include tests/flag_parity.mk
 include tests/survivors.mk
 include tests/faults_netlist.mk
+include tests/layout_checks.mk

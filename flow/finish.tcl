@@ -25,7 +25,9 @@ foreach scene {func_slow shift_slow} {
 foreach scene {func_fast shift_fast} {
     report_checks -path_delay min -scene $scene -group_path_count 10 -digits 3 > $reports/hold_$scene.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules.rpt
+# Slew, capacitance and fanout against the constraints and the libraries, clock paths included, by scene
+source [file join [file dirname [info script]] design_rules.tcl]
+write_design_rules $reports
 foreach scene {func_slow shift_slow func_fast shift_fast} {
     puts [format "Finish: %-10s setup %7.3f ns (total %8.2f), hold %7.3f ns" $scene \
         [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]

@@ -2,9 +2,9 @@
 
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 
-.PHONY: ci-faults-netlist ci-cts-crossing proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci ci-eco ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-faults-netlist ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest
+.PHONY: ci-faults-netlist ci-cts-crossing proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest ci ci-eco ci-model ci-signoff ci-flow ci-slack ci-route ci-checks ci-faults-netlist ci-views ci-early check-route-selftest latency ci-trunk ci-current-selftest ci-layout-checks
 
-ci: ci-model expand-abort expand-abort-selftest egress-faults ingress-faults release-1-6-selftests survivors parity-fault parity-fault-selftest parity-fault-mutants flag-parity flag-parity-selftest proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest proof-marker-fault proof-marker-fault-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-faults-netlist ci-views ci-early ci-cts-crossing check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest ci-eco
+ci: ci-model expand-abort expand-abort-selftest egress-faults ingress-faults release-1-6-selftests survivors parity-fault parity-fault-selftest parity-fault-mutants flag-parity flag-parity-selftest proof-assembly-record proof-assembly-record-selftest proof-stall-level proof-stall-level-selftest proof-marker-fault proof-marker-fault-selftest ci-signoff ci-flow ci-slack ci-route ci-checks ci-faults-netlist ci-views ci-early ci-cts-crossing check-floorplan latency check-route-selftest check-trunk-selftest ci-trunk ci-current-selftest ci-layout-checks ci-eco
 	@echo "CI PASS"
 
 # Check the reference model
@@ -50,6 +50,11 @@ check-route-selftest:
 # The trunk report on the routed layout, whose misses must stand in the pending list, and the same report as drawn
 ci-trunk: ci-flow
 	$(MAKE) trunk-report-listed trunk-kept
+
+# Slew, capacitance and fanout of every scene against the clock path limit, and the kit's DRC decks along the SRAMs'
+# edges, each with its self-test
+ci-layout-checks: ci-flow
+	$(MAKE) design-rules design-rules-selftest drc-cuts drc-cuts-selftest
 
 # The current-density check must fail on an overloaded rail of the routed layout
 ci-current-selftest: ci-flow
