@@ -411,7 +411,7 @@ A change after tape-out is made in the metal and via layers alone: the block's b
 Checks that stay with the chip
 ------------------------------
 
-Sign-off of the block ran on its own layout, with the kit's SRAMs checked as black boxes. The DRC ran the kit's main rules without its extra rules and without its density rules, which sign-off leaves out by default.
+Sign-off of the block ran on its own layout, with the kit's SRAMs checked as black boxes. The DRC ran the kit's main rules without its extra rules and without its density rules, which sign-off leaves out by default. From release 1.9 the block's own check also runs the kit's main rules and its extra rules on cuts 6 um wide along every edge of the SRAMs, where release 1.8's SRAM rows, abutted top edge to top edge, broke NW.b and M2.b although sign-off's DRC passed; it found no marker there.
 
 .. list-table::
    :header-rows: 1

@@ -806,6 +806,56 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,332,876; trunk report 1 piece off the rule
      - :doc:`r22_release_1_8`
+   * - R18
+     - 5958076 (release 1.8 rebuilt)
+     - finished layout of release 1.8's sources; 3 clock pins over the 0.4 ns clock path slew limit, 5,268 DRC markers along the SRAM seams (``make drc-cuts``)
+     - +0.031 (finished)
+     - 0.00
+     - +0.091 (finished, fast)
+     - not recorded
+     - 0
+     - 2,332,876 (3,333,091 with the SRAMs)
+     - :doc:`r23_release_1_9`
+   * - M10
+     - 824483b's floorplan and root buffer, before the pin stack change (not committed as such)
+     - route stage, stopped at its placement check (a repeater across a blockage's edge)
+     - +0.086 (clock tree)
+     - 0.00
+     - +0.162 (clock tree)
+     - n/a
+     - n/a
+     - not recorded
+     - :doc:`r23_release_1_9`
+   * - M11
+     - ef81a20's flow without the crossing taps for tree cells (not committed as such)
+     - finished layout; 1 clock pin over the slew limit (0.511 ns)
+     - +0.010 (global route), -0.124 (route), +0.052 (finished)
+     - 0.00
+     - +0.092 (finished, fast)
+     - 5
+     - 0
+     - not recorded
+     - :doc:`r23_release_1_9`
+   * - M12
+     - 0437780
+     - finished layout; 0 pins over a limit, 0 markers along the SRAMs' edges
+     - +0.031 (clock tree), +0.054 (global route), -0.186 (route), +0.040 (finished)
+     - 0.00
+     - +0.092 (finished, fast)
+     - 8
+     - 0
+     - 2,324,803
+     - :doc:`r23_release_1_9`
+   * - S17
+     - 0437780
+     - release 1.9: ``make signoff`` in the project's folder on M12's layout, SIGNOFF OPEN without the bars (28 checks passed, ``lock`` among them; ``goals`` open on the power goal, 273.5 mW against 258 mW), every project check, ``make design-rules``, ``make drc-cuts`` and the views check passed, the trunk report's narrow piece listed in ``signoff/pending``
+     - +0.042 (sign-off), +0.040 (flow)
+     - 0.00
+     - +0.092 (sign-off and flow, fast)
+     - 8
+     - 0
+     - 2,324,803; trunk report 1 piece off the rule
+     - :doc:`r23_release_1_9`
 
 RTL freeze
 ----------
@@ -822,6 +872,10 @@ Releases
      - Commit
      - Run
      - Verdict
+   * - 1.9
+     - 0437780
+     - S17
+     - SIGNOFF OPEN of the full sign-off without the release bars, with ``goals`` open on the power goal (273.5 mW against 258 mW); not signed off for release
    * - 1.8
      - 691e835
      - S16
@@ -860,6 +914,11 @@ Releases
      - SIGNOFF PASS of the full sign-off without the release bars; not signed off for release, since ``signoff/pending`` listed the trunk rule (2,597 pieces off it)
 
 Each release rebuilds from its own commit with ``make signoff``.
+
+Release 1.9
+-----------
+
+Release 1.9 is the layout that ``make signoff`` builds from commit 0437780, run S17: release 1.8's RTL with the SRAM rows that stood top edge to top edge set 2 um apart, a ``sg13g2_buf_8`` as the root delay chain's last buffer and crossing taps for tree cells across an SRAM row. It mends two faults of release 1.8's layout that sign-off did not show, DRC markers of NW.b and M2.b along the seams and three clock pins over the constraints' clock path slew limit, and adds ``make drc-cuts`` and ``make design-rules``, which found them. The full sign-off passed every check in both modes at all three corners but the power goal of 258 mW, which it misses at 273.5 mW, so the run went without the release bars (SIGNOFF OPEN), and release 1.9 is not signed off for release. The project's checks, both new checks and the views check passed; the trunk report lists one narrow Metal5 patch at the ``core_clk`` port, which ``signoff/pending`` names.
 
 Release 1.8
 -----------
