@@ -93,19 +93,29 @@ def complement_driver(text, port):
     if flop is None:
         raise NoCandidate(f"no flop found behind {port}")
 
-    # Walk back from the flop's D input to the first gate that has a complement
-    net = instances[flop][2]["D"]
-    for _ in range(20):
+    # Walk back from the flop's D input, breadth first through its input cone and short of any flop, to the nearest gate
+    # that has a complement: the gate right at D may have none (sg13g2_nand2b_1 on release 1.9's routed netlist)
+    queue = [instances[flop][2]["D"]]
+    seen = set()
+    found = None
+    while queue and len(seen) < 20:
+        net = queue.pop(0)
         name = drivers.get(net)
-        if name is None:
-            raise NoCandidate(f"nothing drives {net}")
+        if name is None or name in seen:
+            continue
+        seen.add(name)
         index, cell, pins = instances[name]
+        if "CLK" in pins:
+            continue
         match = re.match(r"sg13g2_(\w+?)_(\d+)$", cell)
         if match and match.group(1) in COMPLEMENTS:
+            found = (index, cell, pins, name, match)
             break
-        if not match or match.group(1) not in ("buf",):
-            raise NoCandidate(f"{cell} {name} before {flop} has no complement in the table")
-        net = pins["A"]
+        print(f"netlist_edit: {cell} {name} before {flop} has no complement in the table, its inputs are tried")
+        queue += [pin_net for pin, pin_net in sorted(pins.items()) if pin not in OUTPUT_PINS]
+    if found is None:
+        raise NoCandidate(f"no gate with a complement within 20 gates ahead of {flop}")
+    index, cell, pins, name, match = found
     kind, size = match.group(1), int(match.group(2))
     other, old_pin, new_pin = COMPLEMENTS[kind]
     size = size if size in SIZES[other] else min(SIZES[other])
