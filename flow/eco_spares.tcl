@@ -51,12 +51,16 @@ proc eco_revision {bit value} {
 source $::env(ECO_GATES)
 puts "ECO: [llength $eco_gates] gates, [llength $eco_outputs] output terms and [llength $eco_revisions] revision bits in $::env(ECO_GATES)"
 
-# Find instances by their RTL names, without escapes and the register suffix of synthesis
+# Find instances by their RTL names, without escapes and the register suffix of synthesis ($_DFF_PP0_ and the like).
+# Only that suffix is taken off: a cell that the layout names after a register, such as the tie cell
+# u_regs.select_q[18]$_DFF_P__42767 of release 1.9, keeps its own name and cannot take the register's.
 set by_name [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     dict set by_name $name $inst
-    dict set by_name [regsub {\$.*$} $name ""] $inst
+    if {[regexp {^(.*)\$_[A-Z]+(?:_[A-Z0-9]+)*_$} $name -> register]} {
+        dict set by_name $register $inst
+    }
 }
 proc find_instance {name} {
     if {![dict exists $::by_name $name]} {
@@ -531,7 +535,11 @@ foreach output $eco_outputs {
     puts "ECO: $port now driven through [$buffer getName] from [[patch_net $name] getName]"
 }
 
-# Move each changed revision bit's load to the nearest tie of its new value
+# Move each changed revision bit's load to the nearest tie of its new value. Every bit's tie and loads are found before
+# any load moves, and no revision tie takes another bit's load: on release 1.9 the nearest low tie to bit 0's load was
+# bit 1's own tie, and bit 1's move then took that load back with its own.
+set revision_ties {}
+set revision_moves {}
 foreach revision $eco_revisions {
     lassign $revision bit value
     set tie ""
@@ -548,11 +556,20 @@ foreach revision $eco_revisions {
         error "eco: revision bit $bit is $value already"
     }
     set old_net [[lindex [lmap iterm [$tie getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] getNet]
-    foreach load [net_loads $old_net] {
+    lappend revision_moves [list $bit $value $new_master $old_net [net_loads $old_net]]
+}
+dict for {name inst} $by_name {
+    if {[string match "u_regs.g_revision\\\[*\\\].u_tie.*.u_cell" $name] && $inst ni $revision_ties} {
+        lappend revision_ties $inst
+    }
+}
+foreach move $revision_moves {
+    lassign $move bit value new_master old_net loads
+    foreach load $loads {
         lassign [location_of [$load getInst]] lx ly
         set best ""
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne $new_master} continue
+            if {[[$inst getMaster] getName] ne $new_master || $inst in $revision_ties} continue
             set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
             if {[$output getNet] eq "NULL" || [llength [net_loads [$output getNet]]] >= $eco_fanout_limit} continue
             lassign [location_of $inst] tx ty
