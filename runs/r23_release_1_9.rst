@@ -99,4 +99,10 @@ The checks
 
 ``make drc-cuts`` (``scripts/drc_cuts.py``) finds the SRAM instances in the merged GDS, cuts it 6 um wide along every horizontal and vertical edge line of the macros, each cut 5 um longer than the block at both ends (10 cuts on the block), writes each cut flat, and runs the kit's main deck (``ihp-sg13g2.drc``, all main tables) and its extra rules (``sg13g2_maximal.drc``) on it, unchanged, each in a KLayout session of one thread. The density rules are not run, since they belong to the filled chip. A cut ends in the middle of shapes, so a marker within 0.3 um of a cut's border is counted apart and not judged; every other marker fails the check, and so does a session that stops, a missing report or a log without the deck's closing line. It takes about 2 minutes on 6 threads. Its self-test, ``make drc-cuts-selftest``, places two of the kit's ``RM_IHPSG13_2P_256x16_c2_bm_bist`` top edge to top edge and requires the check to fail with NW.b and M2.b (it found 530 M2.b, 4 NW.b and 2 NW.b1 markers), and the same pair 2 um apart to pass. It covers only the SRAMs' edges, where the faults stood; the extra rules over the rest of the block were not run.
 
+The first ``.ci/run`` on a clean clone of 8e4610e rebuilt M12's layout (the finished DEF equal to M12's byte for byte) and passed the nine fault and survivor tests on its routed netlist, but stopped at ``make faults-netlist-selftest``: the late lock test passed on the complemented copy of the equivalence self-test, where it must fail. That copy complements the gate at the D input of the flop behind the first control output that offers one. On release 1.9's netlist the gate behind ``line_out_valid`` is a ``sg13g2_nand2b_1``, which has no complement in the edit's table, so the copy changed ``line_in_ready``, which the late lock test does not read. The edit now walks the flop's input cone breadth first, short of any flop, to the nearest gate with a complement: an inverter two gates ahead of ``u_ingress_gearbox.out_valid_q``. On that copy the equivalence self-test found a difference, the latency self-test failed the copy and the late lock test failed it (every lane up at once, no start word), as each must.
+
+The second ``.ci/run``, on a clean clone of c70db54, passed every target up to the metal-only test change, the two new checks among them, and stopped at ``make ci-eco``. The change stage named the tie cell ``u_regs.select_q[18]$_DFF_P__42767``, which the layout named after a register, as that register, since it took off everything from a name's first ``$``; it now takes off only a synthesis register suffix. The stage then put revision bit 0's load on bit 1's own revision tie, the nearest low tie, and bit 1's move took that load back to a high tie with its own, so ``ID[0]`` kept its old value, and the change's equivalence check found ``ahb_hrdata[0]`` different. The stage now finds every bit's tie and loads before any load moves and gives no load to a revision tie. ``make ci-eco`` then passed on M12: ``frozen`` passed, the change's netlist proved equal to its RTL, and its slack and routes stand.
+
+The third ``.ci/run``, on a clean clone of 9210d20 with an empty ``HOME``, passed in 46 minutes (2,742 s), and its finished DEF equals M12's byte for byte.
+
 Not run or not checked: the kit's extra rules over the whole block; a layout at ``COMPACT_BLOCKS`` = 8; the held testbench at ``COMPACT_BLOCKS`` = 8 (its ``ALARMS[3]`` timing test fails there, as on releases 1.6 to 1.8).
