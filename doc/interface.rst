@@ -468,4 +468,4 @@ The minimum lengths cover the two-stage reset synchronizers and the two-stage in
 Latency and rate
 ----------------
 
-Ingress takes at most 20 core cycles from the deskew read of a block's first beat to the last bit of that 1027-bit block on ``line_out_data``, with ``line_out_ready`` high. At the ports, from the ``rx_clk`` edge that samples the latest lane's last 66b block of a 1027-bit block to the edge that transfers the block's last bit on ``line_out_data``, this is 20.1 to 23.0 core cycles at ``COMPACT_BLOCKS`` = 16 and one cycle more at 8. A record delays the n-th data block behind it by at most the lesser of 3 and 4 − 0.09 (n − 1) cycles more, and the start of a stream its n-th data block by at most the lesser of 8 and 9 − 0.09 (n − 1). Egress takes at most 20 core cycles from a bit's arrival on ``line_in_data`` to the write of its 66b block into the lane FIFO, with ``line_in_ready`` high. At the ports, while the transmit side runs, a payload bit taken on ``line_in_data`` reaches ``pcs_tx`` 84 to 161 ns later (13.5 to 25.7 core cycles). The port figures were measured in simulation over lane skews, clock phases and positions in the stream. Both directions carry the client rate of 3,906 blocks per 1,000 core cycles with no loss.
+Ingress takes at most 20 core cycles from the deskew read of a block's first beat to the last bit of that 1027-bit block on ``line_out_data``, with ``line_out_ready`` high. At the ports, from the ``rx_clk`` edge that samples the latest lane's last 66b block of a 1027-bit block to the edge that transfers the block's last bit on ``line_out_data``, this is 20.0 to 23.0 core cycles at ``COMPACT_BLOCKS`` = 16 and one cycle more at 8. A record delays the n-th data block behind it by up to 4.5 − 0.09 (n − 1) cycles more, and the start of a stream its n-th data block by up to 9 − 0.09 (n − 1), as long as these figures are above zero. Egress takes at most 20 core cycles from a bit's arrival on ``line_in_data`` to the write of its 66b block into the lane FIFO, with ``line_in_ready`` high. At the ports, while the transmit side runs, a payload bit taken on ``line_in_data`` reaches ``pcs_tx`` 84 to 161 ns later (13.5 to 25.7 core cycles). The port figures were measured in simulation over lane skews, clock phases and positions in the stream. Both directions carry the client rate of 3,906 blocks per 1,000 core cycles with no loss.

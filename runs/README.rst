@@ -856,6 +856,16 @@ Every run that decided something has a record in this folder. Figures are at the
      - 0
      - 2,324,803; trunk report 1 piece off the rule
      - :doc:`r23_release_1_9`
+   * - L1
+     - 14337fc (release 1.9's RTL) with a copy of the ingress latency probe, not kept in the tree
+     - simulation: ingress latency at the ports at ``MARKER_PERIOD`` 8,273, 12,264 and 16,384, 30 runs; up to 3.84 cycles more behind a record, lowest 20.05 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r24_ingress_latency_wording`
 
 RTL freeze
 ----------
